@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's
+own hazards. A second review of the plan added cases S1 to S6. Each row gives the failing case, its severity, the fix
+now in the plan or the reason for none, and the test or run that covers it. Bench runs are named as in the verification
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - One old-state copy in the check-node array cannot be refilled between layers: the 128 x 64 register file has one
+       read port and a layer needs 32 reads, with only 10 cycles between the last use of one layer's copy and the first
+       use of the next. A layer would take about 64 cycles, a frame about 2,800 (3.0 million frames/s).
+     - serious
+     - Old-state copy double-buffered and filled one layer ahead; a settled set feeds the write side. Array and tile
+       re-estimated.
+     - Bench run workload: FRAME_CYCLES equals ceil(1024/L) + 1,680 on every tile. Cell counts per unit in runs/.
+   * - R2
+     - The last layer's write-back overlaps the next frame's load on the posterior store's single write port, losing
+       words or adding 31 cycles a frame (4.34 million frames/s).
+     - serious
+     - The last layer of a frame writes neither the posterior store nor the check-node state; its write side feeds only
+       the decision history, syndrome and capture.
+     - Bench run workload: back-to-back frames on every tile, each record checked against the model, and
+       mframes_per_s of 4.4 or more.
+   * - R3
+     - An early stop decided from the write side is known about 32 cycles after the iteration ends, so early-stopped
+       frames would not meet the frame formula.
+     - serious
+     - The stop is decided from the read side within the iteration's 168 cycles.
+     - Bench run early: frames that stop at iterations 1, 3 and 7, FRAME_CYCLES held to the model's.
+   * - R4
+     - The lane count set from synthesis changes the load term and the replay cycle counts (at three lanes 2,022 cycles
+       a frame, 4.22 million frames/s).
+     - serious
+     - Lanes are set within 4 to 6, which keeps 4.4 million frames/s. The noise is counter-based, so a frame does not
+       depend on the lane count. The model computes the pre-release figures at the same lane count.
+     - runs/ record of the first synthesis at 4, 5 and 6 lanes. Model test: one seed, the same LLRs at 4, 5 and 6 lanes.
+       Bench runs capture, short and replay: counts against the model.
+   * - R5
+     - A tile that takes a job only when idle leaves a gap of 8 cycles or more between frames.
+     - minor
+     - The tile holds one queued job, and the next load starts at the frame end.
+     - Bench run workload: no idle cycle between frames on any tile.
+   * - R6
+     - An AHB reset alone in mid-access leaves the core half of the toggle crossing out of step, so the core repeats the
+       access and later accesses end on the previous acknowledge.
+     - serious
+     - Each reset is synchronized into both domains and the crossing is reset as one unit. An access already started on
+       the core side finishes there and its result is discarded.
+     - Bench run ahb_reset: AHB reset during a write and a read at both toggle phases, then an access in the first cycle
+       after release, register contents checked.
+   * - R7
+     - A core reset alone is not seen by the AHB side: the pending access ends OKAY without effect, or hangs and runs late.
+     - serious
+     - The AHB slave sees the core reset through its synchronized copy and answers ERROR to the pending access and to
+       every access while it lasts.
+     - Bench run core_reset: ERROR responses checked, then an access in the first cycle after release.
+   * - R8
+     - With an iteration limit below four, the oscillation map compares history rows of other frames, so the signature
+       depends on earlier frames (and on unknown values after power-up). A limit of 0 leaves capture undefined.
+     - serious
+     - The load's channel decisions are row 0 of the frame, only rows of the current frame are compared, and a limit of
+       0 is refused with ERROR.
+     - Bench run short: captures at limits 1, 2 and 3 replayed on another tile, signatures equal to the model's. Bench
+       run ahb: ITER_LIMIT 0 refused. Four-state simulation after reset (first full pass).
+   * - R9
+     - A core reset in mid-record cuts the record on the log port, which has no record boundary.
+     - serious
+     - The LPDDR5X controller's log input shares rst_core_n, and every record starts with a header beat that carries a
+       fixed marker and the record's length.
+     - Bench run core_reset: reset with a record half sent, the first beat after release is a header.
+   * - R10
+     - Registering every tile port would register scan_en and test_mode in a scan chain, so no chain could shift.
+     - serious
+     - clk_core, scan_en, test_mode and the scan chains go straight to their loads.
+     - Scan shift simulation through every chain of both levels on the placed netlist (first full pass).
+   * - R11
+     - The 1,180 memory inputs of a tile each need 50 ps of hold: about 5,900 hold buffers a tile at five a pin.
+     - serious
+     - The memory clock pins hang on an early tap of the register tree, and the remaining hold buffers are counted.
+     - runs/ record of hold repair at the tile: buffers added, hold slack at FF (first full pass).
+   * - R12
+     - No chain may cross clock domains, so the about 110 clk_ahb flops cannot be balanced with the clk_core flops in
+       four spine chains.
+     - minor
+     - Spine chains 64 to 66 hold the clk_core flops and are balanced; chain 67 holds the clk_ahb flops and is shorter.
+     - The floorplan and scan check in CI: chain counts and lengths per level.
+   * - R13
+     - During rst_ahb_n the slave drives ahb_hreadyout high with OKAY, so a transfer presented then would complete
+       without effect.
+     - minor
+     - No change: AMBA requires HREADYOUT high during reset, and the master is held by the same reset. S3 covers the
+       transfer in the first cycle after it.
+     - Four-state simulation after reset (first full pass). Bench run ahb_reset.
+   * - S1
+     - Every frame fails while log_ready is held low: the 25 slots fill in about 48,400 cycles, and the next failing
+       frame must either lose a record or stall a tile that already started its next load.
+     - serious
+     - A load starts only once a slot is reserved for its frame, counting the frame still finishing; a decoded frame
+       frees its slot. This wait is the only exception to the frame cycle count.
+     - Bench run backpressure: buffers fill, tiles stall, no record lost, all records arrive after release.
+   * - S2
+     - The table's valid bits are in SRAM, so at power-up about half the entries look valid with random tags, and those
+       trapping sets are counted as collisions.
+     - serious
+     - After each core reset the tile writes zero to all 256 entries before job_ready and cfg_ready rise.
+     - Bench run core_reset: junk written into a table, core reset, table reads zero and fills as empty. Gate-level
+       simulation from random memory contents (sign-off).
+   * - S3
+     - A transfer in the first clk_ahb cycle after rst_ahb_n rises is accepted while the synchronized reset still holds
+       the slave, and is lost with an OKAY.
+     - serious
+     - rst_ahb_n is released synchronously to clk_ahb (AMBA), resets the AHB front end directly, and the front end holds
+       the first transfer with wait states until the crossing is out of reset.
+     - Bench run ahb_reset: an access in the first cycle after release completes with the right data.
+   * - S4
+     - A read left over from before an AHB reset completes after it and answers the next read with the old data.
+     - serious
+     - An access-outstanding flag in the core domain, cleared only by the core reset; after an AHB reset no new access
+       starts on the core side until the old one has returned and been discarded.
+     - Bench run ahb_reset: AHB reset during a read of a busy capture buffer, then a read of another address.
+   * - S5
+     - It was open whether replay frames update the table and write capture records, so a replayed trapping set could be
+       counted again.
+     - serious
+     - A replay frame only computes its signature: no capture record, no table or collision change; the job writes one
+       result record.
+     - Bench runs short and replay: exactly one result record a job, FRAMES_CAPTURED and the tables unchanged by replay.
+   * - S6
+     - At the iteration limit a frame could both satisfy the stop rule and, after a sign flip in its last layer, show
+       unsatisfied checks to capture.
+     - minor
+     - With early stop on, a stop decided in any iteration, the limit included, marks the frame decoded and blocks
+       capture; otherwise the syndrome after the last layer decides.
+     - Bench run early: a frame that stops by the rule at iteration 10 with a limit of 10 is decoded and not captured,
+       where the model finds one.
