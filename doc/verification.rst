@@ -17,7 +17,8 @@ at the tile's lane count. model/cases.py writes the testbench's expected data in
 Case files
 ----------
 
-Each run reads tests/cases/NAME.hex with $readmemh: one 64-bit word a line, in hexadecimal. Unused words are zero.
+Each run reads tests/cases/NAME.hex with $readmemh: 6,144 lines of one 64-bit word each, in hexadecimal. Unused words
+are zero.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,445 @@
+#!/usr/bin/env python3
+"""Writes the testbench's expected data into tests/cases/NAME.hex.
+
+Usage: python3 model/cases.py [--out DIR] [NAME ...]
+"""
+
+import argparse
+import itertools
+import os
+import random
+import sys
+import time
+from dataclasses import dataclass, field
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tse_model as model  # noqa: E402
+
+CASE_MAGIC = 0x5453455F43415345
+# Files are padded to 6,144 words, the size of the testbench's case memory, so that $readmemh fills it whole.
+CASE_WORDS = 6144
+ALL_ONES = model.MASK64
+
+# SEARCH SEEDS
+# Every search draws from its own fixed generator, so a rerun writes the same files.
+BASE_SEARCH_SEED = 0x75E0
+NULL_ENTRIES = 6
+BASE_SEARCH_STEPS = 20000
+SEARCH_SEEDS = {
+    "workload": 0x1001,
+    "capture": 0x1002,
+    "early": 0x1003,
+    "short1": 0x1004,
+    "short2": 0x1005,
+    "short3": 0x1006,
+    "replay": 0x1007,
+    "backpressure": 0x1008,
+    "traffic": 0x1009,
+}
+SEARCH_LIMIT = 4000
+
+
+# BASE MATRIX
+
+def four_cycles(valid, shift):
+    total = 0
+    for a, b in itertools.combinations(range(model.LAYERS), 2):
+        counts = {}
+        for j in range(model.COLUMNS):
+            if valid[a][j] and valid[b][j]:
+                difference = (shift[a][j] - shift[b][j]) % model.Z
+                counts[difference] = counts.get(difference, 0) + 1
+        total += sum(n * (n - 1) // 2 for n in counts.values())
+    return total
+
+
+def choose_base():
+    """Base matrix with a few null entries and pseudo-random shifts, locally minimised in 4-cycles."""
+    rng = random.Random(BASE_SEARCH_SEED)
+    valid = [[True] * model.COLUMNS for _ in range(model.LAYERS)]
+    nulls = set()
+    while len(nulls) < NULL_ENTRIES:
+        layer = rng.randrange(model.LAYERS)
+        column = rng.randrange(model.COLUMNS)
+        if sum(valid[l][column] for l in range(model.LAYERS)) > 1:
+            nulls.add((layer, column))
+            valid[layer][column] = False
+    shift = [[rng.randrange(model.Z) for _ in range(model.COLUMNS)] for _ in range(model.LAYERS)]
+
+    best = four_cycles(valid, shift)
+    for _ in range(BASE_SEARCH_STEPS):
+        layer = rng.randrange(model.LAYERS)
+        column = rng.randrange(model.COLUMNS)
+        old = shift[layer][column]
+        shift[layer][column] = rng.randrange(model.Z)
+        count = four_cycles(valid, shift)
+        if count <= best:
+            best = count
+        else:
+            shift[layer][column] = old
+
+    base = [model.base_entry(valid[l][j], shift[l][j]) for l in range(model.LAYERS) for j in range(model.COLUMNS)]
+    for j in range(model.COLUMNS):
+        assert any(valid[l][j] for l in range(model.LAYERS))
+    return base, best
+
+
+# CASE DESCRIPTION
+
+@dataclass
+class Case:
+    name: str
+    limit: int
+    early_stop: int
+    offset: int = 1
+    replay_scales: list = field(default_factory=list)
+    batches: list = field(default_factory=list)         # (seed base, scale, frames)
+    replays: list = field(default_factory=list)         # (seed, signature)
+    notes: list = field(default_factory=list)
+
+    @property
+    def settings(self):
+        return (self.limit, self.offset, self.early_stop)
+
+
+@dataclass
+class Expected:
+    decoded: int = 0
+    captured: int = 0
+    collisions: int = 0
+    batch_cycles: list = field(default_factory=list)
+    replay_cycles: list = field(default_factory=list)
+    records: list = field(default_factory=list)
+    replay_masks: list = field(default_factory=list)
+
+
+def frame_seed(base, frame):
+    return (base + frame) & model.MASK64
+
+
+def expect(case, code):
+    """Run a case through the model: batches one after another, then the replay jobs."""
+    settings = case.settings
+    result = Expected()
+    captures = []
+    assignment = model.sequential_assignment([frames for _, _, frames in case.batches])
+
+    for number, (seed_base, scale, frames) in enumerate(case.batches):
+        cycles = set()
+        for frame in range(frames):
+            seed = frame_seed(seed_base, frame)
+            frame_result = model.decode_frame(seed, scale, code, *settings)
+            cycles.add(model.frame_cycles(frame_result.iterations))
+            if frame_result.captured:
+                result.captured += 1
+                record = model.capture_record(seed, scale, case.limit, frame_result)
+                result.records.append(record)
+                tile = assignment[number][frame]
+                captures.append((tile, model.record_field(record[0], 0, 32), scale))
+            else:
+                result.decoded += 1
+        result.batch_cycles.append(cycles.pop() if len(cycles) == 1 else 0)
+
+    result.collisions = expected_collisions(captures)
+
+    for seed, sig in case.replays:
+        record, _ = model.replay(seed, sig, case.replay_scales, code, *settings)
+        result.records.append(record)
+        result.replay_cycles.append(record[3])
+        result.replay_masks.append(record[2] & 0xFFFF)
+    return result
+
+
+def expected_collisions(captures):
+    """COLLISIONS summed over the tiles, or all ones when it depends on the tile a frame ran on."""
+    unknown = any(tile is None for tile, _, _ in captures)
+    tags = {}
+    for _, sig, _ in captures:
+        tags.setdefault(sig & 0xFF, set()).add(sig >> 8)
+    conflict = any(len(group) > 1 for group in tags.values())
+    if unknown and conflict:
+        return ALL_ONES
+    tables = [model.OccurrenceTable() for _ in range(model.TILES)]
+    for tile, sig, scale in captures:
+        tables[tile or 0].update(sig, scale)
+    return sum(table.collisions for table in tables)
+
+
+def case_words(case, code, expected):
+    words = [0] * CASE_WORDS
+    words[0] = CASE_MAGIC
+    words[1] = case.limit
+    words[2] = case.early_stop
+    words[3] = case.offset
+    words[4] = len(case.replay_scales) if case.replay_scales else 1
+    words[5] = len(case.batches)
+    words[6] = len(case.replays)
+    words[7] = len(expected.records)
+    for s, scale in enumerate(case.replay_scales):
+        words[8 + s] = scale
+    words[24] = expected.decoded
+    words[25] = expected.captured
+    words[26] = model.CAPTURE_CYCLES if expected.captured else 0
+    words[27] = model.TABLE_CYCLES if expected.captured else 0
+    words[28] = model.frame_cycles(case.limit)
+    words[29] = expected.collisions
+    for index, entry in enumerate(code.base):
+        words[64 + index] = entry
+    for b, (seed_base, scale, frames) in enumerate(case.batches):
+        words[256 + 4 * b: 260 + 4 * b] = [seed_base, scale, frames, expected.batch_cycles[b]]
+    for r, (seed, sig) in enumerate(case.replays):
+        words[512 + 2 * r] = seed
+        words[513 + 2 * r] = sig
+        words[576 + r] = expected.replay_cycles[r]
+    for q, record in enumerate(expected.records):
+        words[640 + 20 * q: 640 + 20 * q + len(record)] = record
+    assert len(case.batches) <= 64 and len(case.replays) <= 32 and len(expected.records) <= 256
+    assert len(words) == CASE_WORDS
+    return words
+
+
+def write_case(path, words):
+    with open(path, "w") as out:
+        out.write("".join(f"{word & model.MASK64:016x}\n" for word in words))
+
+
+# SEARCHES
+
+class Searcher:
+    def __init__(self, code, name):
+        self.code = code
+        self.rng = random.Random(SEARCH_SEEDS[name])
+
+    def seed(self):
+        return self.rng.getrandbits(64)
+
+    def frame(self, seed, scale, settings):
+        return model.decode_frame(seed, scale, self.code, *settings)
+
+    def all_captured(self, seed_base, scale, frames, settings):
+        results = []
+        for frame in range(frames):
+            result = self.frame(frame_seed(seed_base, frame), scale, settings)
+            if not result.captured:
+                return None
+            results.append(result)
+        return results
+
+
+def distinct_indexes(results):
+    tags = {}
+    for result in results:
+        sig = result.signature
+        tags.setdefault(sig & 0xFF, set()).add(sig >> 8)
+    return all(len(group) == 1 for group in tags.values())
+
+
+def batch_all_captured(code, name, limit, early_stop, scale, frames, want_distinct):
+    """A seed base whose frames are all captured, preferring signatures that can never collide."""
+    case = Case(name, limit, early_stop)
+    search = Searcher(code, name)
+    for attempt in range(SEARCH_LIMIT):
+        seed_base = search.seed()
+        results = search.all_captured(seed_base, scale, frames, case.settings)
+        if results is None:
+            continue
+        if want_distinct and not distinct_indexes(results):
+            continue
+        case.batches.append((seed_base, scale, frames))
+        case.notes.append(f"seed base found after {attempt + 1} draws")
+        return case
+    raise RuntimeError(f"{name}: no seed base found")
+
+
+def make_workload(code):
+    return batch_all_captured(code, "workload", 10, 0, 800, 32, True)
+
+
+def make_backpressure(code):
+    return batch_all_captured(code, "backpressure", 1, 0, 900, 224, False)
+
+
+def make_traffic(code):
+    return batch_all_captured(code, "traffic", 2, 0, 900, 16, True)
+
+
+def make_capture(code):
+    case = Case("capture", 4, 1)
+    search = Searcher(code, "capture")
+    scale = 900
+    seen = {}
+    for _ in range(SEARCH_LIMIT):
+        seed = search.seed()
+        result = search.frame(seed, scale, case.settings)
+        if not result.captured:
+            continue
+        sig = result.signature
+        earlier = seen.get(sig & 0xFF)
+        if earlier is not None and earlier[1] >> 8 != sig >> 8:
+            seed_a, sig_a = earlier
+            seed_b, sig_b = seed, sig
+            break
+        seen.setdefault(sig & 0xFF, (seed, sig))
+    else:
+        raise RuntimeError("capture: no signature pair found")
+    for seed in [seed_a] * 8 + [seed_b] * 8 + [seed_a] * 8:
+        case.batches.append((seed, scale, 1))
+    case.notes.append(f"A {seed_a:#018x} signature {sig_a:#010x}, B {seed_b:#018x} signature {sig_b:#010x}, "
+                      f"{len(seen)} low bytes seen")
+    return case
+
+
+def make_early(code):
+    case = Case("early", 10, 1)
+    search = Searcher(code, "early")
+    targets = [(1, 400), (3, 650), (7, 720), (10, 740)]
+    for iterations, scale in targets:
+        for attempt in range(SEARCH_LIMIT):
+            seed = search.seed()
+            result = search.frame(seed, scale, case.settings)
+            if result.stopped_early and result.iterations == iterations:
+                case.batches.append((seed, scale, 1))
+                case.notes.append(f"stop at {iterations} after {attempt + 1} draws")
+                break
+        else:
+            case.notes.append(f"no frame stopping at {iterations} in {SEARCH_LIMIT} draws")
+    return case
+
+
+def captured_pair(search, scale, settings):
+    while True:
+        seed_base = search.seed()
+        results = search.all_captured(seed_base, scale, 2, settings)
+        if results is not None:
+            return seed_base, results
+
+
+def oldest_change(result):
+    """Oscillation bits that need the oldest change t1 = d(i-3) ^ d(i-2)."""
+    i = result.iterations
+    history = result.decisions
+    return result.oscillation & (history[i - 3] ^ history[i - 2]) if i >= 3 else 0
+
+
+def make_short(code, name, limit):
+    """Two captured frames replayed at the capture scale and one lower scale.
+
+    The lower scale is the first, going down from the capture scale, at which one job matches and the other
+    does not, so the mask and the smallest scale differ between the jobs. From two iterations on, both
+    oscillation maps must be marked, and at three a node must be marked through d(0) to d(1)."""
+    case = Case(name, limit, 0)
+    search = Searcher(code, name)
+    scale = 900
+    for attempt in range(SEARCH_LIMIT):
+        seed_base, results = captured_pair(search, scale, case.settings)
+        if limit >= 2 and not all(result.oscillation for result in results):
+            continue
+        if limit >= 3 and not any(oldest_change(result) for result in results):
+            continue
+        for lower in range(scale - 2, scale - 200, -2):
+            matches = []
+            for frame, result in enumerate(results):
+                again = search.frame(frame_seed(seed_base, frame), lower, case.settings)
+                matches.append(again.captured and again.signature == result.signature)
+            if matches[0] != matches[1]:
+                break
+        else:
+            continue
+        case.batches.append((seed_base, scale, 2))
+        case.replay_scales = [scale, lower]
+        case.replays = [(frame_seed(seed_base, f), results[f].signature) for f in range(2)]
+        case.notes.append(f"pair found after {attempt + 1} draws")
+        return case
+    raise RuntimeError(f"{name}: no pair found")
+
+
+def make_replay(code):
+    """Two captured frames replayed over 16 unsorted scales around the capture scale.
+
+    Both jobs must see matching and non-matching scales, one of them a smallest match below the capture scale,
+    and some scale must decode early, so the job's frames differ in length."""
+    case = Case("replay", 10, 1)
+    search = Searcher(code, "replay")
+    scale = 760
+    offsets = list(range(-32, 32, 4))
+    random.Random(SEARCH_SEEDS["replay"] + 1).shuffle(offsets)
+    scales = [scale + offset for offset in offsets]
+    settings = case.settings
+    for attempt in range(SEARCH_LIMIT):
+        seed_base, results = captured_pair(search, scale, settings)
+        masks = []
+        smallest = []
+        shorter = False
+        for frame, result in enumerate(results):
+            record, runs = model.replay(frame_seed(seed_base, frame), result.signature, scales, code, *settings)
+            masks.append(record[2] & 0xFFFF)
+            smallest.append(model.record_field(record[0], 32, 16))
+            shorter = shorter or any(run.iterations < case.limit for run in runs)
+        mixed = all(1 < bin(mask).count("1") < 15 for mask in masks)
+        if mixed and shorter and min(smallest) < scale:
+            case.batches.append((seed_base, scale, 2))
+            case.replay_scales = scales
+            case.replays = [(frame_seed(seed_base, f), results[f].signature) for f in range(2)]
+            case.notes.append(f"pair found after {attempt + 1} draws")
+            return case
+    raise RuntimeError("replay: no pair found")
+
+
+MAKERS = {
+    "workload": make_workload,
+    "capture": make_capture,
+    "early": make_early,
+    "short1": lambda code: make_short(code, "short1", 1),
+    "short2": lambda code: make_short(code, "short2", 2),
+    "short3": lambda code: make_short(code, "short3", 3),
+    "replay": make_replay,
+    "backpressure": make_backpressure,
+    "traffic": make_traffic,
+}
+
+
+# REPORT
+
+def summary(case, expected):
+    lines = [f"{case.name}: ITER_LIMIT {case.limit}, EARLY_STOP {case.early_stop}, OFFSET {case.offset}"]
+    for seed_base, scale, frames in case.batches:
+        lines.append(f"  batch seed {seed_base:#018x} scale {scale} frames {frames}")
+    if case.replay_scales:
+        lines.append(f"  replay scales {case.replay_scales}")
+    for (seed, sig), mask, cycles in zip(case.replays, expected.replay_masks, expected.replay_cycles):
+        lines.append(f"  replay seed {seed:#018x} signature {sig:#010x} mask {mask:#06x} cycles {cycles}")
+    collisions = "depends on tile" if expected.collisions == ALL_ONES else expected.collisions
+    lines.append(f"  decoded {expected.decoded} captured {expected.captured} records {len(expected.records)} "
+                 f"collisions {collisions} batch frame cycles {expected.batch_cycles}")
+    lines.extend(f"  {note}" for note in case.notes)
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("names", nargs="*", default=list(MAKERS))
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    start = time.time()
+    base, cycles = choose_base()
+    code = model.Code(base)
+    print(f"base matrix: {NULL_ENTRIES} null entries, {cycles} 4-cycles, {time.time() - start:.1f} s")
+    for layer in range(model.LAYERS):
+        row = " ".join("--" if not code.valid(layer, j) else f"{code.shift(layer, j):2d}" for j in range(model.COLUMNS))
+        print(f"  layer {layer}: {row}")
+
+    for name in args.names:
+        start = time.time()
+        case = MAKERS[name](code)
+        expected = expect(case, code)
+        write_case(os.path.join(args.out, f"{name}.hex"), case_words(case, code, expected))
+        print(summary(case, expected))
+        print(f"  generated in {time.time() - start:.1f} s", flush=True)
+
+
+if __name__ == "__main__":
+    main()
