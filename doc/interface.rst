@@ -170,13 +170,13 @@ changes nothing yet. A write to the high word writes the whole entry, with the l
 A read of either word reads the memory.
 
 A broadcast write is checked and refused exactly as a single-tile write, and is complete when all eight tiles have
-taken it.
+answered it.
 
 Tile registers
 --------------
 
 Offsets are from k x 0x2000 (or 0x10000 for the broadcast image). All registers are 32 bits, unused bits read zero
-and are ignored on write. Counters are 32 bits and wrap. Every register returns to its reset value on a core reset.
+and are ignored on write, and a refused value is judged on its field alone. Counters are 32 bits and wrap. Every register returns to its reset value on a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +290,7 @@ Spine registers
    * - 0x10004
      - STATUS
      - R
-     - 0
+     - 0x10000
      - [3:0] replay requests queued, [15:8] tiles able to take a job, [16] dispatch idle (no replay queued and FRAMES_LEFT zero or run clear)
    * - 0x10008
      - SEED_BASE_LO
@@ -306,7 +306,7 @@ Spine registers
      - FRAMES_LEFT
      - R/W
      - 0
-     - a write sets the number of new frames to dispatch and restarts the frame number at 0; a read gives the frames still to dispatch
+     - 32 bits. A write sets the number of new frames to dispatch and restarts the frame number at 0; a read gives the frames still to dispatch
    * - 0x10014
      - DECODE_SCALE
      - R/W
@@ -487,5 +487,6 @@ scan_out, which go straight to their loads.
   and waits for its response. Every request, read or write, gets exactly one response: cfg_rvalid high for one cycle,
   with cfg_rdata for a read and zero for a write. The tile does not check values or addresses: the spine refuses bad
   accesses before they reach it. Capture writes and table updates go ahead of register accesses to the same memory.
-- **rec**: valid/ready stream. rec_valid stays high with rec_data and rec_last unchanged until rec_ready is seen.
+- **rec**: valid/ready stream. A word moves in a cycle with rec_valid and rec_ready both high at the ports, and rec_valid
+  stays high with rec_data and rec_last unchanged until then.
   Records are sent whole and in the order they were written. A record's slot is free again once its last word is sent.

@@ -55,3 +55,123 @@ are zero.
 
 Batches run one after another: the next starts once every frame of the one before has finished. Replay jobs are pushed
 after the last batch has finished.
+
+Testbench
+---------
+
+The testbench is tse_strip_tb in tb/, written in Verilog for Verilator's timing mode, with the strip as dut. Two parts
+sit beside the top:
+
+- tse_ahb_master drives the AHB-Lite port. One process runs a list of transfers, pipelined as AHB-Lite allows: NONSEQ,
+  SEQ, IDLE and BUSY, transfers with ahb_hsel low to another slave that inserts its own wait states, and a transfer
+  cancelled in the first cycle of an ERROR. It checks every response: wait states with OKAY, the two-cycle ERROR, and a
+  zero-wait OKAY for IDLE and BUSY.
+- tse_log_monitor drives log_ready and checks the log port. log_valid and log_data must hold until the beat is taken,
+  every record must start with a header carrying the marker, kind, tile and a length that fits the kind, word 0 of the
+  record must agree with its header, log_valid must be low throughout a core reset, and the first beat after the reset
+  must be a header. Whole records go to the scoreboard.
+
+clk_core takes its period from +period_ns and clk_ahb runs at 2.5 ns from an unrelated phase. Every clock edge is placed
+from the running sum of half periods, so the rounding to 1 ps moves no edge by more than 1 ps and the mean period is
+exact, which the throughput figure needs. The bench drives its inputs 100 ps after the rising edge and samples the
+strip's outputs at the falling edge, so no result depends on the order in which the simulator runs processes at an edge.
+rst_ahb_n is released at that drive point, just after a clk_ahb edge.
+
+Each record is matched against the case file's expected records of the same kind and seed, word by word, with the tile
+field masked. The tile field must be the one that the dispatch rule gives the job where the rule fixes it, and must
+otherwise be in range. The rule fixes the first eight frames of a batch while the round-robin pointer is known, that is
+after reset and after batches of at most eight frames, and the first eight replay jobs after such batches. A capture
+record's signature must also be the CRC-32 of its own maps. Capture records feed a model of each tile's occurrence table
+and collision counter, tile by tile in arrival order, which is compared with COLLISIONS and with the tables read through
+AHB (both words of every valid entry, and the high word of all 256 entries in the capture run).
+
+At the end of each case the bench checks that every expected record arrived once, the frame and replay counters summed
+over the tiles and against the records of each tile, CAPTURE_CYCLES and TABLE_CYCLES of every tile that captured,
+REPLAY_CYCLES of each tile against its last replay job, RECORDS_LOGGED and an idle STATUS. After each batch, FRAME_CYCLES
+of every tile that ran a frame is checked against the batch's figure where the case gives one, and always against
+T_load + 168 x (1 to ITER_LIMIT), with T_load taken from word 28.
+
+Every run has a watchdog on simulated time, and an AHB access fails after 4,000 clk_ahb cycles without a response. The
+first failed check prints BENCH FAIL with the expected and seen values and the core cycle, and ends the run. With
++keep_going the run continues and closes with the number of failed checks.
+
+Runs
+----
+
+A run is chosen with +test=NAME. The nine runs take about 8 s of CPU time together, the longest about 2 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case files
+     - Checks
+   * - workload
+     - workload
+     - All eight tiles, back-to-back frames at ten iterations with early stop off and log_ready always high. Every
+       record, FRAME_CYCLES of every tile polled during the run, consecutive records of a tile exactly one frame period
+       apart after its first, CAPTURE_CYCLES and TABLE_CYCLES. Prints FIGURE mframes_per_s, the frames finished by the
+       eight tiles per microsecond from the record arrival times, which must reach 4.4.
+   * - capture
+     - capture
+     - One frame a batch, so that fills, hits and collisions land on known tiles. Table contents and COLLISIONS of every
+       tile, TABLE_CYCLES, with random log_ready.
+   * - early
+     - early
+     - Frames that stop at iterations 1, 3, 7 and 10: FRAME_CYCLES of each frame, FRAMES_DECODED, and no record.
+   * - short
+     - short1, short2, short3
+     - Captures at limits 1, 2 and 3, with a core reset between the files, then a replay of each on another tile: the
+       replay result records and REPLAY_CYCLES.
+   * - replay
+     - replay
+     - Replay over 16 scales: the smallest matching scale, the match mask and REPLAY_CYCLES.
+   * - ahb
+     - none
+     - Reset value of every register of every tile and of the spine, and of table entries at both ends of both banks.
+       Read and write of every R/W register, per tile and by broadcast. The table's held low word and its high word, and
+       the same row of the other bank. Every ERROR case of the interface note. A full replay queue: 24 jobs of 16
+       one-iteration frames on the reset (null) base matrix, 8 of them queued, the 25th push refused, and their 24 result
+       records. IDLE and BUSY transfers, back-to-back transfers, ERROR inside a sequence with and without a cancelled
+       transfer, and another slave's wait states.
+   * - backpressure
+     - backpressure
+     - log_ready low from the start until the tiles stop. STATUS must show 25 slots in use on every tile with a job
+       waiting, with no record taken. log_ready then comes in bursts, and every record must arrive once.
+   * - ahb_reset
+     - traffic
+     - 24 AHB resets during decoding, in writes and in reads, after odd and even numbers of accesses, 0 to 11 cycles
+       into the access. ahb_hreadyout high through each reset, a transfer in the first cycle after each, registers
+       holding what the completed writes wrote. Replay requests pushed just before an idle AHB reset, at both phases of
+       the crossing's toggles, must run once. Every record must arrive.
+   * - core_reset
+     - traffic
+     - Core resets during a pending write and through back-to-back traffic: ERROR for the pending access and every later
+       one. A core reset during decoding with a record held half sent: log_valid low, the first beat after it a header,
+       junk table entries and the held table word gone, tile and spine registers at their reset values, and an access in
+       the first cycle after release done or refused whole. The case then runs again from the start.
+
+Coverage points
+---------------
+
+We aimed the runs at these points:
+
+- every register address and field, both banks of the table, every cause of an ERROR response, and broadcast writes
+  refused as a single-tile write would be;
+- the AHB-Lite pipeline: an address phase waiting behind a data phase, wait states from another slave, a transfer
+  cancelled after ERROR, IDLE and BUSY with ahb_hsel high;
+- iteration limits 1, 2, 3, 4 and 10, early stop at iterations 1, 3, 7 and 10, replay lists of 1, 2 and 16 scales,
+  table fill, hit and collision on the same tile;
+- back-to-back frames on all tiles, a full capture buffer, a full replay queue, and log_ready always high, random, in
+  bursts, held low and held low inside a record;
+- each reset alone during traffic, at both phases of the crossing's toggles and at several points of an access, and a
+  transfer in the first cycle after each reset.
+
+The bench does not check the following:
+
+- replay requests queued while new frames wait for dispatch, so the replays-first order is not exercised;
+- BASE or REPLAY_SCALE changed while a job runs, whose result is not defined;
+- the tile of a frame beyond the first eight of a batch, which depends on timing;
+- capture buffer contents read through AHB, other than that the reads complete;
+- counter wrap, the occurrence count at its largest value, and a lane count other than the one built;
+- scan shift and test mode, which stay at 0, and unknown values, which the two-state simulator cannot show.

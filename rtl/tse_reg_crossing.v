@@ -1,0 +1,172 @@
+// Register access crossing between clk_ahb and clk_core by request and acknowledge toggles.
+module tse_reg_crossing (
+  // AHB half
+  input         clk_ahb,
+  input         ahb_reset_ahb_n,     // rst_ahb_n seen in clk_ahb
+  input         core_reset_ahb_n,    // rst_core_n seen in clk_ahb
+  input         request_valid,
+  input         request_write,
+  input  [14:0] request_address,     // word address
+  input  [31:0] request_wdata,
+  output        request_ready,
+  output        response_valid,
+  output        response_error,
+  output [31:0] response_rdata,
+
+  // Core half
+  input         clk_core,
+  input         core_reset_n,        // rst_core_n seen in clk_core
+  input         ahb_reset_core_n,    // rst_ahb_n seen in clk_core
+  output        access_valid,
+  output        access_write,
+  output [14:0] access_address,
+  output [31:0] access_wdata,
+  input         access_done,
+  input         access_error,
+  input  [31:0] access_rdata
+);
+
+  // AHB HALF
+
+  wire ahb_half_reset_n = ahb_reset_ahb_n & core_reset_ahb_n;
+
+  reg         request_toggle;
+  reg         waiting;
+  reg         request_write_held;
+  reg  [14:0] request_address_held;
+  reg  [31:0] request_wdata_held;
+  reg         response_pulse;
+  reg         response_error_held;
+  reg  [31:0] response_rdata_held;
+  wire        acknowledge_synced;
+  wire        acknowledge_toggle;    // from the core half
+  wire        core_error;            // from the core half
+  wire [31:0] core_rdata;            // from the core half
+
+  tse_sync_2ff u_acknowledge_sync (
+    .clk (clk_ahb),
+    .d   (acknowledge_toggle),
+    .q   (acknowledge_synced)
+  );
+
+  // A stale acknowledge left by a short reset holds off the next request until it settles
+  wire toggles_equal = request_toggle == acknowledge_synced;
+  wire arrival       = waiting & toggles_equal;
+
+  assign request_ready = ahb_half_reset_n & ~waiting & toggles_equal;
+
+  always @(posedge clk_ahb)
+    if (!ahb_half_reset_n) begin
+      request_toggle <= 1'b0;
+      waiting        <= 1'b0;
+      response_pulse <= 1'b0;
+    end else begin
+      response_pulse <= arrival;
+      if (request_valid & request_ready) begin
+        request_toggle <= ~request_toggle;
+        waiting        <= 1'b1;
+      end else if (arrival) begin
+        waiting <= 1'b0;
+      end
+    end
+
+  // Held until the acknowledge returns
+  always @(posedge clk_ahb)
+    if (request_valid & request_ready) begin
+      request_write_held   <= request_write;
+      request_address_held <= request_address;
+      request_wdata_held   <= request_wdata;
+    end
+
+  // Result taken from the core half once its acknowledge is through the synchronizer
+  always @(posedge clk_ahb)
+    if (arrival) begin
+      response_error_held <= core_error;
+      response_rdata_held <= core_rdata;
+    end
+
+  assign response_valid = response_pulse;
+  assign response_error = response_error_held;
+  assign response_rdata = response_rdata_held;
+
+  // CORE HALF
+
+  wire core_half_reset_n = core_reset_n & ahb_reset_core_n;
+
+  reg        request_seen;
+  reg        armed;
+  reg        busy;
+  reg        reply;
+  reg        acknowledge;
+  reg        access_pulse;
+  reg        access_write_held;
+  reg [14:0] access_address_held;
+  reg [31:0] access_wdata_held;
+  reg        core_error_held;
+  reg [31:0] core_rdata_held;
+  wire       request_synced;
+
+  tse_sync_2ff u_request_sync (
+    .clk (clk_core),
+    .d   (request_toggle),
+    .q   (request_synced)
+  );
+
+  // Armed is cleared by the half's reset and set once the request toggle is seen low. It keeps
+  // requests from starting an access during the reset, and after a short core reset keeps a
+  // toggle that the AHB half has not yet cleared from being taken for a new request.
+  wire new_request = armed & ~busy & (request_synced != request_seen);
+
+  always @(posedge clk_core)
+    if (!core_half_reset_n) begin
+      request_seen <= 1'b0;
+      armed        <= 1'b0;
+      reply        <= 1'b0;
+      acknowledge  <= 1'b0;
+    end else begin
+      if (!request_synced)
+        armed <= 1'b1;
+      if (new_request) begin
+        request_seen <= request_synced;
+        reply        <= 1'b1;
+      end else if (access_done & reply) begin
+        reply       <= 1'b0;
+        acknowledge <= ~acknowledge;
+      end
+    end
+
+  // Only the core reset ends an access. An AHB reset lets it finish and drops its reply.
+  always @(posedge clk_core)
+    if (!core_reset_n) begin
+      busy         <= 1'b0;
+      access_pulse <= 1'b0;
+    end else begin
+      access_pulse <= new_request;
+      if (new_request)
+        busy <= 1'b1;
+      else if (access_done)
+        busy <= 1'b0;
+    end
+
+  always @(posedge clk_core)
+    if (new_request) begin
+      access_write_held   <= request_write_held;
+      access_address_held <= request_address_held;
+      access_wdata_held   <= request_wdata_held;
+    end
+
+  always @(posedge clk_core)
+    if (access_done & reply) begin
+      core_error_held <= access_error;
+      core_rdata_held <= access_rdata;
+    end
+
+  assign acknowledge_toggle = acknowledge;
+  assign core_error         = core_error_held;
+  assign core_rdata         = core_rdata_held;
+  assign access_valid       = access_pulse;
+  assign access_write       = access_write_held;
+  assign access_address     = access_address_held;
+  assign access_wdata       = access_wdata_held;
+
+endmodule
