@@ -202,7 +202,7 @@ class RecordTest(unittest.TestCase):
         self.assertEqual(model.frame_cycles(10), 1936)
         self.assertEqual(model.frame_cycles(10, 5), 205 + 1680)
         self.assertEqual(model.frame_cycles(10, 6), 171 + 1680)
-        self.assertEqual(model.replay_cycles([1936, 1768]), 1936 + 1768 + 103)
+        self.assertEqual(model.replay_cycles([1936, 1768]), 1936 + 1768 + 105)
 
 
 if __name__ == "__main__":

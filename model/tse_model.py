@@ -23,9 +23,10 @@ LAYER_CYCLES = 42
 ITERATION_CYCLES = LAYERS * LAYER_CYCLES
 HISTORY_READ_START = 32
 HISTORY_READ_CYCLES = 64
-CAPTURE_CYCLES = 99
+CAPTURE_CYCLES = 101
 TABLE_CYCLES = 3
-REPLAY_HEADER = 103
+REPLAY_HEADER = 105
+LIMIT_OUTCOME = 99
 
 # RECORDS AND BUFFERS
 RECORD_WORDS = 20
@@ -564,7 +565,7 @@ class TileTimeline:
                 return free
         return None
 
-    def run_decode(self, iterations, captured, available=0):
+    def run_decode(self, iterations, captured, available=0, stopped=True):
         start = self._reserve(max(self.time, available))
         if start is None:
             self.stalled = True
@@ -579,9 +580,12 @@ class TileTimeline:
             timing.table_read = end + CAPTURE_CYCLES
             timing.table_write = end + CAPTURE_CYCLES + TABLE_CYCLES - 1
             self.free_at[slot] = self.drain(timing.header_write, RECORD_WORDS)
-        else:
+        elif stopped:
             # The finishing frame still counts at its end cycle, so the slot is free from the cycle after.
             self.free_at[slot] = end + 1
+        else:
+            # A frame decoded at its limit is known only once its unsatisfied-check map is complete.
+            self.free_at[slot] = end + LIMIT_OUTCOME + 1
         self.time = end
         self.jobs.append(timing)
         return timing
