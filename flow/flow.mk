@@ -1,6 +1,3 @@
-# Physical flow: OpenROAD-flow-scripts driven from the repository root, on a
-# run-time copy of the ASAP7 platform. Included from the top Makefile.
-
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_BUILD    := build/flow
 PLATFORM_COPY := build/platform/asap7
@@ -15,12 +12,12 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME
 TILE_WORK  ?= $(FLOW_BUILD)/tile
 STRIP_WORK ?= $(FLOW_BUILD)/strip
 TILE_ORFS  = $(ORFS) DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(abspath $(TILE_WORK)) $(FLOW_OPTIONS)
-STRIP_ORFS = $(ORFS) DESIGN_CONFIG=flow/strip/config.mk WORK_HOME=$(abspath $(STRIP_WORK)) $(FLOW_OPTIONS)
+STRIP_ORFS = $(ORFS) DESIGN_CONFIG=flow/strip/config.mk WORK_HOME=$(abspath $(STRIP_WORK)) TILE_VIEWS=$(abspath $(TILE_WORK))/views $(FLOW_OPTIONS)
 TILE_RESULTS  = $(TILE_WORK)/results/asap7/tile/base
 STRIP_RESULTS = $(STRIP_WORK)/results/asap7/strip/base
 
 .PHONY: flow-platform flow-platform-check
-.PHONY: tile-synth tile-floorplan tile-place tile-gp tile-cts tile-route tile-final tile-views
+.PHONY: tile-synth tile-floorplan tile-place tile-gp tile-cts tile-route tile-final tile-abstract tile-views tile-lanes
 .PHONY: strip-synth strip-floorplan strip-place strip-cts strip-route strip-final strip-views
 .PHONY: ci-flow floorplan-check floorplan-check-fails flow-clean
 
@@ -38,7 +35,11 @@ flow-platform-check: flow-platform
 	    synth > $(FLOW_BUILD)/withdrawn.log 2>&1; then \
 	  echo "FAIL: a netlist with fakeram_256x64 was built"; exit 1; fi
 	grep -E "ERROR.*fakeram_256x64|fakeram_256x64.*not found" $(FLOW_BUILD)/withdrawn.log
-	@echo "PASS: the build refuses fakeram_256x64"
+	rm -rf $(FLOW_BUILD)/withdrawn-kit
+	$(ORFS) DESIGN_CONFIG=tests/cases/withdrawn_macro.mk WORK_HOME=$(abspath $(FLOW_BUILD)/withdrawn-kit) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 synth > $(FLOW_BUILD)/withdrawn-kit.log 2>&1 || \
+	  { echo "FAIL: the netlist does not build on the installed kit either"; exit 1; }
+	@echo "PASS: the build refuses fakeram_256x64, which the installed kit would take"
 
 # TILE
 tile-synth: flow-platform
@@ -62,8 +63,28 @@ tile-route: tile-cts
 tile-final: tile-route
 	$(TILE_ORFS) finish
 
+# The strip reads the tile through its abstract. TILE_ABSTRACT_SOURCE picks
+# the stage it is written from (3_place until the tile is routed).
+TILE_ABSTRACT_SOURCE ?= 6_final
+TILE_VIEWS_DIR = $(abspath $(TILE_WORK))/views
+
+tile-abstract:
+	for corner in slow fast typical; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
+	    ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) VIEWS_DIR=$(TILE_VIEWS_DIR) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
 tile-views: tile-final
-	$(TILE_ORFS) generate_abstract
+	$(MAKE) -f flow/flow.mk tile-abstract TILE_ABSTRACT_SOURCE=6_final
+
+# Cell counts per unit at each accepted lane count, from scratch runs that
+# keep the hierarchy and set NOISE_LANES by chparam (VERILOG_TOP_PARAMS)
+tile-lanes: flow-platform
+	for lanes in 4 5 6; do \
+	  $(ORFS) DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(abspath $(FLOW_BUILD))/lanes-$$lanes \
+	    SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 VERILOG_TOP_PARAMS="NOISE_LANES $$lanes" synth || exit 1; \
+	  echo "NOISE_LANES $$lanes: $(FLOW_BUILD)/lanes-$$lanes/reports/asap7/tile/base/synth_stat.txt"; \
+	done
 
 # STRIP
 strip-synth: flow-platform
@@ -85,7 +106,52 @@ strip-final: strip-route
 	$(STRIP_ORFS) finish
 
 strip-views: strip-final
-	$(STRIP_ORFS) generate_abstract
+	for corner in slow fast typical; do \
+	  $(STRIP_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
+	    ABSTRACT_SOURCE=6_final VIEWS_DIR=$(abspath $(STRIP_WORK))/views RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+# FLOORPLAN AND SCAN TARGETS
+TILE_REPORTS  = $(TILE_WORK)/reports/asap7/tile/base
+CHECK_FLOORPLAN = openroad -no_init -exit scripts/check_floorplan.tcl
+
+floorplan-check:
+	CHECK_LEVEL=tile CHECK_DB=$(TILE_RESULTS)/3_place.odb CHECK_SETTINGS=flow/tile/config.mk \
+	  CHECK_SIZING=$(TILE_REPORTS)/floorplan_sizing.rpt $(CHECK_FLOORPLAN)
+	if [ -f $(STRIP_RESULTS)/3_place.odb ]; then \
+	  CHECK_LEVEL=strip CHECK_DB=$(STRIP_RESULTS)/3_place.odb CHECK_SETTINGS=flow/strip/config.mk \
+	    CHECK_SIZING=none $(CHECK_FLOORPLAN) || exit 1; \
+	else echo "check_floorplan: no placed strip yet"; fi
+
+# The check must fail on the placed tile with one macro turned to R180
+floorplan-check-fails:
+	mkdir -p $(FLOW_BUILD)/check
+	GOOD_DB=$(TILE_RESULTS)/3_place.odb BAD_DB=$(FLOW_BUILD)/check/tile_r180.odb \
+	  openroad -no_init -exit tests/cases/macro_r180.tcl
+	if CHECK_LEVEL=tile CHECK_DB=$(FLOW_BUILD)/check/tile_r180.odb CHECK_SETTINGS=flow/tile/config.mk \
+	    CHECK_SIZING=$(TILE_REPORTS)/floorplan_sizing.rpt $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check/r180.log 2>&1; then \
+	  echo "FAIL: check_floorplan passed a macro in R180"; exit 1; fi
+	grep "FAIL: macro .* is R180" $(FLOW_BUILD)/check/r180.log
+	@echo "PASS: check_floorplan refuses a macro in R180"
+
+# CI
+# The tile through placement in a fresh work area, the tools' own reports on
+# it in every mode, and the floorplan and scan check.
+CI_WORK = $(FLOW_BUILD)/ci-tile
+CI_RESULTS = $(CI_WORK)/results/asap7/tile/base
+CI_ORFS = $(ORFS) DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(abspath $(CI_WORK)) $(FLOW_OPTIONS)
+
+ci-flow: flow-platform
+	rm -rf $(CI_WORK)
+	$(CI_ORFS) place
+	for mode in func shift flow; do \
+	  sdc=constraints/tile_$$mode.sdc; [ $$mode = flow ] && sdc=constraints/tile.sdc; \
+	  $(CI_ORFS) run RUN_SCRIPT=flow/common/ci_reports.tcl CI_MODE=$$mode CI_SDC=$$sdc \
+	    CI_DB=$(abspath $(CI_RESULTS))/3_place.odb CI_REPORTS=$(abspath $(CI_WORK))/ci RUN_LOG_NAME_STEM=ci_$$mode \
+	    > $(CI_WORK)/ci_$$mode.log 2>&1 || { echo "ci-flow: the $$mode report run failed"; tail -20 $(CI_WORK)/ci_$$mode.log; exit 1; }; \
+	done
+	tclsh flow/common/ci_verdict.tcl $(CI_WORK)/ci func shift flow
+	$(MAKE) -f flow/flow.mk floorplan-check TILE_WORK=$(CI_WORK) STRIP_WORK=$(FLOW_BUILD)/none
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/tile $(FLOW_BUILD)/strip $(FLOW_BUILD)/withdrawn $(PLATFORM_COPY)

@@ -1,10 +1,22 @@
 include = "signoff/strip.limits.toml"
 design = "designs/strip.json"
 
+[vars]
+tile_views = "build/flow/tile/views"
+tile_gds = "build/flow/tile/results/asap7/tile/base/6_final.gds"
+
 [files]
-synth = "build/strip/synth/1_2_yosys.v"
-odb = "build/strip/final/6_final.odb"
-gds = "build/strip/final/6_final.gds"
+synth = "build/flow/strip/results/asap7/strip/base/1_2_yosys.v"
+odb = "build/flow/strip/results/asap7/strip/base/6_final.odb"
+gds = "build/flow/strip/results/asap7/strip/base/6_final.gds"
+
+# Ports that the specification gives no budget (resets, scan and test control): a third of the period outside.
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 33.3]
+output_pct = [0, 33.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
 
 [[mode]]
 name = "func"
@@ -16,9 +28,9 @@ sdc = ["constraints/strip_shift.sdc"]
 
 [[macro]]
 name = "tse_tile"
-lef = "build/tile/views/tse_tile.lef"
-gds = "build/tile/final/6_final.gds"
-lib = { slow = "build/tile/views/tse_tile_slow.lib", typical = "build/tile/views/tse_tile_typical.lib", fast = "build/tile/views/tse_tile_fast.lib" }
+lef = "$tile_views/tse_tile.lef"
+gds = "$tile_gds"
+lib = { slow = "$tile_views/tse_tile_slow.lib", typical = "$tile_views/tse_tile_typical.lib", fast = "$tile_views/tse_tile_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"

@@ -2,9 +2,18 @@ include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 
 [files]
-synth = "build/tile/synth/1_2_yosys.v"
-odb = "build/tile/final/6_final.odb"
-gds = "build/tile/final/6_final.gds"
+synth = "build/flow/tile/results/asap7/tile/base/1_2_yosys.v"
+odb = "build/flow/tile/results/asap7/tile/base/6_final.odb"
+gds = "build/flow/tile/results/asap7/tile/base/6_final.gds"
+
+# Tile port budgets: a third of the period outside the tile, since the band registers every tile port next to the
+# tile and the tile registers its own.
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 33.3]
+output_pct = [0, 33.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
 
 [[mode]]
 name = "func"

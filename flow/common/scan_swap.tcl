@@ -24,7 +24,7 @@ set others {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} $master_name -> drive vt]} {
-        if {[[$inst getMaster] isSequential]} { dict incr others $master_name }
+        if {[regexp {^(DFF|SDF|DHL|DLL)} $master_name]} { dict incr others $master_name }
         continue
     }
     set name [$inst getName]

@@ -6,7 +6,7 @@ TILE_DIR   = flow/tile
 COMMON_DIR = flow/common
 
 # DESIGN
-TILE_RTL ?= $(sort $(wildcard rtl/*.v))
+TILE_RTL ?= $(sort $(wildcard rtl/*.v rtl/*/*.v))
 export VERILOG_FILES = $(TILE_RTL)
 export SDC_FILE      = constraints/tile.sdc
 export TSE_SDC       = $(abspath constraints/tile.sdc)
@@ -24,6 +24,7 @@ export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 # The stock adder map and ABC pass are slow at this size on ASAP7, so the
@@ -34,7 +35,16 @@ export ABC_AREA              = 0
 export ABC_CLOCK_PERIOD_IN_PS = 937
 export SYNTH_HIERARCHICAL    = 0
 
+# Each noise lane's inverse-CDF table (256 x 20) is a ROM, which synthesis
+# maps to logic. Register files and SRAMs are macros, so no larger array is
+# ever inferred.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
 # FLOORPLAN
+# Synthesis buffers are removed at the floorplan, with no timing repair
+# there: without wires it only chases logic depth that repair cannot fix.
+export REMOVE_ABC_BUFFERS  = 1
+
 # The die is sized in the PRE_FLOORPLAN hook from the synthesized netlist at
 # the starting utilization, with the height fixed by the strip.
 export TILE_UTILIZATION  = 52
@@ -54,13 +64,16 @@ export IO_PLACER_V         = M5
 # PLACEMENT
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
-export SCAN_CHAINS           = 8
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
+export SCAN_CHAINS           = clk_core {0 1 2 3 4 5 6 7}
 
 # CLOCK TREE
 export PRE_CTS_TCL            = $(COMMON_DIR)/memory_clock.tcl
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MEMORY_CLOCK_TAP_LEVEL = 2
+# Hold is repaired 15 ps past zero, because flat timing across the levels
+# reads a few ps worse inside the tile than the tile alone.
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 

@@ -41,3 +41,11 @@ set ::env(CORE_AREA) [list $margin $margin [expr {$die_width - $margin}] [expr {
 puts [format "Tile sizing: cells %.1f um2 (%d flops, %.1f um2 for scan), macros %.1f um2, core %.1f um2 at %.0f%%" \
     $cell_area $flop_count $scan_growth $macro_area $core_area [expr {$utilization * 100}]]
 puts "Tile die $die_width x $die_height um, core area $::env(CORE_AREA)"
+
+set sizing [open $::env(REPORTS_DIR)/floorplan_sizing.rpt w]
+puts $sizing "utilization_pct $::env(TILE_UTILIZATION)"
+puts $sizing "cell_area_um2 $cell_area"
+puts $sizing "scan_growth_um2 $scan_growth"
+puts $sizing "macro_area_um2 $macro_area"
+puts $sizing "die_um $die_width $die_height"
+close $sizing

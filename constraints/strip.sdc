@@ -1,0 +1,129 @@
+# The mode comes from tse_mode (strip_func.sdc, strip_shift.sdc) or from
+# signoff's SIGNOFF_MODE. With neither, as in the implementation flow, clocks
+# are functional and scan_en and test_mode stay free, so shift paths get
+# their hold repair along with the functional ones.
+if {![info exists tse_mode]} {
+    set tse_mode flow
+    if {[info exists ::env(SIGNOFF_MODE)]} { set tse_mode $::env(SIGNOFF_MODE) }
+}
+
+# CLOCKS
+# clk_ahb is asynchronous to clk_core. In shift mode the tester drives both
+# at 10 ns.
+set core_period 937.2
+set ahb_period 2500.0
+if {$tse_mode eq "shift"} {
+    set core_period 10000.0
+    set ahb_period 10000.0
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_ahb -period $ahb_period [get_ports clk_ahb]
+set_clock_uncertainty -setup 28 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+set_clock_uncertainty -setup 75 [get_clocks clk_ahb]
+set_clock_uncertainty -hold 8 [get_clocks clk_ahb]
+
+# MODE
+# Functional mode holds the scan controls low, shift mode holds them high.
+if {$tse_mode eq "func"} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$tse_mode eq "shift"} {
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+} else {
+    # The flow leaves the scan controls free, so that the shift paths get
+    # their hold repair. The controls change only between shift and capture,
+    # at the tester's 10 ns, so their own paths are bounded by that period.
+    set_max_delay 10000 -from [get_ports {scan_en test_mode}]
+}
+
+# DERATES
+# The tile views come from the slow and fast corners, with the memories'
+# typical-only arcs already derated inside them.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+# Views are written without a driving cell, which write_timing_model would
+# fold into every arc.
+if {![info exists tse_abstract]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set ahb_clock [at_mean_arrival clk_ahb]
+
+# AHB PORT
+# The host fabric takes 1.0 ns of the AHB cycle on each side. In shift mode
+# every port takes a third of its clock's period, as the test ports do.
+set ahb_outside 1000
+set log_outside 420
+if {$tse_mode eq "shift"} {
+    set ahb_outside [expr {$ahb_period / 3.0}]
+    set log_outside [expr {$core_period / 3.0}]
+}
+set ahb_inputs [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*]}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$ahb_clock -max $ahb_outside $ahb_inputs
+set_input_delay {*}$ahb_clock -min 0 $ahb_inputs
+set_output_delay {*}$ahb_clock -max $ahb_outside $ahb_outputs
+set_output_delay {*}$ahb_clock -min 0 $ahb_outputs
+
+# LOG PORT
+# The LPDDR5X controller shares clk_core and takes 420 ps each way.
+set log_inputs [get_ports log_ready]
+set log_outputs [get_ports {log_valid log_data[*]}]
+set_input_delay {*}$core_clock -max $log_outside $log_inputs
+set_input_delay {*}$core_clock -min 0 $log_inputs
+set_output_delay {*}$core_clock -max $log_outside $log_outputs
+set_output_delay {*}$core_clock -min 0 $log_outputs
+
+# TEST PORTS
+# The tester drives the scan controls and the chains from its own clock
+# edge, with a third of the period on the tester's side. Chain 67 holds the
+# clk_ahb flops of the spine, every other chain clk_core flops.
+set outside_core [expr {$core_period / 3.0}]
+set outside_ahb [expr {$ahb_period / 3.0}]
+set test_inputs [get_ports {scan_en test_mode}]
+set core_chains {}
+for {set chain 0} {$chain < 67} {incr chain} { lappend core_chains $chain }
+set core_scan_inputs [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
+set core_scan_outputs [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
+set ahb_scan_input [get_ports {scan_in[67]}]
+set ahb_scan_output [get_ports {scan_out[67]}]
+set_input_delay {*}$core_clock -max $outside_core $test_inputs
+set_input_delay {*}$core_clock -min 0 $test_inputs
+set_input_delay {*}$core_clock -max $outside_core $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max $outside_core $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$ahb_clock -max $outside_ahb $ahb_scan_input
+set_input_delay {*}$ahb_clock -min 0 $ahb_scan_input
+set_output_delay {*}$ahb_clock -max $outside_ahb $ahb_scan_output
+set_output_delay {*}$ahb_clock -min 0 $ahb_scan_output
+
+# RESETS
+# rst_core_n and rst_ahb_n are asynchronous and enter through the reset
+# synchronizers (or, in test mode, around them). Each is referred to the
+# clock of its own domain, then every path from it is bounded to one
+# clk_core period and carries no hold check, since the synchronizers take
+# the release two edges later in either domain.
+set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
+set_input_delay {*}$ahb_clock 0 [get_ports rst_ahb_n]
+set reset_ports [get_ports {rst_core_n rst_ahb_n}]
+set_max_delay -ignore_clock_latency $core_period -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# CLOCK CROSSING
+# Every path between clk_ahb and clk_core enters the other domain either at
+# a two-flop synchronizer or as request data held stable until the
+# synchronized toggle has been seen. Each is bounded to one clk_core period,
+# so the held data settles before the toggle can be taken, and has no hold
+# check, since the launch and capture edges are unrelated.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_ahb] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_ahb]
+set_false_path -hold -from [get_clocks clk_ahb] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ahb]

@@ -1,0 +1,2 @@
+set tse_mode func
+source constraints/strip.sdc

@@ -1,0 +1,2 @@
+set tse_mode shift
+source constraints/strip.sdc

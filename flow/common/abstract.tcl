@@ -1,0 +1,35 @@
+# VIEWS
+# One corner a session: with several corners loaded, write_timing_model
+# gives the fast view the slow clock-to-output and hides hold at the strip.
+# The SDC is read without its driving cell, which the model would otherwise
+# fold into every arc. Run with CORNERS set to the one corner, and
+# ABSTRACT_SOURCE naming the stage (3_place, 4_cts, 6_final).
+set view_corner $::env(CORNERS)
+set source $::env(ABSTRACT_SOURCE)
+set views $::env(VIEWS_DIR)
+set design $::env(DESIGN_NAME)
+file mkdir $views
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$source.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set stage [string index $source 0]
+if {$stage >= 4} { set ::clock_tree_built 1 }
+set tse_abstract 1
+read_sdc $::env(TSE_SDC)
+
+if {$stage >= 6 && [file exists $::env(RESULTS_DIR)/$source.spef]} {
+    read_spef $::env(RESULTS_DIR)/$source.spef
+} else {
+    estimate_parasitics -placement
+}
+if {$stage >= 4} { set_propagated_clock [all_clocks] }
+
+# The model holds the tile's own insertion delay, not the source latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$view_corner -cell_name $design $views/${design}_$view_corner.lib
+if {$view_corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}

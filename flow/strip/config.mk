@@ -1,0 +1,78 @@
+export DESIGN_NAME     = tse_strip
+export DESIGN_NICKNAME = strip
+export PLATFORM        = asap7
+
+STRIP_DIR  = flow/strip
+COMMON_DIR = flow/common
+
+# DESIGN
+# The tile is a hardened block: synthesis keeps it as a black box, and the
+# flow reads its abstract (LEF, and Liberty written one corner a session).
+STRIP_RTL  ?= $(sort $(wildcard rtl/*.v rtl/*/*.v))
+TILE_VIEWS ?= $(abspath build/flow/tile/views)
+export VERILOG_FILES    = $(STRIP_RTL)
+export SDC_FILE         = constraints/strip.sdc
+export TSE_SDC          = $(abspath constraints/strip.sdc)
+export SYNTH_BLACKBOXES = tse_tile
+export ADDITIONAL_LEFS  = $(TILE_VIEWS)/tse_tile.lef
+export ADDITIONAL_LIBS  = $(TILE_VIEWS)/tse_tile_slow.lib
+export GDS_ALLOW_EMPTY  = tse_tile
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/tse_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/tse_tile_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/tse_tile_typical.lib
+
+# SYNTHESIS
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 937
+export SYNTH_HIERARCHICAL     = 0
+
+# FLOORPLAN
+# Synthesis buffers are removed at the floorplan, with no timing repair
+# there: without wires it only chases logic depth that repair cannot fix.
+export REMOVE_ABC_BUFFERS  = 1
+
+# Eight tiles in a row above a 16.2 um spine band, 6.048 um channels and
+# 2.16 um end margins. The die is built from the tile's LEF size in the
+# PRE_FLOORPLAN hook. Rows exist only in the band.
+export STRIP_BAND_HEIGHT   = 16.2
+export STRIP_CHANNEL       = 6.048
+export STRIP_END_MARGIN    = 2.16
+export STRIP_NORTH_MARGIN  = 2.16
+export PRE_FLOORPLAN_TCL   = $(STRIP_DIR)/floorplan.tcl
+export FOOTPRINT_TCL       = $(STRIP_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
+export SCAN_SKIP_CELLS     = *_sync.stage1* *_sync.stage2*
+export MACRO_PLACEMENT_TCL = $(STRIP_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 0.54
+export TAPCELL_TCL         = $(STRIP_DIR)/tapcell.tcl
+export PDN_TCL             = $(STRIP_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
+export SCAN_CHAINS           = clk_core {64 65 66} clk_ahb {67}
+
+# CLOCK TREE
+export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired 15 ps past zero, as in the tile, since the tile's views
+# read its boundary a few ps better than flat timing does.
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,9 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+tile-synthesis-lanes-4,2026-12-22,tile,synthesis,,,,,,15900,100337
+tile-synthesis-lanes-5,2026-12-22,tile,synthesis,,,,,,17100,109633
+tile-synthesis-lanes-6,2026-12-22,tile,synthesis,,,,,,18000,116124
+tile-placement-1,2026-12-22,tile,placement,-392.0,-104456,-12.2,0.0985,,16823,97327
+strip-placement-1,2026-12-22,strip,placement,-454.9,-235325,14.6,0.0991,,3827,25532
+tile-placement-2,2026-12-22,tile,placement,-414.1,-106058,,0.0995,,16812,97277
+tile-cts-1,2026-12-22,tile,cts,-347.2,-93868,13.8,,,17737,105244
+tile-placement-3,2026-12-22,tile,placement,-153.2,-15029,-12.2,0.0990,,14997,80761
