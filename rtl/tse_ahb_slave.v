@@ -88,40 +88,46 @@ module tse_ahb_slave (
   wire decode_error = form_error_q | ~map_allowed | value_refused;
 
   // RESPONSE
+  reg [1:0] next_state;
+
+  always @(*) begin
+    next_state = state;
+    case (state)
+      READY:
+        if (transfer)
+          next_state = DECODE;
+      DECODE:
+        if (decode_error | core_in_reset)
+          next_state = ERROR;
+        else if (request_ready)
+          next_state = PENDING;
+      PENDING:
+        if (core_in_reset | (response_valid & response_error))
+          next_state = ERROR;
+        else if (response_valid)
+          next_state = READY;
+      ERROR:
+        next_state = READY;
+    endcase
+  end
+
   always @(posedge clk_ahb)
+    if (!rst_ahb_n)
+      state <= READY;
+    else
+      state <= next_state;
+
+  // OUTPUT REGISTERS
+  // rst_ahb_n sets and clears these two flops asynchronously, so that ahb_hreadyout is high from the moment the
+  // reset is asserted, as AMBA requires, and both ports still come straight from a register. rst_ahb_n is released
+  // synchronously to clk_ahb. ahb_hresp stays high in the cycle after ERROR, the second cycle of the response.
+  always @(posedge clk_ahb or negedge rst_ahb_n)
     if (!rst_ahb_n) begin
-      state       <= READY;
       hreadyout_q <= 1'b1;
       hresp_q     <= 1'b0;
     end else begin
-      case (state)
-        READY: begin
-          hresp_q <= 1'b0;
-          if (transfer) begin
-            state       <= DECODE;
-            hreadyout_q <= 1'b0;
-          end
-        end
-        DECODE:
-          if (decode_error | core_in_reset) begin
-            state   <= ERROR;
-            hresp_q <= 1'b1;
-          end else if (request_ready) begin
-            state <= PENDING;
-          end
-        PENDING:
-          if (core_in_reset | (response_valid & response_error)) begin
-            state   <= ERROR;
-            hresp_q <= 1'b1;
-          end else if (response_valid) begin
-            state       <= READY;
-            hreadyout_q <= 1'b1;
-          end
-        ERROR: begin
-          state       <= READY;
-          hreadyout_q <= 1'b1;
-        end
-      endcase
+      hreadyout_q <= next_state == READY;
+      hresp_q     <= (next_state == ERROR) | (state == ERROR);
     end
 
   assign request_valid   = (state == DECODE) & ~decode_error & ~core_in_reset;
@@ -129,9 +135,8 @@ module tse_ahb_slave (
   assign request_address = address_q;
   assign request_wdata   = ahb_hwdata;
 
-  // The outputs follow rst_ahb_n at once, ahead of the first clock edge of the reset
-  assign ahb_hreadyout = hreadyout_q | ~rst_ahb_n;
-  assign ahb_hresp     = hresp_q & rst_ahb_n;
+  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hresp     = hresp_q;
   assign ahb_hrdata    = response_rdata;
 
 endmodule

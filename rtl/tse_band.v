@@ -1,205 +1,183 @@
-// One side of the spine band: two register stages on every channel between the centre and four tiles.
+// Spine band: the register stages on every channel between the centre and each of the eight tiles.
 module tse_band (
   input          clk,
   input          rst_n,
 
   // CENTRE SIDE
-  input  [3:0]   job_valid,
+  input  [7:0]   job_valid,
   input          job_kind,
   input  [63:0]  job_seed,
   input  [15:0]  job_scale,
   input  [31:0]  job_signature,
-  output [3:0]   job_ready_seen,
+  output [7:0]   job_ready_seen,
 
-  input  [3:0]   cfg_valid,
+  input  [7:0]   cfg_valid,
   input          cfg_write,
   input  [10:0]  cfg_addr,
   input  [31:0]  cfg_wdata,
-  output [3:0]   cfg_ready_seen,
-  output [3:0]   cfg_rvalid_seen,
+  output [7:0]   cfg_ready_seen,
+  output [7:0]   cfg_rvalid_seen,
   output [31:0]  cfg_rdata_seen,
 
-  output [3:0]   rec_valid,
-  input  [3:0]   rec_ready,
-  output [3:0]   rec_last,
-  output [255:0] rec_data,
+  output [7:0]   rec_valid,
+  output [519:0] rec_word,           // last flag and word of each tile
+  input  [7:0]   rec_credit,
 
-  // TILE SIDE, in strip order
-  output [3:0]   tile_rst_n,
-  output [3:0]   tile_job_valid,
-  output [3:0]   tile_job_kind,
-  output [255:0] tile_job_seed,
-  output [63:0]  tile_job_scale,
-  output [127:0] tile_job_signature,
-  input  [3:0]   tile_job_ready,
-  output [3:0]   tile_cfg_valid,
-  output [3:0]   tile_cfg_write,
-  output [43:0]  tile_cfg_addr,
-  output [127:0] tile_cfg_wdata,
-  input  [3:0]   tile_cfg_ready,
-  input  [3:0]   tile_cfg_rvalid,
-  input  [127:0] tile_cfg_rdata,
-  input  [3:0]   tile_rec_valid,
-  output [3:0]   tile_rec_ready,
-  input  [3:0]   tile_rec_last,
-  input  [255:0] tile_rec_data
+  // TILE SIDE
+  output [7:0]   tile_rst_n,
+  output [7:0]   tile_job_valid,
+  output [7:0]   tile_job_kind,
+  output [511:0] tile_job_seed,
+  output [127:0] tile_job_scale,
+  output [255:0] tile_job_signature,
+  input  [7:0]   tile_job_ready,
+  output [7:0]   tile_cfg_valid,
+  output [7:0]   tile_cfg_write,
+  output [87:0]  tile_cfg_addr,
+  output [255:0] tile_cfg_wdata,
+  input  [7:0]   tile_cfg_ready,
+  input  [7:0]   tile_cfg_rvalid,
+  input  [255:0] tile_cfg_rdata,
+  input  [7:0]   tile_rec_valid,
+  output [7:0]   tile_rec_ready,
+  input  [7:0]   tile_rec_last,
+  input  [511:0] tile_rec_data
 );
 
-  // Stage 1 serves the side and stage 2 a pair of tiles (first pair: tiles 0 and 1 of the
-  // side, second pair: tiles 2 and 3). Outbound, stage 1 sits about 260 um out from the centre
-  // and stage 2 by its pair. Inbound, stage 1 sits by its tile and stage 2 halfway in. The
-  // shared stages of the two sides and pairs hold the same values and are kept from merging
-  // in synthesis, because each must sit by its own tiles.
+  // Register stages between the centre and every tile, on every channel. Stage s of tile k (g_tile[k].g_stage[s])
+  // is placed s/STAGES of the way from the centre to the tile's pins, so the last stage sits under the pins. Three
+  // keep each hop within 270 um on a strip of 1,550 um, and every tile has the same count, so all leave reset in
+  // the same cycle.
+  localparam STAGES = 3;
 
-  // RESET
-  reg reset_stage1;
-  reg reset_first;
-  reg reset_second;
+  // RESET SOURCE
+  // Its own register, so that the centre's reset tree does not also drive the first hop
+  reg reset_source;
 
-  (* keep *)
   always @(posedge clk)
-    reset_stage1 <= rst_n;
+    reset_source <= rst_n;
 
-  (* keep *)
-  always @(posedge clk)
-    reset_first <= reset_stage1;
+  wire [112:0] job_fields = {job_kind, job_seed, job_scale, job_signature};
+  wire [43:0]  cfg_fields = {cfg_write, cfg_addr, cfg_wdata};
 
-  (* keep *)
-  always @(posedge clk)
-    reset_second <= reset_stage1;
+  wire [255:0] cfg_rdata_tiles;
 
-  assign tile_rst_n = {reset_second, reset_second, reset_first, reset_first};
-
-  // JOB
-  reg [3:0]   job_valid_stage1;
-  reg [3:0]   job_valid_stage2;
-  reg [112:0] job_stage1;
-  reg [112:0] job_first;
-  reg [112:0] job_second;
-  reg [3:0]   job_ready_stage1;
-  reg [3:0]   job_ready_stage2;
-
-  always @(posedge clk) begin
-    job_valid_stage1 <= job_valid;
-    job_valid_stage2 <= job_valid_stage1;
-    job_ready_stage1 <= tile_job_ready;
-    job_ready_stage2 <= job_ready_stage1;
-  end
-
-  (* keep *)
-  always @(posedge clk)
-    job_stage1 <= {job_kind, job_seed, job_scale, job_signature};
-
-  (* keep *)
-  always @(posedge clk)
-    job_first <= job_stage1;
-
-  (* keep *)
-  always @(posedge clk)
-    job_second <= job_stage1;
-
-  assign job_ready_seen = job_ready_stage2;
-  assign tile_job_valid = job_valid_stage2;
-
-  assign tile_job_kind      = {job_second[112], job_second[112], job_first[112], job_first[112]};
-  assign tile_job_seed      = {job_second[111:48], job_second[111:48], job_first[111:48], job_first[111:48]};
-  assign tile_job_scale     = {job_second[47:32], job_second[47:32], job_first[47:32], job_first[47:32]};
-  assign tile_job_signature = {job_second[31:0], job_second[31:0], job_first[31:0], job_first[31:0]};
-
-  // CFG REQUEST
-  reg [3:0]  cfg_valid_stage1;
-  reg [3:0]  cfg_valid_stage2;
-  reg [43:0] cfg_stage1;
-  reg [43:0] cfg_first;
-  reg [43:0] cfg_second;
-
-  always @(posedge clk) begin
-    cfg_valid_stage1 <= cfg_valid;
-    cfg_valid_stage2 <= cfg_valid_stage1;
-  end
-
-  (* keep *)
-  always @(posedge clk)
-    cfg_stage1 <= {cfg_write, cfg_addr, cfg_wdata};
-
-  (* keep *)
-  always @(posedge clk)
-    cfg_first <= cfg_stage1;
-
-  (* keep *)
-  always @(posedge clk)
-    cfg_second <= cfg_stage1;
-
-  assign tile_cfg_valid = cfg_valid_stage2;
-  assign tile_cfg_write = {cfg_second[43], cfg_second[43], cfg_first[43], cfg_first[43]};
-  assign tile_cfg_addr  = {cfg_second[42:32], cfg_second[42:32], cfg_first[42:32], cfg_first[42:32]};
-  assign tile_cfg_wdata = {cfg_second[31:0], cfg_second[31:0], cfg_first[31:0], cfg_first[31:0]};
-
-  // CFG RESPONSE
-  // Read data is cleared outside its rvalid cycle so that the pairs and sides can be ORed
-  reg [3:0]   cfg_ready_stage1;
-  reg [3:0]   cfg_ready_stage2;
-  reg [3:0]   cfg_rvalid_stage1;
-  reg [3:0]   cfg_rvalid_stage2;
-  reg [127:0] cfg_rdata_stage1;
-  reg [31:0]  cfg_rdata_first;
-  reg [31:0]  cfg_rdata_second;
-
-  wire [127:0] rvalid_mask = {{32{tile_cfg_rvalid[3]}}, {32{tile_cfg_rvalid[2]}},
-                              {32{tile_cfg_rvalid[1]}}, {32{tile_cfg_rvalid[0]}}};
-
-  always @(posedge clk) begin
-    cfg_ready_stage1  <= tile_cfg_ready;
-    cfg_ready_stage2  <= cfg_ready_stage1;
-    cfg_rvalid_stage1 <= tile_cfg_rvalid;
-    cfg_rvalid_stage2 <= cfg_rvalid_stage1;
-    cfg_rdata_stage1  <= tile_cfg_rdata & rvalid_mask;
-    cfg_rdata_first   <= cfg_rdata_stage1[31:0] | cfg_rdata_stage1[63:32];
-    cfg_rdata_second  <= cfg_rdata_stage1[95:64] | cfg_rdata_stage1[127:96];
-  end
-
-  assign cfg_ready_seen  = cfg_ready_stage2;
-  assign cfg_rvalid_seen = cfg_rvalid_stage2;
-  assign cfg_rdata_seen  = cfg_rdata_first | cfg_rdata_second;
-
-  // RECORDS
   genvar k;
+  genvar s;
   generate
-    for (k = 0; k < 4; k = k + 1) begin : g_rec
-      wire        middle_valid;
-      wire        middle_ready;
-      wire [64:0] middle_word;
-      wire [64:0] centre_word;
+    for (k = 0; k < 8; k = k + 1) begin : g_tile
+      // Outbound chains run from the centre at index 0 to the tile at index STAGES. Inbound chains run from the tile
+      // end at index STAGES to the centre at index 0. Stage s sits between indices s - 1 and s.
+      wire [STAGES:0]           reset_chain;
+      wire [STAGES:0]           job_valid_chain;
+      wire [113*STAGES+112:0]   job_chain;
+      wire [STAGES:0]           cfg_valid_chain;
+      wire [44*STAGES+43:0]     cfg_chain;
+      wire [STAGES:0]           credit_chain;
+      wire [STAGES:0]           return_chain;
+      wire [STAGES:0]           job_ready_chain;
+      wire [STAGES:0]           cfg_ready_chain;
+      wire [STAGES:0]           cfg_rvalid_chain;
+      wire [32*STAGES+31:0]     cfg_rdata_chain;
+      wire [STAGES:0]           rec_valid_chain;
+      wire [65*STAGES+64:0]     rec_chain;
 
-      tse_skid_buffer #(
-        .WIDTH (65)
-      ) u_tile_stage (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .in_valid  (tile_rec_valid[k]),
-        .in_ready  (tile_rec_ready[k]),
-        .in_data   ({tile_rec_last[k], tile_rec_data[64 * k +: 64]}),
-        .out_valid (middle_valid),
-        .out_ready (middle_ready),
-        .out_data  (middle_word)
+      // CENTRE END
+      assign reset_chain[0]      = reset_source;
+      assign job_valid_chain[0]  = job_valid[k];
+      assign job_chain[112:0]    = job_fields;
+      assign cfg_valid_chain[0]  = cfg_valid[k];
+      assign cfg_chain[43:0]     = cfg_fields;
+      assign credit_chain[0]     = rec_credit[k];
+
+      tse_band_centre u_centre (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .return_n        (return_chain[0]),
+        .job_ready       (job_ready_chain[0]),
+        .cfg_ready       (cfg_ready_chain[0]),
+        .cfg_rvalid      (cfg_rvalid_chain[0]),
+        .cfg_rdata       (cfg_rdata_chain[31:0]),
+        .rec_valid       (rec_valid_chain[0]),
+        .rec_word        (rec_chain[64:0]),
+        .job_ready_seen  (job_ready_seen[k]),
+        .cfg_ready_seen  (cfg_ready_seen[k]),
+        .cfg_rvalid_seen (cfg_rvalid_seen[k]),
+        .cfg_rdata_seen  (cfg_rdata_tiles[32 * k +: 32]),
+        .rec_valid_seen  (rec_valid[k]),
+        .rec_word_seen   (rec_word[65 * k +: 65])
       );
 
-      tse_skid_buffer #(
-        .WIDTH (65)
-      ) u_centre_stage (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .in_valid  (middle_valid),
-        .in_ready  (middle_ready),
-        .in_data   (middle_word),
-        .out_valid (rec_valid[k]),
-        .out_ready (rec_ready[k]),
-        .out_data  (centre_word)
+      // STAGES
+      for (s = 1; s <= STAGES; s = s + 1) begin : g_stage
+        tse_band_stage u_stage (
+          .clk            (clk),
+          .reset_in_n     (reset_chain[s - 1]),
+          .reset_out_n    (reset_chain[s]),
+          .job_valid_in   (job_valid_chain[s - 1]),
+          .job_in         (job_chain[113 * (s - 1) +: 113]),
+          .job_valid_out  (job_valid_chain[s]),
+          .job_out        (job_chain[113 * s +: 113]),
+          .cfg_valid_in   (cfg_valid_chain[s - 1]),
+          .cfg_in         (cfg_chain[44 * (s - 1) +: 44]),
+          .cfg_valid_out  (cfg_valid_chain[s]),
+          .cfg_out        (cfg_chain[44 * s +: 44]),
+          .credit_in      (credit_chain[s - 1]),
+          .credit_out     (credit_chain[s]),
+          .return_in_n    (return_chain[s]),
+          .return_out_n   (return_chain[s - 1]),
+          .job_ready_in   (job_ready_chain[s]),
+          .job_ready_out  (job_ready_chain[s - 1]),
+          .cfg_ready_in   (cfg_ready_chain[s]),
+          .cfg_rvalid_in  (cfg_rvalid_chain[s]),
+          .cfg_rdata_in   (cfg_rdata_chain[32 * s +: 32]),
+          .cfg_ready_out  (cfg_ready_chain[s - 1]),
+          .cfg_rvalid_out (cfg_rvalid_chain[s - 1]),
+          .cfg_rdata_out  (cfg_rdata_chain[32 * (s - 1) +: 32]),
+          .rec_valid_in   (rec_valid_chain[s]),
+          .rec_in         (rec_chain[65 * s +: 65]),
+          .rec_valid_out  (rec_valid_chain[s - 1]),
+          .rec_out        (rec_chain[65 * (s - 1) +: 65])
+        );
+      end
+
+      // TILE END
+      // The reset turns back here and travels in with the tile's traffic
+      assign return_chain[STAGES]     = reset_chain[STAGES];
+      assign job_ready_chain[STAGES]  = tile_job_ready[k];
+      assign cfg_ready_chain[STAGES]  = tile_cfg_ready[k];
+      assign cfg_rvalid_chain[STAGES] = tile_cfg_rvalid[k];
+      assign cfg_rdata_chain[32 * STAGES +: 32] = tile_cfg_rdata[32 * k +: 32];
+      assign rec_chain[65 * STAGES +: 65]       = {tile_rec_last[k], tile_rec_data[64 * k +: 64]};
+
+      tse_record_credit u_record_credit (
+        .clk        (clk),
+        .rst_n      (reset_chain[STAGES]),
+        .tile_valid (tile_rec_valid[k]),
+        .tile_ready (tile_rec_ready[k]),
+        .take       (rec_valid_chain[STAGES]),
+        .moved      (rec_valid_chain[STAGES - 1]),
+        .credit     (credit_chain[STAGES])
       );
 
-      assign rec_last[k]            = centre_word[64];
-      assign rec_data[64 * k +: 64] = centre_word[63:0];
+      assign tile_rst_n[k]                   = reset_chain[STAGES];
+      assign tile_job_valid[k]               = job_valid_chain[STAGES];
+      assign tile_job_kind[k]                = job_chain[113 * STAGES + 112];
+      assign tile_job_seed[64 * k +: 64]     = job_chain[113 * STAGES + 48 +: 64];
+      assign tile_job_scale[16 * k +: 16]    = job_chain[113 * STAGES + 32 +: 16];
+      assign tile_job_signature[32 * k +: 32] = job_chain[113 * STAGES +: 32];
+      assign tile_cfg_valid[k]               = cfg_valid_chain[STAGES];
+      assign tile_cfg_write[k]               = cfg_chain[44 * STAGES + 43];
+      assign tile_cfg_addr[11 * k +: 11]     = cfg_chain[44 * STAGES + 32 +: 11];
+      assign tile_cfg_wdata[32 * k +: 32]    = cfg_chain[44 * STAGES +: 32];
     end
   endgenerate
+
+  // READ DATA
+  // Only the addressed tile answers a read, and every other tile's data is zero here
+  assign cfg_rdata_seen = cfg_rdata_tiles[31:0]    | cfg_rdata_tiles[63:32]
+                        | cfg_rdata_tiles[95:64]   | cfg_rdata_tiles[127:96]
+                        | cfg_rdata_tiles[159:128] | cfg_rdata_tiles[191:160]
+                        | cfg_rdata_tiles[223:192] | cfg_rdata_tiles[255:224];
 
 endmodule

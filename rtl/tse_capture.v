@@ -62,7 +62,7 @@ module tse_capture (
       running <= 1'b0;
     else if (frame_end)
       running <= 1'b1;
-    else if (step == 7'd103)
+    else if (step == 7'd105)
       running <= 1'b0;
 
   always @(posedge clk)
@@ -72,14 +72,15 @@ module tse_capture (
       step <= step + 7'd1;
 
   wire at_31 = running & (step == 7'd31);
-  wire at_37 = running & (step == 7'd37);
-  wire at_97 = running & (step == 7'd97);
+  wire at_38 = running & (step == 7'd38);
   wire at_98 = running & (step == 7'd98);
   wire at_99 = running & (step == 7'd99);
   wire at_100 = running & (step == 7'd100);
   wire at_101 = running & (step == 7'd101);
   wire at_102 = running & (step == 7'd102);
   wire at_103 = running & (step == 7'd103);
+  wire at_104 = running & (step == 7'd104);
+  wire at_105 = running & (step == 7'd105);
 
   assign busy = running;
 
@@ -147,17 +148,31 @@ module tse_capture (
       hist_raddr <= {row_base + read_next[1:0], read_next[5:2]};
     end
 
-  reg       row_valid;
-  reg [5:0] row_index;
+  // ROW REGISTER
+  // The read data goes straight into a register, because the macro's
+  // clock-to-output leaves no room for logic in its cycle.
+  reg        data_valid;
+  reg [5:0]  data_index;
+  reg        row_valid;
+  reg [5:0]  row_index;
+  reg [63:0] row;
 
   always @(posedge clk)
-    if (!rst_n)
+    if (!rst_n) begin
+      data_valid <= 1'b0;
       row_valid <= 1'b0;
-    else
-      row_valid <= hist_ren;
+    end else begin
+      data_valid <= hist_ren;
+      row_valid <= data_valid;
+    end
 
-  always @(posedge clk)
-    row_index <= read_index;
+  always @(posedge clk) begin
+    data_index <= read_index;
+    row_index <= data_index;
+  end
+
+  always @(posedge capture_clk)
+    row <= hist_rdata;
 
   wire row_final = row_valid & (row_index[1:0] == 2'd3);
 
@@ -168,14 +183,14 @@ module tse_capture (
   reg [63:0] count1;
   reg [63:0] count2;
 
-  wire [63:0] change = previous_row ^ hist_rdata;
+  wire [63:0] change = previous_row ^ row;
   wire [63:0] change_t1 = (capture_iterations >= 6'd3) ? change : 64'd0;
   wire [63:0] change_t2 = (capture_iterations >= 6'd2) ? change : 64'd0;
   wire [63:0] oscillation = count2 | (count1 & change);
 
   always @(posedge capture_clk)
     if (row_valid) begin
-      previous_row <= hist_rdata;
+      previous_row <= row;
       if (row_index[1:0] == 2'd1)
         count1 <= change_t1;
       if (row_index[1:0] == 2'd2) begin
@@ -203,7 +218,7 @@ module tse_capture (
     .layer_pair  (row_index[0]),
     .word_index  (row_index[5:2]),
     .accumulate  (row_final | final_held),
-    .decisions   (final_held ? previous_row : hist_rdata),
+    .decisions   (final_held ? previous_row : row),
     .base_matrix (base_matrix),
     .check_map   (check_map)
   );
@@ -211,41 +226,55 @@ module tse_capture (
   wire unsatisfied = |check_map;
 
   // SIGNATURE
-  // An oscillation word enters the CRC in the cycle its last row arrives,
-  // one cycle before its write, so that the check words can follow in the
-  // two cycles before the header.
+  // Each word enters the CRC from the write data register in the cycle it is
+  // written. Replay frames load the register the same way, without the write.
+  reg         crc_due;
+  wire        crc_load = row_final | at_98 | at_99;
   wire [31:0] signature;
   wire [31:0] step_signature;
+  reg  [63:0] port_wdata;
+
+  always @(posedge clk)
+    if (!rst_n)
+      crc_due <= 1'b0;
+    else
+      crc_due <= crc_load;
 
   tse_crc32 u_crc (
     .clk            (capture_clk),
     .restart        (frame_end),
-    .step           (row_final | at_97 | at_98),
-    .data           (row_final ? oscillation : (at_97 ? check_map[63:0] : check_map[127:64])),
+    .step           (crc_due),
+    .data           (port_wdata),
     .signature      (signature),
     .step_signature (step_signature)
   );
 
   // TABLE LOOKUP
-  assign lookup_start = at_98 & decode_pending & unsatisfied;
+  assign lookup_start = at_100 & decode_pending & unsatisfied;
   assign lookup_index = step_signature[7:0];
   assign lookup_tag = signature[31:8];
   assign lookup_scale = capture_scale;
 
   // REPLAY MATCH
+  // The smallest scale is kept in two steps: the compare is registered
+  // first, and the scale is taken in the next cycle.
   reg [15:0] match_mask;
   reg [15:0] best_scale;
+  reg        take_scale;
 
   wire        first_scale = (capture_index == 4'd0);
   wire        match = unsatisfied & (signature == capture_signature);
   wire [15:0] match_bit = {15'd0, match} << capture_index;
 
   always @(posedge capture_clk)
-    if (at_99 & capture_kind) begin
+    if (at_101 & capture_kind) begin
       match_mask <= (first_scale ? 16'd0 : match_mask) | match_bit;
-      if (match & (first_scale | ~(|match_mask) | (capture_scale < best_scale)))
-        best_scale <= capture_scale;
+      take_scale <= match & (first_scale | ~(|match_mask) | (capture_scale < best_scale));
     end
+
+  always @(posedge capture_clk)
+    if (at_102 & capture_kind & take_scale)
+      best_scale <= capture_scale;
 
   // REPLAY CYCLES
   // The count is loaded three ahead and stops two cycles early, because
@@ -255,7 +284,7 @@ module tse_capture (
   always @(posedge capture_clk)
     if (frame_end)
       replay_count <= job_cycles + 18'd3;
-    else if (step <= 7'd100)
+    else if (step <= 7'd102)
       replay_count <= replay_count + 18'd1;
 
   // EVENTS
@@ -263,9 +292,9 @@ module tse_capture (
   wire decoded_late = at_99 & decode_pending & ~unsatisfied;
 
   assign decoded = stopped_decode | decoded_late;
-  assign captured = at_99 & decode_pending & unsatisfied;
+  assign captured = at_101 & decode_pending & unsatisfied;
   assign capture_cycles = step;
-  assign replay_done = at_103 & result_due;
+  assign replay_done = at_105 & result_due;
   assign replay_cycles = replay_count;
 
   // CAPTURE WRITES
@@ -281,28 +310,31 @@ module tse_capture (
     write_now = 1'b1;
     write_offset = 5'd0;
     write_data = capture_seed;
-    if (row_final & ~capture_kind) begin
+    if (row_final) begin
+      write_now = ~capture_kind;
       write_offset = {1'b0, row_index[5:2]} + 5'd4;
       write_data = oscillation;
-    end else if (at_37 & decode_pending) begin
+    end else if (at_38 & decode_pending) begin
       write_offset = 5'd1;
-    end else if (at_97 & decode_pending) begin
+    end else if (at_98) begin
+      write_now = decode_pending;
       write_offset = 5'd2;
       write_data = check_map[63:0];
-    end else if (at_98 & decode_pending & unsatisfied) begin
-      write_data = record_header;
-    end else if (at_99 & decode_pending & unsatisfied) begin
+    end else if (at_99) begin
+      write_now = decode_pending & unsatisfied;
       write_offset = 5'd3;
       write_data = check_map[127:64];
-    end else if (at_99 & result_due) begin
+    end else if (at_100 & decode_pending & unsatisfied) begin
+      write_data = record_header;
+    end else if (at_101 & result_due) begin
       write_offset = 5'd1;
-    end else if (at_100 & result_due) begin
+    end else if (at_102 & result_due) begin
       write_offset = 5'd2;
       write_data = {43'd0, capture_length, match_mask};
-    end else if (at_101 & result_due) begin
+    end else if (at_103 & result_due) begin
       write_offset = 5'd3;
       write_data = {46'd0, replay_count};
-    end else if (at_102 & result_due) begin
+    end else if (at_104 & result_due) begin
       write_data = result_header;
     end else begin
       write_now = 1'b0;
@@ -424,7 +456,6 @@ module tse_capture (
   reg        port_high;
   reg        port_we;
   reg [7:0]  port_addr;
-  reg [63:0] port_wdata;
   reg        port_host;
 
   wire port_use = write_now | buffer_grant | stream_grant;
@@ -447,7 +478,7 @@ module tse_capture (
       port_we <= write_now;
       port_addr <= port_word[7:0];
     end
-    if (write_now)
+    if (write_now | crc_load)
       port_wdata <= write_data;
     if (stream_grant)
       port_last <= (stream_word == stream_final);

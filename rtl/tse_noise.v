@@ -15,7 +15,7 @@ module tse_noise #(
   localparam        GROUPS = (1024 + NOISE_LANES - 1) / NOISE_LANES;
   localparam [9:0]  LAST_GROUP = GROUPS[9:0] - 10'd1;
   localparam [31:0] LANE_STEP = NOISE_LANES;
-  localparam        LATENCY = 15;         // lane register stages
+  localparam        LATENCY = 22;         // lane register stages
 
   // SEQUENCE
   // The cycle after start loads the key schedule from the seed, and the
@@ -54,35 +54,45 @@ module tse_noise #(
   assign llr_valid = valid_pipe[LATENCY-1];
 
   // CLOCK GATE
+  // The enable comes straight from a register, set a cycle ahead from the
+  // state that leads to work in the lanes, because the gate is clocked
+  // early on the tree and its enable path loses that skew.
+  reg  lane_enable;
   wire lane_clk;
+
+  always @(posedge clk)
+    if (!rst_n)
+      lane_enable <= 1'b0;
+    else
+      lane_enable <= start | keying | sampling | (|valid_pipe[LATENCY-3:0]);
 
   tse_clock_gate u_gate (
     .clk       (clk),
-    .enable    (keying | sampling | (|valid_pipe[LATENCY-2:0])),
+    .enable    (lane_enable),
     .scan_en   (scan_en),
     .gated_clk (lane_clk)
   );
 
   // KEY SCHEDULE
   // Loaded in every enabled cycle, because the seed holds for the whole frame.
-  wire [31:0] key0 = seed[31:0];
-  wire [31:0] key1 = seed[63:32];
-  wire [31:0] key2_next = key0 ^ key1 ^ 32'h1BD11BDA;
-
+  // The injection words are summed from the key registers a cycle later,
+  // which is still ahead of their first use in stage 5.
+  reg [31:0] key0;
+  reg [31:0] key1;
   reg [31:0] key2;
   reg [31:0] inject1;
   reg [31:0] inject2;
   reg [31:0] inject3;
-  reg [31:0] inject1_sum;
-  reg [31:0] inject3_sum;
+  reg [15:0] scale_held;
 
   always @(posedge lane_clk) begin
-    key2 <= key2_next;
-    inject1 <= key2_next + 32'd1;
+    key0 <= seed[31:0];
+    key1 <= seed[63:32];
+    key2 <= seed[31:0] ^ seed[63:32] ^ 32'h1BD11BDA;
+    inject1 <= key2 + 32'd1;
     inject2 <= key0 + 32'd2;
     inject3 <= key1 + 32'd3;
-    inject1_sum <= key1 + key2_next + 32'd1;
-    inject3_sum <= key0 + key1 + 32'd3;
+    scale_held <= scale;
   end
 
   // SAMPLE COUNTER
@@ -92,7 +102,7 @@ module tse_noise #(
 
   always @(posedge lane_clk)
     if (keying)
-      round0_base <= key0 + key1;
+      round0_base <= seed[31:0] + seed[63:32];
     else
       round0_base <= round0_base + LANE_STEP;
 
@@ -106,14 +116,13 @@ module tse_noise #(
       ) u_lane (
         .clk         (lane_clk),
         .round0_base (round0_base),
+        .key0        (key0),
         .key1        (key1),
         .key2        (key2),
         .inject1     (inject1),
         .inject2     (inject2),
         .inject3     (inject3),
-        .inject1_sum (inject1_sum),
-        .inject3_sum (inject3_sum),
-        .scale       (scale),
+        .scale       (scale_held),
         .llr         (llr[5*k +: 5])
       );
     end

@@ -18,8 +18,7 @@ module tse_reg_bus (
   output [31:0] cfg_wdata,
   input  [7:0]  cfg_ready_seen,
   input  [7:0]  cfg_rvalid_seen,
-  input  [31:0] cfg_rdata_west,
-  input  [31:0] cfg_rdata_east
+  input  [31:0] cfg_rdata_seen
 );
 
   reg [7:0]  send_pending;
@@ -63,10 +62,10 @@ module tse_reg_bus (
     end
 
   // RESPONSES
-  // Only the addressed tile answers a read, and the band clears the data of every other tile
+  // Only the addressed tile answers a read, and the band's read data is zero outside a response. The register loads
+  // in every cycle and holds the read data in the cycle of done, which follows the response.
   always @(posedge clk)
-    if (cfg_rvalid_seen != 8'd0)
-      rdata_q <= cfg_rdata_west | cfg_rdata_east;
+    rdata_q <= cfg_rdata_seen;
 
   assign done      = done_q;
   assign rdata     = rdata_q;

@@ -9,6 +9,8 @@ module tse_reset_sync (
   reg stage1;
   reg stage2;
 
+  // Kept apart in synthesis from other synchronizers of the same reset into the same clock
+  (* keep *)
   always @(posedge clk or negedge rst_in_n)
     if (!rst_in_n) begin
       stage1 <= 1'b0;

@@ -79,6 +79,17 @@ module tse_spine (
     .rst_out_n (ahb_reset_ahb_n)
   );
 
+  // The gate that drops log_valid with the reset has a synchronizer of its own beside the log port, so that it is
+  // not fed from the far end of the core reset tree
+  wire log_reset_n;
+
+  tse_reset_sync u_core_reset_log (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (log_reset_n)
+  );
+
   // AHB SLAVE
   wire        request_valid;
   wire        request_write;
@@ -235,8 +246,7 @@ module tse_spine (
   wire [31:0] cfg_wdata;
   wire [7:0]  cfg_ready_seen;
   wire [7:0]  cfg_rvalid_seen;
-  wire [31:0] cfg_rdata_west;
-  wire [31:0] cfg_rdata_east;
+  wire [31:0] cfg_rdata_seen;
 
   tse_reg_bus u_reg_bus (
     .clk             (clk_core),
@@ -255,108 +265,65 @@ module tse_spine (
     .cfg_wdata       (cfg_wdata),
     .cfg_ready_seen  (cfg_ready_seen),
     .cfg_rvalid_seen (cfg_rvalid_seen),
-    .cfg_rdata_west  (cfg_rdata_west),
-    .cfg_rdata_east  (cfg_rdata_east)
+    .cfg_rdata_seen  (cfg_rdata_seen)
   );
 
   // LOG MERGER
   wire [7:0]   rec_valid;
-  wire [7:0]   rec_ready;
-  wire [7:0]   rec_last;
-  wire [511:0] rec_data;
+  wire [519:0] rec_word;
+  wire [7:0]   rec_credit;
 
   tse_log_merger u_log_merger (
-    .clk         (clk_core),
-    .rst_n       (core_reset_n),
-    .rec_valid   (rec_valid),
-    .rec_ready   (rec_ready),
-    .rec_last    (rec_last),
-    .rec_data    (rec_data),
-    .log_valid   (log_valid),
-    .log_ready   (log_ready),
-    .log_data    (log_data),
-    .record_sent (record_sent)
+    .clk          (clk_core),
+    .rst_n        (core_reset_n),
+    .port_reset_n (log_reset_n),
+    .rec_valid    (rec_valid),
+    .rec_word     (rec_word),
+    .rec_credit   (rec_credit),
+    .log_valid    (log_valid),
+    .log_ready    (log_ready),
+    .log_data     (log_data),
+    .record_sent  (record_sent)
   );
 
-  // BAND, tiles 0 to 3 west of the centre and 4 to 7 east
-  tse_band u_band_west (
+  // BAND
+  tse_band u_band (
     .clk                (clk_core),
     .rst_n              (core_reset_n),
-    .job_valid          (job_valid[3:0]),
+    .job_valid          (job_valid),
     .job_kind           (job_kind),
     .job_seed           (job_seed),
     .job_scale          (job_scale),
     .job_signature      (job_signature),
-    .job_ready_seen     (job_ready_seen[3:0]),
-    .cfg_valid          (cfg_valid[3:0]),
+    .job_ready_seen     (job_ready_seen),
+    .cfg_valid          (cfg_valid),
     .cfg_write          (cfg_write),
     .cfg_addr           (cfg_addr),
     .cfg_wdata          (cfg_wdata),
-    .cfg_ready_seen     (cfg_ready_seen[3:0]),
-    .cfg_rvalid_seen    (cfg_rvalid_seen[3:0]),
-    .cfg_rdata_seen     (cfg_rdata_west),
-    .rec_valid          (rec_valid[3:0]),
-    .rec_ready          (rec_ready[3:0]),
-    .rec_last           (rec_last[3:0]),
-    .rec_data           (rec_data[255:0]),
-    .tile_rst_n         (tile_rst_n[3:0]),
-    .tile_job_valid     (tile_job_valid[3:0]),
-    .tile_job_kind      (tile_job_kind[3:0]),
-    .tile_job_seed      (tile_job_seed[255:0]),
-    .tile_job_scale     (tile_job_scale[63:0]),
-    .tile_job_signature (tile_job_signature[127:0]),
-    .tile_job_ready     (tile_job_ready[3:0]),
-    .tile_cfg_valid     (tile_cfg_valid[3:0]),
-    .tile_cfg_write     (tile_cfg_write[3:0]),
-    .tile_cfg_addr      (tile_cfg_addr[43:0]),
-    .tile_cfg_wdata     (tile_cfg_wdata[127:0]),
-    .tile_cfg_ready     (tile_cfg_ready[3:0]),
-    .tile_cfg_rvalid    (tile_cfg_rvalid[3:0]),
-    .tile_cfg_rdata     (tile_cfg_rdata[127:0]),
-    .tile_rec_valid     (tile_rec_valid[3:0]),
-    .tile_rec_ready     (tile_rec_ready[3:0]),
-    .tile_rec_last      (tile_rec_last[3:0]),
-    .tile_rec_data      (tile_rec_data[255:0])
-  );
-
-  tse_band u_band_east (
-    .clk                (clk_core),
-    .rst_n              (core_reset_n),
-    .job_valid          (job_valid[7:4]),
-    .job_kind           (job_kind),
-    .job_seed           (job_seed),
-    .job_scale          (job_scale),
-    .job_signature      (job_signature),
-    .job_ready_seen     (job_ready_seen[7:4]),
-    .cfg_valid          (cfg_valid[7:4]),
-    .cfg_write          (cfg_write),
-    .cfg_addr           (cfg_addr),
-    .cfg_wdata          (cfg_wdata),
-    .cfg_ready_seen     (cfg_ready_seen[7:4]),
-    .cfg_rvalid_seen    (cfg_rvalid_seen[7:4]),
-    .cfg_rdata_seen     (cfg_rdata_east),
-    .rec_valid          (rec_valid[7:4]),
-    .rec_ready          (rec_ready[7:4]),
-    .rec_last           (rec_last[7:4]),
-    .rec_data           (rec_data[511:256]),
-    .tile_rst_n         (tile_rst_n[7:4]),
-    .tile_job_valid     (tile_job_valid[7:4]),
-    .tile_job_kind      (tile_job_kind[7:4]),
-    .tile_job_seed      (tile_job_seed[511:256]),
-    .tile_job_scale     (tile_job_scale[127:64]),
-    .tile_job_signature (tile_job_signature[255:128]),
-    .tile_job_ready     (tile_job_ready[7:4]),
-    .tile_cfg_valid     (tile_cfg_valid[7:4]),
-    .tile_cfg_write     (tile_cfg_write[7:4]),
-    .tile_cfg_addr      (tile_cfg_addr[87:44]),
-    .tile_cfg_wdata     (tile_cfg_wdata[255:128]),
-    .tile_cfg_ready     (tile_cfg_ready[7:4]),
-    .tile_cfg_rvalid    (tile_cfg_rvalid[7:4]),
-    .tile_cfg_rdata     (tile_cfg_rdata[255:128]),
-    .tile_rec_valid     (tile_rec_valid[7:4]),
-    .tile_rec_ready     (tile_rec_ready[7:4]),
-    .tile_rec_last      (tile_rec_last[7:4]),
-    .tile_rec_data      (tile_rec_data[511:256])
+    .cfg_ready_seen     (cfg_ready_seen),
+    .cfg_rvalid_seen    (cfg_rvalid_seen),
+    .cfg_rdata_seen     (cfg_rdata_seen),
+    .rec_valid          (rec_valid),
+    .rec_word           (rec_word),
+    .rec_credit         (rec_credit),
+    .tile_rst_n         (tile_rst_n),
+    .tile_job_valid     (tile_job_valid),
+    .tile_job_kind      (tile_job_kind),
+    .tile_job_seed      (tile_job_seed),
+    .tile_job_scale     (tile_job_scale),
+    .tile_job_signature (tile_job_signature),
+    .tile_job_ready     (tile_job_ready),
+    .tile_cfg_valid     (tile_cfg_valid),
+    .tile_cfg_write     (tile_cfg_write),
+    .tile_cfg_addr      (tile_cfg_addr),
+    .tile_cfg_wdata     (tile_cfg_wdata),
+    .tile_cfg_ready     (tile_cfg_ready),
+    .tile_cfg_rvalid    (tile_cfg_rvalid),
+    .tile_cfg_rdata     (tile_cfg_rdata),
+    .tile_rec_valid     (tile_rec_valid),
+    .tile_rec_ready     (tile_rec_ready),
+    .tile_rec_last      (tile_rec_last),
+    .tile_rec_data      (tile_rec_data)
   );
 
   // Scan chains are stitched by the flow

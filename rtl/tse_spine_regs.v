@@ -48,6 +48,7 @@ module tse_spine_regs (
   reg [31:0] records_logged_q;
   reg [63:0] replay_seed_q;
   reg [31:0] replay_signature_q;
+  reg        replay_push_q;
   reg        done_q;
   reg        error_q;
   reg [31:0] rdata_q;
@@ -103,6 +104,15 @@ module tse_spine_regs (
     else if (record_sent)
       records_logged_q <= records_logged_q + 32'd1;
 
+  // REPLAY PUSH
+  // Registered, to keep the access decode off the replay queue's write enables. The next access comes many cycles
+  // later, so the queue count that refuses a push is always up to date.
+  always @(posedge clk)
+    if (!rst_n)
+      replay_push_q <= 1'b0;
+    else
+      replay_push_q <= write & (access_index == REPLAY_PUSH) & ~queue_full;
+
   // RESPONSE
   always @(posedge clk)
     if (!rst_n)
@@ -141,7 +151,7 @@ module tse_spine_regs (
   assign frame_number     = frame_number_q;
   assign decode_scale     = decode_scale_q;
 
-  assign replay_push      = write & (access_index == REPLAY_PUSH) & ~queue_full;
+  assign replay_push      = replay_push_q;
   assign replay_seed      = replay_seed_q;
   assign replay_signature = replay_signature_q;
 

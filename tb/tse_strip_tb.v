@@ -7,6 +7,7 @@ module tse_strip_tb;
   localparam MAX_RECORDS = 256;
   localparam MAX_ARRIVALS = 512;
   localparam CASE_MARKER = 64'h5453455F43415345;
+  localparam REPLAY_HEADER_CYCLES = 105;  // replay result header after the last frame end
   localparam ALL_ONES = 64'hFFFFFFFFFFFFFFFF;
 
   localparam OKAY = 0;
@@ -824,12 +825,12 @@ module tse_strip_tb;
         record = capture_records + replay_count;
         case_word[512 + 2 * replay_count] = expected_word(push, 1);
         case_word[513 + 2 * replay_count] = {32'd0, expected_word(push, 0)[31:0]};
-        case_word[576 + replay_count] = limit_frame_cycles + 103;
+        case_word[576 + replay_count] = limit_frame_cycles + REPLAY_HEADER_CYCLES;
         case_word[640 + 20 * record] = {8'd0, 2'd1, iter_limit[5:0], case_word[257 + 4 * (batch_count - 1)][15:0],
                                         expected_word(push, 0)[31:0]};
         case_word[641 + 20 * record] = expected_word(push, 1);
         case_word[642 + 20 * record] = {43'd0, 5'd1, 16'd1};
-        case_word[643 + 20 * record] = limit_frame_cycles + 103;
+        case_word[643 + 20 * record] = limit_frame_cycles + REPLAY_HEADER_CYCLES;
         expected_job[record] = total_frames + replay_count;
         expected_tile[record] = -1;
         replay_count = replay_count + 1;
@@ -1573,13 +1574,13 @@ module tse_strip_tb;
       wait_records(24);
       check_records;
 
-      // 16 frames of T_load + 168 cycles, plus 103
+      // 16 frames of T_load + 168 cycles, plus the replay header cycles
       read_tiles(REPLAY_CYCLES);
       cycles = tile_values[0];
-      if (!((cycles - 103) % 16 == 0 && ((cycles - 103) / 16 - 168 == 256 || (cycles - 103) / 16 - 168 == 205
-                                          || (cycles - 103) / 16 - 168 == 171))) begin
-        $display("BENCH FAIL: replay of 16 one-iteration frames: REPLAY_CYCLES %0d is not 16 x (T_load + 168) + 103 (cycle %0d)",
-                 cycles, core_cycle);
+      if (!((cycles - REPLAY_HEADER_CYCLES) % 16 == 0 && ((cycles - REPLAY_HEADER_CYCLES) / 16 - 168 == 256 || (cycles - REPLAY_HEADER_CYCLES) / 16 - 168 == 205
+                                          || (cycles - REPLAY_HEADER_CYCLES) / 16 - 168 == 171))) begin
+        $display("BENCH FAIL: replay of 16 one-iteration frames: REPLAY_CYCLES %0d is not 16 x (T_load + 168) + %0d (cycle %0d)",
+                 cycles, REPLAY_HEADER_CYCLES, core_cycle);
         failed;
       end
       for (tile = 0; tile < TILES; tile = tile + 1)
@@ -1596,7 +1597,7 @@ module tse_strip_tb;
         end
       read_tiles(FRAME_CYCLES);
       for (tile = 0; tile < TILES; tile = tile + 1)
-        if (tile_values[tile] * 16 + 103 != cycles) begin
+        if (tile_values[tile] * 16 + REPLAY_HEADER_CYCLES != cycles) begin
           $display("BENCH FAIL: tile %0d FRAME_CYCLES after a replay frame: %0d (cycle %0d)", tile, tile_values[tile],
                    core_cycle);
           failed;
