@@ -106,16 +106,26 @@ set_output_delay {*}$ahb_clock -max $outside_ahb $ahb_scan_output
 set_output_delay {*}$ahb_clock -min 0 $ahb_scan_output
 
 # RESETS
-# rst_core_n and rst_ahb_n are asynchronous and enter through the reset
-# synchronizers (or, in test mode, around them). Each is referred to the
-# clock of its own domain, then every path from it is bounded to one
-# clk_core period and carries no hold check, since the synchronizers take
-# the release two edges later in either domain.
+# rst_core_n is asynchronous and enters through the reset synchronizers (or,
+# in test mode, around them). Every path from it is bounded to one clk_core
+# period and carries no hold check, since the synchronizers take the release
+# two edges later.
 set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
-set_input_delay {*}$ahb_clock 0 [get_ports rst_ahb_n]
-set reset_ports [get_ports {rst_core_n rst_ahb_n}]
-set_max_delay -ignore_clock_latency $core_period -from $reset_ports
-set_false_path -hold -from $reset_ports
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+
+# rst_ahb_n is asserted asynchronously but released by the host fabric
+# synchronously to clk_ahb, with the AHB port's budget. It sets and clears
+# the AHB output registers and the clk_ahb reset synchronizer directly, so
+# recovery and removal against clk_ahb are timed there as for any input.
+set_input_delay {*}$ahb_clock -max $ahb_outside [get_ports rst_ahb_n]
+set_input_delay {*}$ahb_clock -min 0 [get_ports rst_ahb_n]
+
+# Into clk_core it crosses through that domain's reset synchronizer. The
+# bound is one clk_core period inside the strip, as for the clock crossing,
+# on top of the input delay, which the arrival already holds.
+set_max_delay -ignore_clock_latency [expr {$ahb_outside + $core_period}] -from [get_ports rst_ahb_n] -to [get_clocks clk_core]
+set_false_path -hold -from [get_ports rst_ahb_n] -to [get_clocks clk_core]
 
 # CLOCK CROSSING
 # Every path between clk_ahb and clk_core enters the other domain either at

@@ -1,6 +1,7 @@
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_BUILD    := build/flow
 PLATFORM_COPY := build/platform/asap7
+PYTHON_EXE    ?= python3
 FLOW_CORES    ?= 4
 
 # Each level runs ORFS in its own work area. FLOW_OPTIONS passes settings
@@ -19,7 +20,7 @@ STRIP_RESULTS = $(STRIP_WORK)/results/asap7/strip/base
 .PHONY: flow-platform flow-platform-check
 .PHONY: tile-synth tile-floorplan tile-place tile-gp tile-cts tile-route tile-final tile-abstract tile-views tile-lanes
 .PHONY: strip-synth strip-floorplan strip-place strip-cts strip-route strip-final strip-views
-.PHONY: ci-flow floorplan-check floorplan-check-fails flow-clean
+.PHONY: ci-flow floorplan-check floorplan-check-fails layout-image flow-clean
 
 # PLATFORM
 flow-platform: $(PLATFORM_COPY)/config.mk
@@ -133,6 +134,15 @@ floorplan-check-fails:
 	  echo "FAIL: check_floorplan passed a macro in R180"; exit 1; fi
 	grep "FAIL: macro .* is R180" $(FLOW_BUILD)/check/r180.log
 	@echo "PASS: check_floorplan refuses a macro in R180"
+
+# LAYOUT PICTURE
+# A small PNG of a placed or routed level, or of a window of it (IMAGE_WINDOW
+# as x0,y0,x1,y1 in um), for example
+#   make -f flow/flow.mk layout-image IMAGE_DB=build/flow/tile/results/asap7/tile/base/3_place.odb IMAGE_PNG=tile.png
+IMAGE_WIDTH ?= 560
+layout-image:
+	IMAGE_DB=$(IMAGE_DB) IMAGE_DUMP=$(abspath $(FLOW_BUILD))/layout.rects openroad -no_init -exit flow/common/layout_dump.tcl
+	$(PYTHON_EXE) flow/common/layout_image.py $(FLOW_BUILD)/layout.rects $(IMAGE_PNG) $(IMAGE_WIDTH) $(IMAGE_WINDOW)
 
 # CI
 # The tile through placement in a fresh work area, the tools' own reports on

@@ -7,3 +7,4 @@ strip-placement-1,2026-12-22,strip,placement,-454.9,-235325,14.6,0.0991,,3827,25
 tile-placement-2,2026-12-22,tile,placement,-414.1,-106058,,0.0995,,16812,97277
 tile-cts-1,2026-12-22,tile,cts,-347.2,-93868,13.8,,,17737,105244
 tile-placement-3,2026-12-22,tile,placement,-153.2,-15029,-12.2,0.0990,,14997,80761
+tile-placement-4,2026-12-22,tile,placement,-125.9,-9569,-12.7,0.0993,,14923,79862

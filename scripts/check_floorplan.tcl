@@ -23,6 +23,9 @@ proc read_settings {path} {
     set handle [open $path]
     foreach line [split [read $handle] \n] {
         if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
+        if {[regexp {^include\s+(\S+)\s*$} $line -> included]} {
+            set settings [dict merge $settings [read_settings $included]]
+        }
     }
     close $handle
     return $settings
@@ -244,6 +247,39 @@ if {$level eq "strip"} {
         }
     }
     if {!$strays} { pass "AHB pins above tiles 3 and 4, each tile's scan pins below that tile" }
+}
+
+# Tile: the strip that eight of it make, with the outline's channels and
+# margins, must have the outline's aspect
+if {$level eq "tile"} {
+    set strip_width [expr {8.0 * [$die dx] / $dbu + 7 * [setting STRIP_CHANNEL] + 2 * [setting STRIP_END_MARGIN]}]
+    set strip_height [expr {[setting STRIP_BAND_HEIGHT] + [$die dy] / $dbu + [setting STRIP_NORTH_MARGIN]}]
+    set aspect [expr {$strip_width / $strip_height}]
+    if {abs($aspect / [setting STRIP_ASPECT] - 1.0) <= 0.03} {
+        pass [format "tile %.3f x %.3f um makes a strip of %.1f x %.1f um, %.2f to 1" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $strip_width $strip_height $aspect]
+    } else {
+        fail [format "tile %.3f x %.3f um makes a strip of %.2f to 1, more than 3%% off %s" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $aspect [setting STRIP_ASPECT]]
+    }
+}
+
+# Strip: the outline's aspect, and the channels between the tiles
+if {$level eq "strip" && [dict size $tiles] == 8} {
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    set target [setting STRIP_ASPECT]
+    if {$target ne "" && abs($aspect / $target - 1.0) <= 0.03} {
+        pass [format "strip outline %.1f x %.1f um, %.2f to 1 against %s" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $aspect $target]
+    } else {
+        fail [format "strip outline %.1f x %.1f um is %.2f to 1, more than 3%% off %s" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $aspect $target]
+    }
+    set channels {}
+    for {set k 1} {$k < 8} {incr k} {
+        lappend channels [expr {([[dict get $tiles $k] xMin] - [[dict get $tiles [expr {$k - 1}]] xMax]) / $dbu}]
+    }
+    if {[tcl::mathfunc::min {*}$channels] > 0 && [tcl::mathfunc::max {*}$channels] <= 10.0} {
+        pass [format "channels between tiles %.3f to %.3f um, at most 10 um" [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
+    } else {
+        fail "channels between tiles of $channels um, where 0 to 10 um is allowed"
+    }
 }
 
 set clock_pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]

@@ -1,6 +1,8 @@
 """Small PNG of a placed level from a rectangle dump (layout_dump.tcl).
 
-Usage: python layout_image.py DUMP OUTPUT.png WIDTH_PX
+Usage: python layout_image.py DUMP OUTPUT.png WIDTH_PX [X0,Y0,X1,Y1]
+
+The optional window (um) draws part of the level, for example the band.
 """
 import sys
 
@@ -8,6 +10,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 dump, output, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+window = [float(value) for value in sys.argv[4].split(",")] if len(sys.argv) > 4 else None
 
 # Drawing order and colours: fill, frame, dither pattern (0 solid, 1 none)
 styles = {
@@ -48,6 +51,6 @@ for kind, (fill, frame, dither) in styles.items():
     properties.width = 1
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_fit()
-extent = top.dbbox()
+extent = db.DBox(*window) if window else top.dbbox()
+view.zoom_box(extent)
 view.save_image(output, width, max(int(width * extent.height() / extent.width()), 1))

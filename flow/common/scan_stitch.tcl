@@ -121,22 +121,38 @@ dict for {port chains} $plan {
         set last [expr {($group + 1) * $count / $groups - 1}]
         set members [lrange $flops $first $last]
 
-        # Up one half and down the other, split along the longer side
+        # Out along one half and back along the other, split along the
+        # longer side, starting from the end nearer the chain's pins. In the
+        # strip the spine's chains share pins at the centre, so the outer
+        # groups start at their inner end.
         set xs [lmap m $members {lindex $m 1}]
         set ys [lmap m $members {lindex $m 2}]
         set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
         set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        lassign [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] ok pin_x pin_y
         if {$height >= $width} {
             set across 1
             set along 2
+            set low [tcl::mathfunc::min {*}$ys]
+            set high [tcl::mathfunc::max {*}$ys]
+            set pin $pin_y
         } else {
             set across 2
             set along 1
+            set low [tcl::mathfunc::min {*}$xs]
+            set high [tcl::mathfunc::max {*}$xs]
+            set pin $pin_x
+        }
+        set out_sort -increasing
+        set back_sort -decreasing
+        if {abs($pin - $high) < abs($pin - $low)} {
+            set out_sort -decreasing
+            set back_sort -increasing
         }
         set members [lsort -integer -index $across $members]
         set half [expr {[llength $members] / 2}]
-        set outward [lsort -integer -index $along [lrange $members 0 [expr {$half - 1}]]]
-        set inward [lsort -integer -decreasing -index $along [lrange $members $half end]]
+        set outward [lsort -integer $out_sort -index $along [lrange $members 0 [expr {$half - 1}]]]
+        set inward [lsort -integer $back_sort -index $along [lrange $members $half end]]
         set order [lmap m [concat $outward $inward] {lindex $m 0}]
 
         # Chain input, through a port buffer
@@ -182,5 +198,12 @@ dict for {port chains} $plan {
         puts $report "chain $chain clock $port flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
         puts "Scan stitch: chain $chain on $port, [llength $order] flops"
     }
+}
+
+# Flops left out of the chains: the synchronizers kept by the scan swap and
+# the flops with an asynchronous set or reset, which have no scan twin
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DHL|DLL)} $master]} { puts $report "unchained [$inst getName] $master" }
 }
 close $report

@@ -38,13 +38,10 @@ export SYNTH_HIERARCHICAL     = 0
 # there: without wires it only chases logic depth that repair cannot fix.
 export REMOVE_ABC_BUFFERS  = 1
 
-# Eight tiles in a row above a 16.2 um spine band, 6.048 um channels and
-# 2.16 um end margins. The die is built from the tile's LEF size in the
-# PRE_FLOORPLAN hook. Rows exist only in the band.
-export STRIP_BAND_HEIGHT   = 16.2
-export STRIP_CHANNEL       = 6.048
-export STRIP_END_MARGIN    = 2.16
-export STRIP_NORTH_MARGIN  = 2.16
+# Eight tiles in a row above the spine band, with the channels and margins
+# of the outline that sized the tile. The die is built from the tile's LEF
+# size in the PRE_FLOORPLAN hook. Rows exist only in the band.
+include flow/common/outline.mk
 export PRE_FLOORPLAN_TCL   = $(STRIP_DIR)/floorplan.tcl
 export FOOTPRINT_TCL       = $(STRIP_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
@@ -57,7 +54,13 @@ export TAPCELL_TCL         = $(STRIP_DIR)/tapcell.tcl
 export PDN_TCL             = $(STRIP_DIR)/pdn.tcl
 
 # PLACEMENT
+# The band's register stages are placed along the band by query before
+# global placement and released after it. The pattern yields the tile, the
+# stage and the stage register of each stage flop.
 export PLACE_DENSITY         = 0.60
+export BAND_STAGE_PATTERN    = g_tile\[([0-7])\]\.g_stage\[([0-9]+)\]\.u_stage\.([A-Za-z0-9_]+)
+export PRE_GLOBAL_PLACE_TCL  = $(STRIP_DIR)/band_stages.tcl
+export PRE_RESIZE_TCL        = $(STRIP_DIR)/band_release.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
 export SCAN_CHAINS           = clk_core {64 65 66} clk_ahb {67}

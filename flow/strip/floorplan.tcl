@@ -18,5 +18,13 @@ set die_height [expr {$band + $tile_height + $north}]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $end_margin 1.08 [expr {$die_width - $end_margin}] [expr {$band + $tile_height}]]
-puts [format "Strip die %.3f x %.3f um, tile %.3f x %.3f um at a pitch of %.3f um, band %.2f um" \
-    $die_width $die_height $tile_width $tile_height [expr {$tile_width + $channel}] $band]
+puts [format "Strip die %.3f x %.3f um (%.2f to 1), tile %.3f x %.3f um at a pitch of %.3f um, band %.2f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $tile_width $tile_height [expr {$tile_width + $channel}] $band]
+
+# A tile sized for another outline still builds, since a scratch tile must
+# place too, but check_floorplan fails it.
+set aspect_error [expr {abs($die_width / $die_height / $::env(STRIP_ASPECT) - 1.0)}]
+if {$aspect_error > 0.03} {
+    utl::warn FLW 944 [format "Strip aspect %.2f to 1 is %.1f%% off the outline's %s" \
+        [expr {$die_width / $die_height}] [expr {100 * $aspect_error}] $::env(STRIP_ASPECT)]
+}

@@ -46,9 +46,9 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 export REMOVE_ABC_BUFFERS  = 1
 
 # The die is sized in the PRE_FLOORPLAN hook from the synthesized netlist at
-# the starting utilization, with the height fixed by the strip.
+# the starting utilization, with the aspect that gives the strip its outline.
+include flow/common/outline.mk
 export TILE_UTILIZATION  = 52
-export TILE_DIE_HEIGHT   = 129.6
 export TILE_CORE_MARGIN  = 1.08
 export PRE_FLOORPLAN_TCL  = $(TILE_DIR)/floorplan.tcl
 export FOOTPRINT_TCL      = $(TILE_DIR)/pins.tcl
