@@ -31,6 +31,7 @@ $(PLATFORM_COPY)/config.mk: flow/platform/setup.sh
 # The withdrawn 256x64 must stop the build. This runs the flow on a small
 # netlist that instantiates it and passes only if that build fails at link.
 flow-platform-check: flow-platform
+	mkdir -p $(FLOW_BUILD)
 	rm -rf $(FLOW_BUILD)/withdrawn
 	if $(ORFS) DESIGN_CONFIG=tests/cases/withdrawn_macro.mk WORK_HOME=$(abspath $(FLOW_BUILD)/withdrawn) \
 	    synth > $(FLOW_BUILD)/withdrawn.log 2>&1; then \
