@@ -128,7 +128,8 @@ plan.
      - serious
      - An access-outstanding flag in the core domain, cleared only by the core reset; after an AHB reset no new access
        starts on the core side until the old one has returned and been discarded.
-     - Bench run ahb_reset: AHB reset during a read of a busy capture buffer, then a read of another address.
+     - Bench run ahb_reset: AHB resets in reads at 0 to 11 cycles into the access, each followed by an access in the
+       first cycle after release. A read held by a busy capture buffer across the reset is not yet a bench case.
    * - S5
      - It was open whether replay frames update the table and write capture records, so a replayed trapping set could be
        counted again.

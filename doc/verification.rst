@@ -175,3 +175,46 @@ The bench does not check the following:
 - capture buffer contents read through AHB, other than that the reads complete;
 - counter wrap, the occurrence count at its largest value, and a lane count other than the one built;
 - scan shift and test mode, which stay at 0, and unknown values, which the two-state simulator cannot show.
+
+Mutants
+-------
+
+signoff's mutant check passes at both levels (CI, commit 30e5875: the strip's 30 and 20 drawn mutants in 532 s, the
+tile's in 182 s, on eight cores). These mutants survive, and each still needs a better test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why no run catches it yet
+   * - strip
+     - tse_noise_lane, hash[53] stuck at 0 in the octave count
+     - only samples with 31 or more leading zeros (about one in 2^31) reach that term
+   * - strip
+     - tse_reg_crossing line 140, the value of busy in core reset inverted
+     - no run starts an access in the cycle the crossing's core half leaves reset
+   * - strip
+     - tse_cnu_array, bit 4 of state_column inverted in the state-word select
+     - not analysed yet
+   * - strip, tile
+     - tse_clock_gate, SE stuck at 1 on the capture and noise-lane gates
+     - a clock gate held open changes power only; the registers behind it have their own enables
+   * - strip
+     - tse_layer_ctrl line 313, the cycle-36 term of unsatisfied_seen stuck at 1
+     - not analysed yet
+   * - strip
+     - tse_table line 94, the port_taken term stuck at 0
+     - needs a host table access in the three cycles of a table update
+   * - tile
+     - tse_noise_lane, bit 5 of the constant in the interpolation slope row
+     - not analysed yet
+   * - tile
+     - tse_noise_lane, bit 2 of scale_carry3a inverted in the scale product
+     - not analysed yet
+   * - tile
+     - tse_sram_256x64, ce stuck at 1 in the registered bank select of the capture buffer's upper half
+     - not analysed yet
+
+The decoder's own unit harness also found that removing the clamp of the stored minima to 31 survives every frame it
+tried, since the posterior clamp hides the difference on the frames that reach those magnitudes.
