@@ -8,3 +8,5 @@ tile-placement-2,2026-12-22,tile,placement,-414.1,-106058,,0.0995,,16812,97277
 tile-cts-1,2026-12-22,tile,cts,-347.2,-93868,13.8,,,17737,105244
 tile-placement-3,2026-12-22,tile,placement,-153.2,-15029,-12.2,0.0990,,14997,80761
 tile-placement-4,2026-12-22,tile,placement,-125.9,-9569,-12.7,0.0993,,14923,79862
+tile-placement-5,2026-12-22,tile,placement,-7.2,-11.1,-12.4,0.0999,,15438,77909
+strip-placement-2,2026-12-22,strip,placement,-107.4,-1398,,,,,
