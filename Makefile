@@ -35,7 +35,22 @@ check-function:
 ci:
 	bash .ci/steps
 
+# FULL BUILD AND SIGN-OFF
+# Every level from the committed sources to GDS and views, then signoff at
+# each level and the project's own checks. A failing step does not stop the
+# later ones, and the target fails at the end if any did.
+SIGNOFF_STEPS = tile-signoff strip-signoff scan-shift-tile scan-shift-strip four-state-tile four-state-strip \
+                flat-timing check-targets
+
+signoff:
+	$(MAKE) tile-views
+	$(MAKE) strip-views
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
 -include flow/flow.mk
+-include flow/signoff_checks.mk
 
 # CI STEPS
 CI_SIGNOFF_CORES ?= 8
@@ -59,3 +74,4 @@ ci-early-strip:
 	$(MAKE) -f flow/flow.mk strip-synth STRIP_WORK=build/flow/ci-strip TILE_WORK=build/flow/ci-tile
 	$(SIGNOFF) run signoff/strip.toml -j $(CORES) -D tile_views=build/flow/ci-tile/views \
 	  --early $(CI_STRIP_NETLIST) --out build/signoff/ci-strip-early
+-include flow/checks.mk

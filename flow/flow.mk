@@ -21,6 +21,7 @@ STRIP_RESULTS = $(STRIP_WORK)/results/asap7/strip/base
 .PHONY: tile-synth tile-floorplan tile-place tile-gp tile-cts tile-route tile-final tile-abstract tile-views tile-lanes
 .PHONY: strip-synth strip-floorplan strip-place strip-cts strip-route strip-final strip-views
 .PHONY: ci-flow floorplan-check floorplan-check-fails layout-image flow-clean
+.PHONY: tile-signoff strip-signoff
 
 # PLATFORM
 flow-platform: $(PLATFORM_COPY)/config.mk
@@ -112,6 +113,18 @@ strip-views: strip-final
 	  $(STRIP_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
 	    ABSTRACT_SOURCE=6_final VIEWS_DIR=$(abspath $(STRIP_WORK))/views RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
+
+# SIGN-OFF
+# Each level whole, from the databases and views that the flow left. The
+# strip's run also needs the tile's run to have passed on the same GDS.
+SIGNOFF       ?= signoff
+SIGNOFF_CORES ?= 8
+
+tile-signoff:
+	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_CORES) --out build/signoff/tile
+
+strip-signoff:
+	$(SIGNOFF) run signoff/strip.toml -j $(SIGNOFF_CORES) --out build/signoff/strip
 
 # FLOORPLAN AND SCAN TARGETS
 TILE_REPORTS  = $(TILE_WORK)/reports/asap7/tile/base

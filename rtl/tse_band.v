@@ -46,7 +46,7 @@ module tse_band (
 
   // Register stages between the centre and every tile, on every channel. Stage s of tile k (g_tile[k].g_stage[s])
   // is placed s/STAGES of the way from the centre to the tile's pins, so the last stage sits under the pins. Three
-  // keep each hop within 270 um on a strip of 1,550 um, and every tile has the same count, so all leave reset in
+  // keep each hop within 270 um on a strip of 1,500 um, and every tile has the same count, so all leave reset in
   // the same cycle.
   localparam STAGES = 3;
 
@@ -57,22 +57,45 @@ module tse_band (
   always @(posedge clk)
     reset_source <= rst_n;
 
-  wire [112:0] job_fields = {job_kind, job_seed, job_scale, job_signature};
-  wire [43:0]  cfg_fields = {cfg_write, cfg_addr, cfg_wdata};
+  // SHARED FIELDS
+  // The job and register-access fields are the same for every tile, so they go out on a tree rather than on eight
+  // chains, which would not fit the band's horizontal tracks: one stage for each side's four tiles (g_side), one
+  // for each pair (g_pair) and one for each tile. Every tile sees them three stages after the centre, in step with
+  // its valid bits, which go out on its own chain.
+  wire [156:0] fields = {job_kind, job_seed, job_scale, job_signature, cfg_write, cfg_addr, cfg_wdata};
+  wire [313:0] side_fields;
+  wire [627:0] pair_fields;
 
   wire [255:0] cfg_rdata_tiles;
 
+  genvar d;
+  genvar q;
   genvar k;
   genvar s;
   generate
+    for (d = 0; d < 2; d = d + 1) begin : g_side
+      tse_band_fields u_fields (
+        .clk        (clk),
+        .fields_in  (fields),
+        .fields_out (side_fields[157 * d +: 157])
+      );
+    end
+
+    for (q = 0; q < 4; q = q + 1) begin : g_pair
+      tse_band_fields u_fields (
+        .clk        (clk),
+        .fields_in  (side_fields[157 * (q / 2) +: 157]),
+        .fields_out (pair_fields[157 * q +: 157])
+      );
+    end
+
     for (k = 0; k < 8; k = k + 1) begin : g_tile
       // Outbound chains run from the centre at index 0 to the tile at index STAGES. Inbound chains run from the tile
       // end at index STAGES to the centre at index 0. Stage s sits between indices s - 1 and s.
       wire [STAGES:0]           reset_chain;
       wire [STAGES:0]           job_valid_chain;
-      wire [113*STAGES+112:0]   job_chain;
       wire [STAGES:0]           cfg_valid_chain;
-      wire [44*STAGES+43:0]     cfg_chain;
+      wire [156:0]              tile_fields;
       wire [STAGES:0]           credit_chain;
       wire [STAGES:0]           return_chain;
       wire [STAGES:0]           job_ready_chain;
@@ -85,9 +108,7 @@ module tse_band (
       // CENTRE END
       assign reset_chain[0]      = reset_source;
       assign job_valid_chain[0]  = job_valid[k];
-      assign job_chain[112:0]    = job_fields;
       assign cfg_valid_chain[0]  = cfg_valid[k];
-      assign cfg_chain[43:0]     = cfg_fields;
       assign credit_chain[0]     = rec_credit[k];
 
       tse_band_centre u_centre (
@@ -115,13 +136,9 @@ module tse_band (
           .reset_in_n     (reset_chain[s - 1]),
           .reset_out_n    (reset_chain[s]),
           .job_valid_in   (job_valid_chain[s - 1]),
-          .job_in         (job_chain[113 * (s - 1) +: 113]),
           .job_valid_out  (job_valid_chain[s]),
-          .job_out        (job_chain[113 * s +: 113]),
           .cfg_valid_in   (cfg_valid_chain[s - 1]),
-          .cfg_in         (cfg_chain[44 * (s - 1) +: 44]),
           .cfg_valid_out  (cfg_valid_chain[s]),
-          .cfg_out        (cfg_chain[44 * s +: 44]),
           .credit_in      (credit_chain[s - 1]),
           .credit_out     (credit_chain[s]),
           .return_in_n    (return_chain[s]),
@@ -140,6 +157,12 @@ module tse_band (
           .rec_out        (rec_chain[65 * (s - 1) +: 65])
         );
       end
+
+      tse_band_fields u_fields (
+        .clk        (clk),
+        .fields_in  (pair_fields[157 * (k / 2) +: 157]),
+        .fields_out (tile_fields)
+      );
 
       // TILE END
       // The reset turns back here and travels in with the tile's traffic
@@ -162,14 +185,14 @@ module tse_band (
 
       assign tile_rst_n[k]                   = reset_chain[STAGES];
       assign tile_job_valid[k]               = job_valid_chain[STAGES];
-      assign tile_job_kind[k]                = job_chain[113 * STAGES + 112];
-      assign tile_job_seed[64 * k +: 64]     = job_chain[113 * STAGES + 48 +: 64];
-      assign tile_job_scale[16 * k +: 16]    = job_chain[113 * STAGES + 32 +: 16];
-      assign tile_job_signature[32 * k +: 32] = job_chain[113 * STAGES +: 32];
+      assign tile_job_kind[k]                = tile_fields[156];
+      assign tile_job_seed[64 * k +: 64]     = tile_fields[92 +: 64];
+      assign tile_job_scale[16 * k +: 16]    = tile_fields[76 +: 16];
+      assign tile_job_signature[32 * k +: 32] = tile_fields[44 +: 32];
       assign tile_cfg_valid[k]               = cfg_valid_chain[STAGES];
-      assign tile_cfg_write[k]               = cfg_chain[44 * STAGES + 43];
-      assign tile_cfg_addr[11 * k +: 11]     = cfg_chain[44 * STAGES + 32 +: 11];
-      assign tile_cfg_wdata[32 * k +: 32]    = cfg_chain[44 * STAGES +: 32];
+      assign tile_cfg_write[k]               = tile_fields[43];
+      assign tile_cfg_addr[11 * k +: 11]     = tile_fields[32 +: 11];
+      assign tile_cfg_wdata[32 * k +: 32]    = tile_fields[31:0];
     end
   endgenerate
 

@@ -1,4 +1,4 @@
-// One register stage on every band channel of one tile, outbound and inbound.
+// One register stage on the band channels of one tile: its valid, credit and reset bits out, and everything in.
 module tse_band_stage (
   input          clk,
 
@@ -6,13 +6,9 @@ module tse_band_stage (
   input          reset_in_n,
   output         reset_out_n,
   input          job_valid_in,
-  input  [112:0] job_in,
   output         job_valid_out,
-  output [112:0] job_out,
   input          cfg_valid_in,
-  input  [43:0]  cfg_in,
   output         cfg_valid_out,
-  output [43:0]  cfg_out,
   input          credit_in,
   output         credit_out,
 
@@ -37,9 +33,7 @@ module tse_band_stage (
   // different tiles can hold equal values and are kept apart in synthesis, since each is placed on its own tile's path.
   reg         reset_q;
   reg         job_valid_q;
-  reg [112:0] job_q;
   reg         cfg_valid_q;
-  reg [43:0]  cfg_q;
   reg         credit_q;
   reg         return_q;
   reg         job_ready_q;
@@ -54,9 +48,7 @@ module tse_band_stage (
   always @(posedge clk) begin
     reset_q     <= reset_in_n;
     job_valid_q <= job_valid_in;
-    job_q       <= job_in;
     cfg_valid_q <= cfg_valid_in;
-    cfg_q       <= cfg_in;
     credit_q    <= credit_in;
   end
 
@@ -74,9 +66,7 @@ module tse_band_stage (
 
   assign reset_out_n    = reset_q;
   assign job_valid_out  = job_valid_q;
-  assign job_out        = job_q;
   assign cfg_valid_out  = cfg_valid_q;
-  assign cfg_out        = cfg_q;
   assign credit_out     = credit_q;
   assign return_out_n   = return_q;
   assign job_ready_out  = job_ready_q;

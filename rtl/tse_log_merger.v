@@ -84,7 +84,9 @@ module tse_log_merger (
       fetching <= 1'b0;
     end
 
-  assign take = fetched ? fetch_select : 8'd0;
+  // Each queue is taken from by its own select bit and its own valid, so the pop stays within one wire of the centre.
+  // fetch_select is one-hot while fetching, which makes this the same as fetched & fetch_select.
+  assign take = {8{fetching & buffer_ready}} & fetch_select & head_valid;
 
   // WORD BUFFER
   // Registers the fetched word with its tile, so that the word mux and the beat mux fall in different cycles

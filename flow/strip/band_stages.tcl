@@ -94,30 +94,111 @@ dict for {key insts} $groups {
     }
 }
 
-# BLOCKS ALONG THE BAND
+# BLOCKS
+# One block for each tile and stage, its channels side by side, wanted at
+# the flop-weighted mean of the channels' places, and one for each register
+# of the shared fields' tree.
+set blocks {}
+foreach tile {0 1 2 3 4 5 6 7} {
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set insts {}
+        set sum 0.0
+        foreach key [lsort -dictionary [dict keys $groups]] {
+            lassign $key key_tile key_stage channel
+            if {$key_tile != $tile || $key_stage != $stage} continue
+            set end [dict get $ends [list $tile $channel]]
+            set x [expr {$centre + double($stage) / $stages * ($end - $centre)}]
+            set sum [expr {$sum + $x * [llength [dict get $groups $key]]}]
+            lappend insts {*}[dict get $groups $key]
+        }
+        lappend blocks [list "tile $tile stage $stage" [expr {$sum / [llength $insts]}] $insts]
+    }
+}
+
+# The shared fields' tree: each tile's copy with its last stage, each pair's
+# between the pair's second stages, each side's between its first stages
+set stage_x [dict create]
+foreach entry $blocks {
+    lassign $entry label x
+    if {[regexp {^tile (\d) stage (\d+)$} $label -> tile stage]} { dict set stage_x $tile $stage $x }
+}
+set field_groups [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    if {[regexp $::env(BAND_FIELDS_PATTERN) [string map {\\ {}} [$inst getName]] -> level index]} {
+        dict lappend field_groups "$level $index" $inst
+    }
+}
+foreach key [lsort -dictionary [dict keys $field_groups]] {
+    lassign $key level index
+    switch $level {
+        tile { set tiles [list $index]; set stage $stages }
+        pair { set tiles [list [expr {2 * $index}] [expr {2 * $index + 1}]]; set stage [expr {$stages - 1}] }
+        side { set tiles [list [expr {4 * $index}] [expr {4 * $index + 1}] [expr {4 * $index + 2}] [expr {4 * $index + 3}]]; set stage 1 }
+    }
+    set sum 0.0
+    foreach tile $tiles { set sum [expr {$sum + [dict get $stage_x $tile $stage]}] }
+    set x [expr {$sum / [llength $tiles]}]
+    lappend blocks [list "fields $level $index" $x [dict get $field_groups $key]]
+}
+if {[dict size $field_groups] != 14} { utl::error FLW 954 "Found [dict size $field_groups] field registers, not 14 (2 sides, 4 pairs, 8 tiles)" }
+
+# ROW PACKING
 # A block fills the band's rows from the bottom up, one column of flops at a
-# time, at half density.
+# time, at half density, so that its logic can stand between the flops.
+# Blocks that would overlap are pushed apart along the band by the least
+# total movement, weighted by flop count (the Abacus row legalizer in one
+# dimension).
 set rows [lsort -integer -unique [lmap row [$block getRows] {[$row getBBox] yMin}]]
-set report [open $::env(REPORTS_DIR)/band_stages.rpt w]
-set held 0
-foreach key [lsort -dictionary [dict keys $groups]] {
-    lassign $key tile stage channel
-    set insts [dict get $groups $key]
-    set end [dict get $ends [list $tile $channel]]
-    set x [expr {$centre + double($stage) / $stages * ($end - $centre)}]
+set band_left [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] xMin}]]
+set band_right [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] xMax}]]
+set sized {}
+foreach entry $blocks {
+    lassign $entry label x insts
     set pitch [expr {2 * [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getMaster] getWidth}]]}]
     set columns [expr {int(ceil(double([llength $insts]) / [llength $rows]))}]
-    set left [expr {round($x * $dbu - $columns * $pitch / 2.0)}]
-    set i 0
-    foreach inst $insts {
-        set column [expr {$i / [llength $rows]}]
-        $inst setLocation [expr {$left + $column * $pitch}] [lindex $rows [expr {$i % [llength $rows]}]]
-        $inst setPlacementStatus FIRM
-        incr i
-        incr held
+    set width [expr {$columns * $pitch}]
+    lappend sized [list $label [expr {$x * $dbu - $width / 2.0}] $width $pitch $insts]
+}
+set sized [lsort -real -index 1 $sized]
+
+set clusters {}
+foreach entry $sized {
+    lassign $entry label wanted width pitch insts
+    set weight [llength $insts]
+    lappend clusters [list [list $entry] $weight [expr {$weight * $wanted}] $width]
+    while {[llength $clusters] > 1} {
+        lassign [lindex $clusters end-1] members_a weight_a sum_a width_a
+        lassign [lindex $clusters end] members_b weight_b sum_b width_b
+        set x_a [expr {min(max($sum_a / $weight_a, $band_left), $band_right - $width_a)}]
+        set x_b [expr {min(max($sum_b / $weight_b, $band_left), $band_right - $width_b)}]
+        if {$x_a + $width_a <= $x_b} break
+        set merged [list [concat $members_a $members_b] [expr {$weight_a + $weight_b}] \
+            [expr {$sum_a + $sum_b - $weight_b * $width_a}] [expr {$width_a + $width_b}]]
+        set clusters [lreplace $clusters end-1 end $merged]
     }
-    puts $report [format "tile %d stage %d %-12s flops %4d x %8.2f um, %6.1f um from the centre" \
-        $tile $stage $channel [llength $insts] $x [expr {abs($x - $centre)}]]
+}
+
+set report [open $::env(REPORTS_DIR)/band_stages.rpt w]
+set held 0
+foreach cluster $clusters {
+    lassign $cluster members weight sum width
+    set left [expr {min(max($sum / $weight, $band_left), $band_right - $width)}]
+    foreach entry $members {
+        lassign $entry label wanted block_width pitch insts
+        set i 0
+        foreach inst $insts {
+            set column [expr {$i / [llength $rows]}]
+            $inst setLocation [expr {round($left + $column * $pitch)}] [lindex $rows [expr {$i % [llength $rows]}]]
+            $inst setPlacementStatus FIRM
+            incr i
+            incr held
+        }
+        puts $report [format "%-20s flops %4d at %8.2f um (wanted %8.2f), %6.1f um from the centre" $label [llength $insts] \
+            [expr {($left + $block_width / 2.0) / $dbu}] [expr {($wanted + $block_width / 2.0) / $dbu}] \
+            [expr {abs(($left + $block_width / 2.0) / $dbu - $centre)}]]
+        set left [expr {$left + $block_width}]
+    }
 }
 close $report
-puts "Band stages: $held flops in [dict size $groups] blocks, held for global placement"
+puts "Band stages: $held flops in [llength $blocks] blocks, held for global placement"

@@ -55,10 +55,12 @@ export PDN_TCL             = $(STRIP_DIR)/pdn.tcl
 
 # PLACEMENT
 # The band's register stages are placed along the band by query before
-# global placement and released after it. The pattern yields the tile, the
-# stage and the stage register of each stage flop.
+# global placement and released after it. The band pattern yields the tile, the
+# stage and the stage register of each stage flop, the fields pattern the
+# level and index of each register of the shared fields' tree.
 export PLACE_DENSITY         = 0.60
 export BAND_STAGE_PATTERN    = g_tile\[([0-7])\]\.g_stage\[([0-9]+)\]\.u_stage\.([A-Za-z0-9_]+)
+export BAND_FIELDS_PATTERN   = u_band\.g_(side|pair|tile)\[([0-7])\]\.u_fields\.
 export PRE_GLOBAL_PLACE_TCL  = $(STRIP_DIR)/band_stages.tcl
 export PRE_RESIZE_TCL        = $(STRIP_DIR)/band_release.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl

@@ -6,7 +6,9 @@ TILE_DIR   = flow/tile
 COMMON_DIR = flow/common
 
 # DESIGN
-TILE_RTL ?= $(sort $(wildcard rtl/*.v rtl/*/*.v))
+# The tile's own sources, as listed in its design file, so that a change in
+# the spine's RTL does not rebuild the tile
+TILE_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tile.json'))['files']))")
 export VERILOG_FILES = $(TILE_RTL)
 export SDC_FILE      = constraints/tile.sdc
 export TSE_SDC       = $(abspath constraints/tile.sdc)
