@@ -2,10 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it: area and pin
-counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's
-own hazards. A second review of the plan added cases S1 to S6. Each row gives the failing case, its severity, the fix
-now in the plan or the reason for none, and the test or run that covers it. Bench runs are named as in the verification
-plan.
+counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. A second review of the plan added cases S1 to S6, and a review of the band's shared fields tree
+added S7 and S8. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and
+the test or run that covers it. Bench runs are named as in the verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +145,19 @@ plan.
        capture; otherwise the syndrome after the last layer decides.
      - Bench run early: a frame that stops by the rule at iteration 10 with a limit of 10 is decoded and not captured,
        where the model finds one.
+   * - S7
+     - The spine band's shared fields tree (the job and register-access fields on one register a side, one a pair and
+       one a tile) as first placed put a pair register at the mean of its two tiles' second stages, so the hop from
+       pair 3 to tile 7's register was 297 um in strip placement e, against the plan's 270 um hop.
+     - minor
+     - The placement hook puts each side's and pair's register on the path to the outer tile of its group, a third
+       and two thirds of the way there, so no hop of the tree is longer than that tile's own third.
+     - Strip placement g (runs/strip-placement-3.rst): wanted places of every fields register in band_stages.rpt.
+   * - S8
+     - Each tile's fields register stood with the tile's third band stage, which the record channels pull to one
+       side of the tile, so it drove up to 140 um back along its own pins, and four 157-bit spans overlapped near
+       x = 612 um.
+     - minor
+     - The hook places each tile's fields register at the mean x of the tile pins that it drives.
+     - Strip placement g: band_stages.rpt, and the strip's global route congestion in the band.
+

@@ -7,7 +7,6 @@
 # 50 ps input hold, and its load stays off the register tree.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set tap_level $::env(MEMORY_CLOCK_TAP_LEVEL)
 set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 # Clock buffers and inverters driven by a net
@@ -44,6 +43,7 @@ proc tree_height {buffer} {
 }
 
 if {[info exists ::memory_clock_pins]} {
+    set tap_level $::env(MEMORY_CLOCK_TAP_LEVEL)
     array unset ::tree_heights
     set macro_pins [dict create]
     foreach entry $::memory_clock_pins {

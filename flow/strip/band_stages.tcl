@@ -4,7 +4,8 @@
 # wirelength alone does not say where along the line a stage belongs. Stage
 # s of tile k is placed s/stages of the way from the centre of the strip
 # to the tile pins that its channel ends on, which puts the last stage under
-# the pins and makes the hops of one tile equal. The flops of each stage and
+# the pins and makes the hops of one tile equal, but no nearer the centre
+# than a clearance kept for the centre's logic. The flops of each stage and
 # channel are set down as a block at that point and held through global
 # placement, then released for legalization (band_release.tcl).
 set block [ord::get_db_block]
@@ -94,6 +95,13 @@ dict for {key insts} $groups {
     }
 }
 
+# CENTRE CLEARANCE
+# The log merger, its record queues, dispatch and the registers need the
+# middle of the band, and the queues' word mux reaches all eight queues in
+# one cycle. No stage is held nearer the centre than the clearance, so
+# the near tiles' stages stand a little beyond their pins instead.
+set clearance $::env(BAND_CENTRE_CLEARANCE)
+
 # BLOCKS
 # One block for each tile and stage, its channels side by side, wanted at
 # the flop-weighted mean of the channels' places, and one for each register
@@ -107,7 +115,9 @@ foreach tile {0 1 2 3 4 5 6 7} {
             lassign $key key_tile key_stage channel
             if {$key_tile != $tile || $key_stage != $stage} continue
             set end [dict get $ends [list $tile $channel]]
-            set x [expr {$centre + double($stage) / $stages * ($end - $centre)}]
+            set offset [expr {double($stage) / $stages * ($end - $centre)}]
+            set side [expr {$end < $centre ? -1.0 : 1.0}]
+            set x [expr {$centre + $side * max(abs($offset), $clearance)}]
             set sum [expr {$sum + $x * [llength [dict get $groups $key]]}]
             lappend insts {*}[dict get $groups $key]
         }
@@ -115,13 +125,10 @@ foreach tile {0 1 2 3 4 5 6 7} {
     }
 }
 
-# The shared fields' tree: each tile's copy with its last stage, each pair's
-# between the pair's second stages, each side's between its first stages
-set stage_x [dict create]
-foreach entry $blocks {
-    lassign $entry label x
-    if {[regexp {^tile (\d) stage (\d+)$} $label -> tile stage]} { dict set stage_x $tile $stage $x }
-}
+# The shared fields' tree. Each tile's register stands at the mean x of the
+# tile pins that it drives. Each side's and pair's register stands on the
+# path to the outer tile of its group, a third and two thirds of the way
+# there, so that no hop of the tree is longer than that tile's own third.
 set field_groups [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
@@ -129,16 +136,40 @@ foreach inst [$block getInsts] {
         dict lappend field_groups "$level $index" $inst
     }
 }
+set field_ends [dict create]
+foreach tile {0 1 2 3 4 5 6 7} {
+    set sum 0.0
+    set count 0
+    foreach inst [dict get $field_groups "tile $tile"] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach pin [tile_pins [$iterm getNet]] {
+                if {[[$pin getInst] getName] ne "u_tile_$tile"} continue
+                set sum [expr {$sum + [[$pin getBBox] xCenter]}]
+                incr count
+            }
+        }
+    }
+    if {!$count} { utl::error FLW 955 "The fields register of tile $tile drives no pin of u_tile_$tile" }
+    dict set field_ends $tile [expr {$sum / $count / $dbu}]
+}
+proc outer_tile {tiles ends centre} {
+    set outer [lindex $tiles 0]
+    foreach tile $tiles {
+        if {abs([dict get $ends $tile] - $centre) > abs([dict get $ends $outer] - $centre)} { set outer $tile }
+    }
+    return $outer
+}
 foreach key [lsort -dictionary [dict keys $field_groups]] {
     lassign $key level index
     switch $level {
-        tile { set tiles [list $index]; set stage $stages }
-        pair { set tiles [list [expr {2 * $index}] [expr {2 * $index + 1}]]; set stage [expr {$stages - 1}] }
-        side { set tiles [list [expr {4 * $index}] [expr {4 * $index + 1}] [expr {4 * $index + 2}] [expr {4 * $index + 3}]]; set stage 1 }
+        tile { set outer $index; set fraction 1.0 }
+        pair { set outer [outer_tile [list [expr {2 * $index}] [expr {2 * $index + 1}]] $field_ends $centre]; set fraction [expr {2.0 / 3}] }
+        side { set outer [outer_tile [list [expr {4 * $index}] [expr {4 * $index + 1}] [expr {4 * $index + 2}] [expr {4 * $index + 3}]] $field_ends $centre]; set fraction [expr {1.0 / 3}] }
     }
-    set sum 0.0
-    foreach tile $tiles { set sum [expr {$sum + [dict get $stage_x $tile $stage]}] }
-    set x [expr {$sum / [llength $tiles]}]
+    set offset [expr {$fraction * ([dict get $field_ends $outer] - $centre)}]
+    set side [expr {$offset < 0 ? -1.0 : 1.0}]
+    set x [expr {$centre + $side * max(abs($offset), $clearance)}]
     lappend blocks [list "fields $level $index" $x [dict get $field_groups $key]]
 }
 if {[dict size $field_groups] != 14} { utl::error FLW 954 "Found [dict size $field_groups] field registers, not 14 (2 sides, 4 pairs, 8 tiles)" }

@@ -61,6 +61,7 @@ export PDN_TCL             = $(STRIP_DIR)/pdn.tcl
 export PLACE_DENSITY         = 0.60
 export BAND_STAGE_PATTERN    = g_tile\[([0-7])\]\.g_stage\[([0-9]+)\]\.u_stage\.([A-Za-z0-9_]+)
 export BAND_FIELDS_PATTERN   = u_band\.g_(side|pair|tile)\[([0-7])\]\.u_fields\.
+export BAND_CENTRE_CLEARANCE = 120
 export PRE_GLOBAL_PLACE_TCL  = $(STRIP_DIR)/band_stages.tcl
 export PRE_RESIZE_TCL        = $(STRIP_DIR)/band_release.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
