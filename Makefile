@@ -42,11 +42,14 @@ ci:
 SIGNOFF_STEPS = tile-signoff strip-signoff scan-shift-tile scan-shift-strip four-state-tile four-state-strip \
                 flat-timing check-targets
 
+FINAL_DATABASES = SCAN_TILE_DB=build/flow/tile/results/asap7/tile/base/6_final.odb \
+                  SCAN_STRIP_DB=build/flow/strip/results/asap7/strip/base/6_final.odb
+
 signoff:
 	$(MAKE) tile-views
 	$(MAKE) strip-views
 	failed=""; \
-	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step $(FINAL_DATABASES) || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 -include flow/flow.mk
@@ -60,10 +63,10 @@ CI_STRIP_NETLIST = build/flow/ci-strip/results/asap7/strip/base/1_2_yosys.v
 .PHONY: ci-function-strip ci-function-tile ci-early-tile ci-early-strip
 
 ci-function-strip:
-	$(SIGNOFF) run signoff/strip.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci-strip-function
+	$(SIGNOFF) run signoff/strip.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-strip-function
 
 ci-function-tile:
-	$(SIGNOFF) run signoff/tile.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci-tile-function
+	$(SIGNOFF) run signoff/tile.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-tile-function
 
 ci-early-tile:
 	$(SIGNOFF) run signoff/tile.toml -j $(CORES) --early $(CI_TILE_DB) --out build/signoff/ci-tile-early
