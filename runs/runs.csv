@@ -10,3 +10,9 @@ tile-placement-3,2026-12-22,tile,placement,-153.2,-15029,-12.2,0.0990,,14997,807
 tile-placement-4,2026-12-22,tile,placement,-125.9,-9569,-12.7,0.0993,,14923,79862
 tile-placement-5,2026-12-22,tile,placement,-7.2,-11.1,-12.4,0.0999,,15438,77909
 strip-placement-2,2026-12-22,strip,placement,-107.4,-1398,,,,,
+strip-placement-3a,2026-12-22,strip,placement,-154.7,-1218,,,,,
+strip-placement-3b,2026-12-22,strip,global placement (diverged),,,,0.78,,,
+strip-placement-3c,2026-12-22,strip,placement,-196.0,-3617,,,,,
+strip-placement-3d,2026-12-22,strip,global placement (diverged),,,,0.74,,,
+strip-placement-3e,2026-12-22,strip,placement,-37.3,-139,,,,,
+strip-placement-3f,2026-12-22,strip,placement,0.0,0,,,,,
