@@ -77,8 +77,14 @@ tile-abstract:
 	    ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) VIEWS_DIR=$(TILE_VIEWS_DIR) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
+# The hand-off set: abstract and Liberty by corner, and the final GDS,
+# netlist, parasitics and functional constraints beside them
 tile-views: tile-final
 	$(MAKE) -f flow/flow.mk tile-abstract TILE_ABSTRACT_SOURCE=6_final
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS_DIR)/tse_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS_DIR)/tse_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS_DIR)/tse_tile.spef
+	cp constraints/tile.sdc constraints/tile_func.sdc constraints/tile_shift.sdc $(TILE_VIEWS_DIR)/
 
 # Cell counts per unit at each accepted lane count, from scratch runs that
 # keep the hierarchy and set NOISE_LANES by chparam (VERILOG_TOP_PARAMS)
@@ -113,6 +119,10 @@ strip-views: strip-final
 	  $(STRIP_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
 	    ABSTRACT_SOURCE=6_final VIEWS_DIR=$(abspath $(STRIP_WORK))/views RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
+	cp $(STRIP_RESULTS)/6_final.gds $(STRIP_WORK)/views/tse_strip.gds
+	cp $(STRIP_RESULTS)/6_final.v $(STRIP_WORK)/views/tse_strip.v
+	cp $(STRIP_RESULTS)/6_final.spef $(STRIP_WORK)/views/tse_strip.spef
+	cp constraints/strip_func.sdc constraints/strip_shift.sdc constraints/strip.sdc $(STRIP_WORK)/views/
 
 # SIGN-OFF
 # Each level whole, from the databases and views that the flow left. The

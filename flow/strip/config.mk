@@ -81,4 +81,7 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# FINISH
+export PRE_FINAL_REPORT_TCL  = $(STRIP_DIR)/final_rc.tcl
+
 export SKIP_REPORT_METRICS ?= 0
