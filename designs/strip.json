@@ -46,7 +46,8 @@
       "+test=ahb",
       "+test=backpressure",
       "+test=ahb_reset",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=noise"
     ]
   },
   "spec": "doc/plan.rst",

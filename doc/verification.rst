@@ -54,7 +54,8 @@ are zero.
        results in job order (words 0 to 3, the rest zero)
 
 Batches run one after another: the next starts once every frame of the one before has finished. Replay jobs are pushed
-after the last batch has finished.
+after the last batch has finished. Each file carries its own base matrix, so a case can run on a code other than the
+common one (noise4 does).
 
 Testbench
 ---------
@@ -98,7 +99,8 @@ first failed check prints BENCH FAIL with the expected and seen values and the c
 Runs
 ----
 
-A run is chosen with +test=NAME. The nine runs take about 8 s of CPU time together, the longest about 2 s.
+A run is chosen with +test=NAME. The ten runs take about 14 s of CPU time together, the longest (capture) about
+3 s.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +117,8 @@ A run is chosen with +test=NAME. The nine runs take about 8 s of CPU time togeth
    * - capture
      - capture
      - One frame a batch, so that fills, hits and collisions land on known tiles. Table contents and COLLISIONS of every
-       tile, TABLE_CYCLES, with random log_ready.
+       tile, TABLE_CYCLES, with random log_ready. Before the first batch, tile 0's entry for the first signature is
+       written through AHB one short of the largest count, so its two hits take the count to the top and hold it there.
    * - early
      - early
      - Frames that stop at iterations 1, 3, 7 and 10: FRAME_CYCLES of each frame, FRAMES_DECODED, and no record.
@@ -137,7 +140,9 @@ A run is chosen with +test=NAME. The nine runs take about 8 s of CPU time togeth
    * - backpressure
      - backpressure
      - log_ready low from the start until the tiles stop. STATUS must show 25 slots in use on every tile with a job
-       waiting, with no record taken. log_ready then comes in bursts, and every record must arrive once.
+       waiting, with no record taken. log_ready then comes in bursts, and every record must arrive once. Between its
+       polls the bench reads tile 0's table back to back, so host reads meet the tile's table updates, and the table is
+       checked against the records at the end.
    * - ahb_reset
      - traffic
      - 24 AHB resets during decoding, in writes and in reads, after odd and even numbers of accesses, 0 to 11 cycles
@@ -150,6 +155,15 @@ A run is chosen with +test=NAME. The nine runs take about 8 s of CPU time togeth
        one. A core reset during decoding with a record held half sent: log_valid low, the first beat after it a header,
        junk table entries and the held table word gone, tile and spine registers at their reset values, and an access in
        the first cycle after release done or refused whole. The case then runs again from the start.
+   * - noise
+     - noise1, noise2, noise3, noise4
+     - Four files with a core reset between them. The first three hold 96 replay jobs of one scale, one for each
+       inverse-CDF table entry of octaves 14 to 25: the seed's node that reaches the entry is listed in the generator.
+       noise1 also runs a batch whose frame numbers carry into the seed's high word and a batch at scale 0x3000 that
+       clamps the channel LLRs at both ends. noise2 (OFFSET 3) holds a frame whose posteriors fall through -63 against
+       a positive old message, and noise3 (OFFSET 0) one in which a posterior at +63 meets a negative old message.
+       noise4 runs a code whose checks each join two nodes, at OFFSET 0 with early stop on, so that eight frames, one
+       on each tile, stop at iteration 2 on codewords that are not all zeros: FRAME_CYCLES of each.
 
 Coverage points
 ---------------
@@ -160,8 +174,11 @@ We aimed the runs at these points:
   refused as a single-tile write would be;
 - the AHB-Lite pipeline: an address phase waiting behind a data phase, wait states from another slave, a transfer
   cancelled after ERROR, IDLE and BUSY with ahb_hsel high;
-- iteration limits 1, 2, 3, 4 and 10, early stop at iterations 1, 3, 7 and 10, replay lists of 1, 2 and 16 scales,
-  table fill, hit and collision on the same tile;
+- iteration limits 1, 2, 3, 4, 5, 6 and 10, early stop at iterations 1, 2, 3, 7 and 10, early stop on a codeword
+  other than all zeros, replay lists of 1, 2 and 16 scales, table fill, hit and collision on the same tile, and a hit
+  on an entry at the largest count;
+- every inverse-CDF table entry of octaves 0 to 25, channel LLRs clamped at +15 and -15, P - R_old clamped at both
+  ends in the check-node units, and a seed base whose low word carries into the high word;
 - back-to-back frames on all tiles, a full capture buffer, a full replay queue, and log_ready always high, random, in
   bursts, held low and held low inside a record;
 - each reset alone during traffic, at both phases of the crossing's toggles and at several points of an access, and a
@@ -172,49 +189,163 @@ The bench does not check the following:
 - replay requests queued while new frames wait for dispatch, so the replays-first order is not exercised;
 - BASE or REPLAY_SCALE changed while a job runs, whose result is not defined;
 - the tile of a frame beyond the first eight of a batch, which depends on timing;
-- capture buffer contents read through AHB, other than that the reads complete;
-- counter wrap, the occurrence count at its largest value, and a lane count other than the one built;
+- capture buffer contents read through AHB, apart from two slots of tile 0 in the backpressure run;
+- counter wrap and a lane count other than the one built;
+- table entries of octaves 26 to 31, which only a sample with 27 or more leading zeros reaches;
 - scan shift and test mode, which stay at 0, and unknown values, which the two-state simulator cannot show.
+
+Coverage
+--------
+
+signoff's coverage check runs every run of the bench with line and branch coverage, and counts the instances of a
+module as one. Both levels pass with no exclusion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Run
+   * - strip
+     - 96.6% (1,354 of 1,401)
+     - 94.3% (792 of 840)
+     - ``signoff run signoff/strip.toml -j 4 --only coverage``
+   * - tile
+     - 95.6% (1,025 of 1,072)
+     - 93.0% (623 of 670)
+     - ``signoff run signoff/tile.toml -j 4 --only coverage``
+
+The tile level counts the tile's modules over all eight instances in the strip. What is left uncovered:
+
+- 47 arms of tse_icdf_rom, the entries of octaves 26 to 31 other than entry 248. Each needs a seed whose node has 27
+  or more leading zeros, about one node in 2^27, and a replay job of its own. They stay uncovered rather than
+  excluded, since an input reaches them. The seeds for octaves 14 to 25 came from a search of about 2^31 nodes, and
+  octave 31 would take about 2^36.
+- The test_mode arm of tse_reset_sync (strip only). The functional bench holds test_mode at 0, as the interface
+  requires, and the scan shift simulation on the netlist covers the shift mode.
+
+Before the noise run and the capture and backpressure additions, the strip stood at 90.0% of lines and 83.3% of
+branches, and the tile at 86.9% and 79.3%: 133 of the missing arms were table entries of octaves 14 and above, which
+ordinary frames never reach. The rest were the check-node clamps, the LLR clamp at -15, the seed carry and the count at
+its largest value.
+
+CI runs the coverage check at both levels, with lock, design, bench and mutants (make ci-function-strip and make
+ci-function-tile).
 
 Mutants
 -------
 
-signoff's mutant check passes at both levels (CI, commit 30e5875: the strip's 30 and 20 drawn mutants in 532 s, the
-tile's in 182 s, on eight cores). These mutants survive, and each still needs a better test:
+signoff's mutant check passes at both levels with the ten runs (``signoff run signoff/strip.toml -j 4 --only
+mutants``, and the same for the tile, four threads each). The strip catches 26 of its 30 drawn mutants and 18 of 20 in
+control logic, in 1,062 s, and the tile 28 of 30 and 19 of 20, in 324 s. One strip survivor in the table below was
+answered after that run, by eight noise4 frames in place of four, and the mutated bench then fails the noise run.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Mutant
-     - Why no run catches it yet
-   * - strip
-     - tse_noise_lane, hash[53] stuck at 0 in the octave count
-     - only samples with 31 or more leading zeros (about one in 2^31) reach that term
-   * - strip
-     - tse_reg_crossing line 140, the value of busy in core reset inverted
-     - no run starts an access in the cycle the crossing's core half leaves reset
-   * - strip
-     - tse_cnu_array, bit 4 of state_column inverted in the state-word select
-     - not analysed yet
-   * - strip, tile
-     - tse_clock_gate, SE stuck at 1 on the capture and noise-lane gates
-     - a clock gate held open changes power only; the registers behind it have their own enables
-   * - strip
-     - tse_layer_ctrl line 313, the cycle-36 term of unsatisfied_seen stuck at 1
-     - not analysed yet
-   * - strip
-     - tse_table line 94, the port_taken term stuck at 0
-     - needs a host table access in the three cycles of a table update
+     - Status and reason
    * - tile
      - tse_noise_lane, bit 5 of the constant in the interpolation slope row
-     - not analysed yet
+     - caught by the noise run, whose octave seeds and LLR clamps make single samples count
+   * - strip
+     - tse_layer_ctrl line 313, the cycle-36 term of unsatisfied_seen stuck at 1 (tile 7)
+     - caught by noise4 once it runs a frame on every tile. unsatisfied_seen then takes the checks' partial parity
+       in every cycle, which is non-zero only on a codeword other than all zeros, so the frame no longer stops at
+       iteration 2. The earlier runs stop only on the all-zero word
+   * - strip
+     - tse_noise_lane, hash[53] stuck at 0 in the octave count (tile 4, lane 3)
+     - survives. A lane-3 sample whose leading one is hash[53] (octave 9, one node in 1,024, so about one a frame on
+       that lane) takes the octave of its next set bit, which moves its LLR by a step or none, and no run's records
+       depend on that one LLR
+   * - strip
+     - tse_reg_crossing line 140, the value of busy in core reset inverted
+     - survives. No run starts an access in the cycle the crossing's core half leaves reset, and the busy flag is
+       cleared by the first done pulse after the reset. Not analysed further
+   * - strip
+     - tse_cnu_array, bit 4 of state_column inverted in the state-word select (tile 4)
+     - survives every run, including captured multi-iteration frames on tile 4. Not analysed yet
+   * - strip, tile
+     - tse_clock_gate, SE stuck at 1 on the capture and noise-lane gates
+     - survives. A clock gate held open changes power only, as the registers behind it have their own enables
+   * - strip
+     - tse_table line 94, the port_taken term stuck at 0 (tile 0)
+     - survives. The backpressure run now reads tile 0's table between its polls, but no read has landed in the two
+       cycles of an update in which the term matters. A read at a fixed delay from a known frame end would reach it
    * - tile
      - tse_noise_lane, bit 2 of scale_carry3a inverted in the scale product
-     - not analysed yet
+     - survives. It moves a lane-0 sample by 4 units of 2^-18, which changes its LLR only when the sample lies that
+       close to a rounding boundary
    * - tile
      - tse_sram_256x64, ce stuck at 1 in the registered bank select of the capture buffer's upper half
-     - not analysed yet
+     - survives. The bank bit then also follows idle cycles, but every read of the capture buffer is used in the
+       cycle after it, while the bit still belongs to that read. The backpressure run now checks two slots of tile 0
+       read through AHB, one in each half
 
 The decoder's own unit harness also found that removing the clamp of the stored minima to 31 survives every frame it
 tried, since the posterior clamp hides the difference on the frames that reach those magnitudes.
+
+Scan shift and reset checks
+---------------------------
+
+Two checks of our own run on the netlists beside signoff.
+
+**Scan shift.** make scan-shift-tile and make scan-shift-strip write a Verilog netlist from the placed database
+(SCAN_TILE_DB and SCAN_STRIP_DB, the final databases under make signoff) and simulate shift mode in Icarus Verilog,
+with the kit's cell models and our own macro and clock-gate models from sim/. scan_en and test_mode are 1 and both
+clocks run at 100 MHz. A random word is shifted into every chain for the longest expected chain plus 128 cycles. Each
+chain's length and polarity are found from scan_out alone, as the delay at which scan_out follows scan_in or its
+inverse with no unknown sample after the flush. They must equal the stitcher's report and a trace of the netlist from
+scan_in through buffers, inverters and SI pins to scan_out. The trace must also name the report's first and last flop
+and leave no scan flop out of a chain. The tile's chains must be within one flop of each other, as must spine chains
+64 to 66. At the strip the tiles are hard blocks, so the tile's own netlist is read as tse_tile and chains 0 to 63
+shift through real tile flops.
+
+The kit's models are RVT only, so the check builds renamed copies for the other thresholds, and flops get 10 ps from
+clock to output because the clock tree has no delay in this simulation. The check shows connectivity and polarity,
+not shift timing, which is left to STA, and it does not trace the scan_en and test_mode wiring apart from what a
+chain that fails to shift would show. make scan-shift-fails crosses chains 2 and 5 of the tile at their 800th flop,
+which keeps every length, and passes only if the check refuses that netlist.
+
+**Four-state reset.** make four-state-tile and make four-state-strip run a short Icarus simulation in which flops and
+memories start unknown, on the RTL and on the synthesized netlist (the strip's with the tile's synthesized netlist as
+tse_tile). Inputs are idle and defined. Each reset is held for four cycles of its own clock, and rst_ahb_n is released
+just after a clk_ahb edge. From the first rising edge after release, the control outputs are sampled at every falling
+edge for 600 core cycles, or 100 AHB cycles after an AHB reset alone, and must be 0 or 1:
+
+- tile: job_ready, cfg_ready, cfg_rvalid, rec_valid and rec_last;
+- strip: ahb_hreadyout, ahb_hresp and log_valid.
+
+ahb_hreadyout must be high with OKAY from 50 ps after rst_ahb_n falls until it rises, and log_valid must be low at
+the end of a core reset. The strip runs both resets from power-up, then each alone, and ends with reads of the spine
+STATUS and of ITER_LIMIT in tiles 0 and 7. ahb_hrdata is judged only in the cycle that completes a read with OKAY.
+It runs on RTL and synthesized netlists only, not on the placed netlist. make four-state-fails removes the reset of
+the tile's cfg_rvalid from a copy of the RTL and passes only if the check refuses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - scan shift, tile
+     - tile 3_place.odb and 4_cts.odb (commit 5ffeb7e RTL)
+     - pass, eight chains of 1,715 flops, inverting
+   * - scan shift, strip
+     - a scratch strip placement of commit 5ffeb7e (3_3_place_gp.odb), tile 3_place.odb
+     - pass, chains 0 to 63 of 1,715 flops, 64 to 66 of 3,750 to 3,751, 67 of 107
+   * - four-state, tile
+     - RTL and synthesized netlist
+     - fail, rec_last unknown in all 1,204 samples
+   * - four-state, strip
+     - RTL, and the synthesized netlist of that scratch strip run
+     - pass
+   * - negative tests
+     - crossed chains, cfg_rvalid without reset
+     - both refused
+
+The tile's rec_last fails because the capture unit's record_last register has no reset, which the next RTL change
+fixes. Until then the miss stands in signoff/pending. The reset length of four cycles is the check's choice, since the
+interface gives no minimum.

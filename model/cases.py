@@ -36,8 +36,39 @@ SEARCH_SEEDS = {
     "replay": 0x1007,
     "backpressure": 0x1008,
     "traffic": 0x1009,
+    "noise1": 0x100A,
+    "noise2": 0x100B,
+    "noise3": 0x100C,
+    "noise4": 0x100D,
 }
 SEARCH_LIMIT = 4000
+
+# RARE TABLE OCTAVES
+# Ordinary frames reach octave 13 of the inverse-CDF table at most. For each entry 8k + seg of octaves 14 to 25,
+# the pair below gives the first seed, counting up from OCTAVE_SEED_START, whose node reaches that entry, as
+# (seed - OCTAVE_SEED_START, node). A search of that size needs compiled code, so the pairs are kept here and
+# checked against the model whenever the cases are written.
+OCTAVE_SEED_START = 0x4F43544156450000
+OCTAVE_FIRST_ENTRY = 112
+OCTAVE_SEEDS = [
+    (0x000202,  985), (0x000582,  651), (0x00005c,  184), (0x00000a,  155), (0x00009d,   70), (0x000041,  842),
+    (0x000129,  743), (0x000077,  129), (0x000343,  186), (0x000522,   33), (0x000263,  321), (0x0000f7,  651),
+    (0x00062e,  578), (0x000143,  860), (0x0000a7,  658), (0x00053b,  217), (0x000d6e,    5), (0x000209,  848),
+    (0x0002b5, 1023), (0x000071,  104), (0x0003ac,  699), (0x0009f1,  941), (0x000250,   37), (0x00037e,  318),
+    (0x000c66,  237), (0x0007bb,  109), (0x000377,  800), (0x00030c,  476), (0x0005c2,  449), (0x000625,  738),
+    (0x000697,  255), (0x0001f8,  854), (0x000493,  506), (0x000054,  555), (0x000b31,   21), (0x001977,  204),
+    (0x00049e,  866), (0x00035c,  623), (0x0006cf,  178), (0x00191b,  641), (0x00066c,  154), (0x001e2f,  679),
+    (0x0035e4,  602), (0x000ad1,  142), (0x000d67,  144), (0x001e5b,  742), (0x00009f,  507), (0x001144,  971),
+    (0x002c64,  225), (0x001200,   20), (0x0065db,  981), (0x000e6b,  949), (0x005f8c,   69), (0x0018cd,  817),
+    (0x000b5b,  835), (0x00d3b6, 1003), (0x00859e,  587), (0x00c932,  547), (0x001806,  707), (0x001b3a,  595),
+    (0x00092b,  479), (0x005f5a,  290), (0x003f43,  311), (0x00b4dd,  751), (0x00f4b2,  927), (0x00e84c,  840),
+    (0x004133,  379), (0x00a79a,  150), (0x004495,  979), (0x0054c5,  153), (0x002b34,  591), (0x013947,  737),
+    (0x007914, 1018), (0x06a16d,  111), (0x00d66f,  133), (0x02200e,  617), (0x000a02,  480), (0x003365,  770),
+    (0x01bf78,  450), (0x0004b7,  597), (0x032665,   21), (0x0215c9,  937), (0x063402,  610), (0x024d1b,  226),
+    (0x08c1bc,  933), (0x091a2e,  332), (0x0386c3,  348), (0x00b188,  913), (0x0035cb,  454), (0x030dc7,  314),
+    (0x0285b3,  241), (0x00e2a7,  803), (0x0c171f,  311), (0x218f74,  769), (0x028c81,  868), (0x01ba9f,  799),
+]
+OCTAVE_SCALE = 640
 
 
 # BASE MATRIX
@@ -97,6 +128,7 @@ class Case:
     batches: list = field(default_factory=list)         # (seed base, scale, frames)
     replays: list = field(default_factory=list)         # (seed, signature)
     notes: list = field(default_factory=list)
+    code: object = None                                 # base matrix of the case, if not the common one
 
     @property
     def settings(self):
@@ -386,6 +418,110 @@ def make_replay(code):
     raise RuntimeError("replay: no pair found")
 
 
+def octave_replays(case, code, first, count, scale=OCTAVE_SCALE):
+    """Replay jobs of the octave seeds for table entries first to first + count - 1, one scale each."""
+    for entry in range(first, first + count):
+        offset, node = OCTAVE_SEEDS[entry - OCTAVE_FIRST_ENTRY]
+        seed = OCTAVE_SEED_START + offset
+        assert model.table_index(model.threefry(seed, node))[0] == entry, f"octave seed of entry {entry}"
+        result = model.decode_frame(seed, scale, code, *case.settings)
+        case.replays.append((seed, result.signature if result.captured else 0))
+    case.replay_scales = [scale]
+    case.notes.append(f"octave seeds of table entries {first} to {first + count - 1}")
+
+
+def clamped_edges(result, code):
+    """Edges whose P - R_old, from iteration 2 on, lies above +63 and below -63 before the clamp."""
+    above = 0
+    below = 0
+    for index in range(model.LAYERS, len(result.layer_posteriors)):
+        layer = index % model.LAYERS
+        posteriors = result.layer_posteriors[index - 1]
+        states = result.states[index - model.LAYERS]
+        columns = code.columns[layer]
+        for check in range(model.Z):
+            state = states[check]
+            for position, v in enumerate(code.variables[layer][check]):
+                magnitude = state.min2 if columns[position] == state.index else state.min1
+                message = -magnitude if state.parity ^ state.signs[position] else magnitude
+                value = posteriors[v] - message
+                above += value > model.VALUE_LIMIT
+                below += value < -model.VALUE_LIMIT
+    return above, below
+
+
+def clamped_frame(search, code, scale, settings, want_above):
+    """A seed whose frame takes the clamp of P - R_old in the wanted direction."""
+    for attempt in range(SEARCH_LIMIT):
+        seed = search.seed()
+        result = model.decode(model.llrs(seed, scale), code, *settings, trace=True)
+        above, below = clamped_edges(result, code)
+        if (above if want_above else below):
+            return seed, attempt + 1, above, below
+    raise RuntimeError("no frame reaches the clamp")
+
+
+def make_noise1(code):
+    """Octave seeds at one iteration, a batch whose seeds carry into the high word, and a batch at a scale
+    large enough to clamp the channel LLRs at both ends."""
+    case = Case("noise1", 1, 0)
+    search = Searcher(code, "noise1")
+    scale = 900
+    while True:
+        seed_base = (search.seed() & ~model.MASK32) | 0xFFFFFFFE
+        if search.all_captured(seed_base, scale, 4, case.settings) is not None:
+            break
+    case.batches.append((seed_base, scale, 4))
+    case.batches.append((search.seed(), 0x3000, 2))
+    octave_replays(case, code, 112, 32)
+    return case
+
+
+def make_noise2(code):
+    """Octave seeds, and a frame whose posteriors collapse through -63 at OFFSET 3 (a decoded frame drifts to
+    the all-ones word once the offset takes more than the clamp leaves)."""
+    case = Case("noise2", 6, 0, offset=3)
+    seed, attempts, above, below = clamped_frame(Searcher(code, "noise2"), code, 300, case.settings, False)
+    case.batches.append((seed, 300, 1))
+    case.notes.append(f"clamp below -63 on {below} edges, above on {above}, after {attempts} draws")
+    octave_replays(case, code, 144, 32)
+    return case
+
+
+def make_noise3(code):
+    """Octave seeds at a scale that the decoder fails at, and a frame in which a posterior at +63 meets a negative
+    old message."""
+    case = Case("noise3", 5, 0, offset=0)
+    seed, attempts, above, below = clamped_frame(Searcher(code, "noise3"), code, 660, case.settings, True)
+    case.batches.append((seed, 660, 1))
+    case.notes.append(f"clamp above +63 on {above} edges, below on {below}, after {attempts} draws")
+    octave_replays(case, code, 176, 32, 900)
+    return case
+
+
+def make_noise4(code):
+    """Early stop on a codeword that is not all zeros. Every layer holds two valid columns, so each check joins
+    two nodes, and OFFSET 0 makes both take the sign of their sum: frames stop at iteration 2 with pairs of ones,
+    whose checks read a partial parity of one between their columns."""
+    rng = random.Random(SEARCH_SEEDS["noise4"] + 1)
+    base = [model.base_entry(j in (2 * l, 2 * l + 1), rng.randrange(model.Z))
+            for l in range(model.LAYERS) for j in range(model.COLUMNS)]
+    pairs = model.Code(base)
+    members = 0
+    for check in pairs.checks:
+        for v in check:
+            members |= 1 << v
+    case = Case("noise4", 10, 1, offset=0, code=pairs)
+    search = Searcher(pairs, "noise4")
+    scale = 1400
+    while len(case.batches) < model.TILES:
+        seed = search.seed()
+        result = search.frame(seed, scale, case.settings)
+        if result.stopped_early and result.decisions[-1] & members:
+            case.batches.append((seed, scale, 1))
+    return case
+
+
 MAKERS = {
     "workload": make_workload,
     "capture": make_capture,
@@ -396,6 +532,10 @@ MAKERS = {
     "replay": make_replay,
     "backpressure": make_backpressure,
     "traffic": make_traffic,
+    "noise1": make_noise1,
+    "noise2": make_noise2,
+    "noise3": make_noise3,
+    "noise4": make_noise4,
 }
 
 
@@ -435,8 +575,9 @@ def main():
     for name in args.names:
         start = time.time()
         case = MAKERS[name](code)
-        expected = expect(case, code)
-        write_case(os.path.join(args.out, f"{name}.hex"), case_words(case, code, expected))
+        case_code = case.code or code
+        expected = expect(case, case_code)
+        write_case(os.path.join(args.out, f"{name}.hex"), case_words(case, case_code, expected))
         print(summary(case, expected))
         print(f"  generated in {time.time() - start:.1f} s", flush=True)
 

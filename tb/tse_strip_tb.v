@@ -648,6 +648,24 @@ module tse_strip_tb;
     repeat (cycles) @(posedge clk_core);
   endtask
 
+  // Waits by reading tile 0's table where busy_reads is set, so that host accesses meet its table updates.
+  reg     busy_reads;
+  integer busy_entry;
+
+  task idle(input integer cycles);
+    reg [63:0] deadline;
+    begin
+      deadline = core_cycle + cycles;
+      if (busy_reads)
+        while (core_cycle < deadline) begin
+          master.read(tile_address(0, TABLE + 4 * busy_entry), read_data);
+          busy_entry = (busy_entry + 1) % 512;
+        end
+      else
+        wait_core_cycles(cycles);
+    end
+  endtask
+
   task wait_tiles_ready;
     integer tries;
     begin
@@ -738,7 +756,7 @@ module tse_strip_tb;
       $sformat(waiting_for, "batch %0d to finish (%0d frames in all)", batch, frames_target);
       done = 0;
       while (done < frames_target) begin
-        wait_core_cycles(poll_cycles);
+        idle(poll_cycles);
         read_tiles(FRAMES_DONE);
         done = tile_sum(0);
         if (expected_cycles != 0) begin
@@ -1073,6 +1091,67 @@ module tse_strip_tb;
     end
   endtask
 
+  // The first capture's entry on tile 0 is written one short of the largest count, so its two hits take the
+  // count to the top and hold it there.
+  task preload_table;
+    reg [31:0] signature;
+    reg [63:0] entry;
+    begin
+      signature = expected_word(0, 0)[31:0];
+      entry = {1'b1, signature[31:8], 23'h7FFFFE, 16'h0ABC};
+      write_tile(0, TABLE + 8 * signature[7:0], entry[31:0]);
+      write_tile(0, TABLE + 8 * signature[7:0] + 4, entry[63:32]);
+      table_model[signature[7:0]] = entry;
+    end
+  endtask
+
+  // Finds tile 0's records in its capture buffer by their seeds and reads one slot of each half whole. The tile
+  // field is zero in the buffer, as in the case file.
+  task check_capture_buffer;
+    reg [63:0] seeds [0:24];
+    integer slot;
+    integer record;
+    integer word;
+    integer found [0:24];
+    integer checked;
+    reg [16:0] address;
+    reg [63:0] value;
+    begin
+      waiting_for = "capture buffer reads";
+      master.read_block(tile_address(0, CAPTURE_BUFFER + 8), 25, 160);
+      for (slot = 0; slot < 25; slot = slot + 1)
+        seeds[slot][31:0] = master.slot_rdata[slot];
+      master.read_block(tile_address(0, CAPTURE_BUFFER + 12), 25, 160);
+      for (slot = 0; slot < 25; slot = slot + 1) begin
+        seeds[slot][63:32] = master.slot_rdata[slot];
+        found[slot] = -1;
+        for (record = 0; record < capture_records; record = record + 1)
+          if (expected_matched[record] && expected_word(record, 1) == seeds[slot])
+            found[slot] = record;
+      end
+      checked = 0;
+      for (slot = 0; slot < 25; slot = slot + 1)
+        if (found[slot] >= 0 && ((slot < 13) ? (checked & 1) == 0 : (checked & 2) == 0)) begin
+          checked = checked | ((slot < 13) ? 1 : 2);
+          address = tile_address(0, CAPTURE_BUFFER + 160 * slot);
+          master.read_block(address, 40, 4);
+          for (word = 0; word < 20; word = word + 1) begin
+            value = {master.slot_rdata[2 * word + 1], master.slot_rdata[2 * word]};
+            if (value != expected_word(found[slot], word)) begin
+              $display("BENCH FAIL: tile 0 capture buffer slot %0d word %0d: expected %h, seen %h (cycle %0d)", slot, word,
+                       expected_word(found[slot], word), value, core_cycle);
+              failed;
+            end
+          end
+        end
+      if (checked != 3) begin
+        $display("BENCH FAIL: tile 0 capture buffer: no record of this case found in %0s half (cycle %0d)",
+                 (checked & 1) ? "the upper" : "the lower", core_cycle);
+        failed;
+      end
+    end
+  endtask
+
   // Runs a whole case file from reset.
   task run_case(input [8*32-1:0] name, input integer hook, input full_tables);
     begin
@@ -1082,6 +1161,8 @@ module tse_strip_tb;
                        + (replay_count / TILES + 1) * case_word[4][31:0] * limit_frame_cycles);
       wait_tiles_ready;
       program_case;
+      if (hook == 3)
+        preload_table;
       run_batches(hook);
       run_replays;
       finish_case(full_tables);
@@ -1142,7 +1223,7 @@ module tse_strip_tb;
       last_done = -1;
       quiet = 0;
       while (quiet < 2) begin
-        wait_core_cycles(limit_frame_cycles + limit_frame_cycles / 2);
+        idle(limit_frame_cycles + limit_frame_cycles / 2);
         read_tiles(FRAMES_DONE);
         done = tile_sum(0);
         if (done == last_done)
@@ -1975,6 +2056,8 @@ module tse_strip_tb;
     ready_mode = READY_HIGH;
     monitor_enable = 1'b0;
     poll_cycles = 300;
+    busy_reads = 1'b0;
+    busy_entry = 0;
     case_dir = "tests/cases";
     if ($value$plusargs("case_dir=%s", case_dir))
       $display("case files from %0s", case_dir);
@@ -1987,7 +2070,7 @@ module tse_strip_tb;
       test_ahb;
     else begin
       reset_both;
-      rounds = (test_name == "short") ? 3 : 1;
+      rounds = (test_name == "short") ? 3 : (test_name == "noise") ? 4 : 1;
       for (round = 0; round < rounds; round = round + 1) begin
         case_name = test_name;
         hook = 0;
@@ -1996,17 +2079,25 @@ module tse_strip_tb;
         if (test_name == "workload") begin
           ready_mode = READY_HIGH;
           poll_cycles = 1000;
-        end else if (test_name == "capture")
-          full_tables = 1'b1;
-        else if (test_name == "early")
+        end else if (test_name == "early")
           poll_cycles = 100;
         else if (test_name == "short") begin
           case_name = (round == 0) ? "short1" : (round == 1) ? "short2" : "short3";
           ready_mode = (round == 1) ? READY_BURSTS : READY_HIGH;
           if (round > 0)
             core_reset(20);
+        end else if (test_name == "noise") begin
+          case_name = (round == 0) ? "noise1" : (round == 1) ? "noise2" : (round == 2) ? "noise3" : "noise4";
+          ready_mode = (round == 2) ? READY_RANDOM : READY_HIGH;
+          poll_cycles = 100;
+          if (round > 0)
+            core_reset(20);
+        end else if (test_name == "capture") begin
+          full_tables = 1'b1;
+          hook = 3;
         end else if (test_name == "backpressure") begin
           ready_mode = READY_LOW;
+          busy_reads = 1'b1;
           hook = 1;
         end else if (test_name == "ahb_reset") begin
           case_name = "traffic";
@@ -2025,6 +2116,8 @@ module tse_strip_tb;
 
         if (test_name == "workload")
           check_workload;
+        if (test_name == "backpressure")
+          check_capture_buffer;
         if (test_name == "short") begin
           $display("%0s: %0d replays ran on another tile than their capture, %0d on the same", case_name,
                    replays_elsewhere, replays_same_tile);
