@@ -10,6 +10,7 @@ COMMON_DIR = flow/common
 # flow reads its abstract (LEF, and Liberty written one corner a session).
 STRIP_RTL  ?= $(sort $(wildcard rtl/*.v rtl/*/*.v))
 TILE_VIEWS ?= $(abspath build/flow/tile/views)
+export TILE_VIEWS
 export VERILOG_FILES    = $(STRIP_RTL)
 export SDC_FILE         = constraints/strip.sdc
 export TSE_SDC          = $(abspath constraints/strip.sdc)
@@ -69,6 +70,16 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
 export SCAN_CHAINS           = clk_core {64 65 66} clk_ahb {67}
 
 # CLOCK TREE
+# Our trunk feeds a tap under each tile (clock_trunk.tcl), and the tree
+# builder adds only the band's register subtrees below the taps and clk_ahb.
+# The tap buffer and a subtree take about 145 ps at SS, a BUFx2 of the delay
+# chain about 20.
+export PRE_CTS_TCL            = $(STRIP_DIR)/clock_trunk.tcl
+export BAND_CLOCK_SUBTREE_PS  = 145
+export BAND_CLOCK_STAGE_PS    = 20
+export CTS_ARGS               = -clk_nets {band_clock_0_net band_clock_1_net band_clock_2_net band_clock_3_net \
+                                band_clock_4_net band_clock_5_net band_clock_6_net band_clock_7_net clk_ahb} \
+                                -sink_clustering_enable -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired 15 ps past zero, as in the tile, since the tile's views
