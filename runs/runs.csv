@@ -16,3 +16,6 @@ strip-placement-3c,2026-12-22,strip,placement,-196.0,-3617,,,,,
 strip-placement-3d,2026-12-22,strip,global placement (diverged),,,,0.74,,,
 strip-placement-3e,2026-12-22,strip,placement,-37.3,-139,,,,,
 strip-placement-3f,2026-12-22,strip,placement,0.0,0,,,,,
+tile-cts-2,2026-12-22,tile,cts,-51.4,-366.4,,,,17900,
+tile-route-1,2026-12-22,tile,global route,-2.1,-2.3,,0,,,
+tile-route-1,2026-12-22,tile,final,-18.6,-55.5,,0,0,16656,87435

@@ -1,4 +1,5 @@
 include = "signoff/strip.limits.toml"
+patience = 4
 design = "designs/strip.json"
 
 [vars]

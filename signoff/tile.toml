@@ -1,4 +1,5 @@
 include = "signoff/tile.limits.toml"
+patience = 4
 design = "designs/tile.json"
 
 [files]
