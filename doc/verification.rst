@@ -349,3 +349,58 @@ the tile's cfg_rvalid from a copy of the RTL and passes only if the check refuse
 The tile's rec_last fails because the capture unit's record_last register has no reset, which the next RTL change
 fixes. Until then the miss stands in signoff/pending. The reset length of four cycles is the check's choice, since the
 interface gives no minimum.
+
+Sign-off targets and flat timing
+--------------------------------
+
+Two more scripts of our own cover what signoff does not judge. Both run from the repository root on the final
+databases and print a PASS or FAIL line for each target, a verdict, and a signoff/pending row for each miss. Each has
+a make target that runs it on a bad input and passes only if the check refuses it.
+
+make check-targets reads both levels' 6_final.odb, the tile's floorplan sizing report and each level's signoff
+report.json.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured as
+     - Limit
+   * - Tile starting utilization
+     - synthesized cells (flops at their scan twins' size) and macros over the tile's core
+     - 52%, within one point
+   * - Strip outline
+     - die width over height
+     - 8:1, within 3%
+   * - Channels
+     - gap between neighbouring tile instances
+     - above 0, at most 10 um
+   * - SLVT share, each level
+     - cells named ``*_SL`` over all standard cells of that level
+     - at most 28%
+   * - Static IR drop, each rail
+     - the tile's plus the strip's drop/VDD and drop/VSS items of signoff's ir check
+     - at most 2%
+
+Fill, decap (LEF class CORE SPACER) and tap cells are not counted in the SLVT share, since they carry no logic. A
+missing rail, a report older than its database, or items that disagree with the report's ir_drop_pct count as
+failures, and the check depends on the wording of signoff's ir items. make check-targets-fails swaps every RVT cell of
+the tile for its SLVT twin and feeds IR reports whose VDD drops add to 2.1% and whose strip has no VSS figure. The
+routing layers (tile to M6, strip signals to M7, M8 and M9 for supplies only) are held by signoff's routing check,
+through the specification's top_layer and top_supply_layer, so this script does not repeat them.
+
+make flat-timing times the strip in sta with the tile's netlist under each of u_tile_0 to u_tile_7, one session per
+mode (func, shift) and corner (SS, FF). Each level's SPEF is the flow's own, or is extracted from 6_final.odb when the
+flow wrote none, and every tile instance reads it with -path. The strip's SDC for the mode is read with the clock tree
+built. The memories are cells of their own here, so they get the tile's 10% derate. In shift mode the clock gates' SE
+is held at 0, since OpenSTA passes no clock edge through a gate held open. A missing netlist, SPEF or Liberty file, or
+a loaded driver without parasitics, fails the session.
+
+Each session reports setup and hold WNS and TNS, and the clk_core skew: the latest minus the earliest arrival over
+every edge-triggered register of both levels, with memories and clock gates left out and each arrival taken as the
+mean of its early and late value. Slack must not be negative, and skew must stay within the specification's 100 ps in
+every session. A session needs about 12 GB and 10 to 18 minutes, so sessions run one at a time unless FLAT_JOBS is
+raised. make flat-timing-fails runs the functional SS session without the tile's SPEF, which must stop, and with a
+tile SPEF whose capacitances are 20 times too large, which must fail setup and skew. FLAT_STAGE names an earlier stage
+for development runs on estimated parasitics. Only the 6_final run counts, and it has not been run yet, since the
+strip is not routed.

@@ -92,6 +92,13 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# The band's centre has more horizontal wires than its M2, M4 and M6 tracks
+# hold, and global routing does not converge there. Until the band is made
+# taller, the overflow is allowed so that detailed routing and signoff
+# measure the result, and detailed routing stops after five iterations.
+export GLOBAL_ROUTE_ARGS            = -allow_congestion -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+export DETAILED_ROUTE_END_ITERATION = 5
+
 # FINISH
 export PRE_FINAL_REPORT_TCL  = $(STRIP_DIR)/final_rc.tcl
 
