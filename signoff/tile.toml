@@ -40,6 +40,11 @@ model = ["sim/fakeregfile_128x64.v"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's logic needs no test mode (its clock gates take scan_en and every flop has a synchronous reset); the port is kept so that all tiles and the spine share one test interface, as the interface specification lists it"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
