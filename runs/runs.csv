@@ -19,3 +19,7 @@ strip-placement-3f,2026-12-22,strip,placement,0.0,0,,,,,
 tile-cts-2,2026-12-22,tile,cts,-51.4,-366.4,,,,17900,
 tile-route-1,2026-12-22,tile,global route,-2.1,-2.3,,0,,,
 tile-route-1,2026-12-22,tile,final,-18.6,-55.5,,0,0,16656,87435
+strip-route-1,2026-12-22,strip,placement,-122.2,-738,,,,,
+strip-route-1,2026-12-22,strip,cts,-380.1,-94727,,,,,
+strip-route-1,2026-12-22,strip,global route (stopped),,,,441849,,,38662
+tile-signoff-1,2026-12-22,tile,signoff,-18.6,-55.4,4.7,0,0,30838,87435
