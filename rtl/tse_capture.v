@@ -522,8 +522,11 @@ module tse_capture (
       record_valid <= port_stream;
     end
 
+  // Reset too, since it reaches rec_last, which must be known whether or not rec_valid is high
   always @(posedge clk)
-    if (port_stream)
+    if (!rst_n)
+      record_last <= 1'b0;
+    else if (port_stream)
       record_last <= port_last;
 
   assign buffer_rdata = read_high ? high_rdata : low_rdata;
