@@ -18,7 +18,7 @@ Each change below was called for by a report or a failing check. The strip bench
        (one stage a side, a pair and a tile) instead of eight chains
      - strip placements 3c and 3e: four 157-bit buses side by side near the centre and queues drawn 345 um from the
        merger (-196 ps); with the tree, -37.3 ps and 1,570 fewer flops. Review rows S7 and S8 followed.
-   * - 4a-rec-last
+   * - c2d9aa3
      - tse_capture: record_last is reset
      - four-state check: the tile's rec_last was unknown after reset in all 1,204 samples. The RTL now passes; the
        routed tile (tile-route-1) predates the change.
