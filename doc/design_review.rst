@@ -83,25 +83,29 @@ the test or run that covers it. Bench runs are named as in the verification plan
      - Registering every tile port would register scan_en and test_mode in a scan chain, so no chain could shift.
      - serious
      - clk_core, scan_en, test_mode and the scan chains go straight to their loads.
-     - Scan shift simulation through every chain of both levels on the placed netlist (first full pass).
+     - Scan shift simulation through every chain of both levels: passed on the routed tile (8 chains of 1,715 flops)
+       and on the strip after its clock tree with the routed tile inside (68 chains, spine 3,227 to 3,228 and 107).
    * - R11
      - The 1,180 memory inputs of a tile each need 50 ps of hold: about 5,900 hold buffers a tile at five a pin.
      - serious
      - The memory clock pins hang on an early tap of the register tree, and the remaining hold buffers are counted.
-     - runs/ record of hold repair at the tile: buffers added, hold slack at FF (first full pass).
+     - runs/tile-route-1.rst: 6,984 hold buffers added (7,777 in the final netlist, about 9% of the tile's cells,
+       most on scan inputs), hold slack at FF +4.7 ps in signoff (runs/tile-signoff-1.rst).
    * - R12
      - No chain may cross clock domains, so the about 110 clk_ahb flops cannot be balanced with the clk_core flops in
        four spine chains.
      - minor
      - Spine chains 64 to 66 hold the clk_core flops and are balanced; chain 67 holds the clk_ahb flops and is shorter.
-     - The floorplan and scan check in CI: chain counts and lengths per level.
+     - The floorplan and scan check in CI: chain counts and lengths per level. The scan shift check on the strip:
+       chains 64 to 66 of 3,227 to 3,228 flops, chain 67 of 107.
    * - R13
      - During rst_ahb_n the slave drives ahb_hreadyout high with OKAY, so a transfer presented then would complete
        without effect.
      - minor
      - No change: AMBA requires HREADYOUT high during reset, and the master is held by the same reset. S3 covers the
        transfer in the first cycle after it.
-     - Four-state simulation after reset (first full pass). Bench run ahb_reset.
+     - Four-state simulation after reset: ahb_hreadyout high with OKAY in every sample during rst_ahb_n, on the RTL
+       and the strip's synthesized netlist. Bench run ahb_reset.
    * - S1
      - Every frame fails while log_ready is held low: the 25 slots fill in about 48,400 cycles, and the next failing
        frame must either lose a record or stall a tile that already started its next load.
