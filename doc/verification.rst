@@ -331,23 +331,23 @@ the tile's cfg_rvalid from a copy of the RTL and passes only if the check refuse
      - Input
      - Result
    * - scan shift, tile
-     - tile 3_place.odb and 4_cts.odb (commit 5ffeb7e RTL)
+     - routed tile, 6_final.odb (tile-route-1)
      - pass, eight chains of 1,715 flops, inverting
    * - scan shift, strip
-     - a scratch strip placement of commit 5ffeb7e (3_3_place_gp.odb), tile 3_place.odb
-     - pass, chains 0 to 63 of 1,715 flops, 64 to 66 of 3,750 to 3,751, 67 of 107
+     - strip after its clock tree, 4_cts.odb (strip-route-1), with the routed tile's netlist
+     - pass, chains 0 to 63 of 1,715 flops, 64 to 66 of 3,227 to 3,228, 67 of 107
    * - four-state, tile
-     - RTL and synthesized netlist
-     - fail, rec_last unknown in all 1,204 samples
+     - RTL of c2d9aa3, and the synthesized netlist of the routed tile
+     - RTL pass; netlist fail, rec_last unknown in all 1,204 samples (the netlist predates the fix)
    * - four-state, strip
-     - RTL, and the synthesized netlist of that scratch strip run
+     - RTL, and the strip's synthesized netlist (strip-route-1)
      - pass
    * - negative tests
      - crossed chains, cfg_rvalid without reset
      - both refused
 
-The tile's rec_last fails because the capture unit's record_last register has no reset, which the next RTL change
-fixes. Until then the miss stands in signoff/pending. The reset length of four cycles is the check's choice, since the
+The tile's rec_last failed because the capture unit's record_last register had no reset. The RTL now resets it, and
+the miss stands in signoff/pending until the tile is rebuilt. The reset length of four cycles is the check's choice, since the
 interface gives no minimum.
 
 Sign-off targets and flat timing
@@ -403,4 +403,4 @@ every session. A session needs about 12 GB and 10 to 18 minutes, so sessions run
 raised. make flat-timing-fails runs the functional SS session without the tile's SPEF, which must stop, and with a
 tile SPEF whose capacitances are 20 times too large, which must fail setup and skew. FLAT_STAGE names an earlier stage
 for development runs on estimated parasitics. Only the 6_final run counts, and it has not been run yet, since the
-strip is not routed.
+strip is not routed (runs/strip-route-1.rst).
