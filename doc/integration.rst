@@ -9,7 +9,8 @@ Views
 
 ``make signoff`` rebuilds every level from a clean checkout and writes, for each level, the GDS, the LEF abstract,
 Liberty for the slow, typical and fast corners (each written in an OpenROAD session of its own, from an SDC without a
-driving cell), the final netlist, SPEF and the SDC of each mode. The kit set-up script (flow/platform/setup.sh) makes
+driving cell), the final netlist, SPEF and the SDC of each mode, into build/flow/tile/views and build/flow/strip/views. In this
+release only the tile's views exist; the strip is not yet routed. The kit set-up script (flow/platform/setup.sh) makes
 the run-time copy of the ASAP7 platform that every level is built with, without the withdrawn 256 x 64 SRAM.
 
 Clocks and resets
