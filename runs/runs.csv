@@ -23,3 +23,4 @@ strip-route-1,2026-12-22,strip,placement,-122.2,-738,,,,,
 strip-route-1,2026-12-22,strip,cts,-380.1,-94727,,,,,
 strip-route-1,2026-12-22,strip,global route (stopped),,,,441849,,,38662
 tile-signoff-1,2026-12-22,tile,signoff,-18.6,-55.4,4.7,0,0,30838,87435
+strip-band-1,2026-12-22,strip,global route (band 21.6 um),,,,59014,,,

@@ -49,8 +49,9 @@ signoff/pending with their causes.
 ## Open items
 
 - The strip's band has more horizontal wires at its centre (about 1,060 nets across one x) than its 16.2 um holds
-  (about 700 tracks after the router's adjustment), so global routing does not converge (strip-route-1). The next pass
-  makes the band taller, reshaping the tile to keep the outline near 8:1, and cuts band wires where it is cheap.
+  (about 700 tracks after the router's adjustment), so global routing does not converge (strip-route-1). A 21.6 um
+  band cut the overflow from 441,849 to 59,014 but not to zero (strip-band-1). The next pass makes the band taller,
+  reshaping the tile to keep the outline near 8:1, and cuts band wires where it is cheap.
 - The strip's clock trunk balances the tiles (pins within 6 ps) but the band's registers see a long trunk, and merger
   paths between taps lose about 75 ps to the derate. The centre's registers are to share one tap.
 - The tile misses setup at SS by 18.6 ps (interface register read, capture port address), the 320 ps slew limit on 15
