@@ -109,8 +109,10 @@ set_output_delay {*}$ahb_clock -min 0 $ahb_scan_output
 # rst_core_n is asynchronous and enters through the reset synchronizers (or,
 # in test mode, around them). Every path from it is bounded to one clk_core
 # period and carries no hold check, since the synchronizers take the release
-# two edges later.
-set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
+# two edges later. The input delay counts from the clock's source, not from
+# the registers' mean arrival, because the bound ignores clock latency: from
+# the mean arrival it lost 790 ps of the period once the tree was built.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 

@@ -66,7 +66,19 @@ module tse_band (
   wire [313:0] side_fields;
   wire [627:0] pair_fields;
 
-  wire [255:0] cfg_rdata_tiles;
+  // READ DATA
+  // Only the addressed tile answers a read, so the tiles' read data, each zeroed outside its response at the tile
+  // end, comes back on the same tree as an OR: one register for each tile, pair and side, and one at the centre.
+  // That is as many cycles as the response's valid bit takes on the tile's chain.
+  wire [255:0] tile_rdata;
+  wire [127:0] pair_rdata;
+  wire [63:0]  side_rdata;
+  reg  [31:0]  centre_rdata;
+
+  always @(posedge clk)
+    centre_rdata <= side_rdata[31:0] | side_rdata[63:32];
+
+  assign cfg_rdata_seen = centre_rdata;
 
   genvar d;
   genvar q;
@@ -77,7 +89,9 @@ module tse_band (
       tse_band_fields u_fields (
         .clk        (clk),
         .fields_in  (fields),
-        .fields_out (side_fields[157 * d +: 157])
+        .fields_out (side_fields[157 * d +: 157]),
+        .rdata_in   (pair_rdata[64 * d +: 64]),
+        .rdata_out  (side_rdata[32 * d +: 32])
       );
     end
 
@@ -85,7 +99,9 @@ module tse_band (
       tse_band_fields u_fields (
         .clk        (clk),
         .fields_in  (side_fields[157 * (q / 2) +: 157]),
-        .fields_out (pair_fields[157 * q +: 157])
+        .fields_out (pair_fields[157 * q +: 157]),
+        .rdata_in   (tile_rdata[64 * q +: 64]),
+        .rdata_out  (pair_rdata[32 * q +: 32])
       );
     end
 
@@ -101,7 +117,6 @@ module tse_band (
       wire [STAGES:0]           job_ready_chain;
       wire [STAGES:0]           cfg_ready_chain;
       wire [STAGES:0]           cfg_rvalid_chain;
-      wire [32*STAGES+31:0]     cfg_rdata_chain;
       wire [STAGES:0]           rec_valid_chain;
       wire [65*STAGES+64:0]     rec_chain;
 
@@ -118,13 +133,11 @@ module tse_band (
         .job_ready       (job_ready_chain[0]),
         .cfg_ready       (cfg_ready_chain[0]),
         .cfg_rvalid      (cfg_rvalid_chain[0]),
-        .cfg_rdata       (cfg_rdata_chain[31:0]),
         .rec_valid       (rec_valid_chain[0]),
         .rec_word        (rec_chain[64:0]),
         .job_ready_seen  (job_ready_seen[k]),
         .cfg_ready_seen  (cfg_ready_seen[k]),
         .cfg_rvalid_seen (cfg_rvalid_seen[k]),
-        .cfg_rdata_seen  (cfg_rdata_tiles[32 * k +: 32]),
         .rec_valid_seen  (rec_valid[k]),
         .rec_word_seen   (rec_word[65 * k +: 65])
       );
@@ -147,10 +160,8 @@ module tse_band (
           .job_ready_out  (job_ready_chain[s - 1]),
           .cfg_ready_in   (cfg_ready_chain[s]),
           .cfg_rvalid_in  (cfg_rvalid_chain[s]),
-          .cfg_rdata_in   (cfg_rdata_chain[32 * s +: 32]),
           .cfg_ready_out  (cfg_ready_chain[s - 1]),
           .cfg_rvalid_out (cfg_rvalid_chain[s - 1]),
-          .cfg_rdata_out  (cfg_rdata_chain[32 * (s - 1) +: 32]),
           .rec_valid_in   (rec_valid_chain[s]),
           .rec_in         (rec_chain[65 * s +: 65]),
           .rec_valid_out  (rec_valid_chain[s - 1]),
@@ -161,7 +172,9 @@ module tse_band (
       tse_band_fields u_fields (
         .clk        (clk),
         .fields_in  (pair_fields[157 * (k / 2) +: 157]),
-        .fields_out (tile_fields)
+        .fields_out (tile_fields),
+        .rdata_in   ({32'd0, tile_cfg_rdata[32 * k +: 32] & {32{tile_cfg_rvalid[k]}}}),
+        .rdata_out  (tile_rdata[32 * k +: 32])
       );
 
       // TILE END
@@ -170,7 +183,6 @@ module tse_band (
       assign job_ready_chain[STAGES]  = tile_job_ready[k];
       assign cfg_ready_chain[STAGES]  = tile_cfg_ready[k];
       assign cfg_rvalid_chain[STAGES] = tile_cfg_rvalid[k];
-      assign cfg_rdata_chain[32 * STAGES +: 32] = tile_cfg_rdata[32 * k +: 32];
       assign rec_chain[65 * STAGES +: 65]       = {tile_rec_last[k], tile_rec_data[64 * k +: 64]};
 
       tse_record_credit u_record_credit (
@@ -195,12 +207,5 @@ module tse_band (
       assign tile_cfg_wdata[32 * k +: 32]    = tile_fields[31:0];
     end
   endgenerate
-
-  // READ DATA
-  // Only the addressed tile answers a read, and every other tile's data is zero here
-  assign cfg_rdata_seen = cfg_rdata_tiles[31:0]    | cfg_rdata_tiles[63:32]
-                        | cfg_rdata_tiles[95:64]   | cfg_rdata_tiles[127:96]
-                        | cfg_rdata_tiles[159:128] | cfg_rdata_tiles[191:160]
-                        | cfg_rdata_tiles[223:192] | cfg_rdata_tiles[255:224];
 
 endmodule

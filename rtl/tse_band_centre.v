@@ -8,7 +8,6 @@ module tse_band_centre (
   input         job_ready,
   input         cfg_ready,
   input         cfg_rvalid,
-  input  [31:0] cfg_rdata,
   input         rec_valid,
   input  [64:0] rec_word,
 
@@ -16,7 +15,6 @@ module tse_band_centre (
   output        job_ready_seen,
   output        cfg_ready_seen,
   output        cfg_rvalid_seen,
-  output [31:0] cfg_rdata_seen,     // zero outside the tile's response
   output        rec_valid_seen,
   output [64:0] rec_word_seen
 );
@@ -25,7 +23,6 @@ module tse_band_centre (
   reg        job_ready_q;
   reg        cfg_ready_q;
   reg        cfg_rvalid_q;
-  reg [31:0] cfg_rdata_q;
   reg        rec_valid_q;
   reg [64:0] rec_word_q;
   reg        current;
@@ -36,7 +33,6 @@ module tse_band_centre (
     job_ready_q  <= job_ready;
     cfg_ready_q  <= cfg_ready;
     cfg_rvalid_q <= cfg_rvalid;
-    cfg_rdata_q  <= cfg_rdata;
     rec_valid_q  <= rec_valid;
     rec_word_q   <= rec_word;
   end
@@ -54,7 +50,6 @@ module tse_band_centre (
   assign job_ready_seen  = job_ready_q & current;
   assign cfg_ready_seen  = cfg_ready_q & current;
   assign cfg_rvalid_seen = cfg_rvalid_q & current;
-  assign cfg_rdata_seen  = cfg_rdata_q & {32{cfg_rvalid_q}};
   assign rec_valid_seen  = rec_valid_q & current;
   assign rec_word_seen   = rec_word_q;
 

@@ -1,4 +1,4 @@
-// One register stage on the band channels of one tile: its valid, credit and reset bits out, and everything in.
+// One register stage on the band channels of one tile: its valid, credit and reset bits out, its handshakes and records in.
 module tse_band_stage (
   input          clk,
 
@@ -19,10 +19,8 @@ module tse_band_stage (
   output         job_ready_out,
   input          cfg_ready_in,
   input          cfg_rvalid_in,
-  input  [31:0]  cfg_rdata_in,
   output         cfg_ready_out,
   output         cfg_rvalid_out,
-  output [31:0]  cfg_rdata_out,
   input          rec_valid_in,
   input  [64:0]  rec_in,
   output         rec_valid_out,
@@ -39,7 +37,6 @@ module tse_band_stage (
   reg         job_ready_q;
   reg         cfg_ready_q;
   reg         cfg_rvalid_q;
-  reg [31:0]  cfg_rdata_q;
   reg         rec_valid_q;
   reg [64:0]  rec_q;
 
@@ -59,7 +56,6 @@ module tse_band_stage (
     job_ready_q  <= job_ready_in;
     cfg_ready_q  <= cfg_ready_in;
     cfg_rvalid_q <= cfg_rvalid_in;
-    cfg_rdata_q  <= cfg_rdata_in;
     rec_valid_q  <= rec_valid_in;
     rec_q        <= rec_in;
   end
@@ -72,7 +68,6 @@ module tse_band_stage (
   assign job_ready_out  = job_ready_q;
   assign cfg_ready_out  = cfg_ready_q;
   assign cfg_rvalid_out = cfg_rvalid_q;
-  assign cfg_rdata_out  = cfg_rdata_q;
   assign rec_valid_out  = rec_valid_q;
   assign rec_out        = rec_q;
 

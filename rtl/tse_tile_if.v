@@ -198,12 +198,13 @@ module tse_tile_if (
   reg [10:0] request_addr;
   reg [31:0] request_wdata;
 
+  reg        register_selected;           // register_parts are loaded
   reg        register_read;               // register_value is loaded, respond
 
   wire cfg_accept = cfg_valid & cfg_ready;
   wire is_register = (request_addr[10:9] == 2'b11);
   wire is_table = (request_addr[10:9] == 2'b10);
-  wire register_access = request_pending & is_register & ~register_read;
+  wire register_access = request_pending & is_register & ~register_selected & ~register_read;
   wire respond = register_read | buffer_data_valid | table_done;
   wire request_next = cfg_accept | (request_pending & ~respond);
 
@@ -218,12 +219,14 @@ module tse_tile_if (
     if (!reset_n) begin
       request_pending <= 1'b0;
       request_issued <= 1'b0;
+      register_selected <= 1'b0;
       register_read <= 1'b0;
       cfg_ready <= 1'b0;
       cfg_rvalid <= 1'b0;
     end else begin
       request_pending <= request_next;
-      register_read <= register_access;
+      register_selected <= register_access;
+      register_read <= register_selected;
       request_issued <= (request_issued | buffer_grant) & ~respond;
       cfg_ready <= rst_n & table_cleared & ~request_next;
       cfg_rvalid <= respond;
@@ -239,41 +242,53 @@ module tse_tile_if (
   assign table_wdata = request_wdata;
 
   // REGISTER READ
-  // The register is selected into register_value in the first cycle of the
-  // access and reaches cfg_rdata in the second, which keeps the counter sum
-  // and the wide select out of the response path.
+  // The access cycle loads three parts: the base table entry, the replay
+  // scale and the other registers. The next cycle picks one into
+  // register_value, which reaches cfg_rdata in the third. The 128-entry
+  // table and the counter sum each take most of a cycle at the slow corner.
   wire [8:0]  register_index = request_addr[8:0];
   wire [31:0] status = {19'd0, slots_in_use, 6'd0, queue_valid, decoding | capture_busy | replay_pending};
   reg  [31:0] register_select;
+  reg  [5:0]  register_base;
+  reg  [15:0] register_scale;
+  reg  [31:0] register_other;
+  reg  [1:0]  register_part;
   reg  [31:0] register_value;
 
   always @(*)
-    if (register_index[8:7] == 2'b01)
-      register_select = {26'd0, base_entry[register_index[6:0]]};
-    else if (register_index[8:4] == 5'b00001)
-      register_select = {16'd0, replay_scale[register_index[3:0]]};
-    else
-      case (register_index[3:0])
-        4'h0: register_select = {26'd0, iter_limit};
-        4'h1: register_select = {28'd0, offset};
-        4'h2: register_select = {31'd0, early_stop};
-        4'h3: register_select = {27'd0, replay_len};
-        4'h4: register_select = status;
-        4'h5: register_select = frames_decoded + frames_captured;
-        4'h6: register_select = frames_decoded;
-        4'h7: register_select = frames_captured;
-        4'h8: register_select = collisions;
-        4'h9: register_select = replays_done;
-        4'hA: register_select = {18'd0, frame_cycles};
-        4'hB: register_select = {25'd0, last_capture_cycles};
-        4'hC: register_select = {30'd0, last_table_cycles};
-        4'hD: register_select = {14'd0, last_replay_cycles};
-        default: register_select = 32'd0;
-      endcase
+    case (register_index[3:0])
+      4'h0: register_select = {26'd0, iter_limit};
+      4'h1: register_select = {28'd0, offset};
+      4'h2: register_select = {31'd0, early_stop};
+      4'h3: register_select = {27'd0, replay_len};
+      4'h4: register_select = status;
+      4'h5: register_select = frames_decoded + frames_captured;
+      4'h6: register_select = frames_decoded;
+      4'h7: register_select = frames_captured;
+      4'h8: register_select = collisions;
+      4'h9: register_select = replays_done;
+      4'hA: register_select = {18'd0, frame_cycles};
+      4'hB: register_select = {25'd0, last_capture_cycles};
+      4'hC: register_select = {30'd0, last_table_cycles};
+      4'hD: register_select = {14'd0, last_replay_cycles};
+      default: register_select = 32'd0;
+    endcase
 
   always @(posedge clk)
-    if (register_access)
-      register_value <= register_select;
+    if (register_access) begin
+      register_base <= base_entry[register_index[6:0]];
+      register_scale <= replay_scale[register_index[3:0]];
+      register_other <= register_select;
+      register_part <= {register_index[8:7] == 2'b01, register_index[8:4] == 5'b00001};
+    end
+
+  always @(posedge clk)
+    if (register_selected)
+      case (register_part)
+        2'b10: register_value <= {26'd0, register_base};
+        2'b01: register_value <= {16'd0, register_scale};
+        default: register_value <= register_other;
+      endcase
 
   wire [31:0] buffer_half = request_addr[0] ? buffer_rdata[63:32] : buffer_rdata[31:0];
 

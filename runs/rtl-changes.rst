@@ -23,6 +23,19 @@ Each change below was called for by a report or a failing check. The strip bench
      - four-state check: the tile's rec_last was unknown after reset in all 1,204 samples. The RTL now passes; the
        routed tile (tile-route-1) predates the change.
 
-Still called for and not made: a register stage on the tile interface's register read and on the capture buffer's
-port address (tile-signoff-1, -18.6 ps at SS). The capture schedule (the model's pre-release cycle counts) must not
-move, so the capture path needs the stage where the schedule has slack. The RTL is not frozen.
+   * - (this commit)
+     - tse_tile_if: a register read loads the base table entry, the replay scale and the other registers' word in the
+       access cycle and picks one into register_value in the next, so the response comes one cycle later
+     - tile-signoff-1: -18.6 ps at SS from request_addr through the 128-entry table and the counter sum to
+       register_value (4 of the 5 failing endpoints). The values are sampled in the same cycle as before.
+   * - (this commit)
+     - tse_band, tse_band_fields, tse_band_stage, tse_band_centre: the tiles' read data returns on the fields tree as
+       an OR (a register a tile, a pair, a side and one at the centre), zeroed outside each tile's response at the
+       tile end, instead of on eight 32-bit chains
+     - strip-route-1 and strip-band-1: the band's global route does not converge at the centre. This takes the read
+       data from 128 to 32 wires a side there and removes 544 flops. The latency is the same four cycles.
+
+Not made: a register stage on the capture buffer's port address (tile-signoff-1, -17.4 ps at SS, one endpoint). The
+capture schedule (the model's pre-release cycle counts) must not move, and 44 ps of that path is the gated capture
+clock reaching the launching register later than the capture one, so it is left to the tile's next build and an
+ECO.
