@@ -24,3 +24,4 @@ strip-route-1,2026-12-22,strip,cts,-380.1,-94727,,,,,
 strip-route-1,2026-12-22,strip,global route (stopped),,,,441849,,,38662
 tile-signoff-1,2026-12-22,tile,signoff,-18.6,-55.4,4.7,0,0,30838,87435
 strip-band-1,2026-12-22,strip,global route (band 21.6 um),,,,59014,,,
+strip-band-2,2026-12-22,strip,global route,-99.5,-99.5,13.4,11844,,,42491

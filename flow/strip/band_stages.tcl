@@ -99,8 +99,15 @@ dict for {key insts} $groups {
 # The log merger, its record queues, dispatch and the registers need the
 # middle of the band, and the queues' word mux reaches all eight queues in
 # one cycle. No stage is held nearer the centre than the clearance, so
-# the near tiles' stages stand a little beyond their pins instead.
+# the near tiles' stages stand a little beyond their pins instead. Those
+# that would fall inside it keep their order beyond it, at the clearance
+# plus half their distance from the centre, since all of them at the
+# clearance itself packed the band to 74% there and overflowed its tracks.
 set clearance $::env(BAND_CENTRE_CLEARANCE)
+proc beyond_clearance {offset clearance} {
+    if {abs($offset) >= $clearance} { return [expr {abs($offset)}] }
+    return [expr {$clearance + abs($offset) / 2.0}]
+}
 
 # BLOCKS
 # One block for each tile and stage, its channels side by side, wanted at
@@ -117,7 +124,7 @@ foreach tile {0 1 2 3 4 5 6 7} {
             set end [dict get $ends [list $tile $channel]]
             set offset [expr {double($stage) / $stages * ($end - $centre)}]
             set side [expr {$end < $centre ? -1.0 : 1.0}]
-            set x [expr {$centre + $side * max(abs($offset), $clearance)}]
+            set x [expr {$centre + $side * [beyond_clearance $offset $clearance]}]
             set sum [expr {$sum + $x * [llength [dict get $groups $key]]}]
             lappend insts {*}[dict get $groups $key]
         }
@@ -169,7 +176,7 @@ foreach key [lsort -dictionary [dict keys $field_groups]] {
     }
     set offset [expr {$fraction * ([dict get $field_ends $outer] - $centre)}]
     set side [expr {$offset < 0 ? -1.0 : 1.0}]
-    set x [expr {$centre + $side * max(abs($offset), $clearance)}]
+    set x [expr {$centre + $side * [beyond_clearance $offset $clearance]}]
     lappend blocks [list "fields $level $index" $x [dict get $field_groups $key]]
 }
 if {[dict size $field_groups] != 14} { utl::error FLW 954 "Found [dict size $field_groups] field registers, not 14 (2 sides, 4 pairs, 8 tiles)" }

@@ -90,10 +90,11 @@ foreach side {-1 1} name {west east} {
 }
 
 # TAPS
-# The register sinks go to the tap nearest them along the band, except the
-# centre's logic within the clearance, which goes to tap 4 alone. Split
-# between taps 3 and 4, the merger's paths shared only the root, and the
-# derate on the rest of the trunk cost them about 75 ps.
+# The band's stages, field registers and record credits go to the tap
+# nearest them along the band. Every other register is the centre's logic
+# and goes to tap 4 alone: split between taps 3 and 4, the merger's paths
+# shared only the root, and the derate on the rest of the trunk cost them
+# about 75 ps.
 foreach k {0 1 2 3 4 5 6 7} {
     set tap [add_clock_buffer clock_tap_$k $trunk_master [dict get $pin_x $k] $tap_y [dict get $quarters $k]]
     [dict get $tiles $k] connect $tap
@@ -105,14 +106,17 @@ foreach k {0 1 2 3 4 5 6 7} {
     dict set band_nets $k $band_net
 }
 set counts [dict create]
-set centre_clearance [expr {$::env(BAND_CENTRE_CLEARANCE) * $dbu}]
 foreach iterm $registers {
     set x [[$iterm getBBox] xCenter]
     set nearest 0
     foreach k {1 2 3 4 5 6 7} {
         if {abs($x - [dict get $pin_x $k]) < abs($x - [dict get $pin_x $nearest])} { set nearest $k }
     }
-    if {abs($x - $centre) < $centre_clearance} { set nearest 4 }
+    set name [string map {\\ {}} [[$iterm getInst] getName]]
+    if {![regexp $::env(BAND_STAGE_PATTERN) $name] && ![regexp $::env(BAND_FIELDS_PATTERN) $name]
+        && ![string match *.u_record_credit.* $name]} {
+        set nearest 4
+    }
     $iterm connect [dict get $band_nets $nearest]
     dict incr counts $nearest
 }

@@ -59,7 +59,9 @@ export PDN_TCL             = $(STRIP_DIR)/pdn.tcl
 # global placement and released after it. The band pattern yields the tile, the
 # stage and the stage register of each stage flop, the fields pattern the
 # level and index of each register of the shared fields' tree.
-export PLACE_DENSITY         = 0.60
+# The centre's logic was placed at 55 to 74% in the band's 27 um, more than
+# its horizontal tracks carry past it, so the band is placed at 45%.
+export PLACE_DENSITY         = 0.45
 export BAND_STAGE_PATTERN    = g_tile\[([0-7])\]\.g_stage\[([0-9]+)\]\.u_stage\.([A-Za-z0-9_]+)
 export BAND_FIELDS_PATTERN   = u_band\.g_(side|pair|tile)\[([0-7])\]\.u_fields\.
 export BAND_CENTRE_CLEARANCE = 120
