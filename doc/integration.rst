@@ -18,7 +18,8 @@ Clocks and resets
 
 - clk_core is one eighth of the LPDDR5X rate and is shared with the LPDDR5X controller, so the log port is synchronous
   to it. Its root is at the centre of the strip's south edge.
-- clk_ahb is the AHB fabric clock, asynchronous to clk_core, entering at the north edge above tiles 3 and 4.
+- clk_ahb is the AHB fabric clock, asynchronous to clk_core. It enters at the north edge in the channel between tiles 3
+  and 4, with the AHB port.
 - rst_core_n may be asserted and released at any time. The LPDDR5X controller's log input must share rst_core_n, since
   a core reset drops a record that was half sent; every record starts with a header beat carrying the marker
   0x54534531 and the record's length, so a reader of the log can find each record's start.
