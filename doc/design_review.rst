@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it: area and pin
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
-design's own hazards. A second review of the plan added cases S1 to S6, and a review of the band's shared fields tree
-added S7 and S8. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and
-the test or run that covers it. Bench runs are named as in the verification plan.
+design's own hazards. A second review of the plan added cases S1 to S6, a review of the band's shared fields tree
+added S7 and S8, and a review of two RTL changes of the first full pass added S9 and S10. Each row gives the failing
+case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs
+are named as in the verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -164,4 +165,34 @@ the test or run that covers it. Bench runs are named as in the verification plan
      - minor
      - The hook places each tile's fields register at the mean x of the tile pins that it drives.
      - Strip placement g: band_stages.rpt, and the strip's global route congestion in the band.
+   * - S9
+     - The strip's global route did not converge in the band, with the demand highest at the centre (441,849 overflow
+       in strip-route-1, still 59,014 with a 21.6 um band in strip-band-1). Each tile's 32-bit read data had three band
+       stages and a receive register of its own, so 128 read-data wires ran side by side on each side of the centre.
+     - serious
+     - The read data returns on the fields tree as an OR. At the tile end each tile's cfg_rdata is ANDed with its
+       cfg_rvalid and registered with the tile's fields, then ORed into the pair, side and centre registers. That is
+       four cycles, as for cfg_rvalid on the tile's chain, 32 wires a side at the centre and 480 flops instead of
+       1,024. The effect on the route is not yet measured.
+     - Proved formally: old and new tse_band on the same inputs, unchanged flops equal at power-up and read-data flops
+       free, give equal outputs in every cycle and equal cfg_rdata_seen from cycle 4 (SymbiYosys, k-induction, 6 s).
+       The same check fails from cycle 3 and on a copy that drops one side from the centre OR. A PDR run did not finish
+       in 28 minutes and is not counted. The proof is a review check, not kept in the repository. Strip bench, all runs.
+       Only read: the hops of the read data follow those of the fields, and centre_rdata is left to the placer.
+   * - S10
+     - tile-signoff-1 missed setup at SS by 18.6 ps, from request_addr through the 128-entry base matrix select and the
+       counter sum to register_value (4 of the 5 failing endpoints).
+     - serious
+     - The access cycle loads the base matrix entry, the replay scale and the other registers' word into three
+       registers, and the next cycle picks one into register_value. Values are sampled in the access cycle as before
+       and writes take effect in it, but every register access answers one core cycle later (cfg_rvalid 4 cycles
+       after the request is taken instead of 3). No document states that latency. A core reset in the added cycle drops
+       a response that the old logic gave, and the AHB side answers ERROR to that access in both. SS setup is not yet
+       measured.
+     - Simulated: old and new tse_tile_if side by side on shared random inputs, six seeds of 250,000 cycles. 157,261
+       reads and 103,784 writes over all 512 addresses 0x600 to 0x7FF, between 63,055 table and buffer accesses and
+       1,889 resets, gave equal read data exactly one cycle later and equal other outputs. 83,429 reads also matched a
+       model of the writable registers. A copy that takes the other registers' word a cycle late fails. The hazards
+       (back-to-back requests, writes, cfg_ready, reset, the table and buffer paths) were read in the RTL and are all
+       exercised there. Not checked formally. Strip bench, all runs.
 
