@@ -101,12 +101,12 @@ dict for {key insts} $groups {
 # one cycle. No stage is held nearer the centre than the clearance, so
 # the near tiles' stages stand a little beyond their pins instead. Those
 # that would fall inside it keep their order beyond it, at the clearance
-# plus half their distance from the centre, since all of them at the
-# clearance itself packed the band to 74% there and overflowed its tracks.
+# plus their distance from the centre, since all of them at the clearance
+# itself packed the band to 74% there and overflowed its tracks.
 set clearance $::env(BAND_CENTRE_CLEARANCE)
 proc beyond_clearance {offset clearance} {
     if {abs($offset) >= $clearance} { return [expr {abs($offset)}] }
-    return [expr {$clearance + abs($offset) / 2.0}]
+    return [expr {$clearance + abs($offset)}]
 }
 
 # BLOCKS
@@ -183,7 +183,8 @@ if {[dict size $field_groups] != 14} { utl::error FLW 954 "Found [dict size $fie
 
 # ROW PACKING
 # A block fills the band's rows from the bottom up, one column of flops at a
-# time, at half density, so that its logic can stand between the flops.
+# time, at a third of the density, so that its logic and hold buffers can
+# stand between the flops.
 # Blocks that would overlap are pushed apart along the band by the least
 # total movement, weighted by flop count (the Abacus row legalizer in one
 # dimension).
@@ -193,7 +194,7 @@ set band_right [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox]
 set sized {}
 foreach entry $blocks {
     lassign $entry label x insts
-    set pitch [expr {2 * [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getMaster] getWidth}]]}]
+    set pitch [expr {3 * [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getMaster] getWidth}]]}]
     set columns [expr {int(ceil(double([llength $insts]) / [llength $rows]))}]
     set width [expr {$columns * $pitch}]
     lappend sized [list $label [expr {$x * $dbu - $width / 2.0}] $width $pitch $insts]

@@ -46,6 +46,7 @@ foreach kind {min_clock_tree_path max_clock_tree_path} {
 }
 set insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
 set stages [expr {max(0, int(round(($insertion - $::env(BAND_CLOCK_SUBTREE_PS)) / $::env(BAND_CLOCK_STAGE_PS))))}]
+set ::band_tile_insertion $insertion
 
 # SINKS
 set core_net [[$block findBTerm clk_core] getNet]
@@ -90,11 +91,6 @@ foreach side {-1 1} name {west east} {
 }
 
 # TAPS
-# The band's stages, field registers and record credits go to the tap
-# nearest them along the band. Every other register is the centre's logic
-# and goes to tap 4 alone: split between taps 3 and 4, the merger's paths
-# shared only the root, and the derate on the rest of the trunk cost them
-# about 75 ps.
 foreach k {0 1 2 3 4 5 6 7} {
     set tap [add_clock_buffer clock_tap_$k $trunk_master [dict get $pin_x $k] $tap_y [dict get $quarters $k]]
     [dict get $tiles $k] connect $tap
@@ -105,6 +101,24 @@ foreach k {0 1 2 3 4 5 6 7} {
     set band_net [add_clock_buffer band_clock_$k $trunk_master [dict get $pin_x $k] $tap_y $net]
     dict set band_nets $k $band_net
 }
+
+# CENTRE
+# The centre's logic hangs on one buffer of its own, fed from the root
+# through a delay chain, so that the log merger's paths share all of their
+# clock path but the last subtree. Split between taps 3 and 4 they shared
+# only the root, and the derate on the rest of the trunk cost them 75 ps.
+# Its subtree of over 5,000 registers is about 185 ps deeper than a tile
+# tap's, so no estimate fits it well: the chain is made long, and the
+# balance after the tree (clock_balance.tcl) removes what is over.
+set net $root
+for {set i 1} {$i <= $::env(BAND_CENTRE_STAGES)} {incr i} {
+    set net [add_clock_buffer clock_delay_centre_$i $delay_master $centre $tap_y $net]
+}
+dict set band_nets centre [add_clock_buffer band_clock_centre $trunk_master $centre $tap_y $net]
+
+# REGISTER SINKS
+# The band's stages, field registers and record credits go to the tap
+# nearest them along the band, every other register to the centre.
 set counts [dict create]
 foreach iterm $registers {
     set x [[$iterm getBBox] xCenter]
@@ -115,11 +129,11 @@ foreach iterm $registers {
     set name [string map {\\ {}} [[$iterm getInst] getName]]
     if {![regexp $::env(BAND_STAGE_PATTERN) $name] && ![regexp $::env(BAND_FIELDS_PATTERN) $name]
         && ![string match *.u_record_credit.* $name]} {
-        set nearest 4
+        set nearest centre
     }
     $iterm connect [dict get $band_nets $nearest]
     dict incr counts $nearest
 }
 puts [format "Clock trunk: 8 taps at a pitch of %.1f um, tile insertion %.1f ps, %d delay stages before each band subtree" \
     [expr {$pitch / $dbu}] $insertion $stages]
-puts "Clock trunk: band registers by tap [lmap k {0 1 2 3 4 5 6 7} {dict get $counts $k}]"
+puts "Clock trunk: band registers by tap [lmap k {0 1 2 3 4 5 6 7} {dict get $counts $k}], centre [dict get $counts centre]"

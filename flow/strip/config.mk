@@ -73,16 +73,21 @@ export SCAN_CHAINS           = clk_core {64 65 66} clk_ahb {67}
 
 # CLOCK TREE
 # Our trunk feeds a tap under each tile (clock_trunk.tcl), and the tree
-# builder adds only the band's register subtrees below the taps and clk_ahb.
+# builder adds only the register subtrees below the taps and the centre's
+# buffer, and clk_ahb.
 # The tap buffer and a subtree take about 145 ps at SS, a BUFx2 of the delay
 # chain about 20.
 export PRE_CTS_TCL            = $(STRIP_DIR)/clock_trunk.tcl
 export BAND_CLOCK_SUBTREE_PS  = 145
 export BAND_CLOCK_STAGE_PS    = 20
+export BAND_CENTRE_STAGES     = 24
 export CTS_ARGS               = -clk_nets {band_clock_0_net band_clock_1_net band_clock_2_net band_clock_3_net \
-                                band_clock_4_net band_clock_5_net band_clock_6_net band_clock_7_net clk_ahb} \
+                                band_clock_4_net band_clock_5_net band_clock_6_net band_clock_7_net band_clock_centre_net \
+                                clk_ahb} \
                                 -sink_clustering_enable -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+# After the tree each delay chain is trimmed to the stage count that gives
+# its registers the tiles' edge (clock_balance.tcl).
+export POST_CTS_TCL           = $(STRIP_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired 15 ps past zero, as in the tile, since the tile's views
 # read its boundary a few ps better than flat timing does.
@@ -94,12 +99,11 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# The band's centre has more horizontal wires than its M2, M4 and M6 tracks
-# hold, and global routing does not converge there. Until the band is made
-# taller, the overflow is allowed so that detailed routing and signoff
-# measure the result, and detailed routing stops after five iterations.
-export GLOBAL_ROUTE_ARGS            = -allow_congestion -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
-export DETAILED_ROUTE_END_ITERATION = 5
+# Global routing leaves a small overflow in the band next to the centre's
+# clearance (runs/strip-band-2.rst), which detailed routing clears, so the
+# overflow is allowed here and the routed database's DRC count is what
+# counts.
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
 
 # FINISH
 export PRE_FINAL_REPORT_TCL  = $(STRIP_DIR)/final_rc.tcl
