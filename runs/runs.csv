@@ -25,3 +25,5 @@ strip-route-1,2026-12-22,strip,global route (stopped),,,,441849,,,38662
 tile-signoff-1,2026-12-22,tile,signoff,-18.6,-55.4,4.7,0,0,30838,87435
 strip-band-1,2026-12-22,strip,global route (band 21.6 um),,,,59014,,,
 strip-band-2,2026-12-22,strip,global route,-99.5,-99.5,13.4,11844,,,42491
+tile-route-2,2026-12-22,tile,final,10.0,0,,0,0,16665,91527
+tile-signoff-2,2026-12-22,tile,signoff,10.0,0,8.2,0,0,30950,91527
