@@ -99,14 +99,16 @@ dict for {key insts} $groups {
 # The log merger, its record queues, dispatch and the registers need the
 # middle of the band, and the queues' word mux reaches all eight queues in
 # one cycle. No stage is held nearer the centre than the clearance, so
-# the near tiles' stages stand a little beyond their pins instead. Those
-# that would fall inside it keep their order beyond it, at the clearance
-# plus their distance from the centre, since all of them at the clearance
-# itself packed the band to 74% there and overflowed its tracks.
+# the stages of every tile are spread from the clearance to the tile's pins,
+# in their order: an offset o on the way to pins at distance d from the
+# centre is placed at c + o (d' - c) / d, where c is the clearance and d' is
+# d, or c + 60 um for pins nearer than that. Stages held at the clearance
+# itself, or pushed just past it, packed 25 um of band to 74% and
+# overflowed its tracks (runs/strip-band-2.rst).
 set clearance $::env(BAND_CENTRE_CLEARANCE)
-proc beyond_clearance {offset clearance} {
-    if {abs($offset) >= $clearance} { return [expr {abs($offset)}] }
-    return [expr {$clearance + abs($offset)}]
+proc beyond_clearance {offset end clearance} {
+    set reach [expr {max(abs($end), $clearance + 60.0)}]
+    return [expr {$clearance + abs($offset) * ($reach - $clearance) / max(abs($end), 1.0)}]
 }
 
 # BLOCKS
@@ -124,7 +126,7 @@ foreach tile {0 1 2 3 4 5 6 7} {
             set end [dict get $ends [list $tile $channel]]
             set offset [expr {double($stage) / $stages * ($end - $centre)}]
             set side [expr {$end < $centre ? -1.0 : 1.0}]
-            set x [expr {$centre + $side * [beyond_clearance $offset $clearance]}]
+            set x [expr {$centre + $side * [beyond_clearance $offset [expr {$end - $centre}] $clearance]}]
             set sum [expr {$sum + $x * [llength [dict get $groups $key]]}]
             lappend insts {*}[dict get $groups $key]
         }
@@ -176,7 +178,7 @@ foreach key [lsort -dictionary [dict keys $field_groups]] {
     }
     set offset [expr {$fraction * ([dict get $field_ends $outer] - $centre)}]
     set side [expr {$offset < 0 ? -1.0 : 1.0}]
-    set x [expr {$centre + $side * [beyond_clearance $offset $clearance]}]
+    set x [expr {$centre + $side * [beyond_clearance $offset [expr {[dict get $field_ends $outer] - $centre}] $clearance]}]
     lappend blocks [list "fields $level $index" $x [dict get $field_groups $key]]
 }
 if {[dict size $field_groups] != 14} { utl::error FLW 954 "Found [dict size $field_groups] field registers, not 14 (2 sides, 4 pairs, 8 tiles)" }
