@@ -59,3 +59,43 @@ into its record queue on tap 4, with 15 hold buffers on it from the same tap spl
 chosen by name (everything but the band stages, field registers and record credits) and all hang on tap 4. The
 tree step added 6,161 hold buffers to 4,141 endpoints, mostly on the hops between taps. No detailed route, timing
 sign-off or GDS came from this run.
+
+Follow-up runs
+--------------
+
+Three more placements, each judged at global route (build/flow/strip-s3b to s3d; the last two on the reshaped tile of
+tile-route-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold buffers at the tree
+     - Overflow
+   * - s3b
+     - AHB port in the channel, clamped stages at the clearance plus half their distance, 45% density
+     - 8 (hold repair stopped at -157 ps)
+     - 1,845
+   * - s3c
+     - the centre on its own chain and the balance after the tree, clamped stages at the clearance plus their
+       distance, blocks at a third of the density
+     - 5,248
+     - 8,256
+   * - reshaped tile, same settings
+     - (the first strip run on tile-route-2, stopped after global route)
+     - 1,382
+     - 7,896
+   * - s3d
+     - every tile's stages mapped in order from the clearance to its pins
+     - 4,170
+     - 277
+
+In s3b the vertical overflow was gone, but hold repair had failed: the 5,437 centre registers on tap 4 were clocked
+185 ps after every other tap's (960 against 775 ps at SS), so the repair stopped at -157 ps and left out the buffers
+that the other runs carry. The centre's own chain and the balance after the tree (flow/strip/clock_balance.tcl)
+brought every chain's mean to within 13 ps of the tiles' edge. In s3c and its rerun on the reshaped tile, 7,000 of
+the overflow lay in 50 um east of the centre. The tiles' band pins sit at each tile's east edge, so tile 4's pins are
+just past the clearance, and the rule of the clearance plus the distance had put its stage 2 beyond its stage 3
+(177, 227 and 171 um from the centre) and stacked six blocks there, three of them 189-bit field registers. The
+mapping in order from the clearance to the pins spread them over 140 to 215 um, and the overflow fell to 277.
