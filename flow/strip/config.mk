@@ -104,6 +104,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 # overflow is allowed here and the routed database's DRC count is what
 # counts.
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+# Each incremental global route after a repair ran its congestion
+# iterations again over the band and had not ended after 30 minutes, so
+# the repairs after global routing are skipped. Timing was repaired after
+# the tree, and signoff reads the routed result.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL  = $(STRIP_DIR)/final_rc.tcl
