@@ -23,12 +23,12 @@ Each change below was called for by a report or a failing check. The strip bench
      - four-state check: the tile's rec_last was unknown after reset in all 1,204 samples. The RTL now passes; the
        routed tile (tile-route-1) predates the change.
 
-   * - (this commit)
+   * - 84a6696
      - tse_tile_if: a register read loads the base table entry, the replay scale and the other registers' word in the
        access cycle and picks one into register_value in the next, so the response comes one cycle later
      - tile-signoff-1: -18.6 ps at SS from request_addr through the 128-entry table and the counter sum to
        register_value (4 of the 5 failing endpoints). The values are sampled in the same cycle as before.
-   * - (this commit)
+   * - 84a6696
      - tse_band, tse_band_fields, tse_band_stage, tse_band_centre: the tiles' read data returns on the fields tree as
        an OR (a register a tile, a pair, a side and one at the centre), zeroed outside each tile's response at the
        tile end, instead of on eight 32-bit chains
@@ -36,6 +36,13 @@ Each change below was called for by a report or a failing check. The strip bench
        data from 128 to 32 wires a side there and removes 544 flops. The latency is the same four cycles.
 
 Not made: a register stage on the capture buffer's port address (tile-signoff-1, -17.4 ps at SS, one endpoint). The
-capture schedule (the model's pre-release cycle counts) must not move, and 44 ps of that path is the gated capture
-clock reaching the launching register later than the capture one, so it is left to the tile's next build and an
-ECO.
+capture schedule (the model's pre-release cycle counts) must not move, and 44 ps of that path was the gated capture
+clock reaching the launching register later than the capture one. In the reshaped tile (tile-route-2) the path meets
+setup, so no stage is needed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 84a6696, the last change above. Both levels were rebuilt from it (tile-route-2 and the
+strip runs after it), both benches pass on it, and review rows S9 and S10 cover its two changes. From here an RTL
+change needs a reason from a report, a review finding or a failing test, recorded in this file.
