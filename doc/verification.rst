@@ -238,7 +238,8 @@ Mutants
 
 signoff's mutant check passes at both levels with the ten runs (``signoff run signoff/strip.toml -j 4 --only
 mutants``, and the same for the tile, four threads each). The strip catches 26 of its 30 drawn mutants and 18 of 20 in
-control logic, in 1,062 s, and the tile 28 of 30 and 19 of 20, in 324 s. One strip survivor in the table below was
+control logic, in 1,062 s, and the tile 28 of 30 and 19 of 20, in 324 s. On the frozen RTL (commit 84a6696, CI's run
+at eight threads) the draw changed: the strip catches 26 of 30 and 18 of 20, the tile 28 of 30 and 18 of 20. One strip survivor in the table below was
 answered after that run, by eight noise4 frames in place of four, and the mutated bench then fails the noise run.
 
 .. list-table::
@@ -278,6 +279,14 @@ answered after that run, by eight noise4 frames in place of four, and the mutate
      - tse_noise_lane, bit 2 of scale_carry3a inverted in the scale product
      - survives. It moves a lane-0 sample by 4 units of 2^-18, which changes its LLR only when the sample lies that
        close to a rounding boundary
+   * - tile
+     - tse_tile_if line 278, register_access inverted as the load condition of the register read's first stage
+     - survives (drawn after the two-stage read of commit 84a6696). The parts then load in every cycle but the access
+       cycle, so they hold the values of the cycle before it, with the same address. Only a register that changes in
+       that one cycle reads differently, and no run compares a free-running count exactly. Not yet answered by a test
+   * - strip
+     - tse_tile_if line 150, capture's reserve stuck at 1 in the job queue (tile 3)
+     - survives (drawn after commit 84a6696). Not analysed yet
    * - tile
      - tse_sram_256x64, ce stuck at 1 in the registered bank select of the capture buffer's upper half
      - survives. The bank bit then also follows idle cycles, but every read of the capture buffer is used in the
