@@ -109,6 +109,11 @@ export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -congesti
 # the repairs after global routing are skipped. Timing was repaired after
 # the tree, and signoff reads the routed result.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL   = $(STRIP_DIR)/global_route.tcl
+# Antenna repair at global routing also drops the routes while overflow
+# remains (EST-0005 at the next step); the repair after detailed routing
+# still runs.
+export SKIP_ANTENNA_REPAIR    = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL  = $(STRIP_DIR)/final_rc.tcl
