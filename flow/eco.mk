@@ -1,0 +1,37 @@
+# TILE ECO
+# A repair round on the routed tile. The stage reads the base results of
+# TILE_WORK and writes 6_1_fill.odb and .sdc of its own variant, and ORFS's
+# final report and GDS steps finish that variant from there.
+TILE_ECO_VARIANT ?= eco
+TILE_ECO_SOURCE  ?= 6_final
+TILE_ECO_RESULTS  = $(TILE_WORK)/results/asap7/tile/$(TILE_ECO_VARIANT)
+TILE_ECO_ORFS     = $(TILE_ORFS) FLOW_VARIANT=$(TILE_ECO_VARIANT)
+
+# Slews and loads are repaired 10% under their limits, since no repair
+# follows the reroute. Hold is repaired to the flow's HOLD_SLACK_MARGIN
+# unless ECO_HOLD_MARGIN is given.
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN  ?= 10
+ECO_HOLD_MARGIN ?=
+
+.PHONY: tile-eco tile-eco-views
+
+# The router takes pin access and its first pass over the whole tile again,
+# however few nets changed: about 25 minutes and 29 GB on four threads.
+tile-eco: $(TILE_RESULTS)/$(TILE_ECO_SOURCE).odb $(TILE_RESULTS)/$(TILE_ECO_SOURCE).spef
+	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE_DIR=$(abspath $(TILE_RESULTS)) ECO_SOURCE=$(TILE_ECO_SOURCE) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	cp $(TILE_ECO_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_final.sdc
+	$(TILE_ECO_ORFS) do-6_report do-gds
+	sed -n '/^SUMMARY/,$$p' $(TILE_WORK)/reports/asap7/tile/$(TILE_ECO_VARIANT)/6_0_eco.rpt
+
+# The hand-off set from the repaired tile, in the same views folder that the
+# strip reads
+tile-eco-views:
+	$(MAKE) -f flow/flow.mk tile-abstract TILE_ABSTRACT_SOURCE=6_final \
+	  FLOW_OPTIONS="$(FLOW_OPTIONS) FLOW_VARIANT=$(TILE_ECO_VARIANT)"
+	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_VIEWS_DIR)/tse_tile.gds
+	cp $(TILE_ECO_RESULTS)/6_final.v $(TILE_VIEWS_DIR)/tse_tile.v
+	cp $(TILE_ECO_RESULTS)/6_final.spef $(TILE_VIEWS_DIR)/tse_tile.spef
+	cp constraints/tile.sdc constraints/tile_func.sdc constraints/tile_shift.sdc $(TILE_VIEWS_DIR)/

@@ -1,0 +1,248 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set base $::env(ECO_BASE_DIR)
+set source $::env(ECO_SOURCE)
+set corners $::env(CORNERS)
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} { set hold_margin $::env(ECO_HOLD_MARGIN) }
+set report [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
+set stage_start [clock seconds]
+
+# Slack, slew and load misses at each corner, with the tools' own reports
+# kept for the record
+proc corner_figures {title} {
+    global corners hold_margin report
+    set figures [dict create]
+    puts $report "\n$title\n"
+    foreach corner $corners {
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_capacitance -violators -scenes $corner
+        set checks [sta::redirect_string_end]
+        set slew_pins 0
+        set cap_pins 0
+        set section ""
+        foreach line [split $checks "\n"] {
+            if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+            if {[string match "*VIOLATED*" $line]} {
+                if {$section eq "slew"} { incr slew_pins } else { incr cap_pins }
+            }
+        }
+        puts $report "$corner corner\n$checks"
+
+        sta::redirect_string_begin
+        report_checks -path_delay max -scenes $corner -slack_max 0 -group_path_count 100000 -format end
+        set setup_ends [sta::redirect_string_end]
+        sta::redirect_string_begin
+        report_checks -path_delay min -scenes $corner -slack_max $hold_margin -group_path_count 100000 -format end
+        set hold_ends [sta::redirect_string_end]
+        set hold_failing 0
+        set hold_below_margin 0
+        foreach line [split $hold_ends "\n"] {
+            if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} {
+                incr hold_below_margin
+                if {$slack < 0} { incr hold_failing }
+            }
+        }
+        dict set figures $corner [dict create \
+            setup_wns [format %.1f [sta::worst_slack -max -scene $corner]] \
+            setup_tns [format %.1f [sta::total_negative_slack -max -scene $corner]] \
+            setup_failing [regexp -all {VIOLATED} $setup_ends] \
+            hold_wns [format %.1f [sta::worst_slack -min -scene $corner]] \
+            hold_failing $hold_failing \
+            hold_below_margin $hold_below_margin \
+            slew_pins $slew_pins \
+            cap_pins $cap_pins]
+    }
+    flush $report
+    return $figures
+}
+
+# Master, place and connections of every instance, supplies left out
+proc instance_states {block} {
+    set states [dict create]
+    foreach inst [$block getInsts] {
+        set pins [dict create]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set pins [[$iterm getMTerm] getName] [$net getName]
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+    }
+    return $states
+}
+
+# ROUTED DATABASE
+# The SDC is read again with the tree built, as after clock tree synthesis,
+# so that the port budgets count from the registers' mean clock arrival.
+log_cmd read_db $base/$source.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} { source $::env(PLATFORM_DIR)/derate.tcl }
+set ::clock_tree_built 1
+read_sdc $::env(TSE_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# PARASITICS
+# Global-route estimates are set up first so that the nets that repair
+# changes are estimated again, and the extracted SPEF then replaces them on
+# every other net, at each corner.
+log_cmd remove_fillers
+log_cmd global_route -start_incremental
+log_cmd estimate_parasitics -global_routing
+foreach corner $corners {
+    log_cmd read_spef -corner $corner $base/$source.spef
+}
+puts $report "ECO of $base/$source.odb, parasitics from $source.spef at $corners"
+set before [corner_figures "BEFORE REPAIR (extracted)"]
+set states_before [instance_states $block]
+
+# REPAIR
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+set repaired [corner_figures "AFTER REPAIR (changed nets estimated from global routing)"]
+
+# LEGALIZATION
+# Only new and resized cells may move, so every other placed cell is locked
+# around the placer and released after it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $states_before $name]} continue
+    if {[lindex [dict get $states_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -global -left $pad -right $pad
+log_cmd detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# CHANGED NETS
+# A new, removed, resized or moved cell takes all its nets with it. A cell
+# whose pins were only swapped or reconnected takes just those pins' nets,
+# so a flop that gets a hold buffer keeps its clock wiring.
+set states_after [instance_states $block]
+set changed_nets [dict create]
+set added 0
+set removed 0
+set resized 0
+set moved 0
+dict for {name state} $states_after {
+    lassign $state master location orient pins
+    if {![dict exists $states_before $name]} {
+        incr added
+        foreach net [dict values $pins] { dict set changed_nets $net 1 }
+        continue
+    }
+    lassign [dict get $states_before $name] old_master old_location old_orient old_pins
+    if {$master ne $old_master || $location ne $old_location || $orient ne $old_orient} {
+        if {$master ne $old_master} { incr resized } else { incr moved }
+        foreach net [concat [dict values $pins] [dict values $old_pins]] { dict set changed_nets $net 1 }
+        continue
+    }
+    foreach pin [lsort -unique [concat [dict keys $pins] [dict keys $old_pins]]] {
+        set net [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+        set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+        if {$net ne $old_net} {
+            foreach changed [list $net $old_net] {
+                if {$changed ne ""} { dict set changed_nets $changed 1 }
+            }
+        }
+    }
+}
+dict for {name state} $states_before {
+    if {[dict exists $states_after $name]} continue
+    incr removed
+    foreach net [dict values [lindex $state 3]] { dict set changed_nets $net 1 }
+}
+
+# The nets that repair buffered have lost their wires already. Those around
+# a resized or moved cell keep them until here.
+set clock_nets 0
+foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set change_line "cells: $added added, $removed removed, $resized resized, $moved moved by legalization; [dict size $changed_nets] nets to route again, $clock_nets of them clock nets"
+puts $change_line
+puts $report "\n$change_line"
+
+# ROUTING
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set_thread_count $::env(NUM_CORES)
+
+# The router can stop on a pin without an access point (DRT-1231), on a net
+# that repair never touched. That net's wires are removed as well and the
+# route is run again.
+set attempt 1
+while {1} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {![llength $pins] || $attempt == 3} { error $message }
+    foreach {line pin} $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts $report "detailed route $attempt stopped with DRT-1231 at $pin, net [$net getName] routed again"
+    }
+    flush $report
+    incr attempt
+}
+set violations [drt::detailed_route_num_drvs]
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {![design_is_routed]} { error "ECO: the design has unrouted nets" }
+
+# FILL AND SUPPLIES
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# FIGURES AFTER ROUTING
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+log_cmd write_spef $::env(OBJECTS_DIR)/6_0_eco.spef
+foreach corner $corners {
+    log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_eco.spef
+}
+set after [corner_figures "AFTER ROUTING (extracted)"]
+
+# SUMMARY
+set minutes [expr {([clock seconds] - $stage_start) / 60.0}]
+puts $report "\nSUMMARY\n"
+puts $report "detailed route: $violations violations after the last iteration"
+puts $report [format "run time: %.0f minutes on %d threads" $minutes $::env(NUM_CORES)]
+puts $report [format "hold counted below %s ps, slack in ps\n" $hold_margin]
+puts $report [format "%-24s %12s %12s %12s" "" "routed" "repaired" "ECO routed"]
+foreach corner $corners {
+    foreach key {setup_wns setup_tns setup_failing hold_wns hold_failing hold_below_margin slew_pins cap_pins} {
+        puts $report [format "%-24s %12s %12s %12s" "$corner $key" \
+            [dict get $before $corner $key] [dict get $repaired $corner $key] [dict get $after $corner $key]]
+    }
+}
+close $report
