@@ -60,3 +60,29 @@ scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "asynchronous core reset, synchronized into both clock domains in the spine"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_crossing.acknowledge", "u_spine.u_crossing.request_toggle"]
+reason = "the register request's toggle into clk_core and its acknowledge back into clk_ahb, each through a two-flop synchroniser (tse_sync_2ff)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ahb_n"]
+to = ["u_spine.u_ahb_reset_core.stage1", "u_spine.u_ahb_reset_core.stage2"]
+reason = "the AHB reset into the clk_core half of the register crossing, through its own reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_crossing.request_write_held", "u_spine.u_crossing.request_address_held", "u_spine.u_crossing.request_wdata_held"]
+reason = "request fields held in clk_ahb from the request toggle until the acknowledge returns, taken in clk_core once the synchronised toggle differs from the one last seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_crossing.core_rdata_held", "u_spine.u_crossing.core_error_held"]
+reason = "result held in clk_core from the acknowledge toggle until the next request, taken in clk_ahb once the synchronised acknowledge has turned"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE; the slave takes every sequential and non-sequential transfer alike and ignores BUSY like IDLE, so it reads HTRANS[1] alone"

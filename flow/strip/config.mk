@@ -17,7 +17,8 @@ export TSE_SDC          = $(abspath constraints/strip.sdc)
 export SYNTH_BLACKBOXES = tse_tile
 export ADDITIONAL_LEFS  = $(TILE_VIEWS)/tse_tile.lef
 export ADDITIONAL_LIBS  = $(TILE_VIEWS)/tse_tile_slow.lib
-export GDS_ALLOW_EMPTY  = tse_tile
+# The tile's GDS is merged into the strip's, so that the strip's GDS is whole
+export ADDITIONAL_GDS   = $(TILE_VIEWS)/tse_tile.gds
 
 # LIBRARIES AND CORNERS
 export ASAP7_USE_VT   = LVT RVT SLVT
