@@ -9,8 +9,8 @@ Views
 
 ``make signoff`` rebuilds every level from a clean checkout and writes, for each level, the GDS, the LEF abstract,
 Liberty for the slow, typical and fast corners (each written in an OpenROAD session of its own, from an SDC without a
-driving cell), the final netlist, SPEF and the SDC of each mode, into build/flow/tile/views and build/flow/strip/views. In this
-release only the tile's views exist; the strip is not yet routed. The kit set-up script (flow/platform/setup.sh) makes
+driving cell), the final netlist, SPEF and the SDC of each mode, into build/flow/tile/views and build/flow/strip/views. Both
+levels' views exist (runs tile-route-2 and strip-route-2); the strip's is not signed off. The kit set-up script (flow/platform/setup.sh) makes
 the run-time copy of the ASAP7 platform that every level is built with, without the withdrawn 256 x 64 SRAM.
 
 Clocks and resets

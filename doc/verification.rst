@@ -411,5 +411,5 @@ mean of its early and late value. Slack must not be negative, and skew must stay
 every session. A session needs about 12 GB and 10 to 18 minutes, so sessions run one at a time unless FLAT_JOBS is
 raised. make flat-timing-fails runs the functional SS session without the tile's SPEF, which must stop, and with a
 tile SPEF whose capacitances are 20 times too large, which must fail setup and skew. FLAT_STAGE names an earlier stage
-for development runs on estimated parasitics. Only the 6_final run counts, and it has not been run yet, since the
-strip is not routed (runs/strip-route-1.rst).
+for development runs on estimated parasitics. Only the 6_final run counts. Its first run (strip-route-2) fails setup, hold and
+skew at both corners, as listed in signoff/pending.

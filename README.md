@@ -9,58 +9,71 @@ smallest scale that still lands in the same trapping set. The spine (in tse_stri
 job dispatch and a 128-bit log port toward the LPDDR5X controller. It is built on ASAP7 with OpenROAD-flow-scripts at
 1.067 GHz, after the memory release that withdrew the 256 x 64 SRAM: 18 macros a tile, 144 in the strip.
 
-**Status: first full pass, not signed off.** The tile is routed, has its GDS and views, and has had a whole
-`signoff run` (24 checks pass; setup at SS, slew and IR drop open). The strip is placed and has its clock tree, but its
-global route does not converge in the spine band, so it has no routed database, GDS or whole sign-off run yet.
+**Status: first full pass, not signed off; RTL frozen at 84a6696.** The tile is routed (0 DRC), has its GDS and views,
+and has had a whole `signoff run`: 24 checks pass, setup and hold are met, and slew (0.1 ps on 3 pins) and IR drop
+are open (tile-route-2). The strip is routed (0 DRC in the flow), has its GDS and views, and has had a whole `signoff run`; it
+misses setup and hold, port skew, slew, IR drop and LVS (its GDS held the tile as an empty cell), each in
+signoff/pending with its cause (strip-route-2).
 
-![Routed tile](runs/tile-route-1.png)
+![Routed tile](runs/tile-route-2.png)
 
-Routed tile (run tile-route-1): the posterior and V2C register-file stacks at the top left, the six 128 x 64 SRAMs in
+Routed tile (run tile-route-2): the posterior and V2C register-file stacks at the top left, the six 128 x 64 SRAMs in
 two columns at the east, pins on the south edge.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 937.2 ps | tile routed, signoff: setup -18.6 ps (5 endpoints), hold +4.7 ps at FF | tile-signoff-1, ece3205 |
-| | | tile placed WNS -7.2 ps | tile-placement-5, 560afa8 |
-| | | strip placed WNS 0.0 ps on the placed tile's views, -122.2 ps on the routed tile's | strip-placement-3f, strip-route-1 |
-| | | strip after the clock tree WNS -380 ps (estimate), not routed | strip-route-1, a7cb07b |
-| Throughput, workload run | 4.4 million frames/s or more | 4.4091 | signoff bench, ece3205 |
+| Core clock, SS 0.63 V 100 C | 937.2 ps | tile routed, signoff: setup +10.0 ps, hold +8.2 ps at FF | tile-route-2, 51f6c65 |
+| | | strip routed, signoff: setup -101.7 ps (68 endpoints), hold -43 ps at SS and -106 ps at FF | strip-route-2, 659101a |
+| Throughput, workload run | 4.4 million frames/s or more | 4.4091 | signoff bench, tile-route-2 |
 | Frame cycles at 10 iterations | 256 + 1,680 | 1,936 on every tile | bench |
 | Capture, table, replay cycles | the model's pre-release figures | equal (101, 3, frames + 105) | bench |
 | Noise accuracy | six sigma | tail within 0.9% of 2Q(t) up to 6.0 | model test |
-| Coverage, lines and branches | 90% | strip 96.6% and 94.3%, tile 95.6% and 93.0% | signoff coverage, 1d964dd |
-| Tile cells | plan 27,000 placed, limit 54,000 planned | 80,203 at synthesis, 87,435 routed | tile-signoff-1 |
-| Spine cells | 15,000 | 38,662 after the clock tree | strip-route-1 |
+| Coverage, lines and branches | 90% | strip 96.7% and 94.3%, tile 95.7% and 93.0% | signoff coverage in CI, 659101a |
+| Tile cells | plan 27,000 placed, limit 54,000 planned | 80,883 at synthesis, 91,527 routed | tile-route-2 |
+| Spine cells | 15,000 | 41,176 routed, 4,170 of them hold buffers | strip-route-2 |
 | Noise lanes | 4 to 6 | 4 | tile-synthesis-lanes |
-| Tile starting utilization | 52% | 51.8% | check-targets, e91be16 |
-| Strip outline | about 8:1 | 1,501.6 x 187.9 um, 7.99:1 | check-targets |
-| Channels between tiles | at most 10 um | 6.05 um | check-targets |
-| SLVT share | at most 28% a level | tile 5.2%, strip 2.3% | check-targets |
-| Scan chains | 8 a tile, 4 in the spine | tile 8 x 1,715; strip shift check below | scan-shift-tile |
-| Static IR drop | 0.6% tile, 1.4% strip | tile 1.03% VDD, 0.98% VSS; strip not run | tile-signoff-1 |
-| Skew across the hierarchy | 100 ps | tile alone 75 ps; flat timing not run | tile-signoff-1 |
-| DRC and LVS | clean | tile clean; strip not run | tile-signoff-1 |
+| Tile starting utilization | 52% | 51.9% (187.92 x 164.70 um) | tile-route-2 |
+| Strip outline | about 8:1 | 1,550.0 x 193.9 um, 8.00:1 | tile-route-2 floorplan |
+| Channels between tiles | at most 10 um | 6.05 um | floorplan |
+| Scan chains | 8 a tile, 4 in the spine | tile 8 x 1,722 to 1,723; strip below | scan-shift-tile |
+| Static IR drop | 0.6% tile, 1.4% strip | tile 0.90% VDD, 1.07% VSS; strip 5.78% VDD, 5.82% VSS | tile-route-2, strip-route-2 |
+| Skew across the hierarchy | 100 ps | flat timing: 194 ps at SS, 232 ps at FF | strip-route-2 |
+| DRC and LVS | clean | tile clean; strip 0 in the flow, signoff below | tile-route-2 |
 
 Timing figures rest on typical-only memory views with a 10% derate, so they are estimates. Misses stand in
 signoff/pending with their causes.
 
+RTL freeze: the RTL is frozen at commit 84a6696 (runs/rtl-changes.rst). Both levels were rebuilt from it, and from
+here an RTL change needs a reason from a report, a review finding or a failing test.
+
 ## Open items
 
-- The strip's band has more horizontal wires at its centre (about 1,060 nets across one x) than its 16.2 um holds
-  (about 700 tracks after the router's adjustment), so global routing does not converge (strip-route-1). A 21.6 um
-  band cut the overflow from 441,849 to 59,014 but not to zero (strip-band-1). The next pass makes the band taller,
-  reshaping the tile to keep the outline near 8:1, and cuts band wires where it is cheap.
-- The strip's clock trunk balances the tiles (pins within 6 ps) but the band's registers see a long trunk, and merger
-  paths between taps lose about 75 ps to the derate. The centre's registers are to share one tap.
-- The tile misses setup at SS by 18.6 ps (interface register read, capture port address), the 320 ps slew limit on 15
-  to 39 pins, and its 0.6% IR share (1.03%). The fixes are two register stages, an ECO repair, and denser M5 straps.
-- rec_last is unknown after reset (four-state check): the capture unit's record_last has no reset. With that and the
-  two register stages, the RTL is not frozen yet.
-- The tile is about 80,000 cells at synthesis against the plan's 27,000, and the spine about 38,000 against 15,000.
-  Four lanes, the least of the accepted range, are used; the synthesized tile is 1.49 times the locked planned size.
-- Mutant survivors are listed with their reasons in doc/verification.rst.
+- Strip clock: the delay chains are trimmed after the tree at SS only, and the centre's chain of BUFx2 runs early at
+  TT and FF against the trunk's wires. That is the cause of the hold misses (572 endpoints at FF), the log port's
+  skew and output hold, and most of the 232 ps of flat skew. The chains need balancing at every corner, then hold
+  repair on the routed strip.
+- Strip setup at SS (-101.7 ps, the log merger's fetch select) and slew (53 pins) were lost in routing around the
+  congested centre, after the repairs after global routing were skipped because ORFS's incremental reroutes did not
+  end with the band's small overflow (strip-route-2). A repair round on the routed strip is the next step.
+- Strip IR drop is 5.8% a rail against 1.4%: the M7 straps and the M8/M9 mesh are too thin for eight tiles.
+- The strip's GDS of strip-route-2 has the tile as an empty cell, which LVS fails; the configuration now merges the
+  tile's GDS. The crossing schemes and the unread HTRANS[0] are now listed in signoff/strip.toml. Neither has been
+  run again.
+- Flat skew across both levels is 194 ps at SS; the tile's own registers already span 126 ps of it there.
+- Tile: IR drop (0.90% and 1.07% against 0.6%) is now worst at the register files' supply bars, and slew misses by
+  0.1 ps on three pins at FF. The ECO stage for the routed tile (flow/tile/eco.tcl, flow/eco.mk) is written; its
+  repair cleared every slew and setup miss of the previous tile by estimate, but its detailed route stopped (DRT-1231,
+  then memory), so it is not part of `make signoff`.
+- Tool traps met on the way (each with its workaround in flow/strip): global routing gives M7 no capacity over a
+  hardened block, so the AHB port enters in the channel between tiles 3 and 4 instead of over the tiles (the
+  requirement's north edge still holds).
+- The tile is about 81,000 cells at synthesis against the plan's 27,000, and the spine about 41,000 against 15,000.
+  Four lanes, the least of the accepted range, are used; the synthesized tile is 1.50 times the locked planned size.
+- Mutant survivors are listed with their reasons in doc/verification.rst, two of them new on the frozen RTL.
+- The review's equivalence proof (S9) and read comparison (S10) were run outside the repository and are not make
+  targets. The tree's read-data latency of four is fixed by its depth and not tied to the band's STAGES.
 
 ## Using the repository
 
