@@ -27,3 +27,7 @@ strip-band-1,2026-12-22,strip,global route (band 21.6 um),,,,59014,,,
 strip-band-2,2026-12-22,strip,global route,-99.5,-99.5,13.4,11844,,,42491
 tile-route-2,2026-12-22,tile,final,10.0,0,,0,0,16665,91527
 tile-signoff-2,2026-12-22,tile,signoff,10.0,0,8.2,0,0,30950,91527
+strip-s3b,2026-12-22,strip,global route,,,-157.8,1845,,,42105
+strip-s3c,2026-12-22,strip,global route,13.8,0,15.0,8256,,,
+strip-s3d,2026-12-22,strip,global route,23.1,0,14.8,277,,,38032
+strip-route-2,2026-12-23,strip,final,-101.7,-566.7,-107.5,277,0,6098,41176

@@ -19,6 +19,8 @@ export ADDITIONAL_LEFS  = $(TILE_VIEWS)/tse_tile.lef
 export ADDITIONAL_LIBS  = $(TILE_VIEWS)/tse_tile_slow.lib
 # The tile's GDS is merged into the strip's, so that the strip's GDS is whole
 export ADDITIONAL_GDS   = $(TILE_VIEWS)/tse_tile.gds
+# The tile's memories are fakes with no layout, as in the tile's own GDS
+export GDS_ALLOW_EMPTY  = fake.*
 
 # LIBRARIES AND CORNERS
 export ASAP7_USE_VT   = LVT RVT SLVT
