@@ -34,11 +34,12 @@ two columns at the east, pins on the south edge.
 | Tile cells | plan 27,000 placed, limit 54,000 planned | 80,883 at synthesis, 91,527 routed | tile-route-2 |
 | Spine cells | 15,000 | 41,176 routed, 4,170 of them hold buffers | strip-route-2 |
 | Noise lanes | 4 to 6 | 4 | tile-synthesis-lanes |
-| Tile starting utilization | 52% | 51.9% (187.92 x 164.70 um) | tile-route-2 |
-| Strip outline | about 8:1 | 1,550.0 x 193.9 um, 8.00:1 | tile-route-2 floorplan |
-| Channels between tiles | at most 10 um | 6.05 um | floorplan |
-| Scan chains | 8 a tile, 4 in the spine | tile 8 x 1,722 to 1,723; strip below | scan-shift-tile |
-| Static IR drop | 0.6% tile, 1.4% strip | tile 0.90% VDD, 1.07% VSS; strip 5.78% VDD, 5.82% VSS | tile-route-2, strip-route-2 |
+| Tile starting utilization | 52% | 51.9% (187.92 x 164.70 um) | check-targets, tile-route-2 |
+| Strip outline | about 8:1 | 1,550.0 x 193.9 um, 8.00:1 | check-targets, strip-route-2 |
+| Channels between tiles | at most 10 um | 6.05 um | check-targets, strip-route-2 |
+| SLVT share | at most 28% a level | tile 5.3%, strip 1.8% | check-targets, strip-route-2 |
+| Scan chains | 8 a tile, 4 in the spine | tile 8 x 1,722 to 1,723; strip 68 chains (64 x 1,722 to 1,723, 3 x 3,046, chain 67 of 107), scan shift passes | scan-shift-tile, scan-shift-strip |
+| Static IR drop | 0.6% tile, 1.4% strip, 2% over both | tile 0.90% VDD, 1.07% VSS; strip 5.78%, 5.82%; sum 6.68%, 6.88% | tile-route-2, strip-route-2 |
 | Skew across the hierarchy | 100 ps | flat timing: 194 ps at SS, 232 ps at FF | strip-route-2 |
 | DRC and LVS | clean | tile clean; strip 0 in the flow, signoff below | tile-route-2 |
 
