@@ -58,7 +58,9 @@ Its misses, each in signoff/pending with its cause:
   strip's M7 straps and the M8/M9 mesh are too thin for eight tiles of 128 mW each.
 - lvs and drc: the strip's GDS had the tile as an empty cell (GDS_ALLOW_EMPTY), so both found tse_tile not drawn as
   in its library. DRC's other items pass (the deck ran on 624 of 3,120 windows). The configuration now merges the
-  tile's GDS (ADDITIONAL_GDS) and leaves only the fake memories empty.
+  tile's GDS (ADDITIONAL_GDS) and leaves only the fake memories empty. On the GDS merged that way,
+  ``signoff run signoff/strip.toml --only lvs`` passes every item (699 s, build/signoff/strip-lvs-2); DRC on it was
+  started and had not ended when this record was written.
 - levels: the tile's own whole run is not signed off (tile-route-2).
 
 Passed: lock, size, placement, design, grid, equiv, parasitics, corners, bench, macros, exceptions, constrained, sdc,

@@ -12,7 +12,8 @@ job dispatch and a 128-bit log port toward the LPDDR5X controller. It is built o
 **Status: first full pass, not signed off; RTL frozen at 84a6696.** The tile is routed (0 DRC), has its GDS and views,
 and has had a whole `signoff run`: 24 checks pass, setup and hold are met, and slew (0.1 ps on 3 pins) and IR drop
 are open (tile-route-2). The strip is routed (0 DRC in the flow), has its GDS and views, and has had a whole `signoff run`; it
-misses setup and hold, port skew, slew, IR drop and LVS (its GDS held the tile as an empty cell), each in
+misses setup and hold, port skew, slew and IR drop, and its whole run's GDS held the tile as an empty cell (LVS
+passes on the GDS merged since), each in
 signoff/pending with its cause (strip-route-2).
 
 ![Routed tile](runs/tile-route-2.png)
@@ -59,8 +60,8 @@ here an RTL change needs a reason from a report, a review finding or a failing t
   congested centre, after the repairs after global routing were skipped because ORFS's incremental reroutes did not
   end with the band's small overflow (strip-route-2). A repair round on the routed strip is the next step.
 - Strip IR drop is 5.8% a rail against 1.4%: the M7 straps and the M8/M9 mesh are too thin for eight tiles.
-- The strip's GDS of strip-route-2 has the tile as an empty cell, which LVS fails; the configuration now merges the
-  tile's GDS, and the strip's GDS has not been written again. The crossing schemes and the unread HTRANS[0] are now
+- The strip's GDS of the whole run had the tile as an empty cell, which LVS and DRC failed. The configuration now
+  merges the tile's GDS, and LVS passes on the merged GDS (run --only); DRC on it had not ended at landing. The crossing schemes and the unread HTRANS[0] are now
   listed in signoff/strip.toml, and both checks pass with them (run --only).
 - Flat skew across both levels is 194 ps at SS; the tile's own registers already span 126 ps of it there.
 - Tile: IR drop (0.90% and 1.07% against 0.6%) is now worst at the register files' supply bars, and slew misses by
