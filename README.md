@@ -9,12 +9,16 @@ smallest scale that still lands in the same trapping set. The spine (in tse_stri
 job dispatch and a 128-bit log port toward the LPDDR5X controller. It is built on ASAP7 with OpenROAD-flow-scripts at
 1.067 GHz, after the memory release that withdrew the 256 x 64 SRAM: 18 macros a tile, 144 in the strip.
 
-**Status: first full pass, not signed off; RTL frozen at 84a6696.** The tile is routed (0 DRC), has its GDS and views,
-and has had a whole `signoff run`: 24 checks pass, setup and hold are met, and slew (0.1 ps on 3 pins) and IR drop
-are open (tile-route-2). The strip is routed (0 DRC in the flow), has its GDS and views, and has had a whole `signoff run`; it
-misses setup and hold, port skew, slew and IR drop, and its whole run's GDS held the tile as an empty cell (LVS
-passes on the GDS merged since), each in
-signoff/pending with its cause (strip-route-2).
+**Status: first full pass, not signed off; RTL frozen at 84a6696.** The tile is routed (0 DRC), has its GDS and
+views, and has had a whole `signoff run`: 24 checks pass, setup and hold are met, and slew (0.1 ps on 3 pins) and IR
+drop are open (tile-route-2). The strip is routed (0 DRC in the flow), has its GDS and views, and has had a whole
+`signoff run` with 20 checks passing. It misses setup and hold, port skew, slew and IR drop, and its whole run's GDS
+held the tile as an empty cell (LVS passes on the GDS merged since). Each miss is in signoff/pending with its cause
+(strip-route-2).
+
+![Routed strip](runs/strip-route-2.png)
+
+Routed strip (run strip-route-2): eight tiles above the 27 um spine band, the centre's logic in the middle of the band.
 
 ![Routed tile](runs/tile-route-2.png)
 
