@@ -60,7 +60,7 @@ Its misses, each in signoff/pending with its cause:
   in its library. DRC's other items pass (the deck ran on 624 of 3,120 windows). The configuration now merges the
   tile's GDS (ADDITIONAL_GDS) and leaves only the fake memories empty. On the GDS merged that way,
   ``signoff run signoff/strip.toml --only lvs`` passes every item (699 s, build/signoff/strip-lvs-2); DRC on it was
-  started and had not ended when this record was written.
+  stopped at a 22-minute limit without a result, so it stays open.
 - levels: the tile's own whole run is not signed off (tile-route-2).
 
 Passed: lock, size, placement, design, grid, equiv, parasitics, corners, bench, macros, exceptions, constrained, sdc,

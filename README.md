@@ -65,7 +65,8 @@ here an RTL change needs a reason from a report, a review finding or a failing t
   end with the band's small overflow (strip-route-2). A repair round on the routed strip is the next step.
 - Strip IR drop is 5.8% a rail against 1.4%: the M7 straps and the M8/M9 mesh are too thin for eight tiles.
 - The strip's GDS of the whole run had the tile as an empty cell, which LVS and DRC failed. The configuration now
-  merges the tile's GDS, and LVS passes on the merged GDS (run --only); DRC on it had not ended at landing. The crossing schemes and the unread HTRANS[0] are now
+  merges the tile's GDS, and LVS passes on the merged GDS (run --only); DRC on it was stopped at a 22-minute limit
+  without a result. The crossing schemes and the unread HTRANS[0] are now
   listed in signoff/strip.toml, and both checks pass with them (run --only).
 - Flat skew across both levels is 194 ps at SS; the tile's own registers already span 126 ps of it there.
 - Tile: IR drop (0.90% and 1.07% against 0.6%) is now worst at the register files' supply bars, and slew misses by
