@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 30000
+cells = 60000
 
 [[timing.clock]]
 name = "clk_core"
@@ -39,7 +39,7 @@ input_ns = [0.0, 0.42]
 output_ns = [0.0, 0.42]
 
 [limits]
-ir_drop_pct = 1.4
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M7"
@@ -48,3 +48,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_mframes_per_s"
 min = 4.4
+
+[[goal]]
+figure = "die_area_um2"
+min = 294500
+max = 306500

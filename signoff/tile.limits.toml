@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 54000
+cells = 162000
 
 [[timing.clock]]
 name = "clk_core"
@@ -15,7 +15,7 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
 [limits]
-ir_drop_pct = 0.6
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M6"
@@ -26,3 +26,8 @@ macro_mw.fakeregfile_32x46 = 0.9
 macro_mw.fakeregfile_64x64 = 1.4
 macro_mw.fakeregfile_128x64 = 1.4
 macro_mw.fakeram7_128x64 = 1.1
+
+[[goal]]
+figure = "die_area_um2"
+min = 30300
+max = 31600
