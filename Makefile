@@ -13,6 +13,7 @@ help:
 	@echo "make rom            regenerate rtl/tse_icdf_rom.v"
 	@echo "make check-function signoff lock, design and bench at both levels"
 	@echo "make signoff        every level from a clean checkout to GDS, then signoff"
+	@echo "make handoff        the hand-off views of both levels in build/handoff"
 
 # REFERENCE MODEL
 model-test:
@@ -48,12 +49,14 @@ FINAL_DATABASES = SCAN_TILE_DB=build/flow/tile/results/asap7/tile/base/6_final.o
 signoff:
 	$(MAKE) tile-views
 	$(MAKE) strip-views
+	$(MAKE) handoff
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step $(FINAL_DATABASES) || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 -include flow/flow.mk
 -include flow/signoff_checks.mk
+-include flow/handoff.mk
 
 # CI STEPS
 CI_SIGNOFF_CORES ?= 8

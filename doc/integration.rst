@@ -1,75 +1,314 @@
 Khujand-TSE integration notes
 =============================
 
-The strip is handed to chip integration as one hardened block, tse_strip, that holds eight copies of the hardened
-tile, tse_tile. This note gives what the chip needs from its neighbours and what the hand-off views are.
+The strip is handed to chip integration as one hardened block, tse_strip, of 1,550.0 x 193.9 um. It holds eight
+copies of the hardened tile, tse_tile (187.92 x 164.70 um), in a row above a 27 um spine band. Signals use M2 to M7
+inside the strip, and M8 and M9 carry its supply mesh, with the supply pins on M9. The AHB-Lite register port enters
+on the north edge with clk_ahb and rst_ahb_n. The log port, clk_core, rst_core_n and the scan ports are on the south
+edge.
 
-Views
------
+The strip is not signed off yet. Every figure below names the run that made it, and the last section lists what is
+still open. The figures of tile-route-2 and strip-route-2 are those of the first routed pass, and each section says
+how to measure them again on a newer database.
 
-``make signoff`` rebuilds every level from a clean checkout and writes, for each level, the GDS, the LEF abstract,
-Liberty for the slow, typical and fast corners (each written in an OpenROAD session of its own, from an SDC without a
-driving cell), the final netlist, SPEF and the SDC of each mode, into build/flow/tile/views and build/flow/strip/views. Both
-levels' views exist (runs tile-route-2 and strip-route-2); the strip's is not signed off. The kit set-up script (flow/platform/setup.sh) makes
-the run-time copy of the ASAP7 platform that every level is built with, without the withdrawn 256 x 64 SRAM.
+Hand-off views
+--------------
 
-Clocks and resets
+``make handoff`` (flow/handoff.mk) writes the views into build/handoff/ from the final databases and views that the
+flow left in build/flow/tile and build/flow/strip. It runs the flow only where one of them is missing. The target fails
+if any file is missing or empty, and it writes manifest.txt, which gives each file's source database, corner and
+checksum, and the commit of the checkout (marked dirty if the tree had changes). HANDOFF_TILE_RUN and
+HANDOFF_STRIP_RUN name the runs in the manifest. With ``-j2`` it takes about 4 minutes, each OpenROAD session on two
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (LEVEL is tile or strip)
+     - Contents
+   * - tse_LEVEL.gds
+     - the final GDS. The strip's holds the tile's GDS, merged by the flow, which the target compares with the tile's
+       own GDS cell by cell
+   * - tse_LEVEL.lef
+     - abstract of the final database
+   * - tse_LEVEL_slow.lib, _typical.lib, _fast.lib
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in an OpenROAD
+       session with that corner alone, from constraints without a driving cell
+   * - tse_LEVEL.v
+     - final netlist, without the physical-only cells (fill, taps)
+   * - tse_LEVEL.spef
+     - parasitics extracted from the final database with the kit's rules
+   * - tse_LEVEL_func.sdc, tse_LEVEL_shift.sdc
+     - the constraints of each mode as OpenROAD writes them on the final database, with all three corners loaded
+   * - constraints/
+     - the committed SDC of each mode and the SDC that it sources, to be read from build/handoff
+   * - platform/setup.sh
+     - the kit set-up script
+   * - manifest.txt
+     - source, corner and checksum of every file, and the commit
+
+Some points need care:
+
+- The ASAP7 rules hold one extraction model, so each level has one SPEF, and SS, TT and FF read the same parasitics.
+  Only the cell and macro views differ between corners.
+- The kit has no layout for its fake memories (fakeregfile_32x46, fakeregfile_64x64, fakeregfile_128x64 and
+  fakeram7_128x64). Both GDS files hold them as empty cells under the kit's names, and the kit's LEF abstracts are
+  their only physical view. Chip-level DRC and LVS must take them as black boxes, as the tile's own sign-off does.
+- The committed SDC files take the register nearest the mean clock arrival as the reference of every port delay,
+  through procedures of the installed sign-off tool. The written tse_LEVEL_MODE.sdc files hold the result (a
+  -reference_pin on each port delay) and source nothing, so they are the ones to use outside this machine. Read with
+  tse_strip.v, tse_strip.spef and the SS views, tse_strip_func.sdc gives the strip's own sign-off figures again (setup
+  -101.7 ps and hold -43.4 ps at SS on strip-route-2).
+- The strip's GDS holds the shapes of the standard cells that the tile uses twice, once from the kit and once from the
+  tile's GDS (20,969 repeated shapes on strip-route-2). The copies are exact, so they change no geometry.
+- GDS, netlists and SPEF are build results and are never committed.
+
+``make handoff-fails`` shows the GDS comparison refusing a strip GDS whose tile cell is empty.
+
+Pins
+----
+
+Positions are from the strip's final database (strip-route-2), measured with ``make handoff-pins``.
+x counts from the strip's west edge. The LEF abstract holds every pin's shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - x (um)
+   * - ahb_hsel, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hready, ahb_haddr, ahb_hwdata, rst_ahb_n, clk_ahb,
+       ahb_hreadyout, ahb_hresp, ahb_hrdata (93 pins, in that order from the west)
+     - north
+     - M3, M5 and M7, every other track
+     - 772.48 to 777.50, in the channel between tiles 3 and 4 (771.98 to 778.03)
+   * - log_data[127:64], log_valid, scan_in and scan_out 64 and 65, rst_core_n, scan_en
+     - south
+     - M5
+     - 730.32 to 774.22
+   * - clk_core
+     - south
+     - M5
+     - 775.01
+   * - test_mode, scan_in and scan_out 66 and 67, log_ready, log_data[63:0]
+     - south
+     - M5
+     - 775.82 to 819.72
+   * - scan_in and scan_out 8k to 8k + 7 (tile k)
+     - south
+     - M5
+     - a 30 um row below tile k: 81.1, 275.1, 469.1, 643.5, 876.5, 1,051.0, 1,244.9 and 1,438.9 to 30 um beyond.
+       Tiles 3 and 4 have theirs moved clear of the centre's pins
+   * - VDD, VSS
+     - top face
+     - M9
+     - 72 straps of each, 1.6 um wide, running the full height (y 1.07 to 191.71). VSS straps start at 5.36 and VDD
+       straps at 7.76, each rail every 21.6 um
+
+Signal pins are 0.384 um deep and half a track wide. Inside the strip the AHB wires run south in the channel between
+tiles 3 and 4 into the band.
+
+Power and IR drop
 -----------------
 
-- clk_core is one eighth of the LPDDR5X rate and is shared with the LPDDR5X controller, so the log port is synchronous
-  to it. Its root is at the centre of the strip's south edge.
-- clk_ahb is the AHB fabric clock, asynchronous to clk_core. It enters at the north edge in the channel between tiles 3
-  and 4, with the AHB port.
-- rst_core_n may be asserted and released at any time. The LPDDR5X controller's log input must share rst_core_n, since
-  a core reset drops a record that was half sent; every record starts with a header beat carrying the marker
-  0x54534531 and the record's length, so a reader of the log can find each record's start.
-- rst_ahb_n must be released synchronously to clk_ahb, as AMBA requires of HRESETn, and must also hold the AHB master.
+The strip draws 1,050 mW in the workload run at the typical corner (strip-route-2, sign-off power), 1.5 A on each
+rail at 0.7 V. Of that, 1,026 mW is the eight tiles (128.3 mW each in tile-route-2's own run) and 24 mW the spine. The
+memories count at the specification's fixed figures (18.4 mW a tile), so these powers are estimates. The figures are
+power_mw and ir_drop_pct in build/signoff/LEVEL/report.json after each level's whole sign-off run.
 
-Port timing
------------
+The specification's static IR drop of 2% a rail (14 mV) is shared by the tile (1.0%) and the strip (1.0%), and is
+counted from the strip's M9 pins, which the strip's own analysis takes as ideal sources. Everything above the pins is
+the chip's: the drop in the chip's grid and bumps adds to the strip's, so the chip keeps for itself what its own budget
+at the cells allows minus the strip's 2%.
+
+- The chip's grid must land on every one of the 72 VDD and 72 VSS straps, with V9 cuts from the Pad layer spread
+  along each strap. The strip's figures assume all 144 straps fed. A strap fed at one end only adds a drop that the
+  strip's analysis does not see.
+- About 21 mA flows through each strap on average.
+- The mesh is being resized for the strip's IR drop (see the open items), so the straps may move. The release's LEF is
+  the reference.
+
+Measured so far, the strip does not keep to its share: tile 0.90% on VDD and 1.07% on VSS (tile-route-2), strip 5.78%
+and 5.82% (strip-route-2), 6.68% and 6.88% over both levels. Until that closes, the chip must allow 6.9% a rail for the
+strip.
+
+Clocks
+------
+
+clk_core is one eighth of the LPDDR5X rate and is shared with the LPDDR5X controller, so the log port is synchronous to
+it. It enters at the centre of the south edge, and a trunk in the band taps each tile's clock pin and the band's
+registers. clk_ahb is asynchronous to clk_core and clocks only the AHB slave and the AHB half of the register crossing
+at the centre of the band. Every signal between the two clocks passes a two-flop synchronizer inside the strip.
+
+The insertion delay from the strip's clock pin was measured on the strip's final database with one corner loaded a
+session and the clocks propagated (strip-route-2, ``make handoff-clocks``, which runs scripts/clock_insertion.tcl).
+Each figure is midway between the early and late arrival of the rising edge. A tile register's arrival is its tile
+pin's arrival plus the register's own arrival inside the tile, which the tile's views give for each corner (the tile of
+tile-route-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival (ps)
+     - SS
+     - TT
+     - FF
+   * - clk_core, spine registers (9,146): least, mean, most
+     - 666.1, 729.3, 859.4
+     - 492.5, 568.4, 696.4
+     - 390.9, 473.7, 600.7
+   * - clk_core, log port registers (134): mean
+     - 677.9
+     - 504.2
+     - 402.8
+   * - clk_core, tile clock pins: least, most
+     - 482.3, 564.9
+     - 404.1, 476.1
+     - 355.9, 421.1
+   * - clk_core, tile registers (110,216): least, mean, most
+     - 735.8, 792.2, 864.0
+     - 603.2, 650.4, 714.8
+     - 521.2, 565.7, 625.6
+   * - clk_ahb, registers (115): mean
+     - 161.5
+     - 131.1
+     - 113.2
+
+The log port's registers sit 51 ps (SS) to 71 ps (FF) ahead of the spine's mean arrival, and the clk_core registers of
+both levels spread over 198 ps at SS (666.1 to 864.0 ps) against the specification's 100 ps of skew. Both come from the
+strip's clock balance, which is still open. The LPDDR5X controller's end of the log port should be balanced to the
+mean clk_core arrival of this table, since the log port's budgets count from it.
+
+Port budgets
+------------
+
+Budgets are the time outside the strip, counted from the mean clock arrival at the strip's registers (the table
+above), with 5 fF on every output and a BUFx4_ASAP7_75t_L driving every input. Minimum delays are zero: the strip
+takes inputs that change right at the mean clock arrival, and a receiver outside may need no hold time beyond it.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget outside the strip
-   * - ahb_*
+     - func
+     - shift
+   * - ahb_* inputs and outputs
      - clk_ahb
-     - 1.0 ns input and output
-   * - log_*
+     - 1.0 ns
+     - a third of the period (3.33 ns)
+   * - log_valid, log_data, log_ready
      - clk_core
-     - 420 ps input and output
-   * - scan_*, scan_en, test_mode
-     - tester, 100 MHz in shift
-     - a third of the period
+     - 420 ps
+     - 3.33 ns
+   * - scan_in, scan_out 0 to 66, scan_en, test_mode
+     - clk_core
+     - a third of the period (312 ps); scan_en and test_mode are held at 0
+     - 3.33 ns; scan_en and test_mode are held at 1
+   * - scan_in, scan_out 67
+     - clk_ahb
+     - a third of the period (833 ps)
+     - 3.33 ns
+   * - rst_ahb_n
+     - clk_ahb
+     - 1.0 ns for release; into clk_core bounded to 1.0 ns + one clk_core period, no hold check
+     - 3.33 ns
+   * - rst_core_n
+     - none
+     - asynchronous: bounded to one clk_core period from the clock's source, no hold check
+     - as func, with the 10 ns period
 
-Budgets count from the mean clock arrival at the strip's port registers.
+In shift mode both clocks come from the tester at 10 ns (100 MHz).
 
-Floorplan and power
--------------------
+Resets
+------
 
-The strip's outline is about 8:1, its height following from the tiles' area. AHB pins are on M7 at the north edge,
-log, clock, reset and scan pins on the south edge of the spine band, the log port at the centre. Supply pins are on M9.
-The strip's static IR drop limit is 1.4% of each rail, the tile's 0.6%, so that the two together stay within the
-requirement's 2%.
+Both resets are active low and are synchronized into both clock domains inside the strip.
 
-Memory change
--------------
+- rst_ahb_n is asserted asynchronously and must be released synchronously to clk_ahb, within the AHB port's 1.0 ns
+  budget, as AMBA requires of HRESETn. The same signal must hold the AHB master. While it is low ahb_hreadyout is high
+  with OKAY, so a transfer presented then would complete without effect. A transfer in the first cycle after its
+  release is taken and held with wait states until the register crossing is out of reset.
+- rst_core_n is asynchronous. The LPDDR5X controller's log input must share it: a core reset drops a record that was
+  half sent, and log_valid stays low throughout the reset. Every record starts with a header beat carrying the marker
+  0x54534531 and the record's length, and the first beat after a core reset is a header, so a reader of the log finds
+  each record's start.
+- A core reset alone makes the AHB side answer ERROR to an access pending when it arrives and to every access while it
+  lasts, up to three clk_ahb cycles after rst_core_n rises. Each tile then clears its table for 256 core cycles before
+  it takes a job or an access.
 
-The memory release withdrew the 256 x 64 single-port SRAM. The earlier design used three of them a tile: two for the
-capture buffer and one for the occurrence table. Each is replaced by tse_sram_256x64, which holds two fakeram7_128x64
-banks: address bit 7 selects the bank, only the selected bank's chip enable is raised, and the read data is muxed by
-the registered bank bit, so a read still takes one cycle.
+The interface note gives what each reset does at the ports and registers.
 
-- Macros a tile: 10 fakeregfile_32x46, 1 fakeregfile_128x64, 1 fakeregfile_64x64 and 6 fakeram7_128x64, 18 in all and
-  144 in the strip. No fakeram_256x64 remains, and the kit set-up script removes it from the platform copy, so a
-  netlist that instantiates it fails the build (make -f flow/flow.mk flow-platform-check).
-- Cycle counts are unchanged: capture (101 cycles from the frame end to the header write), table update (3 cycles from
-  the read to the write) and replay (the frames' cycles plus 105) equal the reference model's figures for the
-  organisation before the release, and the testbench holds the RTL to them.
-- The six 128 x 64 SRAMs need more edge than the three 256 x 64s did. They stand in two columns of three on the tile's
-  east side, pins facing a shared channel that holds the capture and table logic.
-- The table lookup keeps the SRAM read, the bank select and the 24-bit tag compare in one cycle. The bank select adds
-  one 2:1 mux of 64 bits behind the SRAM's clock-to-output.
-- SRAM power for IR analysis: 1.1 mW for each 128 x 64 single-port at 1.067 GHz, 6.6 mW a tile for the six.
+Scan
+----
+
+The strip has 68 chains. scan_in and scan_out bits 8k to 8k + 7 serve tile k, and bits 64 to 67 the spine. Chain 67
+holds the clk_ahb flops and is shifted by clk_ahb, every other chain by clk_core. ASAP7's scan flop (SDFHx1) has only
+QN, so a chain with an odd number of flops gives its data back inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Data at scan_out
+   * - 8k to 8k + 6 (56 chains)
+     - 1,722
+     - as shifted in
+   * - 8k + 7 (8 chains)
+     - 1,723
+     - inverted
+   * - 64, 65, 66
+     - 3,046
+     - as shifted in
+   * - 67
+     - 107
+     - inverted
+
+Figures from the scan shift simulation through every chain of strip-route-2 (``make scan-shift-strip`` with the final
+databases, SCAN SHIFT PASS), which agrees with the flow's chain reports. A full load takes 3,046 shift cycles, 30.5 us
+at 100 MHz. The reset synchronizers, the AHB slave's two asynchronously reset output flops and the register crossing's
+synchronizers are outside the chains.
+
+Kit set-up script
+-----------------
+
+The memory release withdrew the 256 x 64 SRAM, and every level is built with a run-time copy of the ASAP7 platform
+that no longer holds it. flow/platform/setup.sh makes that copy, and the flow calls it (``make -f flow/flow.mk
+flow-platform``) before synthesis.
+
+- Its output goes to the folder given as its argument, build/platform/asap7 in the flow. Unchanged files are symbolic
+  links into the installed kit ($FLOW_HOME/platforms/asap7), and the copy replaces the old one only when it is whole.
+- It removes every file named after fakeram_256x64: lef/fakeram_256x64.lef, lib/NLDM/fakeram_256x64.lib and
+  verilog/fakeram_256x64.v, and stops if any LEF, Liberty, GDS or Verilog file left still names the macro.
+- It also appends to the kit's DONT_USE_CELLS (the flops without a scan twin) instead of replacing the design's list,
+  and gives M8 and M9 the resistance that the kit leaves out, which the IR analysis of the strip's mesh needs.
+
+A netlist that still instantiates fakeram_256x64 fails at the end of synthesis, when the flow loads it into OpenROAD:
+synthesis keeps the unknown module as a black box, and the load stops with ``[ERROR ORD-2013] instance u_sram LEF master
+fakeram_256x64 not found``. ``make -f flow/flow.mk flow-platform-check`` shows this. It builds a small netlist with
+one fakeram_256x64 (tests/cases/withdrawn_macro.v) on the run-time copy, which must fail with that error, and then on
+the installed kit, which must build it, so the failure comes from the removal alone. It passed on this checkout
+(13 s), and CI runs it on every landing.
+
+The memory-change note describes the memories that replaced the 256 x 64.
+
+Open items
+----------
+
+Each item below stands in signoff/pending with its figure and cause, apart from the last.
+
+- Strip setup at SS: -101.7 ps on 68 endpoints, the log merger's fetch select (strip-route-2).
+- Strip hold at every corner (-43 ps SS, -68 ps TT, -106 ps FF), log_data output hold at FF (-30 ps), and the log port's
+  registers 63 to 82 ps ahead of the mean arrival against 46.9 ps: the delay chains of the strip's clock balance were
+  trimmed at SS only.
+- Strip slew on 53 pins at SS, up to 687 ps against 320 ps.
+- Static IR drop: strip 5.78% and 5.82%, tile 0.90% and 1.07%, against 1.0% each.
+- Flat timing over both levels: clk_core skew 194 ps at SS and 232 ps at FF against 100 ps, with the setup and hold
+  misses above. The targets check fails on the IR drop over both levels alone.
+- Strip DRC on the GDS merged with the tile's did not finish within its 22-minute limit. LVS passes on it.
+- Tile slew on 3 pins at FF, 0.1 ps over 320 ps, and the strip's levels check, which waits for the tile's sign-off.
+- The hand-off views come from the first routed pass (tile-route-2, strip-route-2). They are rebuilt from the release
+  run's databases with ``make handoff``, and the figures in these notes are refreshed with the targets named in each
+  section.
