@@ -19,7 +19,7 @@ ECO_HOLD_MARGIN ?=
 # The router takes pin access and its first pass over the whole tile again,
 # however few nets changed: about 25 minutes and 29 GB on four threads.
 tile-eco: $(TILE_RESULTS)/$(TILE_ECO_SOURCE).odb $(TILE_RESULTS)/$(TILE_ECO_SOURCE).spef
-	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE_DIR=$(abspath $(TILE_RESULTS)) ECO_SOURCE=$(TILE_ECO_SOURCE) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	cp $(TILE_ECO_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_final.sdc
@@ -35,3 +35,22 @@ tile-eco-views:
 	cp $(TILE_ECO_RESULTS)/6_final.v $(TILE_VIEWS_DIR)/tse_tile.v
 	cp $(TILE_ECO_RESULTS)/6_final.spef $(TILE_VIEWS_DIR)/tse_tile.spef
 	cp constraints/tile.sdc constraints/tile_func.sdc constraints/tile_shift.sdc $(TILE_VIEWS_DIR)/
+
+# STRIP ECO
+# The same round on the routed strip, after the clock chains are set on its
+# extracted parasitics, for the skew, hold, setup and slew that routing
+# leaves
+STRIP_ECO_VARIANT ?= eco
+STRIP_ECO_SOURCE  ?= 6_final
+STRIP_ECO_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_ECO_VARIANT)
+STRIP_ECO_ORFS     = $(STRIP_ORFS) FLOW_VARIANT=$(STRIP_ECO_VARIANT)
+
+.PHONY: strip-eco
+
+strip-eco: $(STRIP_RESULTS)/$(STRIP_ECO_SOURCE).odb $(STRIP_RESULTS)/$(STRIP_ECO_SOURCE).spef
+	$(STRIP_ECO_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE_DIR=$(abspath $(STRIP_RESULTS)) ECO_SOURCE=$(STRIP_ECO_SOURCE) ECO_PRE_REPAIR_TCL=flow/strip/eco_balance.tcl \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	cp $(STRIP_ECO_RESULTS)/6_1_fill.sdc $(STRIP_ECO_RESULTS)/6_final.sdc
+	$(STRIP_ECO_ORFS) do-6_report do-gds
+	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_ECO_VARIANT)/6_0_eco.rpt

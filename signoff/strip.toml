@@ -1,5 +1,5 @@
 include = "signoff/strip.limits.toml"
-patience = 4
+patience = 24
 design = "designs/strip.json"
 
 [vars]

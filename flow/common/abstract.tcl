@@ -29,6 +29,27 @@ if {$stage >= 4} { set_propagated_clock [all_clocks] }
 
 # The model holds the tile's own insertion delay, not the source latency
 set_clock_latency -source 0 [all_clocks]
+
+# CLOCK INSERTION
+# The mean of the model's shortest and longest clock tree paths fell 58 ps
+# short of the tile's registers at SS, so the level above balances against
+# the registers' mean arrival from clk_core, written here for each corner. The memories, tapped a
+# stage early for their hold, are left out.
+if {$stage >= 4} {
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock clk_core -clock_pins] {
+        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF"} { lappend arrivals $arrival }
+    }
+    set arrivals [lsort -real $arrivals]
+    set sum 0.0
+    foreach arrival $arrivals { set sum [expr {$sum + $arrival}] }
+    set handle [open $views/${design}_$view_corner.insertion w]
+    puts $handle [format "clk_core registers %d mean %.1f min %.1f max %.1f" [llength $arrivals] \
+        [expr {$sum / [llength $arrivals]}] [lindex $arrivals 0] [lindex $arrivals end]]
+    close $handle
+}
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $views/${design}_$view_corner.lib
 if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef

@@ -100,6 +100,13 @@ puts $report "ECO of $base/$source.odb, parasitics from $source.spef at $corners
 set before [corner_figures "BEFORE REPAIR (extracted)"]
 set states_before [instance_states $block]
 
+# LEVEL'S OWN CHANGES
+# A level may change its netlist before the repair (the strip sets its clock
+# chains here), with the same accounting of changed nets.
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
+    source $::env(ECO_PRE_REPAIR_TCL)
+}
+
 # REPAIR
 log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose

@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
-set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+set delay_master [$db findMaster $::env(BAND_CLOCK_DELAY_CELL)]
 
 proc add_clock_buffer {name master x y input} {
     set block [ord::get_db_block]
@@ -30,23 +30,11 @@ proc add_clock_buffer {name master x y input} {
 }
 
 # TILE INSERTION DELAY
-# The mean of the slow model's shortest and longest clock tree paths, the
-# latter from its latest register or memory tap
-set insertion {}
-set handle [open $::env(TILE_VIEWS)/tse_tile_slow.lib]
-set text [read $handle]
-close $handle
-set start [string first {pin("clk_core")} $text]
-foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $kind" $text $start]
-    if {$at < 0 || ![regexp -start $at {values\("([0-9.]+)"\)} $text -> value]} {
-        utl::error FLW 960 "The tile model has no $kind on clk_core"
-    }
-    lappend insertion $value
-}
-set insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+# The tile registers' mean arrival at SS, from its views, less the subtree
+# that the tree builder adds, gives the first length of each band chain
+source [file join [file dirname [info script]] clock_balance.tcl]
+set insertion [balance_tile_insertion slow]
 set stages [expr {max(0, int(round(($insertion - $::env(BAND_CLOCK_SUBTREE_PS)) / $::env(BAND_CLOCK_STAGE_PS))))}]
-set ::band_tile_insertion $insertion
 
 # SINKS
 set core_net [[$block findBTerm clk_core] getNet]
@@ -103,14 +91,14 @@ foreach k {0 1 2 3 4 5 6 7} {
 }
 
 # CENTRE
-# The centre's logic hangs on one buffer of its own, fed from the root
-# through a delay chain, so that the log merger's paths share all of their
-# clock path but the last subtree. Split between taps 3 and 4 they shared
-# only the root, and the derate on the rest of the trunk cost them 75 ps.
-# Its subtree of over 5,000 registers is about 185 ps deeper than a tile
-# tap's, so no estimate fits it well: the chain is made long, and the
-# balance after the tree (clock_balance.tcl) removes what is over.
-set net $root
+# The centre's logic hangs on one buffer of its own, so that the log
+# merger's paths share all of their clock path but the last subtree. It is
+# fed from the trunk where tile 3's tap is, not from the root: a delay chain
+# from the root has to stand in for the trunk's wires and the tile's tree,
+# and at FF it ran 63 to 82 ps ahead of both. From the trunk it needs only
+# the few stages by which the tile's tree is deeper than its own subtree,
+# and the balance after the tree (clock_balance.tcl) sets them.
+set net [add_clock_buffer clock_centre_tap $trunk_master $centre $tap_y [dict get $quarters 3]]
 for {set i 1} {$i <= $::env(BAND_CENTRE_STAGES)} {incr i} {
     set net [add_clock_buffer clock_delay_centre_$i $delay_master $centre $tap_y $net]
 }

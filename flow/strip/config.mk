@@ -78,18 +78,21 @@ export SCAN_CHAINS           = clk_core {64 65 66} clk_ahb {67}
 # Our trunk feeds a tap under each tile (clock_trunk.tcl), and the tree
 # builder adds only the register subtrees below the taps and the centre's
 # buffer, and clk_ahb.
-# The tap buffer and a subtree take about 145 ps at SS, a BUFx2 of the delay
-# chain about 20.
+# The tap buffer and a subtree take about 145 ps at SS, a BUFx12f of the
+# delay chain about 17. Every buffer type runs 0.48 to 0.55 as long at FF as
+# at SS, against 0.67 for the tile's wire-heavy tree, so no chain of cells
+# matches both corners. BUFx12f comes nearest in the finest steps.
 export PRE_CTS_TCL            = $(STRIP_DIR)/clock_trunk.tcl
 export BAND_CLOCK_SUBTREE_PS  = 145
-export BAND_CLOCK_STAGE_PS    = 20
-export BAND_CENTRE_STAGES     = 24
+export BAND_CLOCK_STAGE_PS    = 17
+export BAND_CLOCK_DELAY_CELL  = BUFx12f_ASAP7_75t_L
+export BAND_CENTRE_STAGES     = 3
 export CTS_ARGS               = -clk_nets {band_clock_0_net band_clock_1_net band_clock_2_net band_clock_3_net \
                                 band_clock_4_net band_clock_5_net band_clock_6_net band_clock_7_net band_clock_centre_net \
                                 clk_ahb} \
                                 -sink_clustering_enable -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# After the tree each delay chain is trimmed to the stage count that gives
-# its registers the tiles' edge (clock_balance.tcl).
+# After the tree, and again after global routing, each chain is set to the
+# length whose worse error over SS and FF is least (clock_balance.tcl).
 export POST_CTS_TCL           = $(STRIP_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired 15 ps past zero, as in the tile, since the tile's views
@@ -107,11 +110,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 # overflow is allowed here and the routed database's DRC count is what
 # counts.
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
-# Each incremental global route after a repair ran its congestion
-# iterations again over the band and had not ended after 30 minutes, so
-# the repairs after global routing are skipped. Timing was repaired after
-# the tree, and signoff reads the routed result.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repairs after global routing run on its parasitics. With 277 gcells
+# over, each incremental reroute ran its congestion iterations again and had
+# not ended after 30 minutes; the horizontal layers' smaller reserve
+# (global_route.tcl) leaves little for them to do.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL   = $(STRIP_DIR)/global_route.tcl
 # Antenna repair at global routing also drops the routes while overflow
 # remains (EST-0005 at the next step); the repair after detailed routing

@@ -66,9 +66,10 @@ export IO_PLACER_V         = M5
 # PLACEMENT
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
-# Repair leaves slews and loads 20% under their limits, since routing adds
-# to nets that were repaired to the limit and no repair follows it.
-export SLEW_MARGIN           = 20
+# Repair leaves slews 30% and loads 20% under their limits, since routing
+# adds to nets that were repaired to the limit. At 20% the 128-fanout
+# enable nets still came out 0.1 ps over the slew limit at FF.
+export SLEW_MARGIN           = 30
 export CAP_MARGIN            = 20
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
 export SCAN_CHAINS           = clk_core {0 1 2 3 4 5 6 7}

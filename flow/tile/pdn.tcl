@@ -21,10 +21,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # MEMORY GRID
 # The memories' supply pins are horizontal M4 bars across the whole macro.
 # M5 straps at a tighter pitch cross every bar and carry it up to the M6
-# straps of the core grid.
+# straps of the core grid. At 2.16 um the register files' own VSS dropped
+# 7.5 mV (1.07%), most of it in the single V4 and V5 cuts of each crossing,
+# so the pitch is halved to double the crossings under each macro.
 set memory_cells {fakeregfile_32x46 fakeregfile_128x64 fakeregfile_64x64 fakeram7_128x64}
 define_pdn_grid -name memories -macro -cells $memory_cells -voltage_domains CORE \
     -orient {R0 MY} -halo {1.0 0.54 1.0 0.54} -grid_over_boundary
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
