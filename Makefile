@@ -57,6 +57,7 @@ signoff:
 -include flow/flow.mk
 -include flow/signoff_checks.mk
 -include flow/handoff.mk
+-include flow/review.mk
 
 # CI STEPS
 CI_SIGNOFF_CORES ?= 8

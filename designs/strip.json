@@ -47,7 +47,8 @@
       "+test=backpressure",
       "+test=ahb_reset",
       "+test=core_reset",
-      "+test=noise"
+      "+test=noise",
+      "+test=timed_access"
     ]
   },
   "spec": "doc/plan.rst",

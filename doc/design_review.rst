@@ -134,7 +134,11 @@ are named as in the verification plan.
      - An access-outstanding flag in the core domain, cleared only by the core reset; after an AHB reset no new access
        starts on the core side until the old one has returned and been discarded.
      - Bench run ahb_reset: AHB resets in reads at 0 to 11 cycles into the access, each followed by an access in the
-       first cycle after release. A read held by a busy capture buffer across the reset is not yet a bench case.
+       first cycle after release. Bench run timed_access: twelve reads of tile 0's capture buffer that its capture
+       writes hold, each cut by one clk_ahb edge of AHB reset once it has reached the core side, then a read of the same
+       tile in the first cycle after release, which must return its own data. A probed copy showed all twelve stale
+       reads held for 2 to 4 core cycles and every new access waiting for them. A copy of the RTL whose flag the AHB
+       reset also clears fails every trial of timed_access and passes ahb_reset.
    * - S5
      - It was open whether replay frames update the table and write capture records, so a replayed trapping set could be
        counted again.
@@ -174,10 +178,11 @@ are named as in the verification plan.
        cfg_rvalid and registered with the tile's fields, then ORed into the pair, side and centre registers. That is
        four cycles, as for cfg_rvalid on the tile's chain, 32 wires a side at the centre and 480 flops instead of
        1,024. The effect on the route is not yet measured.
-     - Proved formally: old and new tse_band on the same inputs, unchanged flops equal at power-up and read-data flops
-       free, give equal outputs in every cycle and equal cfg_rdata_seen from cycle 4 (SymbiYosys, k-induction, 6 s).
-       The same check fails from cycle 3 and on a copy that drops one side from the centre OR. A PDR run did not finish
-       in 28 minutes and is not counted. The proof is a review check, not kept in the repository. Strip bench, all runs.
+     - make review-s9, outside CI: tse_band before the change (from git history) and as frozen, on the same inputs,
+       with unchanged flops equal at power-up and read-data flops free, give equal outputs in every cycle and equal
+       cfg_rdata_seen from cycle 4 (SymbiYosys, k-induction at depth 8 with yices, about 10 s). In the same target the
+       assertion from cycle 3 must fail. make review-s9-fails runs it on a copy that drops one side from the centre OR,
+       which fails in the base case. A PDR run did not finish in 28 minutes and is not counted. Strip bench, all runs.
        Only read: the hops of the read data follow those of the fields, and centre_rdata is left to the placer.
    * - S10
      - tile-signoff-1 missed setup at SS by 18.6 ps, from request_addr through the 128-entry base matrix select and the
@@ -189,10 +194,12 @@ are named as in the verification plan.
        after the request is taken instead of 3). No document states that latency. A core reset in the added cycle drops
        a response that the old logic gave, and the AHB side answers ERROR to that access in both. SS setup is not yet
        measured.
-     - Simulated: old and new tse_tile_if side by side on shared random inputs, six seeds of 250,000 cycles. 157,261
-       reads and 103,784 writes over all 512 addresses 0x600 to 0x7FF, between 63,055 table and buffer accesses and
-       1,889 resets, gave equal read data exactly one cycle later and equal other outputs. 83,429 reads also matched a
-       model of the writable registers. A copy that takes the other registers' word a cycle late fails. The hazards
-       (back-to-back requests, writes, cfg_ready, reset, the table and buffer paths) were read in the RTL and are all
-       exercised there. Not checked formally. Strip bench, all runs.
+     - make review-s10, outside CI (about 4 minutes): tse_tile_if before the change (from git history) and as frozen,
+       side by side on shared random inputs, six seeds of 250,000 cycles, two of them with a reset about every 300
+       cycles. 157,261 reads and 103,784 writes over all 512 addresses 0x600 to 0x7FF, between 63,055 table and buffer
+       accesses and 1,889 resets, gave equal read data exactly one cycle later and equal other outputs. 83,429 reads
+       also matched a model of the writable registers. make review-s10-fails runs it on a copy that takes the other
+       registers' word a cycle late, which fails (370 errors in 20,000 cycles). The hazards (back-to-back requests,
+       writes, cfg_ready, reset, the table and buffer paths) were read in the RTL and are all exercised there. Not
+       checked formally. Strip bench, all runs.
 

@@ -99,8 +99,8 @@ first failed check prints BENCH FAIL with the expected and seen values and the c
 Runs
 ----
 
-A run is chosen with +test=NAME. The ten runs take about 14 s of CPU time together, the longest (capture) about
-3 s.
+A run is chosen with +test=NAME. The eleven runs take about 12 s of CPU time together in signoff's bench check, the
+longest (ahb and capture) about 2.3 s.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,9 @@ A run is chosen with +test=NAME. The ten runs take about 14 s of CPU time togeth
        replay result records and REPLAY_CYCLES.
    * - replay
      - replay
-     - Replay over 16 scales: the smallest matching scale, the match mask and REPLAY_CYCLES.
+     - Replay over 16 scales: the smallest matching scale, the match mask and REPLAY_CYCLES. One frame period after
+       the last push, ITER_LIMIT, OFFSET, EARLY_STOP and REPLAY_LEN are written by broadcast with other values, which
+       the running jobs must not take.
    * - ahb
      - none
      - Reset value of every register of every tile and of the spine, and of table entries at both ends of both banks.
@@ -163,7 +165,19 @@ A run is chosen with +test=NAME. The ten runs take about 14 s of CPU time togeth
        clamps the channel LLRs at both ends. noise2 (OFFSET 3) holds a frame whose posteriors fall through -63 against
        a positive old message, and noise3 (OFFSET 0) one in which a posterior at +63 meets a negative old message.
        noise4 runs a code whose checks each join two nodes, at OFFSET 0 with early stop on, so that eight frames, one
-       on each tile, stop at iteration 2 on codewords that are not all zeros: FRAME_CYCLES of each.
+       on each tile, stop at iteration 2 on codewords that are not all zeros: FRAME_CYCLES of each. noise5 holds two
+       frames at one iteration whose records change with a single LLR step: on tile 0, a lane-0 sample that scales to
+       a rounding tie of the quantizer, and on tile 4, a lane-3 node whose uniform bits have their leading one at bit
+       53 (octave 9).
+   * - timed_access
+     - backpressure
+     - Frames on every tile with log_ready high, and host accesses timed from the arrival of tile 0's records, one a
+       frame period, with clk_ahb delayed by 0.3 ns after each so that they meet the tile at every phase. Twelve reads
+       of tile 0's capture buffer aimed at its capture's last writes, and two aimed after them, each cut by one
+       clk_ahb edge of AHB reset once it has reached the core side. The read of the same tile in the first cycle after
+       each release must return its own data, and after the held reads it must take more wait states than after the
+       two others. Then ten reads of a table entry of tile 0 that no capture of the case reaches, aimed at its table
+       updates, which must return the entry as written.
 
 Coverage points
 ---------------
@@ -182,7 +196,9 @@ We aimed the runs at these points:
 - back-to-back frames on all tiles, a full capture buffer, a full replay queue, and log_ready always high, random, in
   bursts, held low and held low inside a record;
 - each reset alone during traffic, at both phases of the crossing's toggles and at several points of an access, and a
-  transfer in the first cycle after each reset.
+  transfer in the first cycle after each reset;
+- a read held by capture writes across an AHB reset, a table read in the cycle of a table update, and job settings
+  written while jobs run.
 
 The bench does not check the following:
 
@@ -239,8 +255,13 @@ Mutants
 signoff's mutant check passes at both levels with the ten runs (``signoff run signoff/strip.toml -j 4 --only
 mutants``, and the same for the tile, four threads each). The strip catches 26 of its 30 drawn mutants and 18 of 20 in
 control logic, in 1,062 s, and the tile 28 of 30 and 19 of 20, in 324 s. On the frozen RTL (commit 84a6696, CI's run
-at eight threads) the draw changed: the strip catches 26 of 30 and 18 of 20, the tile 28 of 30 and 18 of 20. One strip survivor in the table below was
-answered after that run, by eight noise4 frames in place of four, and the mutated bench then fails the noise run.
+at eight threads) the draw changed: the strip catches 26 of 30 and 18 of 20, the tile 28 of 30 and 18 of 20. One strip
+survivor was answered after that run, by eight noise4 frames in place of four, and the mutated bench then fails the
+noise run.
+
+The other survivors were answered later as the table says. For each new test, a copy of the RTL with the mutation made
+by hand fails the run named, which passes on the frozen RTL. A mutation drawn in one tile was made in every tile, except
+hash[53], which was made in tile 4 alone. signoff's mutant check has not been run on the eleven runs yet.
 
 .. list-table::
    :header-rows: 1
@@ -258,43 +279,72 @@ answered after that run, by eight noise4 frames in place of four, and the mutate
        iteration 2. The earlier runs stop only on the all-zero word
    * - strip
      - tse_noise_lane, hash[53] stuck at 0 in the octave count (tile 4, lane 3)
-     - survives. A lane-3 sample whose leading one is hash[53] (octave 9, one node in 1,024, so about one a frame on
-       that lane) takes the octave of its next set bit, which moves its LLR by a step or none, and no run's records
-       depend on that one LLR
+     - caught by the noise run's noise5 frame on tile 4. Its lane-3 node 871 has its leading one at hash[53], so the
+       mutated octave moves its LLR from -3 to -4, and the record's maps change. With the mutation in tile 4 alone,
+       noise1 to noise4 still pass
    * - strip
      - tse_reg_crossing line 140, the value of busy in core reset inverted
-     - survives. No run starts an access in the cycle the crossing's core half leaves reset, and the busy flag is
-       cleared by the first done pulse after the reset. Not analysed further
+     - caught by timed_access. Yosys reads the value as the flag's whole next state, so busy is set by the core reset
+       and then toggles while idle. A new access then starts while a stale read is still out, and the first read
+       after the AHB reset returns the stale word
    * - strip
      - tse_cnu_array, bit 4 of state_column inverted in the state-word select (tile 4)
-     - survives every run, including captured multi-iteration frames on tile 4. Not analysed yet
+     - survives. The select with bit 4 inverted belongs to bit 5 of min1, so check j stores bit 5 of the minimum of
+       check j + 16 (mod 32). That matters only where one of the two has every variable-to-check magnitude at 32
+       or more and the other does not. In a model of the mutation, about 7,000 frames at limits 5 to 30, scales 500
+       to 900 and OFFSET 0 and 1 met such a layer in more than 600 frames, and none changed a record or a stop
+       iteration. Not answered
    * - strip, tile
      - tse_clock_gate, SE stuck at 1 on the capture and noise-lane gates
-     - survives. A clock gate held open changes power only, as the registers behind it have their own enables
+     - survives, and no test can tell it apart. A clock gate held open changes power only: every register behind it
+       has its own enable, or is read only under a valid bit (the capture row register, the lane pipeline), or is
+       reloaded before its next use (the lane keys and sample counter)
    * - strip
      - tse_table line 94, the port_taken term stuck at 0 (tile 0)
-     - survives. The backpressure run now reads tile 0's table between its polls, but no read has landed in the two
-       cycles of an update in which the term matters. A read at a fixed delay from a known frame end would reach it
+     - caught by timed_access. Its reads of a tile-0 table entry aimed at the table updates reach the table in the
+       cycle of the lookup's read in four of ten trials, where the mutated table answers with the lookup's entry
    * - tile
      - tse_noise_lane, bit 2 of scale_carry3a inverted in the scale product
-     - survives. It moves a lane-0 sample by 4 units of 2^-18, which changes its LLR only when the sample lies that
-       close to a rounding boundary
+     - caught by the noise run's noise5 frame on tile 0. Its lane-0 node 216 scales to exactly 4.5 x 2^18, a
+       rounding tie, so the 4 units that the mutation adds move its LLR from 2 to 1, and the record's maps change
    * - tile
      - tse_tile_if line 278, register_access inverted as the load condition of the register read's first stage
-     - survives (drawn after the two-stage read of commit 84a6696). The parts then load in every cycle but the access
-       cycle, so they hold the values of the cycle before it, with the same address. Only a register that changes in
-       that one cycle reads differently, and no run compares a free-running count exactly. Not yet answered by a test
+     - survives, and no test at the ports can tell it apart. The address reaches the request register a cycle ahead
+       of cfg_valid, so the parts then hold the values of the cycle before the access cycle, at the same address. A
+       read returns what the register held one core cycle earlier. The interface fixes no latency from the AHB
+       transfer to that sample, and the crossing's synchronizers move it by more than a core cycle with the phase of
+       the clocks, so any value that the mutated tile returns is one that the frozen tile returns at another phase
    * - strip
      - tse_tile_if line 150, capture's reserve stuck at 1 in the job queue (tile 3)
-     - survives (drawn after commit 84a6696). Not analysed yet
+     - caught by the replay run. job_replay_len then follows REPLAY_LEN, which the run writes while the jobs run, so
+       tile 3's replay job takes the new length and its result record differs
    * - tile
      - tse_sram_256x64, ce stuck at 1 in the registered bank select of the capture buffer's upper half
-     - survives. The bank bit then also follows idle cycles, but every read of the capture buffer is used in the
-       cycle after it, while the bit still belongs to that read. The backpressure run now checks two slots of tile 0
-       read through AHB, one in each half
+     - survives, and no test can tell it apart. The mutated bank bit also loads on low-half reads and on idle cycles
+       with the write enable low. The write enable stays high after a write, and after a low-half read the capture
+       buffer's read data shows the low half until the next upper-half read, which sets both bits alike. So the bit
+       differs from the frozen one only while no output can see it
 
 The decoder's own unit harness also found that removing the clamp of the stored minima to 31 survives every frame it
 tried, since the posterior clamp hides the difference on the frames that reach those magnitudes.
+
+Review checks
+-------------
+
+Two changes of the first full pass (review rows S9 and S10) are checked against the RTL before them, which
+flow/review.mk takes from git history (the parent of commit 84a6696). Both run outside CI, from a checkout with its
+history, and fail when their tool is missing.
+
+- make review-s9 proves with SymbiYosys (k-induction, yices) that the band with its read data on the fields tree gives
+  the old band's outputs in every cycle and its read data from cycle 4 (tests/review/band_miter.sv). The same
+  assertion from cycle 3 must fail in the same target, which shows that it is reached. About 10 s.
+- make review-s10 runs the old and new tse_tile_if side by side in Icarus Verilog on shared random inputs, six seeds
+  of 250,000 cycles (tests/review/tile_if_compare.v). Register reads must answer one cycle later with the same data,
+  and every other output must be equal. About 4 minutes.
+
+make review-s9-fails gives the first a band whose centre register drops one side's read data, and make
+review-s10-fails gives the second a tile interface that takes the other registers' word a cycle late. Each passes
+only if the check refuses its input.
 
 Scan shift and reset checks
 ---------------------------

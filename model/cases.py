@@ -70,6 +70,18 @@ OCTAVE_SEEDS = [
 ]
 OCTAVE_SCALE = 640
 
+# SINGLE-STEP FRAMES
+# Two frames at one iteration whose records change when one channel LLR moves by one step, found by a search
+# outside this file. Lane 0's sample of node 216 of the first scales to exactly 4.5 x 2^18, a rounding tie of the
+# quantizer, so that an error of a few units in its product can move the LLR. Lane 3's node 871 of the second has
+# its leading one at bit 53 of its uniform bits (octave 9).
+TIE_SEED = 0x5BC8FBBCBDE5C099
+TIE_SCALE = 768
+TIE_NODE = 216
+OCTAVE9_SEED = 0x1D7F427515392480
+OCTAVE9_SCALE = 700
+OCTAVE9_NODE = 871
+
 
 # BASE MATRIX
 
@@ -522,6 +534,32 @@ def make_noise4(code):
     return case
 
 
+def record_moves(seed, scale, code, settings, node, step):
+    """Whether the capture record changes when the LLR of one node moves by step."""
+    channel = model.llrs(seed, scale)
+    moved = list(channel)
+    moved[node] += step
+    first = model.decode(channel, code, *settings)
+    second = model.decode(moved, code, *settings)
+    return first.captured and (first.unsatisfied, first.oscillation) != (second.unsatisfied, second.oscillation)
+
+
+def make_noise5(code):
+    """The two single-step frames on known tiles: the tie on tile 0 as the first job after reset, the octave-9
+    node on tile 4 as the last of the next four."""
+    case = Case("noise5", 1, 0)
+    _, magnitude = model.noise(TIE_SEED)[TIE_NODE]
+    assert TIE_NODE % model.NOISE_LANES == 0 and TIE_SCALE * magnitude == 9 << 17, "rounding tie of lane 0"
+    assert record_moves(TIE_SEED, TIE_SCALE, code, case.settings, TIE_NODE, -1)
+    uniform = model.threefry(OCTAVE9_SEED, OCTAVE9_NODE)
+    assert OCTAVE9_NODE % model.NOISE_LANES == 3 and (uniform >> 53) & 0x3FF == 1, "octave 9 on lane 3"
+    assert model.llrs(OCTAVE9_SEED, OCTAVE9_SCALE)[OCTAVE9_NODE] < 0
+    assert record_moves(OCTAVE9_SEED, OCTAVE9_SCALE, code, case.settings, OCTAVE9_NODE, -1)
+    case.batches.append((TIE_SEED, TIE_SCALE, 1))
+    case.batches.append(((OCTAVE9_SEED - 3) & model.MASK64, OCTAVE9_SCALE, 4))
+    return case
+
+
 MAKERS = {
     "workload": make_workload,
     "capture": make_capture,
@@ -536,6 +574,7 @@ MAKERS = {
     "noise2": make_noise2,
     "noise3": make_noise3,
     "noise4": make_noise4,
+    "noise5": make_noise5,
 }
 
 

@@ -69,6 +69,7 @@ module tse_strip_tb;
   reg  rst_ahb_n;
   real core_period;
   real ahb_period;
+  real ahb_delay;                          // added once to the next clk_ahb edge, moving its phase against clk_core
   real core_edge;
   real ahb_edge;
   reg  [63:0] core_cycle;
@@ -90,13 +91,15 @@ module tse_strip_tb;
 
   initial begin
     ahb_period = 2.5;
+    ahb_delay = 0.0;
     if ($value$plusargs("ahb_period_ns=%f", ahb_period))
       $display("clk_ahb period %0.4f ns", ahb_period);
     clk_ahb = 1'b0;
     ahb_edge = 0.3171;
     #(ahb_edge);
     forever begin
-      ahb_edge = ahb_edge + ahb_period / 2.0;
+      ahb_edge = ahb_edge + ahb_period / 2.0 + ahb_delay;
+      ahb_delay = 0.0;
       #(ahb_edge - $realtime) clk_ahb = !clk_ahb;
     end
   end
@@ -799,6 +802,7 @@ module tse_strip_tb;
           case (hook)
             1: stall_test;
             2: ahb_reset_trials;
+            4: timed_access_trials;
             default: ;
           endcase
         wait_batch(batch);
@@ -885,7 +889,24 @@ module tse_strip_tb;
         master.write(REPLAY_SIGNATURE, case_word[513 + 2 * replay][31:0]);
         master.write(REPLAY_PUSH, replay);
       end
+      if (settings_in_job)
+        change_settings_in_job;
       wait_replays(replay_count);
+    end
+  endtask
+
+  // ITER_LIMIT, OFFSET, EARLY_STOP and REPLAY_LEN are taken by a job at its first load start. Changing them one frame
+  // period after the last push, while every replay job runs, must leave every record and cycle count as it was.
+  reg settings_in_job;
+
+  task change_settings_in_job;
+    begin
+      waiting_for = "settings written while the replay jobs run";
+      wait_core_cycles(limit_frame_cycles);
+      master.write(BROADCAST + ITER_LIMIT, 32'd1);
+      master.write(BROADCAST + OFFSET, case_word[3][31:0] ^ 32'd5);
+      master.write(BROADCAST + EARLY_STOP, {31'd0, ~case_word[2][0]});
+      master.write(BROADCAST + REPLAY_LEN, 32'd2);
     end
   endtask
 
@@ -1400,6 +1421,146 @@ module tse_strip_tb;
         $display("BENCH FAIL: AHB reset: no reset landed inside a %0s", resets_in_write == 0 ? "write" : "read");
         failed;
       end
+    end
+  endtask
+
+  // HOST ACCESSES TIMED TO A CAPTURE
+  // Tile 0's frames run back to back, so its next capture is placed one frame period after the arrival of its last
+  // record. An access reaches the tile a whole number of clk_ahb cycles after the start of its transfer, so after
+  // each trial clk_ahb is delayed by a little more than a tenth of its period. The trials then reach the tile in each
+  // of the three core cycles that one clk_ahb cycle spans.
+  localparam FREE_TRIALS = 2;
+  localparam FREE_OFFSET = 120;          // core cycles from one frame period after the arrival
+  localparam HELD_TRIALS = 12;
+  localparam HELD_OFFSET = -32;
+  localparam UPDATE_TRIALS = 10;
+  localparam UPDATE_OFFSET = -31;
+  localparam PHASE_STEP = 0.3;           // ns
+
+  integer timed_seen;
+
+  task wait_capture_point(input integer offset);
+    integer start;
+    begin
+      ahb_delay = PHASE_STEP;
+      while (arrival_count[0] == timed_seen)
+        @(posedge clk_core);
+      timed_seen = arrival_count[0];
+      start = arrival_cycle[timed_seen - 1];
+      start = start + limit_frame_cycles + offset;
+      while (core_cycle < start)
+        @(posedge clk_core);
+    end
+  endtask
+
+  // A capture buffer read is cut by one clk_ahb edge of AHB reset once it has reached the core side. The read of the
+  // same tile in the first cycle after the release must return its own data, never the stale read's. The first trials
+  // are aimed after the capture's writes, the others at its last writes, which hold the stale read for up to four
+  // cycles. The read after the release waits for the stale read, so it must take longer there in some trial.
+  task held_read_trials;
+    integer trial;
+    integer free_most;
+    integer held_most;
+    reg [31:0] marker;
+    begin
+      waiting_for = "capture buffer reads held across an AHB reset";
+      free_most = 0;
+      held_most = 0;
+      for (trial = 0; trial < FREE_TRIALS + HELD_TRIALS; trial = trial + 1) begin
+        marker = 32'h0000B000 + trial;
+        write_tile(0, REPLAY_SCALE + 60, marker);
+        wait_capture_point((trial < FREE_TRIALS) ? FREE_OFFSET : HELD_OFFSET);
+
+        master.set_slot(0, NONSEQ, 1'b1, tile_address(0, CAPTURE_BUFFER + 8 * trial), 1'b0, 3'b010, 32'd0);
+        master.align;
+        fork
+          master.run(1, 1'b1);
+          begin
+            repeat (3) @(posedge clk_ahb);
+            #(ahb_period * 0.3);
+            rst_ahb_n = 1'b0;
+            master.bus_reset;
+          end
+        join
+        if (!master.slot_aborted[0]) begin
+          $display("BENCH FAIL: held read %0d: the capture buffer read ended before the AHB reset (cycle %0d)", trial,
+                   core_cycle);
+          failed;
+        end
+
+        // released at the drive point after one edge in reset
+        rst_ahb_n = 1'b1;
+        master.set_slot(0, NONSEQ, 1'b1, tile_address(0, REPLAY_SCALE + 60), 1'b0, 3'b010, 32'd0);
+        master.run(1, 1'b1);
+        master.check_response(0, OKAY);
+        if (master.slot_rdata[0] != marker) begin
+          $display("BENCH FAIL: held read %0d: the read in the first cycle after the AHB reset returned %h, expected %h (cycle %0d)",
+                   trial, master.slot_rdata[0], marker, core_cycle);
+          failed;
+        end
+        if (trial < FREE_TRIALS && master.slot_waits[0] > free_most)
+          free_most = master.slot_waits[0];
+        if (trial >= FREE_TRIALS && master.slot_waits[0] > held_most)
+          held_most = master.slot_waits[0];
+      end
+      $display("timed_access: the read after the AHB reset took up to %0d wait states after a capture, %0d at its writes",
+               free_most, held_most);
+      if (held_most <= free_most) begin
+        $display("BENCH FAIL: timed_access: no stale read was held by capture writes across an AHB reset");
+        failed;
+      end
+    end
+  endtask
+
+  // Reads of an entry that no capture of the case updates, aimed at tile 0's table updates, must return the entry as
+  // written.
+  task update_read_trials;
+    integer trial;
+    integer index;
+    integer candidate;
+    integer record;
+    reg used;
+    reg [63:0] entry;
+    reg [31:0] expected;
+    begin
+      waiting_for = "table reads across table updates";
+      index = -1;
+      for (candidate = 0; candidate < 256 && index < 0; candidate = candidate + 1) begin
+        used = 1'b0;
+        for (record = 0; record < capture_records; record = record + 1)
+          if (expected_word(record, 0)[7:0] == candidate[7:0])
+            used = 1'b1;
+        if (!used)
+          index = candidate;
+      end
+      if (index < 0) begin
+        $display("BENCH FAIL: timed_access: every table index is reached by a capture of the case");
+        failed;
+        index = 0;
+      end
+      entry = {1'b1, 24'h5A5A5A, 23'd7, 16'h0C3A};
+      write_tile(0, TABLE + 8 * index, entry[31:0]);
+      write_tile(0, TABLE + 8 * index + 4, entry[63:32]);
+      table_model[index] = entry;
+
+      for (trial = 0; trial < UPDATE_TRIALS; trial = trial + 1) begin
+        wait_capture_point(UPDATE_OFFSET);
+        master.read(tile_address(0, TABLE + 8 * index + 4 * (trial % 2)), read_data);
+        expected = (trial % 2) ? entry[63:32] : entry[31:0];
+        if (read_data != expected) begin
+          $display("BENCH FAIL: table read %0d of tile 0 entry %0d at a table update: expected %h, seen %h (cycle %0d)", trial,
+                   index, expected, read_data, core_cycle);
+          failed;
+        end
+      end
+    end
+  endtask
+
+  task timed_access_trials;
+    begin
+      timed_seen = arrival_count[0];
+      held_read_trials;
+      update_read_trials;
     end
   endtask
 
@@ -2058,6 +2219,7 @@ module tse_strip_tb;
     poll_cycles = 300;
     busy_reads = 1'b0;
     busy_entry = 0;
+    settings_in_job = 1'b0;
     case_dir = "tests/cases";
     if ($value$plusargs("case_dir=%s", case_dir))
       $display("case files from %0s", case_dir);
@@ -2070,7 +2232,7 @@ module tse_strip_tb;
       test_ahb;
     else begin
       reset_both;
-      rounds = (test_name == "short") ? 3 : (test_name == "noise") ? 4 : 1;
+      rounds = (test_name == "short") ? 3 : (test_name == "noise") ? 5 : 1;
       for (round = 0; round < rounds; round = round + 1) begin
         case_name = test_name;
         hook = 0;
@@ -2087,7 +2249,8 @@ module tse_strip_tb;
           if (round > 0)
             core_reset(20);
         end else if (test_name == "noise") begin
-          case_name = (round == 0) ? "noise1" : (round == 1) ? "noise2" : (round == 2) ? "noise3" : "noise4";
+          case_name = (round == 0) ? "noise1" : (round == 1) ? "noise2" : (round == 2) ? "noise3"
+                      : (round == 3) ? "noise4" : "noise5";
           ready_mode = (round == 2) ? READY_RANDOM : READY_HIGH;
           poll_cycles = 100;
           if (round > 0)
@@ -2102,12 +2265,18 @@ module tse_strip_tb;
         end else if (test_name == "ahb_reset") begin
           case_name = "traffic";
           hook = 2;
+        end else if (test_name == "timed_access") begin
+          case_name = "backpressure";
+          ready_mode = READY_HIGH;
+          hook = 4;
         end else if (test_name == "core_reset") begin
           case_name = "traffic";
           core_reset_in_write;
           core_reset_during_traffic;
           ready_mode = READY_BURSTS;
-        end else if (test_name != "replay") begin
+        end else if (test_name == "replay")
+          settings_in_job = 1'b1;
+        else begin
           $display("BENCH FAIL: unknown test %0s", test_name);
           $finish;
         end
