@@ -2,7 +2,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 FLOW_BUILD    := build/flow
 PLATFORM_COPY := build/platform/asap7
 PYTHON_EXE    ?= python3
-FLOW_CORES    ?= 4
+FLOW_CORES    ?= 12
 
 # Each level runs ORFS in its own work area. FLOW_OPTIONS passes settings
 # through, for example TILE_RTL or VERILOG_TOP_PARAMS for a scratch run.
@@ -16,6 +16,11 @@ TILE_ORFS  = $(ORFS) DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(abspath $(TIL
 STRIP_ORFS = $(ORFS) DESIGN_CONFIG=flow/strip/config.mk WORK_HOME=$(abspath $(STRIP_WORK)) TILE_VIEWS=$(abspath $(TILE_WORK))/views $(FLOW_OPTIONS)
 TILE_RESULTS  = $(TILE_WORK)/results/asap7/tile/base
 STRIP_RESULTS = $(STRIP_WORK)/results/asap7/strip/base
+
+# The strip's final database is the ECO stage's (flow/eco.mk), which sets the
+# clock chains on the routed strip and repairs what routing left.
+STRIP_FINAL_VARIANT ?= eco
+STRIP_FINAL_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_FINAL_VARIANT)
 
 .PHONY: flow-platform flow-platform-check
 .PHONY: tile-synth tile-floorplan tile-place tile-gp tile-cts tile-route tile-final tile-abstract tile-views tile-lanes
@@ -115,13 +120,14 @@ strip-final: strip-route
 	$(STRIP_ORFS) finish
 
 strip-views: strip-final
+	$(if $(filter base,$(STRIP_FINAL_VARIANT)),,test -f $(STRIP_FINAL_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-eco)
 	for corner in slow fast typical; do \
-	  $(STRIP_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
+	  $(STRIP_ORFS) FLOW_VARIANT=$(STRIP_FINAL_VARIANT) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
 	    ABSTRACT_SOURCE=6_final VIEWS_DIR=$(abspath $(STRIP_WORK))/views RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
-	cp $(STRIP_RESULTS)/6_final.gds $(STRIP_WORK)/views/tse_strip.gds
-	cp $(STRIP_RESULTS)/6_final.v $(STRIP_WORK)/views/tse_strip.v
-	cp $(STRIP_RESULTS)/6_final.spef $(STRIP_WORK)/views/tse_strip.spef
+	cp $(STRIP_FINAL_RESULTS)/6_final.gds $(STRIP_WORK)/views/tse_strip.gds
+	cp $(STRIP_FINAL_RESULTS)/6_final.v $(STRIP_WORK)/views/tse_strip.v
+	cp $(STRIP_FINAL_RESULTS)/6_final.spef $(STRIP_WORK)/views/tse_strip.spef
 	cp constraints/strip_func.sdc constraints/strip_shift.sdc constraints/strip.sdc $(STRIP_WORK)/views/
 
 # SIGN-OFF
@@ -189,3 +195,5 @@ ci-flow: flow-platform
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/tile $(FLOW_BUILD)/strip $(FLOW_BUILD)/withdrawn $(PLATFORM_COPY)
+
+-include flow/eco.mk

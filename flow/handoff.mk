@@ -9,7 +9,8 @@ HANDOFF_TILE_RUN  ?= not named
 HANDOFF_STRIP_RUN ?= not named
 
 HANDOFF_TILE_RESULTS  = $(TILE_WORK)/results/asap7/tile/base
-HANDOFF_STRIP_RESULTS = $(STRIP_WORK)/results/asap7/strip/base
+STRIP_FINAL_VARIANT ?= eco
+HANDOFF_STRIP_RESULTS = $(STRIP_WORK)/results/asap7/strip/$(STRIP_FINAL_VARIANT)
 HANDOFF_TILE_VIEWS    = $(TILE_WORK)/views
 HANDOFF_STRIP_VIEWS   = $(STRIP_WORK)/views
 HANDOFF_MEMORIES      = fakeregfile_32x46 fakeregfile_128x64 fakeregfile_64x64 fakeram7_128x64

@@ -73,9 +73,10 @@ here an RTL change needs a reason from a report, a review finding or a failing t
   0.1 ps on three pins at FF. The ECO stage for the routed tile (flow/tile/eco.tcl, flow/eco.mk) is written; its
   repair cleared every slew and setup miss of the previous tile by estimate, but its detailed route stopped (DRT-1231,
   then memory), so it is not part of `make signoff`.
-- Tool traps met on the way (each with its workaround in flow/strip): global routing gives M7 no capacity over a
-  hardened block, so the AHB port enters in the channel between tiles 3 and 4 instead of over the tiles (the
-  requirement's north edge still holds).
+- Global routing leaves M7 no capacity over the tiles, so the AHB port enters in the channel between tiles 3 and 4
+  instead of over the tiles (its pins stay on the north edge). The cause is the router's rule for the layer just
+  above a block's highest obstruction, which is the top routing layer here (the tile's abstract obstructs M1 to
+  M6, the strip routes to M7), not a tool fault (runs/strip-m7-capacity.rst).
 - The tile is about 81,000 cells at synthesis against the plan's 27,000, and the spine about 41,000 against 15,000.
   Four lanes, the least of the accepted range, are used; the synthesized tile is 1.50 times the locked planned size.
 - Mutant survivors are listed with their reasons in doc/verification.rst, two of them new on the frozen RTL.
