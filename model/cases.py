@@ -40,6 +40,7 @@ SEARCH_SEEDS = {
     "noise2": 0x100B,
     "noise3": 0x100C,
     "noise4": 0x100D,
+    "noise6": 0x100E,
 }
 SEARCH_LIMIT = 4000
 
@@ -560,6 +561,40 @@ def make_noise5(code):
     return case
 
 
+def straddling_checks(result, code):
+    """Checks c of layer 2 whose least |Q| in iteration 1 is below 32 while that of check c + 16 mod 32 is not."""
+    posteriors = result.layer_posteriors[1]
+    minima = [min(abs(posteriors[v]) for v in code.variables[2][c]) for c in range(model.Z)]
+    return [c for c in range(model.Z) if minima[c] < 32 <= minima[c ^ 16]]
+
+
+def make_noise6(code):
+    """Frames whose nodes would drift under a wrong stored minimum. Layers 0 and 1 each hold one of two columns, so
+    their checks join one node and always return +31, which lifts every node of both columns to +16 or more. Layer 2
+    joins the two columns in pairs and layer 3 is empty. At OFFSET 15 a layer-2 check whose minimum is 16 to 31
+    stores a message of 1 to 16, where a stored 31 would pull its other node down by up to 30 in every iteration.
+    Each frame decodes and has such a check c while check c + 16 has a minimum of 32 or more."""
+    rng = random.Random(SEARCH_SEEDS["noise6"])
+    first, second = rng.sample(range(model.COLUMNS), 2)
+    base = [0] * (model.LAYERS * model.COLUMNS)
+    base[first] = model.base_entry(True, rng.randrange(model.Z))
+    base[model.COLUMNS + second] = model.base_entry(True, rng.randrange(model.Z))
+    for column in (first, second):
+        base[2 * model.COLUMNS + column] = model.base_entry(True, rng.randrange(model.Z))
+    drift = model.Code(base)
+    case = Case("noise6", 5, 0, offset=15, code=drift)
+    search = Searcher(drift, "noise6")
+    scale = 1500
+    while len(case.batches) < model.TILES:
+        seed = search.seed()
+        result = model.decode(model.llrs(seed, scale), drift, *case.settings, trace=True)
+        checks = straddling_checks(result, drift)
+        if result.decoded and checks:
+            case.batches.append((seed, scale, 1))
+            case.notes.append(f"frame {seed:#018x}: layer-2 checks {checks} below 32 against c + 16")
+    return case
+
+
 MAKERS = {
     "workload": make_workload,
     "capture": make_capture,
@@ -575,6 +610,7 @@ MAKERS = {
     "noise3": make_noise3,
     "noise4": make_noise4,
     "noise5": make_noise5,
+    "noise6": make_noise6,
 }
 
 

@@ -2232,7 +2232,7 @@ module tse_strip_tb;
       test_ahb;
     else begin
       reset_both;
-      rounds = (test_name == "short") ? 3 : (test_name == "noise") ? 5 : 1;
+      rounds = (test_name == "short") ? 3 : (test_name == "noise") ? 6 : 1;
       for (round = 0; round < rounds; round = round + 1) begin
         case_name = test_name;
         hook = 0;
@@ -2250,7 +2250,7 @@ module tse_strip_tb;
             core_reset(20);
         end else if (test_name == "noise") begin
           case_name = (round == 0) ? "noise1" : (round == 1) ? "noise2" : (round == 2) ? "noise3"
-                      : (round == 3) ? "noise4" : "noise5";
+                      : (round == 3) ? "noise4" : (round == 4) ? "noise5" : "noise6";
           ready_mode = (round == 2) ? READY_RANDOM : READY_HIGH;
           poll_cycles = 100;
           if (round > 0)
