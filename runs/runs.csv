@@ -31,3 +31,7 @@ strip-s3b,2026-12-22,strip,global route,,,-157.8,1845,,,42105
 strip-s3c,2026-12-22,strip,global route,13.8,0,15.0,8256,,,
 strip-s3d,2026-12-22,strip,global route,23.1,0,14.8,277,,,38032
 strip-route-2,2026-12-23,strip,final,-101.7,-566.7,-107.5,277,0,6098,41176
+strip-x1,2026-12-23,strip,global route (reserve 15%),,,,44,,,
+strip-x1,2026-12-23,strip,global route (reserve 10%),,,,0,,,
+tile-s4,2026-12-23,tile,cts (stopped in detailed route: machine replaced),-0.6,,,0,,,
+strip-s4,2026-12-23,strip,cts (stopped in global route: machine replaced),,,,,,,
