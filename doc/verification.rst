@@ -55,7 +55,7 @@ are zero.
 
 Batches run one after another: the next starts once every frame of the one before has finished. Replay jobs are pushed
 after the last batch has finished. Each file carries its own base matrix, so a case can run on a code other than the
-common one (noise4 does).
+common one (noise4 and noise6 do).
 
 Testbench
 ---------
@@ -99,8 +99,8 @@ first failed check prints BENCH FAIL with the expected and seen values and the c
 Runs
 ----
 
-A run is chosen with +test=NAME. The eleven runs take about 12 s of CPU time together in signoff's bench check, the
-longest (ahb and capture) about 2.3 s.
+A run is chosen with +test=NAME. The eleven runs took 29 s of CPU time together in signoff's bench check at the
+strip (run verif-strip-noise6 below), the longest being ahb (6.2 s) and noise (4.9 s).
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +158,8 @@ longest (ahb and capture) about 2.3 s.
        junk table entries and the held table word gone, tile and spine registers at their reset values, and an access in
        the first cycle after release done or refused whole. The case then runs again from the start.
    * - noise
-     - noise1, noise2, noise3, noise4
-     - Four files with a core reset between them. The first three hold 96 replay jobs of one scale, one for each
+     - noise1 to noise6
+     - Six files with a core reset between them. The first three hold 96 replay jobs of one scale, one for each
        inverse-CDF table entry of octaves 14 to 25: the seed's node that reaches the entry is listed in the generator.
        noise1 also runs a batch whose frame numbers carry into the seed's high word and a batch at scale 0x3000 that
        clamps the channel LLRs at both ends. noise2 (OFFSET 3) holds a frame whose posteriors fall through -63 against
@@ -168,7 +168,10 @@ longest (ahb and capture) about 2.3 s.
        on each tile, stop at iteration 2 on codewords that are not all zeros: FRAME_CYCLES of each. noise5 holds two
        frames at one iteration whose records change with a single LLR step: on tile 0, a lane-0 sample that scales to
        a rounding tie of the quantizer, and on tile 4, a lane-3 node whose uniform bits have their leading one at bit
-       53 (octave 9).
+       53 (octave 9). noise6 runs eight frames at OFFSET 15 and limit 5, one on each tile, on a code of two columns.
+       Layers 0 and 1 each hold one of them, layer 2 joins them in pairs and layer 3 is empty. In iteration 1 of each
+       frame, some layer-2 check c has a least Q magnitude of 16 to 31 while check c + 16 has 32 or more, and every
+       frame decodes.
    * - timed_access
      - backpressure
      - Frames on every tile with log_ready high, and host accesses timed from the arrival of tile 0's records, one a
@@ -192,7 +195,8 @@ We aimed the runs at these points:
   other than all zeros, replay lists of 1, 2 and 16 scales, table fill, hit and collision on the same tile, and a hit
   on an entry at the largest count;
 - every inverse-CDF table entry of octaves 0 to 25, channel LLRs clamped at +15 and -15, P - R_old clamped at both
-  ends in the check-node units, and a seed base whose low word carries into the high word;
+  ends in the check-node units, layer minima on both sides of 32 in checks 16 apart at OFFSET 15, and a seed base
+  whose low word carries into the high word;
 - back-to-back frames on all tiles, a full capture buffer, a full replay queue, and log_ready always high, random, in
   bursts, held low and held low inside a record;
 - each reset alone during traffic, at both phases of the crossing's toggles and at several points of an access, and a
@@ -214,7 +218,8 @@ Coverage
 --------
 
 signoff's coverage check runs every run of the bench with line and branch coverage, and counts the instances of a
-module as one. Both levels pass with no exclusion:
+module as one. Both levels pass with no exclusion. The figures below come from the runs of 2026-12-23 named in the
+Mutants section, and adding noise6 changed none of them:
 
 .. list-table::
    :header-rows: 1
@@ -222,17 +227,19 @@ module as one. Both levels pass with no exclusion:
    * - Level
      - Lines
      - Branches
-     - Run
+     - Runs (commit)
    * - strip
-     - 96.6% (1,354 of 1,401)
-     - 94.3% (792 of 840)
-     - ``signoff run signoff/strip.toml -j 4 --only coverage``
+     - 96.7% (1,364 of 1,411)
+     - 94.3% (795 of 843)
+     - verif-strip (bdc0f18), verif-strip-noise6 (c0e4065)
    * - tile
-     - 95.6% (1,025 of 1,072)
-     - 93.0% (623 of 670)
-     - ``signoff run signoff/tile.toml -j 4 --only coverage``
+     - 95.7% (1,034 of 1,081)
+     - 93.0% (626 of 673)
+     - verif-tile (bdc0f18), verif-tile-noise6 (c0e4065)
 
-The tile level counts the tile's modules over all eight instances in the strip. What is left uncovered:
+The figures that stood here before (strip 1,354 of 1,401 lines and 792 of 840 branches, tile 1,025 of 1,072 and 623
+of 670) came from RTL older than the freeze. The tile level counts the tile's modules over all eight instances in the
+strip. What is left uncovered:
 
 - 47 arms of tse_icdf_rom, the entries of octaves 26 to 31 other than entry 248. Each needs a seed whose node has 27
   or more leading zeros, about one node in 2^27, and a replay job of its own. They stay uncovered rather than
@@ -252,74 +259,90 @@ ci-function-tile).
 Mutants
 -------
 
-signoff's mutant check passes at both levels with the ten runs (``signoff run signoff/strip.toml -j 4 --only
-mutants``, and the same for the tile, four threads each). The strip catches 26 of its 30 drawn mutants and 18 of 20 in
-control logic, in 1,062 s, and the tile 28 of 30 and 19 of 20, in 324 s. On the frozen RTL (commit 84a6696, CI's run
-at eight threads) the draw changed: the strip catches 26 of 30 and 18 of 20, the tile 28 of 30 and 18 of 20. One strip
-survivor was answered after that run, by eight noise4 frames in place of four, and the mutated bench then fails the
-noise run.
+signoff's mutant check draws 30 mutants over all modules and 20 more in control logic at each level. We ran it on
+2026-12-23 with the eleven runs, at three threads, each level with its own output folder::
 
-The other survivors were answered later as the table says. For each new test, a copy of the RTL with the mutation made
-by hand fails the run named, which passes on the frozen RTL. A mutation drawn in one tile was made in every tile, except
-hash[53], which was made in tile 4 alone. signoff's mutant check has not been run on the eleven runs yet.
+    signoff run signoff/LEVEL.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/FOLDER
+
+The first pair of runs took the RTL and bench of commit bdc0f18. The noise6 case then answered the strip's survivor in
+tse_cnu_array (commit c0e4065), and both levels ran again on the same draw. Both levels pass:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Run (commit)
+     - All modules
+     - Control logic
+     - Time
+   * - tile
+     - verif-tile (bdc0f18)
+     - 29 of 30
+     - 18 of 20, one set aside
+     - 855 s
+   * - tile
+     - verif-tile-noise6 (c0e4065)
+     - 29 of 30
+     - 18 of 20, one set aside
+     - 639 s
+   * - strip
+     - verif-strip (bdc0f18)
+     - 28 of 30
+     - 20 of 20
+     - 1,213 s
+   * - strip
+     - verif-strip-noise6 (c0e4065)
+     - 29 of 30
+     - 20 of 20
+     - 1,057 s
+
+The last count before these runs, CI's on the frozen RTL (commit 84a6696), was 26 of 30 and 18 of 20 at the strip and
+28 of 30 and 18 of 20 at the tile. The seven survivors answered since then by bdc0f18 are all caught here, with the
+run that fails named by signoff: at the tile the interpolation slope constant of tse_noise_lane (noise) and bit 2 of
+scale_carry3a (noise), at the strip hash[53] in tile 4 (noise), the cycle-36 term of unsatisfied_seen (noise), busy in
+tse_reg_crossing (timed_access), the port_taken term of tse_table (timed_access) and capture's reserve in the job
+queue (replay).
+
+At the tile, signoff set aside one control mutant without a proof and drew another in its place: tse_capture line
+477, port_we stuck at 1. Its rule for RAM pins covers it, as a change of an idle RAM's pins or of reads that no output
+uses.
+
+The survivors that the runs list, with their number in mutants.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and number
      - Mutant
      - Status and reason
-   * - tile
-     - tse_noise_lane, bit 5 of the constant in the interpolation slope row
-     - caught by the noise run, whose octave seeds and LLR clamps make single samples count
-   * - strip
-     - tse_layer_ctrl line 313, the cycle-36 term of unsatisfied_seen stuck at 1 (tile 7)
-     - caught by noise4 once it runs a frame on every tile. unsatisfied_seen then takes the checks' partial parity
-       in every cycle, which is non-zero only on a codeword other than all zeros, so the frame no longer stops at
-       iteration 2. The earlier runs stop only on the all-zero word
-   * - strip
-     - tse_noise_lane, hash[53] stuck at 0 in the octave count (tile 4, lane 3)
-     - caught by the noise run's noise5 frame on tile 4. Its lane-3 node 871 has its leading one at hash[53], so the
-       mutated octave moves its LLR from -3 to -4, and the record's maps change. With the mutation in tile 4 alone,
-       noise1 to noise4 still pass
-   * - strip
-     - tse_reg_crossing line 140, the value of busy in core reset inverted
-     - caught by timed_access. Yosys reads the value as the flag's whole next state, so busy is set by the core reset
-       and then toggles while idle. A new access then starts while a stale read is still out, and the first read
-       after the AHB reset returns the stale word
-   * - strip
-     - tse_cnu_array, bit 4 of state_column inverted in the state-word select (tile 4)
-     - survives. The select with bit 4 inverted belongs to bit 5 of min1, so check j stores bit 5 of the minimum of
-       check j + 16 (mod 32). That matters only where one of the two has every variable-to-check magnitude at 32
-       or more and the other does not. In a model of the mutation, about 7,000 frames at limits 5 to 30, scales 500
-       to 900 and OFFSET 0 and 1 met such a layer in more than 600 frames, and none changed a record or a stop
-       iteration. Not answered
-   * - strip, tile
-     - tse_clock_gate, SE stuck at 1 on the capture and noise-lane gates
+   * - strip 26
+     - tse_cnu_array line 97, bit 4 of state_column inverted in the state-word select (tile 4)
+     - survived in verif-strip, and is caught by the noise run's noise6 frames in verif-strip-noise6. Word j of a
+       layer's state holds check j's entry, and the mutated select takes bit 5 of its min1 from check j + 16. At
+       OFFSET 15, a check whose least Q magnitude is 16 to 31 stores a message of 1 to 16, and stores 31 instead when
+       the other check's minimum is 32 or more. In the next iteration the check then takes 31 from its second node and
+       gives back the true message, so that node falls by up to 30 in each iteration until its sign turns. Every
+       noise6 frame decodes on the frozen RTL and is captured at the limit under the mutation. With the mutation made
+       by hand in every tile, each of the eight tiles sends a record that the case does not expect, and noise2's frame
+       on tile 0 changes too. Each node of noise6 sits in one check of two nodes, because a second one pulls it back:
+       in the model of the mutation, no frame changed once layer 3 also joined the two columns. The earlier search on
+       the common code, at OFFSET 0 and 1, found no frame that changed
+   * - strip 27, tile 19
+     - tse_clock_gate line 9, scan_en stuck at 1 at the SE pin of one gate (strip: tile 2's capture gate, tile: the
+       noise lanes' gate)
      - survives, and no test can tell it apart. A clock gate held open changes power only: every register behind it
        has its own enable, or is read only under a valid bit (the capture row register, the lane pipeline), or is
-       reloaded before its next use (the lane keys and sample counter)
-   * - strip
-     - tse_table line 94, the port_taken term stuck at 0 (tile 0)
-     - caught by timed_access. Its reads of a tile-0 table entry aimed at the table updates reach the table in the
-       cycle of the lookup's read in four of ten trials, where the mutated table answers with the lookup's entry
-   * - tile
-     - tse_noise_lane, bit 2 of scale_carry3a inverted in the scale product
-     - caught by the noise run's noise5 frame on tile 0. Its lane-0 node 216 scales to exactly 4.5 x 2^18, a
-       rounding tie, so the 4 units that the mutation adds move its LLR from 2 to 1, and the record's maps change
-   * - tile
+       reloaded before its next use (the lane keys and sample counter). signoff sets aside a mutant that shows only
+       when a gate's test pin rises, but its proof gave no answer on these two, so they stay survivors
+   * - tile 93
      - tse_tile_if line 278, register_access inverted as the load condition of the register read's first stage
      - survives, and no test at the ports can tell it apart. The address reaches the request register a cycle ahead
-       of cfg_valid, so the parts then hold the values of the cycle before the access cycle, at the same address. A
+       of cfg_valid, so the stage then holds the values of the cycle before the access cycle, at the same address. A
        read returns what the register held one core cycle earlier. The interface fixes no latency from the AHB
        transfer to that sample, and the crossing's synchronizers move it by more than a core cycle with the phase of
        the clocks, so any value that the mutated tile returns is one that the frozen tile returns at another phase
-   * - strip
-     - tse_tile_if line 150, capture's reserve stuck at 1 in the job queue (tile 3)
-     - caught by the replay run. job_replay_len then follows REPLAY_LEN, which the run writes while the jobs run, so
-       tile 3's replay job takes the new length and its result record differs
-   * - tile
-     - tse_sram_256x64, ce stuck at 1 in the registered bank select of the capture buffer's upper half
+   * - tile 100
+     - tse_sram_256x64 line 38, ce stuck at 1 in the registered bank select of the capture buffer's upper half
      - survives, and no test can tell it apart. The mutated bank bit also loads on low-half reads and on idle cycles
        with the write enable low. The write enable stays high after a write, and after a low-half read the capture
        buffer's read data shows the low half until the next upper-half read, which sets both bits alike. So the bit
