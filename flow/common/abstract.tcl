@@ -33,21 +33,29 @@ set_clock_latency -source 0 [all_clocks]
 # CLOCK INSERTION
 # The mean of the model's shortest and longest clock tree paths fell 58 ps
 # short of the tile's registers at SS, so the level above balances against
-# the registers' mean arrival from clk_core, written here for each corner. The memories, tapped a
-# stage early for their hold, are left out.
+# the registers' mean arrival from clk_core, written here for each corner.
+# The memories, tapped a stage early for their hold, are counted apart.
 if {$stage >= 4} {
     set arrivals {}
+    set memory_arrivals {}
     foreach pin [all_registers -edge_triggered -clock clk_core -clock_pins] {
-        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne "" && $arrival ne "INF"} { lappend arrivals $arrival }
+        if {$arrival eq "" || $arrival eq "INF"} continue
+        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend memory_arrivals $arrival
+        } else {
+            lappend arrivals $arrival
+        }
     }
-    set arrivals [lsort -real $arrivals]
-    set sum 0.0
-    foreach arrival $arrivals { set sum [expr {$sum + $arrival}] }
     set handle [open $views/${design}_$view_corner.insertion w]
-    puts $handle [format "clk_core registers %d mean %.1f min %.1f max %.1f" [llength $arrivals] \
-        [expr {$sum / [llength $arrivals]}] [lindex $arrivals 0] [lindex $arrivals end]]
+    foreach {group values} [list "clk_core registers" $arrivals "clk_core memories" $memory_arrivals] {
+        if {[llength $values] == 0} continue
+        set values [lsort -real $values]
+        set sum 0.0
+        foreach arrival $values { set sum [expr {$sum + $arrival}] }
+        puts $handle [format "%s %d mean %.1f min %.1f max %.1f" $group [llength $values] \
+            [expr {$sum / [llength $values]}] [lindex $values 0] [lindex $values end]]
+    }
     close $handle
 }
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $views/${design}_$view_corner.lib
