@@ -14,7 +14,7 @@ ECO_SLEW_MARGIN ?= 10
 ECO_CAP_MARGIN  ?= 10
 ECO_HOLD_MARGIN ?=
 
-.PHONY: tile-eco tile-eco-views
+.PHONY: tile-eco
 
 # The router takes pin access and its first pass over the whole tile again,
 # however few nets changed: about 25 minutes and 29 GB on four threads.
@@ -25,16 +25,6 @@ tile-eco: $(TILE_RESULTS)/$(TILE_ECO_SOURCE).odb $(TILE_RESULTS)/$(TILE_ECO_SOUR
 	cp $(TILE_ECO_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_final.sdc
 	$(TILE_ECO_ORFS) do-6_report do-gds
 	sed -n '/^SUMMARY/,$$p' $(TILE_WORK)/reports/asap7/tile/$(TILE_ECO_VARIANT)/6_0_eco.rpt
-
-# The hand-off set from the repaired tile, in the same views folder that the
-# strip reads
-tile-eco-views:
-	$(MAKE) -f flow/flow.mk tile-abstract TILE_ABSTRACT_SOURCE=6_final \
-	  FLOW_OPTIONS="$(FLOW_OPTIONS) FLOW_VARIANT=$(TILE_ECO_VARIANT)"
-	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_VIEWS_DIR)/tse_tile.gds
-	cp $(TILE_ECO_RESULTS)/6_final.v $(TILE_VIEWS_DIR)/tse_tile.v
-	cp $(TILE_ECO_RESULTS)/6_final.spef $(TILE_VIEWS_DIR)/tse_tile.spef
-	cp constraints/tile.sdc constraints/tile_func.sdc constraints/tile_shift.sdc $(TILE_VIEWS_DIR)/
 
 # STRIP ECO
 # The same round on the routed strip, after the clock chains are set on its

@@ -17,8 +17,10 @@ STRIP_ORFS = $(ORFS) DESIGN_CONFIG=flow/strip/config.mk WORK_HOME=$(abspath $(ST
 TILE_RESULTS  = $(TILE_WORK)/results/asap7/tile/base
 STRIP_RESULTS = $(STRIP_WORK)/results/asap7/strip/base
 
-# The strip's final database is the ECO stage's (flow/eco.mk), which sets the
+# Each level's final database is its ECO stage's (flow/eco.mk), which sets the
 # clock chains on the routed strip and repairs what routing left.
+TILE_FINAL_VARIANT  ?= eco
+TILE_FINAL_RESULTS   = $(TILE_WORK)/results/asap7/tile/$(TILE_FINAL_VARIANT)
 STRIP_FINAL_VARIANT ?= eco
 STRIP_FINAL_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_FINAL_VARIANT)
 
@@ -85,10 +87,11 @@ tile-abstract:
 # The hand-off set: abstract and Liberty by corner, and the final GDS,
 # netlist, parasitics and functional constraints beside them
 tile-views: tile-final
-	$(MAKE) -f flow/flow.mk tile-abstract TILE_ABSTRACT_SOURCE=6_final
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS_DIR)/tse_tile.gds
-	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS_DIR)/tse_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS_DIR)/tse_tile.spef
+	$(if $(filter base,$(TILE_FINAL_VARIANT)),,test -f $(TILE_FINAL_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk tile-eco)
+	$(MAKE) -f flow/flow.mk tile-abstract TILE_ABSTRACT_SOURCE=6_final FLOW_OPTIONS="$(FLOW_OPTIONS) FLOW_VARIANT=$(TILE_FINAL_VARIANT)"
+	cp $(TILE_FINAL_RESULTS)/6_final.gds $(TILE_VIEWS_DIR)/tse_tile.gds
+	cp $(TILE_FINAL_RESULTS)/6_final.v $(TILE_VIEWS_DIR)/tse_tile.v
+	cp $(TILE_FINAL_RESULTS)/6_final.spef $(TILE_VIEWS_DIR)/tse_tile.spef
 	cp constraints/tile.sdc constraints/tile_func.sdc constraints/tile_shift.sdc $(TILE_VIEWS_DIR)/
 
 # Cell counts per unit at each accepted lane count, from scratch runs that
