@@ -86,41 +86,61 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# LEVEL'S OWN EDITS
+# A level may change its netlist by odb ahead of the parasitics (the tile's
+# useful skew, ECO_EDIT_TCL) or after them (the strip's clock chains, which
+# are measured on the extracted parasitics, ECO_PRE_REPAIR_TCL). Either
+# kind leaves the estimator unable to serve a repair in the same session
+# (EST-0005 and EST-0104), so a round with edits makes no repair
+# (ECO_REPAIR = 0) and the repair takes a round of its own.
+set edit_tcl [expr {[info exists ::env(ECO_EDIT_TCL)] ? $::env(ECO_EDIT_TCL) : ""}]
+set pre_repair_tcl [expr {[info exists ::env(ECO_PRE_REPAIR_TCL)] ? $::env(ECO_PRE_REPAIR_TCL) : ""}]
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+if {$repair && ($edit_tcl ne "" || $pre_repair_tcl ne "")} {
+    utl::error FLW 970 "An ECO round with netlist edits cannot repair as well: set ECO_REPAIR=0"
+}
+log_cmd remove_fillers
+log_cmd global_route -start_incremental
+set states_before [instance_states $block]
+if {$edit_tcl ne ""} {
+    source $edit_tcl
+}
+
 # PARASITICS
 # Global-route estimates are set up first so that the nets that repair
 # changes are estimated again, and the extracted SPEF then replaces them on
 # every other net, at each corner.
-log_cmd remove_fillers
-log_cmd global_route -start_incremental
-log_cmd estimate_parasitics -global_routing
+if {$repair} {
+    log_cmd estimate_parasitics -global_routing
+}
 foreach corner $corners {
     log_cmd read_spef -corner $corner $base/$source.spef
 }
 puts $report "ECO of $base/$source.odb, parasitics from $source.spef at $corners"
 set before [corner_figures "BEFORE REPAIR (extracted)"]
-set states_before [instance_states $block]
 
-# LEVEL'S OWN CHANGES
-# A level may change its netlist before the repair (the strip sets its clock
-# chains here), with the same accounting of changed nets.
-if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
-    source $::env(ECO_PRE_REPAIR_TCL)
+if {$pre_repair_tcl ne ""} {
+    source $pre_repair_tcl
 }
 
 # REPAIR
-log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+if {$repair} {
+    log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+    log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+}
 set repaired [corner_figures "AFTER REPAIR (changed nets estimated from global routing)"]
 
 # LEGALIZATION
-# Only new and resized cells may move, so every other placed cell is locked
-# around the placer and released after it.
+# Only new, resized and edited cells may move, so every other placed cell is
+# locked around the placer and released after it. A chain that the strip
+# rebuilt keeps its names, so its cells are told apart by their place.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $states_before $name]} continue
-    if {[lindex [dict get $states_before $name] 0] ne [[$inst getMaster] getName]} continue
+    lassign [dict get $states_before $name] old_master old_location
+    if {$old_master ne [[$inst getMaster] getName] || $old_location ne [$inst getLocation]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }

@@ -1,0 +1,112 @@
+Tile route 3: the tile rebuilt with the halved memory grid and a 30% slew margin
+==================================================================================
+
+The tile of commit 2dbc562 (RTL unchanged since the freeze at 84a6696) was built from synthesis to GDS on twelve
+threads (``make -f flow/flow.mk tile-final FLOW_CORES=12``, 2 h 40 min, of which detailed routing took 1 h 16 min),
+its views written one corner a session, and given a whole ``signoff run signoff/tile.toml -j 4 --record``
+(tile-signoff-3, 62 minutes). Two things changed from tile-route-2: the memory grid's M5 straps over the register
+files stand 1.08 um apart instead of 2.16, and repair keeps slew 30% under its limit instead of 20%.
+
+.. image:: tile-route-3.png
+
+Clock tree
+----------
+
+Register arrivals from the tile's clock pin, routed and extracted, one corner a session, as the views give them
+(``tse_tile_CORNER.insertion``, no driving cell). The memories are tapped a stage early for their hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers, min to max (skew)
+     - Mean (insertion)
+     - Memories' mean (offset)
+   * - SS
+     - 266.4 to 308.6 ps (42.2)
+     - 289.0 ps
+     - 259.2 ps (-29.8)
+   * - TT
+     - 209.4 to 247.4 ps (38.0)
+     - 227.0 ps
+     - 203.7 ps (-23.3)
+   * - FF
+     - 174.8 to 212.1 ps (37.3)
+     - 191.7 ps
+     - 171.9 ps (-19.8)
+
+The registers' skew at SS went from 48 ps (tile-route-2, 266 to 314 ps) to 42 ps, and at FF from 41 to 37 ps, both
+inside the 60 ps budget. The insertion stayed where it was (289.6 ps at SS in tile-route-2): the tree was not
+changed, and the 735 ps that the issue names was a flat figure over the strip's trunk and the tile together. The
+tree took 6,230 hold buffers (6,123 in tile-route-2, 7,777 in tile-route-1) and global routing's repair 485 more.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - tile-route-2 / tile-signoff-2
+     - tile-route-3 / tile-signoff-3
+   * - Setup, signoff, func SS
+     - +10.0 ps
+     - -4.6 ps (1 of 28,711 endpoints)
+   * - Hold, signoff, FF
+     - +8.2 ps
+     - +8.7 ps
+   * - Slew over 320 ps
+     - 3 pins at FF, 0.1 ps
+     - none
+   * - Capacitance
+     - none
+     - none
+   * - Static IR drop VDD, VSS (share 1.0%)
+     - 0.90%, 1.07%
+     - 0.62%, 0.73%
+   * - Global route overflow
+     - 0
+     - 0
+   * - DRC after detailed route, signoff DRC
+     - 0, pass
+     - 0 (30,663 after the first pass, 4,063, 2,872, then 0), pass
+   * - Standard cells at the end, area
+     - 91,527, 12,961 um2
+     - 91,518, 12,964 um2
+
+The verdict line::
+
+    SIGNOFF FAIL tile (not signed off): 25 passed; failed: ir, slack, electrical; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+ir and electrical failed only because their pending rows (the old IR drop and the 0.1 ps slew) no longer matched a
+miss, and the rows are gone. The halved M5 pitch over the register files took the drop from 1.07% to 0.73%, and the
+30% margin cleared the slew.
+
+The setup miss is one path of 18 gates, from the check map's parity register ``u_cap.u_check_map.g_layer[3].parity[29]``
+through the all-zero detect and the ripple carry of the frame counter into ``u_if.frames_decoded[31]``::
+
+    u_cap.u_check_map.g_layer[3].parity[29]$_SDFFE_PP0P_/CLK   0.3135  (capture gate's branch)
+    u_if.frames_decoded[31]$_SDFFE_PN0P_/CLK                   0.2573  (counter's leaf, a period later at 1.1945)
+    data arrival 1.1469, required 1.1423, slack -0.0046 ns
+
+The launch register hangs on the capture gate's branch, 56 ps after the counter's leaf. Tile-route-2, built from the
+same RTL on eight threads, met setup everywhere by 10 ps, so this build's placement and tree, not a design change,
+brought the path out.
+
+Three fixes were tried on the routed database, each judged on its extracted parasitics before routing again:
+
+- The shared ECO stage's ``repair_timing -setup`` found the one endpoint, only swapped pins, and left it at -5.3 ps
+  on its estimates. Its hold repair to the flow's 15 ps margin added 375 buffers that the tile does not need. The
+  run was stopped before its detailed route.
+- Sizing every x1 gate on the paths within 5 ps to x2 made the path worse, -24.2 ps at SS: the x2 gates of these
+  functions load their drivers more than they gain.
+- Useful skew: the counter's top bits on the leaf (24 and 26 to 31) take their clock through one more BUFx4. On the
+  extracted parasitics this gave the worst setup endpoint +6.7 ps (``u_if.frames_captured[30]``, unchanged), the
+  counter's bit 31 +22.1 ps, and left hold into the counter over 44 ps. Every path from these bits had over 400 ps
+  of setup slack. This is the tile's ECO stage (flow/tile/eco_skew.tcl, ``make -f flow/flow.mk tile-eco``): an odb
+  edit ahead of the parasitics, with no repair in the same round, since the estimator refuses a repair after an
+  odb edit (EST-0005, EST-0104) and the first attempt at ``insert_buffer`` there crashed in the detailed placer's
+  legality check (signal 8 in ``dpl::Opendp::pointOffMacro``).
+
+Not done in this record: the routed result of the ECO stage and its whole sign-off run (tile-eco-1).
