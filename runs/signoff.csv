@@ -14,15 +14,15 @@ strip,synth_cells,29221
 strip,timed_endpoints,40194
 strip,wire_length_um,881094
 tile,bench_mframes_per_s,4.4091
-tile,cell_area_um2,12828.6
+tile,cell_area_um2,12831.6
 tile,core_area_um2,30193.4
 tile,die_area_um2,30950.4
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.008249
+tile,hold_slack_ns,0.008671
 tile,period_ns,0.9372
-tile,power_mw,128.279
-tile,setup_slack_ns,0.009983
+tile,power_mw,128.329
+tile,setup_slack_ns,-0.004573
 tile,synth_cells,80883
 tile,timed_endpoints,57640
-tile,wire_length_um,482180
+tile,wire_length_um,482887
