@@ -35,7 +35,7 @@ strip-x1,2026-12-23,strip,global route (reserve 15%),,,,44,,,
 strip-x1,2026-12-23,strip,global route (reserve 10%),,,,0,,,
 tile-s4,2026-12-23,tile,cts (stopped in detailed route: machine replaced),-0.6,,,0,,,
 strip-s4,2026-12-23,strip,cts (stopped in global route: machine replaced),,,,,,,
-tile-route-3,2026-12-23,tile,cts,-86.7,-475.1,,,,16159,
+tile-route-3,2026-12-23,tile,cts,-0.6,,14.8,,,16159,
 tile-route-3,2026-12-23,tile,global route,-8.8,-12.9,14.8,0,,16668,
 tile-route-3,2026-12-23,tile,final,-4.6,-4.6,7.2,0,0,16668,91518
 tile-signoff-3,2026-12-23,tile,signoff,-4.6,-4.6,8.7,0,0,30950,91518
