@@ -43,7 +43,7 @@ ci:
 SIGNOFF_STEPS = tile-signoff strip-signoff scan-shift-tile scan-shift-strip four-state-tile four-state-strip \
                 flat-timing check-targets
 
-FINAL_DATABASES = SCAN_TILE_DB=build/flow/tile/results/asap7/tile/eco/6_final.odb \
+FINAL_DATABASES = SCAN_TILE_DB=build/flow/tile/results/asap7/tile/base/6_final.odb \
                   SCAN_STRIP_DB=build/flow/strip/results/asap7/strip/eco/6_final.odb
 
 signoff:

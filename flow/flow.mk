@@ -17,9 +17,11 @@ STRIP_ORFS = $(ORFS) DESIGN_CONFIG=flow/strip/config.mk WORK_HOME=$(abspath $(ST
 TILE_RESULTS  = $(TILE_WORK)/results/asap7/tile/base
 STRIP_RESULTS = $(STRIP_WORK)/results/asap7/strip/base
 
-# Each level's final database is its ECO stage's (flow/eco.mk), which sets the
-# clock chains on the routed strip and repairs what routing left.
-TILE_FINAL_VARIANT  ?= eco
+# The strip's final database is its ECO stage's (flow/eco.mk), which sets
+# the clock chains on the routed strip and repairs what routing left. The
+# tile's ECO stage stays out until its routed result is clean
+# (runs/tile-route-3.rst), so its final database is the flow's.
+TILE_FINAL_VARIANT  ?= base
 TILE_FINAL_RESULTS   = $(TILE_WORK)/results/asap7/tile/$(TILE_FINAL_VARIANT)
 STRIP_FINAL_VARIANT ?= eco
 STRIP_FINAL_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_FINAL_VARIANT)

@@ -8,7 +8,7 @@ HANDOFF_OPENROAD  ?= openroad -no_init -no_splash -threads 2 -exit
 HANDOFF_TILE_RUN  ?= not named
 HANDOFF_STRIP_RUN ?= not named
 
-TILE_FINAL_VARIANT ?= eco
+TILE_FINAL_VARIANT ?= base
 HANDOFF_TILE_RESULTS  = $(TILE_WORK)/results/asap7/tile/$(TILE_FINAL_VARIANT)
 STRIP_FINAL_VARIANT ?= eco
 HANDOFF_STRIP_RESULTS = $(STRIP_WORK)/results/asap7/strip/$(STRIP_FINAL_VARIANT)

@@ -4,7 +4,7 @@ design = "designs/strip.json"
 
 [vars]
 tile_views = "build/flow/tile/views"
-tile_gds = "build/flow/tile/results/asap7/tile/eco/6_final.gds"
+tile_gds = "build/flow/tile/results/asap7/tile/base/6_final.gds"
 
 [files]
 synth = "build/flow/strip/results/asap7/strip/base/1_2_yosys.v"

@@ -204,7 +204,9 @@ puts $change_line
 puts $report "\n$change_line"
 
 # ROUTING
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# A round of hold buffers in the strip's band leaves a little overflow
+# (GRT-0116 without this), which detailed routing clears.
+log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
