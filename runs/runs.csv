@@ -43,3 +43,4 @@ strip-route-3,2026-12-23,strip,placement,72.1,0,8.1,,,,
 strip-route-3,2026-12-23,strip,cts,3.0,0,14.7,,,,
 strip-route-3,2026-12-23,strip,global route,6.3,0,14.5,0,,,
 strip-route-3,2026-12-23,strip,final,-30.3,-30.3,-25.3,0,0,,44059
+tile-eco-1,2026-12-23,tile,eco (useful skew),7.1,0,-0.9,,30,,

@@ -109,4 +109,36 @@ Three fixes were tried on the routed database, each judged on its extracted para
   odb edit (EST-0005, EST-0104) and the first attempt at ``insert_buffer`` there crashed in the detailed placer's
   legality check (signal 8 in ``dpl::Opendp::pointOffMacro``).
 
-Not done in this record: the routed result of the ECO stage and its whole sign-off run (tile-eco-1).
+The ECO round (tile-eco-1, ``make -f flow/flow.mk tile-eco FLOW_CORES=6``, 94 minutes beside the strip's ECO and a
+CI run) moved the seven clock pins, legalized one cell and rerouted two clock nets. Its report, extracted after the
+reroute:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - routed (tile-route-3)
+     - ECO routed (tile-eco-1)
+   * - Setup WNS, SS
+     - -4.6 ps (after the edit, before routing: +6.4)
+     - +7.1 ps
+   * - Hold WNS, FF
+     - +8.7 ps (signoff), +0.9 ps after the edit
+     - -0.9 ps, one endpoint
+   * - Slew, capacitance
+     - none
+     - none
+   * - Detailed route violations
+     - 0
+     - 30 (28 metal spacing, 2 shorts, M1 and M2)
+
+Two things went wrong. The later clock on the counter's top bits took FF hold on one endpoint from 8.7 to 0.9 ps
+before routing and to -0.9 ps after it: the probe read hold as the worst of both corners, but one path into the counter
+is short at FF only. And the detailed route, which takes pin access and its first pass over the whole tile again,
+stopped once with DRT-1231 on a scan-enable pin that the ECO never touched (the stage's retry rerouted that net) and
+ended with 30 spacing faults between clock nets of the noise lanes and the decoder array and the M1 and M2 rails,
+nets that the ECO did not change either. A repair round on this result would need another full detailed route of
+about 90 minutes, which the session did not have, so the tile's final database stays the flow's (tile-route-3), with
+its one setup path in signoff/pending, and the ECO stage stays out of ``make signoff`` until its routed result is
+clean. The next attempt should move only the counter's bit 31 and 30 pins, check hold at FF alone before routing, and
+keep the reroute to the changed nets.
