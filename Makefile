@@ -43,13 +43,13 @@ ci:
 SIGNOFF_STEPS = tile-signoff strip-signoff scan-shift-tile scan-shift-strip four-state-tile four-state-strip \
                 flat-timing check-targets
 
-FINAL_DATABASES = SCAN_TILE_DB=build/flow/tile/results/asap7/tile/base/6_final.odb \
-                  SCAN_STRIP_DB=build/flow/strip/results/asap7/strip/eco/6_final.odb
+FINAL_DATABASES = SCAN_TILE_DB=build/flow/tile/results/asap7/tile/vt/6_final.odb \
+                  SCAN_STRIP_DB=build/flow/strip/results/asap7/strip/hold/6_final.odb
 
 signoff:
 	$(MAKE) tile-views
 	$(MAKE) strip-final
-	$(MAKE) strip-eco
+	$(MAKE) strip-eco-hold
 	$(MAKE) strip-views
 	$(MAKE) handoff
 	failed=""; \

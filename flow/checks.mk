@@ -2,12 +2,14 @@ CHECKS_BUILD ?= build/checks
 CHECK_PYTHON ?= python3
 GATE_MODELS = $(CHECKS_BUILD)/gate_models.v
 
-# The placed databases by default. The scan report sits beside each in the
-# flow's reports folder.
+# The placed databases by default. The chains are stitched at placement, so
+# the stitch report sits in the reports folder of the flow's base variant;
+# an ECO variant (eco, vt) keeps the chains' order and reads the base's.
 SCAN_TILE_DB  ?= build/flow/tile/results/asap7/tile/base/3_place.odb
 SCAN_STRIP_DB ?= build/flow/strip/results/asap7/strip/base/3_place.odb
-TILE_SCAN_REPORT  ?= $(subst /results/,/reports/,$(dir $(SCAN_TILE_DB)))scan_chains.rpt
-STRIP_SCAN_REPORT ?= $(subst /results/,/reports/,$(dir $(SCAN_STRIP_DB)))scan_chains.rpt
+scan_report = $(subst /results/,/reports/,$(dir $(patsubst %/,%,$(dir $(1)))))base/scan_chains.rpt
+TILE_SCAN_REPORT  ?= $(call scan_report,$(SCAN_TILE_DB))
+STRIP_SCAN_REPORT ?= $(call scan_report,$(SCAN_STRIP_DB))
 
 TILE_SYNTH_NETLIST  ?= build/flow/tile/results/asap7/tile/base/1_2_yosys.v
 STRIP_SYNTH_NETLIST ?= build/flow/strip/results/asap7/strip/base/1_2_yosys.v

@@ -27,6 +27,26 @@ tile-eco: $(TILE_RESULTS)/$(TILE_ECO_SOURCE).odb $(TILE_RESULTS)/$(TILE_ECO_SOUR
 	$(TILE_ECO_ORFS) do-6_report do-gds
 	sed -n '/^SUMMARY/,$$p' $(TILE_WORK)/reports/asap7/tile/$(TILE_ECO_VARIANT)/6_0_eco.rpt
 
+# TILE THRESHOLD-VOLTAGE SWAP
+# The gates and flops on the slow corner's setup paths within ECO_SWAP_MARGIN
+# ps move to SLVT on the routed tile (flow/common/eco_swap.tcl). No wire changes, so
+# the round routes nothing; the flow's final report extracts it again.
+TILE_SWAP_VARIANT ?= vt
+TILE_SWAP_RESULTS  = $(TILE_WORK)/results/asap7/tile/$(TILE_SWAP_VARIANT)
+ECO_SWAP_MARGIN ?= 10
+ECO_SWAP_HOLD_FLOOR ?= 5
+ECO_SWAP_FLOPS ?= 1
+
+.PHONY: tile-swap
+
+tile-swap: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef
+	$(TILE_ORFS) FLOW_VARIANT=$(TILE_SWAP_VARIANT) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE_DIR=$(abspath $(TILE_RESULTS)) ECO_SOURCE=6_final \
+	  ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) ECO_SWAP_FLOPS=$(ECO_SWAP_FLOPS)
+	cp $(TILE_SWAP_RESULTS)/6_1_fill.sdc $(TILE_SWAP_RESULTS)/6_final.sdc
+	$(TILE_ORFS) FLOW_VARIANT=$(TILE_SWAP_VARIANT) do-6_report do-gds
+	sed -n '/^SUMMARY/,$$p' $(TILE_WORK)/reports/asap7/tile/$(TILE_SWAP_VARIANT)/6_0_eco.rpt
+
 # STRIP ECO
 # Two rounds on the routed strip. The first sets the clock chains on its
 # extracted parasitics (eco_balance.tcl) and routes them; the second repairs
@@ -55,3 +75,25 @@ strip-eco:
 	cp $(STRIP_ECO_RESULTS)/6_1_fill.sdc $(STRIP_ECO_RESULTS)/6_final.sdc
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_ECO_VARIANT) do-6_report do-gds
 	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_ECO_VARIANT)/6_0_eco.rpt
+
+# STRIP HOLD ROUND
+# Flat timing over both levels read hold at FF 5 to 7 ps worse than the
+# strip alone, on the tiles' scan inputs and the record ports into the band
+# (flat-timing on strip-route-3's repair round: -5.3 ps), and routing took
+# up to 14 ps from the repair round's estimates. A third round repairs hold
+# to STRIP_HOLD_MARGIN on the routed strip, so that both levels together
+# keep their hold.
+STRIP_HOLD_VARIANT ?= hold
+STRIP_HOLD_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_HOLD_VARIANT)
+STRIP_HOLD_MARGIN  ?= 30
+
+.PHONY: strip-eco-hold
+
+strip-eco-hold:
+	test -f $(STRIP_ECO_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-eco
+	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_HOLD_VARIANT) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE_DIR=$(abspath $(STRIP_ECO_RESULTS)) ECO_SOURCE=6_final \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(STRIP_HOLD_MARGIN)
+	cp $(STRIP_HOLD_RESULTS)/6_1_fill.sdc $(STRIP_HOLD_RESULTS)/6_final.sdc
+	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_HOLD_VARIANT) do-6_report do-gds
+	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_HOLD_VARIANT)/6_0_eco.rpt

@@ -17,13 +17,16 @@ STRIP_ORFS = $(ORFS) DESIGN_CONFIG=flow/strip/config.mk WORK_HOME=$(abspath $(ST
 TILE_RESULTS  = $(TILE_WORK)/results/asap7/tile/base
 STRIP_RESULTS = $(STRIP_WORK)/results/asap7/strip/base
 
-# The strip's final database is its ECO stage's (flow/eco.mk), which sets
-# the clock chains on the routed strip and repairs what routing left. The
-# tile's ECO stage stays out until its routed result is clean
-# (runs/tile-route-3.rst), so its final database is the flow's.
-TILE_FINAL_VARIANT  ?= base
+# The strip's final database is its ECO stage's (flow/eco.mk): a round that
+# sets the clock chains on the routed strip, one that repairs what routing
+# left, and one that repairs hold with the margin that flat timing needs. The
+# tile's final database is its threshold-voltage swap's (vt, flow/eco.mk),
+# which moves the gates and flops of the setup paths within 10 ps to SLVT
+# and routes nothing; its useful-skew round (eco) stays out until its
+# routed result is clean (runs/tile-route-3.rst).
+TILE_FINAL_VARIANT  ?= vt
 TILE_FINAL_RESULTS   = $(TILE_WORK)/results/asap7/tile/$(TILE_FINAL_VARIANT)
-STRIP_FINAL_VARIANT ?= eco
+STRIP_FINAL_VARIANT ?= hold
 STRIP_FINAL_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_FINAL_VARIANT)
 
 .PHONY: flow-platform flow-platform-check
@@ -89,7 +92,7 @@ tile-abstract:
 # The hand-off set: abstract and Liberty by corner, and the final GDS,
 # netlist, parasitics and functional constraints beside them
 tile-views: tile-final
-	$(if $(filter base,$(TILE_FINAL_VARIANT)),,test -f $(TILE_FINAL_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk tile-eco)
+	$(if $(filter base,$(TILE_FINAL_VARIANT)),,test -f $(TILE_FINAL_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk $(if $(filter vt,$(TILE_FINAL_VARIANT)),tile-swap,tile-eco))
 	$(MAKE) -f flow/flow.mk tile-abstract TILE_ABSTRACT_SOURCE=6_final FLOW_OPTIONS="$(FLOW_OPTIONS) FLOW_VARIANT=$(TILE_FINAL_VARIANT)"
 	cp $(TILE_FINAL_RESULTS)/6_final.gds $(TILE_VIEWS_DIR)/tse_tile.gds
 	cp $(TILE_FINAL_RESULTS)/6_final.v $(TILE_VIEWS_DIR)/tse_tile.v
@@ -125,7 +128,7 @@ strip-final: strip-route
 	$(STRIP_ORFS) finish
 
 strip-views: strip-final
-	$(if $(filter base,$(STRIP_FINAL_VARIANT)),,test -f $(STRIP_FINAL_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-eco)
+	$(if $(filter base,$(STRIP_FINAL_VARIANT)),,test -f $(STRIP_FINAL_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk $(if $(filter hold,$(STRIP_FINAL_VARIANT)),strip-eco-hold,strip-eco))
 	for corner in slow fast typical; do \
 	  $(STRIP_ORFS) FLOW_VARIANT=$(STRIP_FINAL_VARIANT) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
 	    ABSTRACT_SOURCE=6_final VIEWS_DIR=$(abspath $(STRIP_WORK))/views RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \

@@ -8,9 +8,9 @@ HANDOFF_OPENROAD  ?= openroad -no_init -no_splash -threads 2 -exit
 HANDOFF_TILE_RUN  ?= not named
 HANDOFF_STRIP_RUN ?= not named
 
-TILE_FINAL_VARIANT ?= base
+TILE_FINAL_VARIANT ?= vt
 HANDOFF_TILE_RESULTS  = $(TILE_WORK)/results/asap7/tile/$(TILE_FINAL_VARIANT)
-STRIP_FINAL_VARIANT ?= eco
+STRIP_FINAL_VARIANT ?= hold
 HANDOFF_STRIP_RESULTS = $(STRIP_WORK)/results/asap7/strip/$(STRIP_FINAL_VARIANT)
 HANDOFF_TILE_VIEWS    = $(TILE_WORK)/views
 HANDOFF_STRIP_VIEWS   = $(STRIP_WORK)/views

@@ -4,12 +4,12 @@ design = "designs/strip.json"
 
 [vars]
 tile_views = "build/flow/tile/views"
-tile_gds = "build/flow/tile/results/asap7/tile/base/6_final.gds"
+tile_gds = "build/flow/tile/results/asap7/tile/vt/6_final.gds"
 
 [files]
 synth = "build/flow/strip/results/asap7/strip/base/1_2_yosys.v"
-odb = "build/flow/strip/results/asap7/strip/eco/6_final.odb"
-gds = "build/flow/strip/results/asap7/strip/eco/6_final.gds"
+odb = "build/flow/strip/results/asap7/strip/hold/6_final.odb"
+gds = "build/flow/strip/results/asap7/strip/hold/6_final.gds"
 
 # Ports that the specification gives no budget (resets, scan and test control): a third of the period outside.
 [[timing.port]]

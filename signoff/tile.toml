@@ -4,8 +4,8 @@ design = "designs/tile.json"
 
 [files]
 synth = "build/flow/tile/results/asap7/tile/base/1_2_yosys.v"
-odb = "build/flow/tile/results/asap7/tile/base/6_final.odb"
-gds = "build/flow/tile/results/asap7/tile/base/6_final.gds"
+odb = "build/flow/tile/results/asap7/tile/vt/6_final.odb"
+gds = "build/flow/tile/results/asap7/tile/vt/6_final.gds"
 
 # Tile port budgets: a third of the period outside the tile, since the band registers every tile port next to the
 # tile and the tile registers its own.

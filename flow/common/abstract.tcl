@@ -59,6 +59,39 @@ if {$stage >= 4} {
     close $handle
 }
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $views/${design}_$view_corner.lib
+# ABSTRACT
+# write_abstract_lef bloats each occupied layer to the box of its shapes,
+# which grows from placement to the final database as fill and edge cells
+# come in (to 163.737 um at placement, 163.949 um at the end on the tile).
+# A level above that was placed and routed with the early abstract then no
+# longer agrees with the final one, and may have routed in the strip
+# between. Each obstruction is therefore widened to the block's whole
+# outline, which gives the same abstract at every stage.
 if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set outline [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu}] \
+        [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    set handle [open $views/$design.lef r]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set in_obs 0
+    set widened 0
+    set out {}
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+        if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+        if {$in_obs && [regexp {^(\s*)RECT\s} $line -> indent]} {
+            set line "$indent$outline"
+            incr widened
+        }
+        lappend out $line
+    }
+    if {$widened == 0} { utl::error FLW 971 "No obstruction found in $views/$design.lef to widen" }
+    set handle [open $views/$design.lef w]
+    puts -nonewline $handle [join $out "\n"]
+    close $handle
+    puts "abstract: $widened obstructions widened to the outline, $outline"
 }
