@@ -48,3 +48,116 @@ routing ran, and the setup miss of strip-route-2 at the log merger's fetch selec
 routing lost again is clock balance: the trunk's long nets took other routes, and the tile pins and band groups came
 out of line. Read on the routed database at the start of the ECO stage, the band groups stood -54 to +44 ps at SS and
 -59 to -5 ps at FF from the tiles' registers, which is the hold and most of the setup left.
+
+ECO stage
+---------
+
+The ECO stage (flow/eco.mk) ran on the routed strip in rounds, each written as a variant of its own and finished by
+the flow's final report and GDS step.
+
+Balance round (variant balance, ``make -f flow/flow.mk strip-eco-balance``, 48 minutes on 8 threads): the clock chains
+set again on the routed strip's extracted parasitics (flow/strip/eco_balance.tcl), no repair. Repair round (variant
+eco, ``make -f flow/flow.mk strip-eco``, 53 minutes on 10 threads): repair_design, setup and hold repair to the flow's
+15 ps hold margin, 1,115 cells added and 12 resized, 2,232 nets routed again, none of them clock nets. Both rounds
+ended detailed routing with 0 violations. From their reports (extracted after routing, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - routed (strip-route-3)
+     - balance round
+     - repair round
+   * - Setup WNS, SS
+     - -30.3 (1 endpoint)
+     - -30.5 (1 endpoint)
+     - +5.5
+   * - Hold WNS, FF
+     - -27.8 (69 endpoints)
+     - -21.7 (73 endpoints)
+     - +1.3 (97 endpoints under 15 ps)
+   * - Slew pins over, SS / FF
+     - 38 / 13
+     - 38 / 13
+     - 14 / 12
+   * - Capacitance
+     - none
+     - none
+     - none
+   * - Detailed route violations
+     - 0
+     - 0
+     - 0
+
+Flat timing over both levels (``make flat-timing``, sta with the tile's netlist and SPEF under every u_tile_k), on
+tile-route-3's flow database and each round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - strip-route-2
+     - balance round
+     - repair round
+   * - clk_core skew over every register, SS / FF (at most 100 ps)
+     - 194 / 232
+     - 83.0 / 66.0
+     - 80.4 / 65.4
+   * - Setup WNS func SS
+     - -101.7
+     - -30.5 (log merger's fetch select)
+     - -2.6 (the tile's own path, in tiles 4, 5 and 7)
+   * - Hold WNS func FF, shift FF
+     - -104.4
+     - -42.8 (TNS -1,708), -39.2
+     - -5.3 (TNS -35.3, 17 endpoints), -2.9 (TNS -14.0)
+
+The balance across corners holds: skew is within 100 ps at SS and FF. The hold left in flat timing lies on the
+tiles' scan inputs (scan_in[k] into the tiles' first scan flops, -5.3 ps) and on the record ports into the band
+(u_if.u_record.main_data into g_stage[3].rec_q, -2.9 ps): flat timing reads these 5 to 7 ps worse than the strip
+does with the tile's Liberty view, and routing took up to 14 ps of hold from the repair round's estimates. A third
+round repairs hold to 30 ps on the routed strip (variant hold, ``make -f flow/flow.mk strip-eco-hold``).
+
+Sign-off on the repair round (``signoff run signoff/strip.toml --only timing,layout,goals``, out
+build/signoff/strip-eco-tl, not a whole run):
+
+- slack passes in func and shift at SS, TT and FF (setup +1.1 ps, hold +1.3 ps, output hold met); its failures were
+  the pending rows that no longer match a miss.
+- IR drop: 0.64% on VDD and under it on VSS against 1.0%, with the M8 and M9 mesh of strip-route-3 (the pending rows
+  failed for the same reason). Placement, grid, parasitics, corners, power, exceptions, constrained, sdc and routing
+  pass.
+- electrical: 14 pins over the 320 ps slew limit at SS, 12 at FF, all but one of them the first buffers of AHB
+  inputs (input53/A 497 ps).
+- clocks: clock slew 94.2 ps at TT against 60 ps at one register, u_spine.u_reg_bus.cfg_valid_q[7], and over 60 ps at
+  five of tile 5's u_centre.rec_word_q flops. All six hang on the centre's leaf clknet_leaf_109_band_clock_centre_net,
+  whose BUFx24 at x = 937.5 um drives 30 flops near it and these six 30 to 97 um east of it.
+- macros: lef/tse_tile, 12 differences between the tile abstract that the strip was placed and routed with and the
+  final one: every obstruction (M1 to M6 and the six threshold-voltage implants) reaches 163.737 um in the abstract of
+  the tile's placement and 163.949 um in the final one, since write_abstract_lef bloats each layer to the box of its
+  shapes and fill comes in later. The abstract writer (flow/common/abstract.tcl) now widens every obstruction to the
+  tile's whole outline, the same at every stage; the strip needs a new build to carry it.
+
+AHB input slew
+--------------
+
+The slew misses are the AHB inputs. Their pins are on the north edge in the channel between tiles 3 and 4, and their
+first buffers are in the band, about 165 um south; the channel has no rows, so repair can place repeaters only at the
+band's edge, where its wire buffers (wire24762 to wire24779) landed. The DEF of the repair round shows the cause: the
+net of ahb_hwdata[8], whose pin is on M7, drops to M3 at the north edge and runs 164 um south on M3, and its SPEF
+gives that segment 5,141 ohm and 36 fF, 16 fF of it to its two neighbours. M3 has 36 ohm/um in the platform's
+figures, M5 19 and M7 12.5.
+
+Three attempts so far, none routed clean of the miss:
+
+1. The flow (strip-route-3): 38 slew pins at SS, most of them these inputs and the band's long nets.
+2. The repair round: the band's nets were mended; the AHB inputs were not, since their repeaters can stand only at
+   the band's edge (14 pins at SS).
+3. A probe of incremental global routing on the repair round's database, with M2 to M4 given no capacity in the
+   channel (set_global_routing_region_adjustment ahead of global_route -start_incremental) and the AHB inputs'
+   wires removed: 37 of the 56 inputs came back on M3, 10 on M5 and 9 on M7. Either incremental routing does not
+   apply a region adjustment, or M5 and M7 in the channel have no room left beside the wires already there; the
+   probe cannot tell which.
+
+The fix is in the strip's first global route for its next build (flow/strip/global_route.tcl): M3 in the channel keeps
+5% of its capacity, so that these wires take M5 and M7 from the start. It has not had a full run yet. Should M5 and M7
+in the channel not carry all 116 AHB wires, the next step is rows in the channel's north end for the inputs' buffers.
