@@ -45,6 +45,6 @@ strip-route-3,2026-12-23,strip,global route,6.3,0,14.5,0,,,
 strip-route-3,2026-12-23,strip,final,-30.3,-30.3,-25.3,0,0,,44059
 tile-eco-1,2026-12-23,tile,eco (useful skew),7.1,0,-0.9,,30,,
 strip-route-3,2026-12-23,strip,eco balance round,-30.5,-30.5,-21.7,,0,,
-strip-route-3,2026-12-23,strip,eco repair round,5.5,0,1.3,,0,,45174
+strip-route-3,2026-12-23,strip,eco repair round,5.5,0,1.3,,0,,45222
 flat-strip-route-3,2026-12-23,both,flat timing (tile-route-3 + repair round),-2.6,-20.9,-5.3,,,,
 strip-signoff-tl,2026-12-23,strip,signoff timing and layout groups (repair round),1.1,0,1.3,,,,
