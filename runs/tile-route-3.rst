@@ -142,3 +142,42 @@ about 90 minutes, which the session did not have, so the tile's final database s
 its one setup path in signoff/pending, and the ECO stage stays out of ``make signoff`` until its routed result is
 clean. The next attempt should move only the counter's bit 31 and 30 pins, check hold at FF alone before routing, and
 keep the reroute to the changed nets.
+
+Threshold-voltage swap (tile-vt-1)
+----------------------------------
+
+A fourth attempt, on the flow's routed database: the kit's LVT, RVT and SLVT flavours of a cell share outline and pin
+shapes, so a swap changes no wire and needs no routing. The round (flow/common/eco_swap.tcl, ``make -f flow/flow.mk
+tile-swap``, variant vt) reads the routed tile and its extracted parasitics, moves every gate and flop on the slow
+corner's setup paths within 10 ps to SLVT, four rounds, checks hold at FF and takes back any swap on a hold path under
+5 ps, then writes the database for the flow's final report and GDS step. The path's gates were already SLVT but for
+one buffer, so the gain came from the flops: SDFHx1 in SLVT has a shorter clock-to-output at the launch register and a
+shorter setup time at the counter.
+
+The first two tries swapped gates only: the flops were left out, since the timer's instance names drop the escapes of
+the bus brackets (g_layer[3] for g_layer\[3\]) and the database did not find them. Taken from the database through
+the timer's own instance, they were found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - routed (tile-route-3)
+     - swapped (tile-vt-1)
+   * - Setup WNS, SS
+     - -4.6 ps (1 endpoint)
+     - +4.3 ps on the routed parasitics; +4.26 ps in the flow's final report, extracted again
+   * - Hold WNS, FF
+     - +8.7 ps
+     - +8.7 ps, no swap taken back
+   * - Cells changed
+     - 
+     - 25 (15 scan flops, 10 gates), no wire
+   * - SLVT share
+     - 5.40% (4,659 of 86,354 cells)
+     - 5.42% (4,684)
+   * - Run time
+     - 
+     - 2 minutes, then the final report and GDS
+
+The swap is the tile's final database (TILE_FINAL_VARIANT = vt); the useful-skew round stays out of ``make signoff``.
