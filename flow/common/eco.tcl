@@ -80,7 +80,14 @@ if {$pre_repair_tcl ne ""} {
 if {$repair} {
     log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
     log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-    log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+    # A hold margin that some endpoints cannot reach (their setup slack
+    # bars more delay) leaves repair_timing swapping buffers in and out for
+    # hours; ECO_HOLD_MAX_PASSES caps its passes.
+    set hold_args {}
+    if {[info exists ::env(ECO_HOLD_MAX_PASSES)] && $::env(ECO_HOLD_MAX_PASSES) ne ""} {
+        lappend hold_args -max_passes $::env(ECO_HOLD_MAX_PASSES)
+    }
+    log_cmd repair_timing -hold -hold_margin $hold_margin {*}$hold_args -verbose
 }
 set repaired [corner_figures "AFTER REPAIR (changed nets estimated from global routing)"]
 
