@@ -19,10 +19,10 @@ tile,core_area_um2,30193.4
 tile,die_area_um2,30950.4
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.008671
+tile,hold_slack_ns,0.008666
 tile,period_ns,0.9372
-tile,power_mw,128.329
-tile,setup_slack_ns,-0.004573
+tile,power_mw,128.331
+tile,setup_slack_ns,0.004256
 tile,synth_cells,80883
 tile,timed_endpoints,57640
 tile,wire_length_um,482887
