@@ -82,13 +82,15 @@ strip-eco:
 # (flat-timing on strip-route-3's repair round: -5.3 ps), and routing took
 # up to 14 ps from the repair round's estimates. A third round repairs hold
 # to STRIP_HOLD_MARGIN on the routed strip, so that both levels together
-# keep their hold. At 30 ps, the log port buffer's data registers could not
-# get past 18 ps, and repair swapped buffers on them for over 40 minutes
-# without converging, so the round takes 25 ps in one pass.
+# keep their hold. At 30 ps and at 25 ps, the log port buffer's data
+# registers could not get past 18 ps, and repair swapped buffers on them for
+# over 40 minutes without converging, even with -max_passes 1. Every other
+# endpoint reached 17 ps within about 2,500 iterations, so the round stops
+# at 3,000.
 STRIP_HOLD_VARIANT ?= hold
 STRIP_HOLD_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_HOLD_VARIANT)
 STRIP_HOLD_MARGIN  ?= 25
-STRIP_HOLD_PASSES  ?= 1
+STRIP_HOLD_ITERATIONS ?= 3000
 
 .PHONY: strip-eco-hold
 
@@ -97,7 +99,7 @@ strip-eco-hold:
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_HOLD_VARIANT) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE_DIR=$(abspath $(STRIP_ECO_RESULTS)) ECO_SOURCE=6_final \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(STRIP_HOLD_MARGIN) \
-	  ECO_HOLD_MAX_PASSES=$(STRIP_HOLD_PASSES)
+	  ECO_HOLD_MAX_ITERATIONS=$(STRIP_HOLD_ITERATIONS)
 	cp $(STRIP_HOLD_RESULTS)/6_1_fill.sdc $(STRIP_HOLD_RESULTS)/6_final.sdc
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_HOLD_VARIANT) do-6_report do-gds
 	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_HOLD_VARIANT)/6_0_eco.rpt

@@ -82,10 +82,11 @@ if {$repair} {
     log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
     # A hold margin that some endpoints cannot reach (their setup slack
     # bars more delay) leaves repair_timing swapping buffers in and out for
-    # hours; ECO_HOLD_MAX_PASSES caps its passes.
+    # hours, and -max_passes 1 did not stop it; ECO_HOLD_MAX_ITERATIONS caps
+    # its iterations.
     set hold_args {}
-    if {[info exists ::env(ECO_HOLD_MAX_PASSES)] && $::env(ECO_HOLD_MAX_PASSES) ne ""} {
-        lappend hold_args -max_passes $::env(ECO_HOLD_MAX_PASSES)
+    if {[info exists ::env(ECO_HOLD_MAX_ITERATIONS)] && $::env(ECO_HOLD_MAX_ITERATIONS) ne ""} {
+        lappend hold_args -max_iterations $::env(ECO_HOLD_MAX_ITERATIONS)
     }
     log_cmd repair_timing -hold -hold_margin $hold_margin {*}$hold_args -verbose
 }
