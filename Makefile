@@ -44,12 +44,12 @@ SIGNOFF_STEPS = tile-signoff strip-signoff scan-shift-tile scan-shift-strip four
                 flat-timing check-targets
 
 FINAL_DATABASES = SCAN_TILE_DB=build/flow/tile/results/asap7/tile/vt/6_final.odb \
-                  SCAN_STRIP_DB=build/flow/strip/results/asap7/strip/hold/6_final.odb
+                  SCAN_STRIP_DB=build/flow/strip/results/asap7/strip/eco/6_final.odb
 
 signoff:
 	$(MAKE) tile-views
 	$(MAKE) strip-final
-	$(MAKE) strip-eco-hold
+	$(MAKE) strip-eco
 	$(MAKE) strip-views
 	$(MAKE) handoff
 	failed=""; \

@@ -84,13 +84,14 @@ strip-eco:
 # to STRIP_HOLD_MARGIN on the routed strip, so that both levels together
 # keep their hold. At 30 ps and at 25 ps, the log port buffer's data
 # registers could not get past 18 ps, and repair swapped buffers on them for
-# over 40 minutes without converging, even with -max_passes 1. Every other
-# endpoint reached 17 ps within about 2,500 iterations, so the round stops
-# at 3,000.
+# over 40 minutes without converging, with -max_passes 1 and with
+# -max_iterations 3000 alike. Every other endpoint reached 17 ps, so the
+# margin is 17 ps. The round is not part of make signoff until it has
+# finished a run.
 STRIP_HOLD_VARIANT ?= hold
 STRIP_HOLD_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_HOLD_VARIANT)
-STRIP_HOLD_MARGIN  ?= 25
-STRIP_HOLD_ITERATIONS ?= 3000
+STRIP_HOLD_MARGIN  ?= 17
+STRIP_HOLD_ITERATIONS ?=
 
 .PHONY: strip-eco-hold
 

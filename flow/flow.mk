@@ -18,15 +18,16 @@ TILE_RESULTS  = $(TILE_WORK)/results/asap7/tile/base
 STRIP_RESULTS = $(STRIP_WORK)/results/asap7/strip/base
 
 # The strip's final database is its ECO stage's (flow/eco.mk): a round that
-# sets the clock chains on the routed strip, one that repairs what routing
-# left, and one that repairs hold with the margin that flat timing needs. The
+# sets the clock chains on the routed strip, then one that repairs what
+# routing left. A third round for the hold that flat timing needs
+# (strip-eco-hold) has not yet finished a run, so it stays out. The
 # tile's final database is its threshold-voltage swap's (vt, flow/eco.mk),
 # which moves the gates and flops of the setup paths within 10 ps to SLVT
 # and routes nothing; its useful-skew round (eco) stays out until its
 # routed result is clean (runs/tile-route-3.rst).
 TILE_FINAL_VARIANT  ?= vt
 TILE_FINAL_RESULTS   = $(TILE_WORK)/results/asap7/tile/$(TILE_FINAL_VARIANT)
-STRIP_FINAL_VARIANT ?= hold
+STRIP_FINAL_VARIANT ?= eco
 STRIP_FINAL_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_FINAL_VARIANT)
 
 .PHONY: flow-platform flow-platform-check

@@ -8,8 +8,8 @@ tile_gds = "build/flow/tile/results/asap7/tile/vt/6_final.gds"
 
 [files]
 synth = "build/flow/strip/results/asap7/strip/base/1_2_yosys.v"
-odb = "build/flow/strip/results/asap7/strip/hold/6_final.odb"
-gds = "build/flow/strip/results/asap7/strip/hold/6_final.gds"
+odb = "build/flow/strip/results/asap7/strip/eco/6_final.odb"
+gds = "build/flow/strip/results/asap7/strip/eco/6_final.gds"
 
 # Ports that the specification gives no budget (resets, scan and test control): a third of the period outside.
 [[timing.port]]
