@@ -181,3 +181,40 @@ the timer's own instance, they were found.
      - 2 minutes, then the final report and GDS
 
 The swap is the tile's final database (TILE_FINAL_VARIANT = vt); the useful-skew round stays out of ``make signoff``.
+
+Whole sign-off on the swap round (tile-signoff-4)
+-------------------------------------------------
+
+``signoff run signoff/tile.toml -j 8 --record`` on the swap round's database and GDS, with the tile's setup row taken
+out of signoff/pending (a first start with the row still in was stopped once its slack check had passed, since a row
+that matches no miss fails the run). 41 minutes. Its verdict line::
+
+    SIGNOFF PASS tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - tile-signoff-3 (tile-route-3)
+     - tile-signoff-4 (tile-vt-1)
+   * - Setup WNS, func SS
+     - -4.6 ps, 1 endpoint
+     - +4.3 ps
+   * - Hold WNS, FF / SS
+     - +8.7 / +24.6 ps
+     - +8.7 / +24.6 ps
+   * - clk_core skew, insertion, slew (SS)
+     - 
+     - 38.5 ps, 292.7 ps, 27.6 ps
+   * - Static IR drop, worst rail
+     - 0.73%
+     - 0.73% (5.1 mV)
+   * - DRC, LVS
+     - pass
+     - 0 violations, pass
+   * - Power, workload run
+     - 
+     - 128.3 mW
+
+The figures are in runs/signoff.csv (tile rows, written by --record). The tile's views were written again from this
+database, one corner a session, with the widened abstract (flow/common/abstract.tcl); the strip's sign-off reads them.
