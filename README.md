@@ -65,8 +65,8 @@ here an RTL change needs a reason from a report, a review finding or a failing t
 - Strip slew (signoff electrical): 14 pins over 320 ps at SS, the first buffers of AHB inputs (input53/A 497 ps).
   Their wires run 165 um south on M3 (36 ohm/um) in the channel between tiles 3 and 4, which has no rows for
   repeaters. The repair round and an incremental reroute off M3 did not clear them. The strip's next build keeps M3
-  out of the channel at its first global route (flow/strip/global_route.tcl); on that build's global route (strip4,
-  run in progress) 11 of the 56 inputs remain on M3, against 37 before (runs/strip-route-3.rst).
+  out of the channel at its first global route (flow/strip/global_route.tcl); on that build's global route (strip-route-4,
+  in progress) 11 of the 56 inputs remain on M3, against 37 before (runs/strip-route-3.rst).
 - Strip clock slew (signoff clocks): 94.2 ps against 60 ps at TT on u_spine.u_reg_bus.cfg_valid_q[7], and just over
   60 ps on five flops of tile 5's centre, all on one leaf that reaches 97 um east of its buffer.
 - Strip macros:lef/tse_tile: the strip was placed and routed with the abstract of the tile's placement. The abstract
