@@ -48,3 +48,6 @@ strip-route-3,2026-12-23,strip,eco balance round,-30.5,-30.5,-21.7,,0,,
 strip-route-3,2026-12-23,strip,eco repair round,5.5,0,1.3,,0,,45222
 flat-strip-route-3,2026-12-23,both,flat timing (tile-route-3 + repair round),-2.6,-20.9,-5.3,,,,
 strip-signoff-tl,2026-12-23,strip,signoff timing and layout groups (repair round),1.1,0,1.3,,,,
+tile-vt-1,2026-12-23,tile,eco (threshold-voltage swap),4.3,0,8.7,,,,91518
+tile-signoff-4,2026-12-23,tile,signoff (SIGNOFF PASS),4.3,0,8.7,0,0,30950,91518
+flat-vt-1,2026-12-23,both,flat timing (tile-vt-1 + strip repair round),6.2,0,-5.3,,,,
