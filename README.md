@@ -35,7 +35,7 @@ two columns at the east, pins on the south edge.
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 937.2 ps | tile signoff: setup +4.3 ps, hold +8.7 ps at FF | tile-signoff-4, db90f4b |
 | | | strip signoff timing groups: setup +1.1 ps, hold +1.3 ps, func and shift, SS to FF | strip-signoff-tl, repair round of strip-route-3, 03ff74f |
-| | | flat over both levels: setup -2.6 ps (tile-route-3's path, before the swap), hold -5.3 ps at FF | flat-strip-route-3, 03ff74f |
+| | | flat over both levels: setup +6.2 ps at SS, hold -5.3 ps at FF (func), -2.9 ps (shift) | flat-vt-1, db90f4b |
 | Throughput, workload run | 4.4 million frames/s or more | 4.4091 | signoff bench, tile-signoff-4 |
 | Frame cycles at 10 iterations | 256 + 1,680 | 1,936 on every tile | bench |
 | Capture, table, replay cycles | the model's pre-release figures | equal (101, 3, frames + 105) | bench |
@@ -51,7 +51,7 @@ two columns at the east, pins on the south edge.
 | SLVT share | at most 28% a level | tile 5.3%, strip 1.8% | check-targets, strip-route-2 |
 | Scan chains | 8 a tile, 4 in the spine | tile 8 x 1,722 to 1,723; strip 68 chains (64 x 1,722 to 1,723, 3 x 3,046, chain 67 of 107), scan shift passes | scan-shift-tile, scan-shift-strip |
 | Static IR drop | 1.0% tile, 1.0% strip, 2% over both | tile 0.73% worst rail (tile-signoff-4); strip 0.64% worst rail (strip-signoff-tl) | tile-signoff-4, strip-signoff-tl |
-| Skew across the hierarchy | 100 ps | 80.4 ps at SS, 65.4 ps at FF | flat-strip-route-3, 03ff74f |
+| Skew across the hierarchy | 100 ps | 80.4 ps at SS, 65.4 ps at FF | flat-vt-1, db90f4b |
 | DRC and LVS | clean | tile 0 and pass (tile-signoff-4); strip: see its whole run below | tile-signoff-4 |
 
 Timing figures rest on typical-only memory views with a 10% derate, so they are estimates. Misses stand in
