@@ -7,9 +7,15 @@ inside the strip, and M8 and M9 carry its supply mesh, with the supply pins on M
 on the north edge with clk_ahb and rst_ahb_n. The log port, clk_core, rst_core_n and the scan ports are on the south
 edge.
 
-The strip is not signed off yet. Every figure below names the run that made it, and the last section lists what is
-still open. The figures of tile-route-2 and strip-route-2 are those of the first routed pass, and each section says
-how to measure them again on a newer database.
+The tile is signed off. Its final database is tile-vt-1, the threshold-voltage swap round of tile-route-3, and its
+whole sign-off run on it (tile-signoff-4) gives SIGNOFF PASS tile. The strip is not signed off yet. Its final database
+is the repair round of strip-route-3's ECO stage, and sign-off's timing and layout groups on it form the run
+strip-signoff-tl. A whole sign-off run on it (strip-signoff-3) had not finished when these notes were written, so its
+verdict and figures are not quoted here and go into the run record of strip-route-3.
+
+Every figure below names the run that made it. Most come from the hand-off of tile-vt-1 and strip-route-3's repair
+round. The few that have not been measured again since the first routed pass (tile-route-2, strip-route-2) keep that
+run's name and say so. The last section lists what is still open.
 
 Hand-off views
 --------------
@@ -20,6 +26,10 @@ if any file is missing or empty, and it writes manifest.txt, which gives each fi
 checksum, and the commit of the checkout (marked dirty if the tree had changes). HANDOFF_TILE_RUN and
 HANDOFF_STRIP_RUN name the runs in the manifest. With ``-j2`` it takes about 4 minutes, each OpenROAD session on two
 threads.
+
+The current views are the hand-off of tile-vt-1 (build/flow/tile/results/asap7/tile/vt) and strip-route-3's repair
+round (build/flow/strip/results/asap7/strip/eco), written from commit bf9ccbd. The strip was placed and routed with an
+earlier abstract of the tile than the tse_tile.lef handed off (see the open items).
 
 .. list-table::
    :header-rows: 1
@@ -57,10 +67,12 @@ Some points need care:
 - The committed SDC files take the register nearest the mean clock arrival as the reference of every port delay,
   through procedures of the installed sign-off tool. The written tse_LEVEL_MODE.sdc files hold the result (a
   -reference_pin on each port delay) and source nothing, so they are the ones to use outside this machine. Read with
-  tse_strip.v, tse_strip.spef and the SS views, tse_strip_func.sdc gives the strip's own sign-off figures again (setup
-  -101.7 ps and hold -43.4 ps at SS on strip-route-2).
+  tse_strip.v, tse_strip.spef and the SS views, tse_strip_func.sdc gave the strip's own sign-off figures again on
+  strip-route-2 (setup -101.7 ps and hold -43.4 ps at SS). That comparison has not been repeated on the repair round,
+  where sign-off gives setup +1.1 ps and hold +21.2 ps at SS (strip-signoff-tl).
 - The strip's GDS holds the shapes of the standard cells that the tile uses twice, once from the kit and once from the
-  tile's GDS (20,969 repeated shapes on strip-route-2). The copies are exact, so they change no geometry.
+  tile's GDS (20,969 repeated shapes on strip-route-2, not counted again since). The copies are exact, so they change
+  no geometry.
 - GDS, netlists and SPEF are build results and are never committed.
 
 ``make handoff-fails`` shows the GDS comparison refusing a strip GDS whose tile cell is empty.
@@ -68,8 +80,9 @@ Some points need care:
 Pins
 ----
 
-Positions are from the strip's final database (strip-route-2), measured with ``make handoff-pins``.
-x counts from the strip's west edge. The LEF abstract holds every pin's shape.
+Positions are from the hand-off of strip-route-3's repair round, measured with ``make handoff-pins`` and read from
+its LEF abstract, which holds every pin's shape. They are the same as on strip-route-2 apart from the supply straps.
+x counts from the strip's west edge.
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +116,8 @@ x counts from the strip's west edge. The LEF abstract holds every pin's shape.
    * - VDD, VSS
      - top face
      - M9
-     - 72 straps of each, 1.6 um wide, running the full height (y 1.07 to 191.71). VSS straps start at 5.36 and VDD
-       straps at 7.76, each rail every 21.6 um
+     - 72 straps of each, 1.6 um wide, running the full height (y 1.07 to 191.71). VDD straps start at 7.81 and VSS
+       straps at 10.41, each rail every 21.55 um
 
 Signal pins are 0.384 um deep and half a track wide. Inside the strip the AHB wires run south in the channel between
 tiles 3 and 4 into the band.
@@ -112,10 +125,11 @@ tiles 3 and 4 into the band.
 Power and IR drop
 -----------------
 
-The strip draws 1,050 mW in the workload run at the typical corner (strip-route-2, sign-off power), 1.5 A on each
-rail at 0.7 V. Of that, 1,026 mW is the eight tiles (128.3 mW each in tile-route-2's own run) and 24 mW the spine. The
-memories count at the specification's fixed figures (18.4 mW a tile), so these powers are estimates. The figures are
-power_mw and ir_drop_pct in build/signoff/LEVEL/report.json after each level's whole sign-off run.
+The strip draws 1,052 mW in the workload run at the typical corner (strip-signoff-tl, sign-off power), 1.5 A on each
+rail at 0.7 V. Of that, 1,027 mW is the eight tiles (128.3 mW each in tile-signoff-4) and 25 mW the spine. The
+memories count at the specification's fixed figures (18.4 mW a tile), so these powers and the drops below are
+estimates. The figures are power_mw and ir_drop_pct in the report.json of each sign-off run (build/signoff/tile for
+tile-signoff-4, build/signoff/strip-eco-tl for strip-signoff-tl).
 
 The specification's static IR drop of 2% a rail (14 mV) is shared by the tile (1.0%) and the strip (1.0%), and is
 counted from the strip's M9 pins, which the strip's own analysis takes as ideal sources. Everything above the pins is
@@ -125,13 +139,14 @@ at the cells allows minus the strip's 2%.
 - The chip's grid must land on every one of the 72 VDD and 72 VSS straps, with V9 cuts from the Pad layer spread
   along each strap. The strip's figures assume all 144 straps fed. A strap fed at one end only adds a drop that the
   strip's analysis does not see.
-- About 21 mA flows through each strap on average.
-- The mesh is being resized for the strip's IR drop (see the open items), so the straps may move. The release's LEF is
+- About 21 mA flows through each strap on average (strip-signoff-tl).
+- The strip's next build routes it again for the open items below, so the straps may still move. The release's LEF is
   the reference.
 
-Measured so far, the strip does not keep to its share: tile 0.90% on VDD and 1.07% on VSS (tile-route-2), strip 5.78%
-and 5.82% (strip-route-2), 6.68% and 6.88% over both levels. Until that closes, the chip must allow 6.9% a rail for the
-strip.
+Each level keeps to its share. The tile's worst drop is 0.62% on VDD and 0.73% on VSS (tile-signoff-4), both at the
+register files, and the strip's own is 0.64% on VDD and 0.49% on VSS (strip-signoff-tl). The worst points of the two
+levels added give at most 1.26% on VDD and 1.22% on VSS. The targets check, which measures the drop over both levels,
+has not been run on these databases, so that sum stands in for it. The chip can count on the strip's 2% a rail.
 
 Clocks
 ------
@@ -142,10 +157,11 @@ registers. clk_ahb is asynchronous to clk_core and clocks only the AHB slave and
 at the centre of the band. Every signal between the two clocks passes a two-flop synchronizer inside the strip.
 
 The insertion delay from the strip's clock pin was measured on the strip's final database with one corner loaded a
-session and the clocks propagated (strip-route-2, ``make handoff-clocks``, which runs scripts/clock_insertion.tcl).
-Each figure is midway between the early and late arrival of the rising edge. A tile register's arrival is its tile
-pin's arrival plus the register's own arrival inside the tile, which the tile's views give for each corner (the tile of
-tile-route-2).
+session and the clocks propagated (the hand-off of strip-route-3's repair round, ``make handoff-clocks``, which runs
+scripts/clock_insertion.tcl). Each figure is midway between the early and late arrival of the rising edge. A tile
+register's arrival is its tile pin's arrival plus the register's own arrival inside the tile, which the tile's views
+give for each corner (tse_tile_CORNER.insertion of tile-vt-1, a mean of 289.0 ps at SS, 227.0 ps at TT and 191.7 ps at
+FF, taken here without its 5% late derate).
 
 .. list-table::
    :header-rows: 1
@@ -155,30 +171,31 @@ tile-route-2).
      - TT
      - FF
    * - clk_core, spine registers (9,146): least, mean, most
-     - 666.1, 729.3, 859.4
-     - 492.5, 568.4, 696.4
-     - 390.9, 473.7, 600.7
+     - 865.5, 892.4, 921.0
+     - 700.3, 723.3, 748.1
+     - 596.3, 623.2, 651.1
    * - clk_core, log port registers (134): mean
-     - 677.9
-     - 504.2
-     - 402.8
+     - 882.1
+     - 720.5
+     - 624.4
    * - clk_core, tile clock pins: least, most
-     - 482.3, 564.9
-     - 404.1, 476.1
-     - 355.9, 421.1
+     - 589.8, 609.5
+     - 488.2, 495.7
+     - 423.4, 429.1
    * - clk_core, tile registers (110,216): least, mean, most
-     - 735.8, 792.2, 864.0
-     - 603.2, 650.4, 714.8
-     - 521.2, 565.7, 625.6
+     - 843.5, 876.9, 903.4
+     - 687.6, 708.6, 731.3
+     - 589.8, 608.8, 631.1
    * - clk_ahb, registers (115): mean
-     - 161.5
-     - 131.1
-     - 113.2
+     - 170.0
+     - 138.2
+     - 119.7
 
-The log port's registers sit 51 ps (SS) to 71 ps (FF) ahead of the spine's mean arrival, and the clk_core registers of
-both levels spread over 198 ps at SS (666.1 to 864.0 ps) against the specification's 100 ps of skew. Both come from the
-strip's clock balance, which is still open. The LPDDR5X controller's end of the log port should be balanced to the
-mean clk_core arrival of this table, since the log port's budgets count from it.
+The log port's registers sit within 10.3 ps of the spine's mean arrival at every corner (10.3 ps ahead at SS, 1.2 ps
+behind at FF), and sign-off finds none further than 21.0 ps from the mean against the 46.9 ps allowed
+(strip-signoff-tl). Timed flat over both levels, the clk_core registers spread over 80.4 ps at SS and 65.4 ps at FF
+(flat-vt-1), against the specification's 100 ps of skew. The LPDDR5X controller's end of the log port should be
+balanced to the mean clk_core arrival of this table, since the log port's budgets count from it.
 
 Port budgets
 ------------
@@ -266,10 +283,12 @@ QN, so a chain with an odd number of flops gives its data back inverted.
      - 107
      - inverted
 
-Figures from the scan shift simulation through every chain of strip-route-2 (``make scan-shift-strip`` with the final
-databases, SCAN SHIFT PASS), which agrees with the flow's chain reports. A full load takes 3,046 shift cycles, 30.5 us
-at 100 MHz. The reset synchronizers, the AHB slave's two asynchronously reset output flops and the register crossing's
-synchronizers are outside the chains.
+Figures from the scan shift simulation through every chain of strip-route-3's repair round (``make scan-shift-strip``,
+SCAN SHIFT PASS on 68 chains), which agrees with the flow's chain reports. That run took the tiles' netlist from
+tile-route-3's own database. The swap round tile-vt-1 changed only the threshold voltage of 25 cells, and its eight
+chains pass on their own with the same lengths (``make scan-shift-tile``). A full load takes 3,046 shift cycles,
+30.5 us at 100 MHz. The reset synchronizers, the AHB slave's two asynchronously reset output flops and the register
+crossing's synchronizers are outside the chains.
 
 Kit set-up script
 -----------------
@@ -297,18 +316,27 @@ The memory-change note describes the memories that replaced the 256 x 64.
 Open items
 ----------
 
-Each item below stands in signoff/pending with its figure and cause, apart from the last.
+The tile has none. Its whole sign-off run tile-signoff-4 passes every check (setup +4.3 ps at SS, hold +8.7 ps at FF,
+IR drop 0.73% on the worst rail, DRC 0, LVS pass). The strip's items below stand in signoff/pending with their figures
+and causes, apart from the last two.
 
-- Strip setup at SS: -101.7 ps on 68 endpoints, the log merger's fetch select (strip-route-2).
-- Strip hold at every corner (-43 ps SS, -68 ps TT, -106 ps FF), log_data output hold at FF (-30 ps), and the log port's
-  registers 63 to 82 ps ahead of the mean arrival against 46.9 ps: the delay chains of the strip's clock balance were
-  trimmed at SS only.
-- Strip slew on 53 pins at SS, up to 687 ps against 320 ps.
-- Static IR drop: strip 5.78% and 5.82%, tile 0.90% and 1.07%, against 1.0% each.
-- Flat timing over both levels: clk_core skew 194 ps at SS and 232 ps at FF against 100 ps, with the setup and hold
-  misses above. The targets check fails on the IR drop over both levels alone.
-- Strip DRC on the GDS merged with the tile's did not finish within its 22-minute limit. LVS passes on it.
-- Tile slew on 3 pins at FF, 0.1 ps over 320 ps, and the strip's levels check, which waits for the tile's sign-off.
-- The hand-off views come from the first routed pass (tile-route-2, strip-route-2). They are rebuilt from the release
-  run's databases with ``make handoff``, and the figures in these notes are refreshed with the targets named in each
-  section.
+- Strip slew on 14 pins at SS and 12 at FF, up to 497 ps against 320 ps (input53/A, strip-signoff-tl). All but one
+  are the first buffers of the AHB inputs, whose wires run 165 um south on M3 in the channel between tiles 3 and 4,
+  which has no rows for repeaters. The strip's next build (strip-route-4) keeps M3 out of the channel at its first
+  global route.
+- Strip clock slew of 94.2 ps against 60 ps at TT on u_spine.u_reg_bus.cfg_valid_q[7], and just over 60 ps on five
+  of the band's u_centre.rec_word_q flops for tile 5 (strip-signoff-tl). All six hang on one leaf of the band's
+  centre, which reaches 97 um east of its buffer. It is not repaired yet.
+- The strip was placed and routed with an earlier abstract of the tile, whose obstructions reach 163.737 um. The final
+  abstract (the tse_tile.lef handed off) covers the tile's whole outline, so the two differ on all 12 layers
+  (strip-signoff-tl). The strip's next build carries the final abstract.
+- Flat timing over both levels misses hold at FF by 5.3 ps in func (TNS -35.3 ps) and 2.9 ps in shift (TNS -14.0 ps),
+  on the tiles' scan inputs and the record ports into the band (flat-vt-1). Setup passes at SS (+6.2 ps) and skew
+  passes. The strip's sign-off reads these paths 5 to 7 ps better with the tile's Liberty view. A hold round on the
+  routed strip has not yet finished a run.
+- The targets check has not been run on tile-vt-1 and the repair round.
+- The strip's DRC, LVS and levels check have no result on the repair round yet, because sign-off's timing and layout
+  groups leave them out and the whole run strip-signoff-3 had not finished. The last figures are from strip-route-2,
+  where DRC on the GDS merged with the tile's did not finish within its 22-minute limit and LVS passed.
+- These views are not a release. A release needs a ``make signoff`` from a clean checkout that signs off both levels,
+  followed by ``signoff run --release``, and it has not been made.

@@ -40,14 +40,15 @@ The six banks (16.72 x 21.60 um each) stand in two columns of three on the tile'
 and 58.46 um. Their pins are all on one vertical edge (M4), so the west column (x 141.40 to 158.12 um) is mirrored (MY)
 and the east column (x 170.12 to 186.84 um) is not (R0): both face a 12.0 um channel that holds the capture and table
 logic. The table's two banks are the lowest of the west column, nearest the tile's south edge. Six pin edges of 21.6 um
-(129.6 um) replace three of 42.0 um (126.0 um). Places are from tile-route-2.
+(129.6 um) replace three of 42.0 um (126.0 um). Places are from the hand-off of tile-vt-1 and have not moved since
+tile-route-2.
 
 Timing
 ------
 
 The table lookup keeps the SRAM read, the bank select and the 24-bit tag compare in one cycle. Its worst path at SS, in
-the routed tile of tile-route-2 with the functional constraints, runs from u_table.u_memory.u_bank0 to the table's
-write-data register (port_wdata[37]), which takes the updated entry:
+the tile's final database (the hand-off of tile-vt-1) with the functional constraints, runs from
+u_table.u_memory.u_bank0 to the table's write-data register (port_wdata[37]), which takes the updated entry:
 
 .. list-table::
    :header-rows: 1
@@ -55,27 +56,28 @@ write-data register (port_wdata[37]), which takes the updated entry:
    * - Step
      - ps
    * - clock at the bank
-     - 273.5
+     - 274.7
    * - clock to output (typical view with the 10% derate)
      - 239.8
    * - bank select (AND2, AO21)
-     - 79.4
+     - 73.3
    * - tag compare and entry update (12 cells)
-     - 494.5
+     - 495.3
    * - arrival
-     - 1,087.2
+     - 1,083.1
    * - slack after 28 ps of uncertainty and 25 ps of setup
-     - +85.7
+     - +105.5
 
-The capture buffer's banks have at least +181.7 ps. Both figures rest on the memories' typical-only views and are
-estimates.
+The capture buffer's banks have at least +176.4 ps (tile-vt-1). Both figures rest on the memories' typical-only views
+and are estimates.
 
 Area
 ----
 
 Per tile, the macros take 2,166.9 um2 (6 x 16.72 x 21.60) where the three 256 x 64s would have taken 2,106.7 um2
-(3 x 16.72 x 42.00, from the kit's LEF): 60.2 um2 more a tile, 0.2% of the tile's 30,950 um2, and 481.6 um2 for the
-strip. The wrappers add three 64-bit read muxes and three flops, which are not counted apart.
+(3 x 16.72 x 42.00, from the kit's LEF): 60.2 um2 more a tile, 0.2% of the tile's 30,950 um2, and 481.5 um2 for the
+strip. The wrappers add three 64-bit read muxes and three flops, which are not counted apart. The areas are from the
+hand-off of tile-vt-1.
 
 Power and IR drop
 -----------------
@@ -84,9 +86,10 @@ The specification counts 1.1 mW for each 128 x 64 single-port at 1.067 GHz, so t
 18.4 mW of memories and 52.8 mW in the strip. It gives no figure for the withdrawn 256 x 64, so there is no figure from
 before the release to set beside it.
 
-In the tile's whole sign-off run of tile-route-2, the worst static drop at a bank is 1.81 mV (0.26%) on VDD and
-1.80 mV (0.26%) on VSS, at u_table.u_memory.u_bank0 and u_cap.u_capbuf_hi.u_bank1. The tile's worst points are at the
-register files (0.90% and 1.07%), not at the banks. These figures rest on the fixed macro powers and are estimates.
+In the tile's whole sign-off run tile-signoff-4 (on tile-vt-1), the worst static drop at a bank is 1.13 mV (0.16%) on
+each rail, at u_table.u_memory.u_bank0 and u_cap.u_capbuf_hi.u_bank1. The tile's worst points are at the register
+files (0.62% on VDD and 0.73% on VSS), not at the banks. These figures rest on the fixed macro powers and are
+estimates.
 
 Cycle counts
 ------------
@@ -115,7 +118,9 @@ on every tile that captures or replays. It stops at the first count that differs
        at limit 10)
      - short, replay, noise
 
-All ten bench runs passed in the strip's whole sign-off run of strip-route-2, on the RTL frozen at 84a6696.
+All eleven bench runs passed in the tile's whole sign-off run tile-signoff-4, on the RTL frozen at 84a6696. The
+strip's whole run (strip-signoff-3) had not finished when this note was written.
 
-The figures of this note are measured again on a newer database with ``make handoff-memory``, which runs
-scripts/memory_figures.tcl on the tile's final database and scripts/memory_ir.py on the tile's sign-off IR reports.
+The place, timing and area figures of this note come from ``make handoff-memory`` on tile-vt-1, which runs
+scripts/memory_figures.tcl on the tile's final database, and the drops from scripts/memory_ir.py on the IR reports of
+tile-signoff-4.
