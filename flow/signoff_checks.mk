@@ -12,7 +12,9 @@ TARGETS_STAGE        ?= 6_final
 TARGETS_DIR          ?= build/targets
 TARGETS_TILE_DB      ?= $(CHECKS_TILE_RESULTS)/$(TARGETS_STAGE).odb
 TARGETS_STRIP_DB     ?= $(CHECKS_STRIP_RESULTS)/$(TARGETS_STAGE).odb
-TARGETS_SIZING       ?= $(subst /results/,/reports/,$(CHECKS_TILE_RESULTS))/floorplan_sizing.rpt
+# The floorplan's sizing report is the base variant's: ECO variants start
+# from the routed database and size nothing.
+TARGETS_SIZING       ?= $(subst /results/,/reports/,$(dir $(CHECKS_TILE_RESULTS)))base/floorplan_sizing.rpt
 TARGETS_TILE_REPORT  ?= build/signoff/tile/report.json
 TARGETS_STRIP_REPORT ?= build/signoff/strip/report.json
 
