@@ -161,3 +161,57 @@ Three attempts so far, none routed clean of the miss:
 The fix is in the strip's first global route for its next build (flow/strip/global_route.tcl): M3 in the channel keeps
 5% of its capacity, so that these wires take M5 and M7 from the start. It has not had a full run yet. Should M5 and M7
 in the channel not carry all 116 AHB wires, the next step is rows in the channel's north end for the inputs' buffers.
+
+Whole sign-off on the repair round (strip-signoff-3)
+----------------------------------------------------
+
+``signoff run signoff/strip.toml -j 8 --record`` on the repair round's database, with its GDS streamed again with the
+tile's swap round (tile-vt-1) merged in, and the tile's views written from that round. 141 minutes, 94 of them in DRC.
+The verdict line::
+
+    SIGNOFF OPEN strip (not signed off): 26 passed; open: macros, clocks, electrical; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - strip-route-2 (signoff)
+     - strip-signoff-3
+   * - Setup WNS, every mode and corner
+     - -101.7 ps
+     - +1.1 ps
+   * - Hold WNS, every mode and corner
+     - -106 ps at FF
+     - +1.3 ps
+   * - Slew, data pins
+     - 53 pins, up to 687 ps
+     - 14 pins at SS, up to 497 ps, AHB inputs (open)
+   * - Clock slew at TT
+     - 
+     - 6 pins, up to 94.2 ps against 60 ps (open)
+   * - Capacitance
+     - 
+     - none
+   * - Static IR drop, VDD / VSS
+     - 5.78% / 5.82%
+     - 0.64% / 0.49%
+   * - DRC on the merged GDS
+     - did not end
+     - pass
+   * - LVS, levels
+     - 
+     - pass, pass (the tile's own run on the same GDS passed)
+
+DRC is judged on a draw of 624 of the die's 3,120 windows (the tool's note: "the deck ran on 624 of the die's 3120
+windows; --seed draws others"), and 631,894 markers in 18 rules that the kit's stock blocks also break are not judged.
+The windows left out were not checked in this run.
+
+The strip's three open items (signoff/pending): the AHB inputs' slew, the centre leaf's clock slew at TT, and the tile
+abstract that the strip was routed with. Mutants: survivor 27 of the strip's draw (u_cap.u_gate.scan_en stuck at 1
+at the clock gate's SE pin) is among those listed in doc/verification.rst.
+
+Project checks on the final databases (tile-vt-1 and this repair round): scan shift passes through the tile's 8
+chains and the strip's 68, four-state passes at both levels on the RTL and the synthesized netlists, and the
+targets check passes (IR drop over both levels 1.26% on VDD and 1.21% on VSS against 2%, SLVT 5.4% and 1.7%).
+Flat timing (flat-vt-1) passes setup (+6.2 ps at SS) and skew, and misses hold at FF by 5.3 ps.
