@@ -10,14 +10,15 @@ job dispatch and a 128-bit log port toward the LPDDR5X controller. It is built o
 1.067 GHz, after the memory release that withdrew the 256 x 64 SRAM: 18 macros a tile, 144 in the strip.
 
 **Status: the tile is signed off; the strip is not.** The tile's whole `signoff run` gives SIGNOFF PASS
-(tile-signoff-4, on the swap round tile-vt-1 of tile-route-3: setup +4.3 ps, hold +8.7 ps, IR drop 0.73%, DRC 0). The
-strip (strip-route-3 with its ECO stage's balance and repair rounds) meets setup and hold in both modes at every corner
-and its IR drop (0.64% against 1.0%) in sign-off's timing and layout groups, but three items stay open: the slew of
-the AHB inputs, whose wires run 165 um on M3 in the channel between tiles 3 and 4; one clock leaf's slew at TT (94 ps
-against 60 ps); and the tile abstract that the strip was routed with, whose obstructions differ from the final one's.
-Flat timing over both levels passes skew (80 and 65 ps against 100 ps) and misses hold at FF by 5.3 ps. RTL frozen at
-84a6696. Each miss is in signoff/pending with its cause; the strip's next build (flow changes committed, not yet run
-through) addresses the first and the third.
+(tile-signoff-4, on the swap round tile-vt-1 of tile-route-3: setup +4.3 ps, hold +8.7 ps, IR drop 0.73%, DRC 0).
+The strip's whole run gives SIGNOFF OPEN (strip-signoff-3, on the repair round of strip-route-3): 26 checks pass,
+among them slack in both modes at every corner (setup +1.1 ps, hold +1.3 ps), IR drop (0.64% against 1.0%), DRC on
+the merged GDS (624 drawn windows of 3,120), LVS and levels. Three items stay open: the slew of the AHB inputs, whose
+wires run 165 um on M3 in the channel between tiles 3 and 4; one clock leaf's slew at TT (94 ps against 60 ps); and
+the tile abstract that the strip was routed with, whose obstructions differ from the final one's. Flat timing over
+both levels passes setup and skew (80 and 65 ps against 100 ps) and misses hold at FF by 5.3 ps; the targets check,
+scan shift and four-state pass. RTL frozen at 84a6696. Each miss is in signoff/pending with its cause; the strip's
+next build (strip-route-4, in progress) carries the fixes for the first and the third.
 
 ![Routed strip](runs/strip-route-3.png)
 
@@ -34,7 +35,7 @@ two columns at the east, pins on the south edge.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 937.2 ps | tile signoff: setup +4.3 ps, hold +8.7 ps at FF | tile-signoff-4, db90f4b |
-| | | strip signoff timing groups: setup +1.1 ps, hold +1.3 ps, func and shift, SS to FF | strip-signoff-tl, repair round of strip-route-3, 03ff74f |
+| | | strip signoff: setup +1.1 ps, hold +1.3 ps, func and shift, SS to FF | strip-signoff-3, repair round of strip-route-3, 3c67a0e |
 | | | flat over both levels: setup +6.2 ps at SS, hold -5.3 ps at FF (func), -2.9 ps (shift) | flat-vt-1, db90f4b |
 | Throughput, workload run | 4.4 million frames/s or more | 4.4091 | signoff bench, tile-signoff-4 |
 | Frame cycles at 10 iterations | 256 + 1,680 | 1,936 on every tile | bench |
@@ -44,15 +45,15 @@ two columns at the east, pins on the south edge.
 | Tile cells | 162,000 planned | 80,883 at synthesis, 91,518 routed | tile-signoff-4, tile-route-3 |
 | Strip cells | 60,000 planned | 29,229 at synthesis, 44,059 routed, 45,222 after the ECO stage | strip-route-3 |
 | Noise lanes | 4 to 6 | 4 | tile-synthesis-lanes |
-| Tile starting utilization | 52% | 51.9% (187.92 x 164.70 um) | check-targets, tile-route-2 |
+| Tile starting utilization | 52% | 51.9% (187.92 x 164.70 um) | check-targets on tile-vt-1 |
 | Die area goal | tile 30,300 to 31,600 um2, strip 294,500 to 306,500 um2 | tile 30,950 um2; strip 1,550.0 x 193.9 um, 300,545 um2 | tile-signoff-4, strip-route-3 |
 | Strip outline | about 8:1 | 1,550.0 x 193.9 um, 8.00:1 | check-targets, strip-route-2 |
 | Channels between tiles | at most 10 um | 6.05 um | check-targets, strip-route-2 |
-| SLVT share | at most 28% a level | tile 5.3%, strip 1.8% | check-targets, strip-route-2 |
+| SLVT share | at most 28% a level | tile 5.4%, strip 1.7% | check-targets on tile-vt-1 and the strip's repair round |
 | Scan chains | 8 a tile, 4 in the spine | tile 8 x 1,722 to 1,723; strip 68 chains (64 x 1,722 to 1,723, 3 x 3,046, chain 67 of 107), scan shift passes | scan-shift-tile, scan-shift-strip |
-| Static IR drop | 1.0% tile, 1.0% strip, 2% over both | tile 0.73% worst rail (tile-signoff-4); strip 0.64% worst rail (strip-signoff-tl) | tile-signoff-4, strip-signoff-tl |
+| Static IR drop | 1.0% tile, 1.0% strip, 2% over both | tile 0.73% worst rail (tile-signoff-4); strip 0.64% worst rail (strip-signoff-3); both 1.26% VDD, 1.21% VSS (check-targets) | tile-signoff-4, strip-signoff-3 |
 | Skew across the hierarchy | 100 ps | 80.4 ps at SS, 65.4 ps at FF | flat-vt-1, db90f4b |
-| DRC and LVS | clean | tile 0 and pass (tile-signoff-4); strip: see its whole run below | tile-signoff-4 |
+| DRC and LVS | clean | tile 0 and pass (tile-signoff-4); strip pass on 624 drawn windows of 3,120, LVS pass (strip-signoff-3) | tile-signoff-4, strip-signoff-3 |
 
 Timing figures rest on typical-only memory views with a 10% derate, so they are estimates. Misses stand in
 signoff/pending with their causes.
