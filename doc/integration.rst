@@ -9,9 +9,10 @@ edge.
 
 The tile is signed off. Its final database is tile-vt-1, the threshold-voltage swap round of tile-route-3, and its
 whole sign-off run on it (tile-signoff-4) gives SIGNOFF PASS tile. The strip is not signed off yet. Its final database
-is the repair round of strip-route-3's ECO stage, and sign-off's timing and layout groups on it form the run
-strip-signoff-tl. A whole sign-off run on it (strip-signoff-3) had not finished when these notes were written, so its
-verdict and figures are not quoted here and go into the run record of strip-route-3.
+is the repair round of strip-route-3's ECO stage. Sign-off's timing and layout groups on it form the run
+strip-signoff-tl, and its whole run (strip-signoff-3) gives SIGNOFF OPEN strip: 26 checks pass, DRC on 624 drawn
+windows of 3,120 and LVS among them, and three items are open (listed at the end). The two runs give the same timing,
+IR and slew figures.
 
 Every figure below names the run that made it. Most come from the hand-off of tile-vt-1 and strip-route-3's repair
 round. The few that have not been measured again since the first routed pass (tile-route-2, strip-route-2) keep that
@@ -145,8 +146,7 @@ at the cells allows minus the strip's 2%.
 
 Each level keeps to its share. The tile's worst drop is 0.62% on VDD and 0.73% on VSS (tile-signoff-4), both at the
 register files, and the strip's own is 0.64% on VDD and 0.49% on VSS (strip-signoff-tl). The worst points of the two
-levels added give at most 1.26% on VDD and 1.22% on VSS. The targets check, which measures the drop over both levels,
-has not been run on these databases, so that sum stands in for it. The chip can count on the strip's 2% a rail.
+levels added give 1.26% on VDD and 1.21% on VSS, as the targets check measures them on these databases. The chip can count on the strip's 2% a rail.
 
 Clocks
 ------
@@ -334,9 +334,7 @@ and causes, apart from the last two.
   on the tiles' scan inputs and the record ports into the band (flat-vt-1). Setup passes at SS (+6.2 ps) and skew
   passes. The strip's sign-off reads these paths 5 to 7 ps better with the tile's Liberty view. A hold round on the
   routed strip has not yet finished a run.
-- The targets check has not been run on tile-vt-1 and the repair round.
-- The strip's DRC, LVS and levels check have no result on the repair round yet, because sign-off's timing and layout
-  groups leave them out and the whole run strip-signoff-3 had not finished. The last figures are from strip-route-2,
-  where DRC on the GDS merged with the tile's did not finish within its 22-minute limit and LVS passed.
+- The strip's DRC (strip-signoff-3) ran on 624 of the die's 3,120 windows, drawn by the tool, and passed there. The
+  other windows were not checked.
 - These views are not a release. A release needs a ``make signoff`` from a clean checkout that signs off both levels,
   followed by ``signoff run --release``, and it has not been made.
