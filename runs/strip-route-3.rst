@@ -215,3 +215,46 @@ Project checks on the final databases (tile-vt-1 and this repair round): scan sh
 chains and the strip's 68, four-state passes at both levels on the RTL and the synthesized netlists, and the
 targets check passes (IR drop over both levels 1.26% on VDD and 1.21% on VSS against 2%, SLVT 5.4% and 1.7%).
 Flat timing (flat-vt-1) passes setup (+6.2 ps at SS) and skew, and misses hold at FF by 5.3 ps.
+
+Hold round (strip-hold-1, not part of make signoff)
+---------------------------------------------------
+
+The third round repairs hold on the routed repair round for the margin that flat timing needs
+(``make -f flow/flow.mk strip-eco-hold``). Two tries did not converge: at 30 ps and at 25 ps, repair_timing brought
+every endpoint to about 17 ps within some 2,500 iterations and then kept swapping buffers on the log port buffer's
+data registers (u_log_merger.u_port_buffer.main_data[*], stuck at 17.3 to 18.3 ps) for over 40 minutes, with
+``-max_passes 1`` and with ``-max_iterations 3000`` alike; both were stopped. At 17 ps the round ended, on 6 threads
+beside the strip's whole sign-off run and CI, in 161 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - repair round
+     - hold round, estimates
+     - hold round, routed
+   * - Setup WNS, SS
+     - +5.5 ps
+     - +5.5 ps
+     - +5.9 ps
+   * - Hold WNS, FF
+     - +1.3 ps (1,909 endpoints under 17 ps)
+     - +17.0 ps
+     - +15.2 ps (43 under 17 ps)
+   * - Slew pins over, SS / FF
+     - 14 / 12
+     - 0 / 0
+     - 7 / 5
+   * - Cells added
+     - 
+     - 1,881 hold buffers, 1 resized
+     - 
+   * - Detailed route violations
+     - 0
+     - 
+     - 323 (179 shorts, 72 metal spacing, 70 end-of-line), 257 of them on M2, in the band between x = 700 and
+       1,000 um
+
+Routing kept the hold this time (15.2 ps against 17.0 on estimates), but the 1,881 buffers crowd the band's centre,
+and its M2 is left with shorts that a round with no other router beside it, and more of its own iterations, would
+have to clear. The round stays out of ``make signoff``; the strip's final database is the repair round's.
