@@ -51,3 +51,6 @@ strip-signoff-tl,2026-12-23,strip,signoff timing and layout groups (repair round
 tile-vt-1,2026-12-23,tile,eco (threshold-voltage swap),4.3,0,8.7,,,,91518
 tile-signoff-4,2026-12-23,tile,signoff (SIGNOFF PASS),4.3,0,8.7,0,0,30950,91518
 flat-vt-1,2026-12-23,both,flat timing (tile-vt-1 + strip repair round),6.2,0,-5.3,,,,
+strip-hold-1,2026-12-23,strip,eco hold round (17 ps; not used),5.9,0,15.2,,323,,
+strip-signoff-3,2026-12-23,strip,signoff (SIGNOFF OPEN),1.1,0,1.3,,0,300490,45222
+strip-route-4,2026-12-23,strip,global route (in progress; detailed route killed by OOM),0.1,0,,0,,,
