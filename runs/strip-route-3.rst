@@ -262,8 +262,10 @@ have to clear. The round stays out of ``make signoff``; the strip's final databa
 Flat timing on the hold round (flat-hold-1, tile-vt-1 with the hold round): setup +6.2 ps at SS, skew 80.8 and 66.0 ps,
 hold at FF -4.5 ps in func (TNS -16.5 ps) and -2.3 ps in shift, against -5.3 and -2.9 ps on the repair round. Every
 endpoint still under zero is the first scan flop of a tile chain, from a strip scan input (scan_in[60] into
-u_tile_7/u_noise.g_lane[2].u_lane.after_inject2[22], -4.5 ps). The strip reads these paths at the tile's scan_in
-pins against the hold check of the tile's Liberty view, which leaves them 17 ps or more, so the strip's repair adds
-nothing there; flat timing through the tile's own wiring to the flop reads them 20 ps shorter. The fix belongs to
+u_tile_7/u_noise.g_lane[2].u_lane.after_inject2[22], -4.5 ps). The strip times these paths only to the tile's scan_in
+pins, against the hold check of the tile's Liberty view, and after the hold round every strip endpoint had 15.2 ps or
+more at FF; flat timing, through the tile's own wiring to the flop, reads the same paths at -4.5 ps. The view's check
+is therefore some 20 ps easier than the tile's wiring on these pins (inferred from the two runs, not compared path by
+path). The fix belongs to
 the tile's scan inputs (hold margin at the tile's own input ports, or a tile view whose scan_in hold check covers
 that wiring), not to the strip's band.
