@@ -13,7 +13,11 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME
 TILE_WORK  ?= $(FLOW_BUILD)/tile
 STRIP_WORK ?= $(FLOW_BUILD)/strip
 TILE_ORFS  = $(ORFS) DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(abspath $(TILE_WORK)) $(FLOW_OPTIONS)
-STRIP_ORFS = $(ORFS) DESIGN_CONFIG=flow/strip/config.mk WORK_HOME=$(abspath $(STRIP_WORK)) TILE_VIEWS=$(abspath $(TILE_WORK))/views $(FLOW_OPTIONS)
+# The strip reads the tile's final views. STRIP_TILE_VIEWS can point a stage
+# at views written from an earlier stage of the tile (tile-abstract with
+# TILE_VIEWS_DIR), so that the strip starts while the tile is still routed.
+STRIP_TILE_VIEWS ?= $(abspath $(TILE_WORK))/views
+STRIP_ORFS = $(ORFS) DESIGN_CONFIG=flow/strip/config.mk WORK_HOME=$(abspath $(STRIP_WORK)) TILE_VIEWS=$(STRIP_TILE_VIEWS) $(FLOW_OPTIONS)
 TILE_RESULTS  = $(TILE_WORK)/results/asap7/tile/base
 STRIP_RESULTS = $(STRIP_WORK)/results/asap7/strip/base
 
@@ -82,7 +86,7 @@ tile-final: tile-route
 # The strip reads the tile through its abstract. TILE_ABSTRACT_SOURCE picks
 # the stage it is written from (3_place until the tile is routed).
 TILE_ABSTRACT_SOURCE ?= 6_final
-TILE_VIEWS_DIR = $(abspath $(TILE_WORK))/views
+TILE_VIEWS_DIR ?= $(abspath $(TILE_WORK))/views
 
 tile-abstract:
 	for corner in slow fast typical; do \

@@ -1,5 +1,5 @@
-Strip route 4: the strip's next build, in progress
-==================================================
+Strip route 4: the strip's next build, stopped at global route
+==============================================================
 
 A new strip build from the same RTL (84a6696), started to carry two flow changes that strip-route-3 cannot take on
 its routed database: the tile abstract with every obstruction widened to the tile's whole outline
@@ -35,3 +35,7 @@ Detailed routing was stopped by the kernel's out-of-memory killer after an hour 
 strip's hold round (14.7 GB) and the strip's whole sign-off run shared the machine's 47 GB. The global route's
 database is kept; detailed routing, the final report and the ECO stage's rounds are still to run
 (``make -f flow/flow.mk strip-final strip-eco STRIP_WORK=build/flow/strip4``), with no other router beside it.
+
+This build did not go on: the machine was replaced before the next session, and its work area went with it. Its two
+changes are carried by strip-route-5, which adds rows for the AHB port's buffers at the channel's north end
+(runs/strip-route-5.rst).

@@ -89,6 +89,11 @@ if {$repair} {
         lappend hold_args -max_iterations $::env(ECO_HOLD_MAX_ITERATIONS)
     }
     log_cmd repair_timing -hold -hold_margin $hold_margin {*}$hold_args -verbose
+    # What repair_timing leaves under the margin gets buffers in front of
+    # its endpoint (hold_patch.tcl), while setup at SS keeps 20 ps.
+    source [file join [file dirname [info script]] hold_patch.tcl]
+    set patch_prefix hold_patch_[expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "eco"}]
+    hold_patch $hold_margin 20 BUFx2_ASAP7_75t_R 10 $patch_prefix
 }
 set repaired [corner_figures "AFTER REPAIR (changed nets estimated from global routing)"]
 

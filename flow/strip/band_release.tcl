@@ -10,3 +10,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr released
 }
 puts "Band stages: $released flops released"
+
+# The AHB rows open, and the port's buffers move there (ahb_rows.tcl)
+source [file join [file dirname [info script]] ahb_rows.tcl]
+ahb_rows_unblock
+ahb_rows_place_buffers

@@ -8,6 +8,7 @@
 # than a clearance kept for the centre's logic. The flops of each stage and
 # channel are set down as a block at that point and held through global
 # placement, then released for legalization (band_release.tcl).
+source [file join [file dirname [info script]] ahb_rows.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pattern $::env(BAND_STAGE_PATTERN)
@@ -190,9 +191,9 @@ if {[dict size $field_groups] != 14} { utl::error FLW 954 "Found [dict size $fie
 # Blocks that would overlap are pushed apart along the band by the least
 # total movement, weighted by flop count (the Abacus row legalizer in one
 # dimension).
-set rows [lsort -integer -unique [lmap row [$block getRows] {[$row getBBox] yMin}]]
-set band_left [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] xMin}]]
-set band_right [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] xMax}]]
+set rows [lsort -integer -unique [lmap row [band_rows] {[$row getBBox] yMin}]]
+set band_left [tcl::mathfunc::min {*}[lmap row [band_rows] {[$row getBBox] xMin}]]
+set band_right [tcl::mathfunc::max {*}[lmap row [band_rows] {[$row getBBox] xMax}]]
 set sized {}
 foreach entry $blocks {
     lassign $entry label x insts
@@ -243,3 +244,6 @@ foreach cluster $clusters {
 }
 close $report
 puts "Band stages: $held flops in [llength $blocks] blocks, held for global placement"
+
+# The AHB rows stay clear until the port's buffers move there (ahb_rows.tcl)
+ahb_rows_block

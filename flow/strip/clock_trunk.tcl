@@ -53,7 +53,8 @@ if {[dict size $tiles] != 8} { utl::error FLW 961 "clk_core reaches [dict size $
 foreach iterm [concat [dict values $tiles] $registers] { $iterm disconnect }
 
 # TRUNK
-set rows [lsort -integer -unique [lmap row [$block getRows] {[$row getBBox] yMin}]]
+source [file join [file dirname [info script]] ahb_rows.tcl]
+set rows [lsort -integer -unique [lmap row [band_rows] {[$row getBBox] yMin}]]
 set trunk_y [lindex $rows [expr {[llength $rows] / 2}]]
 set tap_y [lindex $rows end-1]
 set pin_x [dict create]

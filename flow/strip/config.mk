@@ -55,6 +55,10 @@ export MACRO_PLACE_HALO    = 1 1
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 0.54
 export TAPCELL_TCL         = $(STRIP_DIR)/tapcell.tcl
+# Rows at the AHB channel's north end for the port's buffers (ahb_rows.tcl),
+# a site more than the macro halo in from either tile
+export STRIP_AHB_ROWS       = 60
+export STRIP_AHB_ROWS_INSET = 1.08
 export PDN_TCL             = $(STRIP_DIR)/pdn.tcl
 
 # PLACEMENT
@@ -94,6 +98,9 @@ export CTS_ARGS               = -clk_nets {band_clock_0_net band_clock_1_net ban
 # After the tree, and again after global routing, each chain is set to the
 # length whose worse error over SS and FF is least (clock_balance.tcl).
 export POST_CTS_TCL           = $(STRIP_DIR)/post_cts.tcl
+# Leaves whose sinks stand farther than this from their buffer get a copy of
+# it for the far ones (clock_leaves.tcl)
+export STRIP_CLOCK_LEAF_REACH = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired 15 ps past zero, as in the tile, since the tile's views
 # read its boundary a few ps better than flat timing does.

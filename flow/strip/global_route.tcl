@@ -12,9 +12,9 @@ set_global_routing_layer_adjustment M6 0.10
 # and 4, where there are no rows for repeaters. In strip-route-3 the global
 # router put 37 of its 56 inputs on M3 (36 ohm/um against 19 on M5 and 12.5
 # on M7), and the slew at the band's input buffers reached 0.50 ns against
-# 0.32 ns. M3 in the channel, from the band to the tiles' north edge, keeps
-# 5% of its capacity, so these wires take M5 and M7; the pins' own short
-# stubs at the north edge lie above the region.
+# 0.32 ns. M3 in the channel, from the band to the AHB rows at its north end
+# (ahb_rows.tcl), keeps 5% of its capacity, so that these wires take M5 and
+# M7; the pins, their stubs and the buffers in the rows lie above the region.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set west_tile [$block findInst u_tile_3]
@@ -22,8 +22,9 @@ set east_tile [$block findInst u_tile_4]
 if {$west_tile eq "NULL" || $east_tile eq "NULL"} {
     utl::error FLW 972 "AHB channel: tiles u_tile_3 and u_tile_4 not found"
 }
+source [file join [file dirname [info script]] ahb_rows.tcl]
 set channel [list [expr {double([[$west_tile getBBox] xMax]) / $dbu}] [expr {double([[$west_tile getBBox] yMin]) / $dbu}] \
-                  [expr {double([[$east_tile getBBox] xMin]) / $dbu}] [expr {double([[$west_tile getBBox] yMax]) / $dbu}]]
+                  [expr {double([[$east_tile getBBox] xMin]) / $dbu}] [expr {double([lindex [ahb_rows_box] 1]) / $dbu}]]
 set_global_routing_region_adjustment $channel -layer M3 -adjustment 0.95
 puts "AHB channel: M3 capacity cut by 95% over $channel"
 
