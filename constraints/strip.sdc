@@ -44,6 +44,22 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# TILE VIEW HOLD MARGIN
+# The tile's Liberty view holds its inputs' setup and hold constraints from
+# nominal delays: write_timing_model leaves out the 5% derates on the tile's
+# own clock tree and input paths, which flat timing applies. At FF, scan_in[0]
+# needs data 122.5 ps after the clock edge at clk_core in the view and
+# 135.3 ps from the tile's own paths with its derates (uncertainty apart;
+# runs/strip-route-5.rst), and flat timing missed hold by up to 5.3 ps on
+# such paths (flat-vt-1). Hold checks at the tile's pins carry 15 ps more
+# uncertainty at its clock pin, 5% of its latest register clock arrival at
+# FF (212 ps) and of its input paths (66 ps), rounded up. Flat timing reads
+# the tile's own cells, so there the margin is not set.
+set tile_cells [get_cells -quiet u_tile_*]
+if {[llength $tile_cells] && ![get_property [lindex $tile_cells 0] is_hierarchical]} {
+    set_clock_uncertainty -hold [expr {8 + 15}] [get_pins u_tile_*/clk_core]
+}
+
 # DRIVERS AND LOADS
 # Views are written without a driving cell, which write_timing_model would
 # fold into every arc.
