@@ -47,8 +47,7 @@ FINAL_DATABASES = SCAN_TILE_DB=build/flow/tile/results/asap7/tile/vt/6_final.odb
                   SCAN_STRIP_DB=build/flow/strip/results/asap7/strip/eco/6_final.odb
 
 signoff:
-	$(MAKE) tile-views
-	$(MAKE) strip-final
+	$(MAKE) both-levels
 	$(MAKE) strip-eco
 	$(MAKE) strip-views
 	$(MAKE) handoff

@@ -143,6 +143,38 @@ strip-views: strip-final
 	cp $(STRIP_FINAL_RESULTS)/6_final.spef $(STRIP_WORK)/views/tse_strip.spef
 	cp constraints/strip_func.sdc constraints/strip_shift.sdc constraints/strip.sdc $(STRIP_WORK)/views/
 
+# BOTH LEVELS, SIDE BY SIDE
+# The strip starts once the tile is routed globally: its synthesis, placement,
+# clock tree and routing read views written from the tile's global route
+# (5_1_grt, tree built), while the tile is routed, swapped and its final
+# views written beside it. The strip's final report, GDS and ECO rounds then
+# read the final views. The final views' dates are set back to before the
+# strip's synthesis, so that make does not take them for a reason to build
+# the strip again from synthesis; the ECO rounds' balance is made with them.
+# The strip's routing waits for the tile to finish: the two detailed routers
+# take about 30 and 11 GB. Thread counts are those of strip-route-5 (tile
+# 12; strip 3 up to the tree, 8 for routing), since detailed routing repeats
+# only at a fixed count.
+TILE_EARLY_VIEWS = $(abspath $(TILE_WORK))/views-grt
+STRIP_EARLY_CORES ?= 3
+STRIP_ROUTE_CORES ?= 8
+
+.PHONY: tile-grt both-levels
+
+tile-grt: tile-cts
+	$(TILE_ORFS) $(abspath $(TILE_RESULTS))/5_1_grt.odb
+
+both-levels: tile-grt
+	$(MAKE) -f flow/flow.mk tile-abstract TILE_ABSTRACT_SOURCE=5_1_grt TILE_VIEWS_DIR=$(TILE_EARLY_VIEWS) FLOW_CORES=2
+	{ $(MAKE) -f flow/flow.mk tile-views > $(FLOW_BUILD)/tile-views.log 2>&1; echo $$? > $(FLOW_BUILD)/tile-views.rc; } & \
+	$(MAKE) -f flow/flow.mk strip-cts STRIP_TILE_VIEWS=$(TILE_EARLY_VIEWS) FLOW_CORES=$(STRIP_EARLY_CORES); \
+	strip=$$?; wait; \
+	test "$$(cat $(FLOW_BUILD)/tile-views.rc)" = 0 || { echo "both-levels: the tile failed (tile-views.log)"; tail -20 $(FLOW_BUILD)/tile-views.log; exit 1; }; \
+	test $$strip = 0 || { echo "both-levels: the strip failed before routing"; exit 1; }
+	$(MAKE) -f flow/flow.mk strip-route STRIP_TILE_VIEWS=$(TILE_EARLY_VIEWS) FLOW_CORES=$(STRIP_ROUTE_CORES)
+	touch -r $(STRIP_RESULTS)/1_synth.odb -d '-1 hour' $(TILE_VIEWS_DIR)/*
+	$(MAKE) -f flow/flow.mk strip-final FLOW_CORES=$(STRIP_ROUTE_CORES)
+
 # SIGN-OFF
 # Each level whole, from the databases and views that the flow left. The
 # strip's run also needs the tile's run to have passed on the same GDS.
