@@ -4,12 +4,16 @@
 # its BUFx24 among 30 flops and six more flops 30 to 97 um east of it, whose
 # clock pins saw 94 ps at TT: the tree builder's clusters are drawn on the
 # placement before legalization, and in the crowded centre their buffers
-# and flops end up apart. Each leaf with sinks farther than
+# and flops end up apart. In strip-route-5 two AHB flops that legalization put
+# in the AHB rows (ahb_rows.tcl) hung 150 um north of their buffer
+# (clknet_4_3_0_clk_ahb, 154 ps at TT on placement estimates). Each net of
+# the tree builder's (clknet_*) whose register clock pins stand farther than
 # STRIP_CLOCK_LEAF_REACH um (Manhattan) from its driver gets a copy of the
-# driver, fed from the same net, for each group of those far sinks that fits
-# in that reach along the band, placed at the group's centre. The copy stands
-# at the same level of the tree as the driver, so the sinks keep their
-# number of stages, and the balance that follows sets the chains again.
+# driver, fed from the same net, for each group of those far registers that
+# fits in that reach along the band, placed at the group's centre. The copy
+# stands at the same level of the tree as the driver, so the registers keep
+# their number of stages, and the balance that follows sets the chains
+# again. Far buffers of the tree stay where the tree builder put them.
 
 proc clock_leaf_driver {net} {
     foreach iterm [$net getITerms] {
@@ -23,7 +27,7 @@ proc clock_leaf_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc split_far_clock_leaves {reach_um} {
+proc split_far_clock_leaves {reach_um prefix} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {round($reach_um * $dbu)}]
@@ -33,7 +37,7 @@ proc split_far_clock_leaves {reach_um} {
     set leaves 0
     set report {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
+        if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
         set driver [clock_leaf_driver $net]
         if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
         set input [[$driver findITerm A] getNet]
@@ -41,6 +45,7 @@ proc split_far_clock_leaves {reach_um} {
         set far {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
+            if {[regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} continue
             lassign [clock_leaf_centre $iterm] x y
             if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far [list $x $y $iterm] }
         }
@@ -65,8 +70,9 @@ proc split_far_clock_leaves {reach_um} {
                 incr sum_y [lindex $sink 1]
             }
             set master [$driver getMaster]
-            set name "clock_leaf_copy_[incr copies]"
+            set name "${prefix}_[incr copies]"
             set copy [odb::dbInst_create $block $master $name]
+            if {$copy eq "NULL"} { utl::error FLW 981 "Clock leaves: cannot create $name" }
             [$copy findITerm A] connect $input
             set copy_net [odb::dbNet_create $block "${name}_net"]
             $copy_net setSigType CLOCK

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(TSE_SDC)
-split_far_clock_leaves $::env(STRIP_CLOCK_LEAF_REACH)
+split_far_clock_leaves $::env(STRIP_CLOCK_LEAF_REACH) clock_leaf_copy
 detailed_placement
 balance_clocks placement clock_balance.rpt
 detailed_placement
