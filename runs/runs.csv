@@ -55,3 +55,5 @@ strip-hold-1,2026-12-23,strip,eco hold round (17 ps; not used),5.9,0,15.2,,323,,
 strip-signoff-3,2026-12-23,strip,signoff (SIGNOFF OPEN),1.1,0,1.3,,0,300490,45222
 strip-route-4,2026-12-23,strip,global route (in progress; detailed route killed by OOM),0.1,0,,0,,,
 flat-hold-1,2026-12-23,both,flat timing (tile-vt-1 + strip hold round),6.2,0,-4.5,,,,
+tile-route-3r,2026-12-23,tile,final (rebuild on a new machine),-4.6,-4.6,,0,,,
+tile-signoff-5,2026-12-23,tile,signoff (SIGNOFF PASS; rebuild of tile-vt-1),4.3,0,8.7,0,0,30950,91518

@@ -218,3 +218,16 @@ that matches no miss fails the run). 41 minutes. Its verdict line::
 
 The figures are in runs/signoff.csv (tile rows, written by --record). The tile's views were written again from this
 database, one corner a session, with the widened abstract (flow/common/abstract.tcl); the strip's sign-off reads them.
+
+Rebuild on a new machine (tile-route-3r, tile-signoff-5)
+---------------------------------------------------------
+
+The machine was replaced before the session of 2026-12-23 from 20:33 UTC, and the tile's work area went with it. The
+tile was built again from the same sources (``make -f flow/flow.mk tile-final FLOW_CORES=12``, 92 minutes, then
+``tile-swap`` in 9 minutes and ``tile-views``). Every figure read came out as before: global route setup -8.82 ps
+(TNS -12.87), final -4.57 ps, the swap round's summary (25 gates, setup +4.3 ps, hold +8.7 ps at FF), and the views'
+insertion (302.1 / 200.1 ps at SS / FF at global route, 289.0 / 191.7 ps final). The whole run
+``signoff run signoff/tile.toml -j 6 --record`` (37 minutes) gave the same verdict and the same 13 figures, so
+runs/signoff.csv did not change::
+
+    SIGNOFF PASS tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
