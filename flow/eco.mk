@@ -57,6 +57,12 @@ STRIP_BALANCE_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_BALANCE_VARIA
 STRIP_ECO_VARIANT     ?= eco
 STRIP_ECO_RESULTS      = $(STRIP_WORK)/results/asap7/strip/$(STRIP_ECO_VARIANT)
 
+# The repair round repairs setup to 10 ps: its routing took 4.6 ps back on
+# nine endpoints of the log merger in strip-route-5. It sizes the AHB
+# channel's drivers first (flow/strip/eco_ahb.tcl) and routes again with the
+# strip's own global-route settings.
+STRIP_ECO_SETUP_MARGIN ?= 10
+
 .PHONY: strip-eco-balance strip-eco
 
 strip-eco-balance: $(STRIP_RESULTS)/6_final.odb $(STRIP_RESULTS)/6_final.spef
@@ -70,8 +76,9 @@ strip-eco-balance: $(STRIP_RESULTS)/6_final.odb $(STRIP_RESULTS)/6_final.spef
 strip-eco:
 	test -f $(STRIP_BALANCE_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-eco-balance
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_ECO_VARIANT) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_BASE_DIR=$(abspath $(STRIP_BALANCE_RESULTS)) ECO_SOURCE=6_final \
-	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	  ECO_BASE_DIR=$(abspath $(STRIP_BALANCE_RESULTS)) ECO_SOURCE=6_final ECO_SIZE_TCL=flow/strip/eco_ahb.tcl \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(STRIP_ECO_SETUP_MARGIN)
 	cp $(STRIP_ECO_RESULTS)/6_1_fill.sdc $(STRIP_ECO_RESULTS)/6_final.sdc
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_ECO_VARIANT) do-6_report do-gds
 	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_ECO_VARIANT)/6_0_eco.rpt

@@ -5,6 +5,7 @@ set base $::env(ECO_BASE_DIR)
 set source $::env(ECO_SOURCE)
 set corners $::env(CORNERS)
 set setup_margin $::env(SETUP_SLACK_MARGIN)
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} { set setup_margin $::env(ECO_SETUP_MARGIN) }
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} { set hold_margin $::env(ECO_HOLD_MARGIN) }
 set report [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
@@ -52,11 +53,22 @@ set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}
 if {$repair && ($edit_tcl ne "" || $pre_repair_tcl ne "")} {
     utl::error FLW 970 "An ECO round with netlist edits cannot repair as well: set ECO_REPAIR=0"
 }
+# The level's own global-route settings (layer and region adjustments) hold
+# for the nets that this round routes again, as at the first global route.
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 log_cmd remove_fillers
 log_cmd global_route -start_incremental
 set states_before [instance_states $block]
 if {$edit_tcl ne ""} {
     source $edit_tcl
+}
+# A level may also size cells through the resizer by a rule of its own
+# (ECO_SIZE_TCL). Sized ahead of the parasitics, with no wire changed, the
+# repair may follow in the same round; after them it stops with EST-0104.
+if {[info exists ::env(ECO_SIZE_TCL)] && $::env(ECO_SIZE_TCL) ne ""} {
+    source $::env(ECO_SIZE_TCL)
 }
 
 # PARASITICS

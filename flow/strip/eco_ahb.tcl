@@ -1,0 +1,36 @@
+# AHB CHANNEL DRIVERS
+# The nets that cross the AHB channel run about 165 um between the AHB rows
+# at its north end and the band. In the repair round of strip-route-5,
+# repair_design left BUFx2 to BUFx4 drivers on them, sized on global-route
+# estimates, and once routed 19 of their loads stood at up to 509 ps against
+# 320 ps at SS (wire10993/A, net15654 with 5.2 kohm and 24.5 fF). Every buffer
+# that drives such a net, a net with pins both in the AHB rows and in the
+# band, is set to BUFx16f of its own threshold voltage ahead of the repair:
+# with about 0.5 kohm of drive the wire's own delay dominates, some 180 ps of
+# slew even on M3.
+source [file join [file dirname [info script]] ahb_rows.tcl]
+set block [ord::get_db_block]
+lassign [ahb_rows_box] rows_x0 rows_y0 rows_x1 rows_y1
+set band_top [expr {round($::env(STRIP_BAND_HEIGHT) * [$block getDbUnitsPerMicron])}]
+set resized 0
+set kept 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set north 0
+    set south 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {[$box yMin] >= $rows_y0} { incr north }
+        if {[$box yMax] <= $band_top} { incr south }
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {!$north || !$south || $driver eq "NULL"} continue
+    set master [[$driver getMaster] getName]
+    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> flavour]} { incr kept; continue }
+    set target "BUFx16f_ASAP7_75t_$flavour"
+    if {$master eq $target} continue
+    replace_cell [$driver getName] $target
+    incr resized
+}
+puts "AHB channel: $resized buffers driving channel nets set to BUFx16f, $kept channel nets driven by other cells left to the repair"
