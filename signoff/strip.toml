@@ -5,11 +5,13 @@ design = "designs/strip.json"
 [vars]
 tile_views = "build/flow/tile/views"
 tile_gds = "build/flow/tile/results/asap7/tile/vt/6_final.gds"
+# The strip's final database; -D strip_results=... judges another ECO round
+strip_results = "build/flow/strip/results/asap7/strip/eco"
 
 [files]
 synth = "build/flow/strip/results/asap7/strip/base/1_2_yosys.v"
-odb = "build/flow/strip/results/asap7/strip/eco/6_final.odb"
-gds = "build/flow/strip/results/asap7/strip/eco/6_final.gds"
+odb = "$strip_results/6_final.odb"
+gds = "$strip_results/6_final.gds"
 
 # Ports that the specification gives no budget (resets, scan and test control): a third of the period outside.
 [[timing.port]]
