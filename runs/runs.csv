@@ -57,3 +57,12 @@ strip-route-4,2026-12-23,strip,global route (in progress; detailed route killed 
 flat-hold-1,2026-12-23,both,flat timing (tile-vt-1 + strip hold round),6.2,0,-4.5,,,,
 tile-route-3r,2026-12-23,tile,final (rebuild on a new machine),-4.6,-4.6,,0,,,
 tile-signoff-5,2026-12-23,tile,signoff (SIGNOFF PASS; rebuild of tile-vt-1),4.3,0,8.7,0,0,30950,91518
+strip-route-5,2026-12-23,strip,placement,101.8,0,,,,,
+strip-route-5,2026-12-23,strip,cts (after the second hold pass and the hold patch),11.2,0,14.4,,,,
+strip-route-5,2026-12-23,strip,global route,3.7,0,15.0,0,,,
+strip-route-5,2026-12-23,strip,final,-34.4,-56.2,,0,0,,
+strip-route-5,2026-12-23,strip,eco balance round,-34.4,-91.0,-18.1,,0,,
+strip-route-5,2026-12-23,strip,eco repair round 1 (replaced),-4.6,-15.9,2.9,,0,,
+strip-route-5,2026-12-23,strip,eco repair round 2,-5.7,-12.9,4.9,,0,,
+strip-signoff-4,2026-12-24,strip,signoff (SIGNOFF FAIL; repair round 2),-18.0,-195,4.9,,0,300490,
+flat-5,2026-12-24,both,flat timing (tile-vt-1 rebuilt + strip-route-5 repair round 2),-2.3,-2.3,-0.8,,,,

@@ -1,0 +1,216 @@
+Strip route 5: the strip rebuilt with the AHB rows, the clock-leaf copies and the hold patch
+============================================================================================
+
+The machine was replaced before this session, and every work area went with it, so both levels were built again
+from the committed sources. The tile (tile-route-3r, below) came out the same as tile-route-3 and tile-vt-1 figure
+for figure. The strip was built with four changes, each from a cause read in strip-route-3 or in this build:
+
+- AHB rows (flow/strip/ahb_rows.tcl): 60 rows at the north end of the channel between tiles 3 and 4 hold the AHB
+  port's buffers next to their pins, so that a buffer the flow sizes drives the 165 um channel wire, not the port's
+  driver. M3 keeps 5% of its capacity in the channel below the rows (flow/strip/global_route.tcl).
+- Clock-leaf copies (flow/strip/clock_leaves.tcl): a tree net's registers farther than 40 um from its buffer get a
+  copy of that buffer, after the tree and again in the balance round on the routed strip.
+- A second hold pass and a hold patch after the tree (flow/strip/post_cts.tcl, flow/common/hold_patch.tcl), and the
+  hold patch in the ECO stage's repair round (flow/common/eco.tcl).
+- 15 ps more hold uncertainty at the tile's clock pin in the strip's SDC, for the derates that the tile's Liberty view
+  leaves out (constraints/strip.sdc; the cause is below).
+
+Synthesis, placement, the clock tree and routing read the views of the tile's global route (5_1_grt; insertion 302.1
+ps at SS and 200.1 ps at FF), written while the tile was routed; the final report, the GDS and the ECO rounds read the
+tile's final views (tile-vt-1's database rebuilt; insertion 289.0 and 191.7 ps). ``make signoff`` now builds the two
+levels in that order (target both-levels in flow/flow.mk), so a clean build repeats this one. Threads: 3 up to the
+clock tree, 8 for routing and the final stage, 12 for the ECO rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - strip-route-3
+     - strip-route-5
+   * - Placement, setup (flow, SS)
+     - +72.1 ps
+     - +101.8 ps
+   * - AHB port buffers in the AHB rows
+     - none (no rows)
+     - 91 (ahb_htrans[0] is not read, so it has no buffer)
+   * - Clock tree: hold after the flow's repair (FF, placement estimates)
+     - +14.7 ps
+     - -55.3 ps (176 endpoints under 0, RSZ-0064); second pass -33.8 ps; hold patch +14.4 ps (188 BUFx2 on 135
+       endpoints)
+   * - Clock tree: setup (flow, SS)
+     - +3.0 ps
+     - +11.2 ps
+   * - Clock-leaf copies after the tree
+     - none
+     - 3 (two leaves of band_clock_6, one of band_clock_5)
+   * - Global route overflow
+     - 0
+     - 0 (M4 41.5%, M6 27.7%, M2 19.8%, M3 8.5%, M5 3.4%, M7 0.2%)
+   * - Repair after global routing
+     - 956 hold buffers, 8 slew buffers; setup +6.3 ps, hold +14.5 ps
+     - 780 hold buffers, 6 slew buffers; setup -21.5 to +3.7 ps (38 endpoints), hold +15.0 ps
+   * - Detailed route
+     - 16,142 ... 0 violations, 75 minutes on 10 threads
+     - 0 violations after the 7th iteration, 66 minutes on 8 threads with the global route
+   * - Final (flow, extracted, SS)
+     - setup -30.3 ps, slew over on 38 pins
+     - setup -34.4 ps (TNS -56.2 ps, log merger's word buffer), slew over on 81 pins
+
+The hold that the tree's repair left is new in this build. Its worst paths run from the band's first stages and
+shared fields, clocked from the east half of the trunk, into the centre's registers and the log merger's queues,
+whose clock comes from the west half at tile 3's tap: the two share only the trunk's root, so the derates' spread
+over some 550 ps of clock path counts in full (launch 521.7 ps early, capture 615.3 ps late at FF, 3.2 ps of
+reconvergence credit). repair_timing did one pass and stopped (RSZ-0064) with setup slack of over 600 ps on the
+same endpoints; a second hold-only call and the hold patch cleared it.
+
+The slew misses of the final database are the AHB wires' BUFx2 drivers: the port's input buffers in the AHB rows
+(input58/Y at y = 188.5 um driving 172 um south to place17487/A, 471.5 ps) and the band's drivers of the AHB
+outputs' wires north (place15655/Y to wire11030/A, 482.5 ps). The repairs at placement and global route left them
+as BUFx2; the ECO stage's repair round sizes them on the extracted parasitics.
+
+Why flat timing missed hold at the tile's inputs
+------------------------------------------------
+
+flat-vt-1 missed hold at FF by 5.3 ps on the tiles' scan inputs, where the strip, timed with the tile's Liberty view,
+had kept its 15 ps margin. Read path by path on the tile's final database (tile-vt-1, fast corner alone, the tile's
+SDC with its derates, its SPEF), scan_in[0] into its first scan flop u_if.queue_seed[48]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the hold check (ps)
+     - The tile's own paths, derated
+     - The same, nominal
+   * - Capture clock at the flop's CLK from clk_core (late)
+     - 195.9
+     - 186.6
+   * - Library hold time
+     - 5.5
+     - 5.5
+   * - Data from scan_in[0] to SI (early, four hold buffers and the scan-in buffer)
+     - 66.1
+     - 69.6
+   * - Data needed after the clock edge at clk_core, uncertainty apart
+     - 135.3
+     - 122.5
+
+The view's hold_rising arcs on scan_in[0] are 117.4 ps (rise) and 122.5 ps (fall): the nominal figures.
+write_timing_model builds the view from nominal delays, and the strip's timing then derates only its own cells and
+the view's delay arcs, not its check arcs, so the 5% derates on the tile's own clock tree and input paths, some 13 ps
+at FF, are counted in flat timing and nowhere at the strip. The strip's SDC now adds 15 ps of hold uncertainty at the
+tile's clock pin (23 ps in all), 5% of the tile's latest register clock arrival at FF (212 ps) and of its input
+paths, rounded up. It applies where the tile is its view (the strip's flow, its ECO rounds and signoff) and not in
+flat timing, which times the tile's own cells. It does not cover the tile's outputs, whose clock-to-output arcs are
+delay arcs that the strip derates like its own cells; flat timing on this build (below) reads both.
+
+ECO stage
+---------
+
+Balance round (variant balance, ``make -f flow/flow.mk strip-eco``, 12 threads, 30 minutes): one copy of a tree
+net's driver (clknet_4_3_0_clk_ahb, whose two AHB flops in the AHB rows hung 150 um north of their buffer and read
+65.1 ps of clock slew at TT on the routed strip), then the chains set on the extracted parasitics: band groups +10.8
+to +21.6 ps at SS and -17.6 to -25.8 ps at FF from the tiles' registers, the centre +7.3 / -7.9 ps; 54 cells added,
+141 clock nets routed again, 0 route violations.
+
+The repair round ran twice. The first (12 threads, 28 minutes) sized the AHB channel's BUFx2 drivers on global-route
+estimates; once routed, 19 pins still missed slew at SS, and routing took 4.6 ps of setup back. The second, with the
+channel's buffer drivers set to BUFx16f first (flow/strip/eco_ahb.tcl, 82 buffers), the strip's own global-route
+settings for the nets it routes again, and setup repaired to 10 ps (12 threads, 29 minutes), is the strip's final
+database in this session. From the rounds' reports (extracted after routing, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - routed (flow)
+     - balance round
+     - repair round 1
+     - repair round 2
+   * - Setup WNS, SS
+     - -34.4 (5 endpoints)
+     - -34.4 (12)
+     - -4.6 (9)
+     - -5.7 (7)
+   * - Hold WNS, FF
+     - 
+     - -18.1 (64 failing)
+     - +2.9
+     - +4.9
+   * - Slew pins over, SS / FF
+     - 81 / 24
+     - 83 / 25
+     - 19 / 15
+     - 5 / 2
+   * - Capacitance
+     - none
+     - none
+     - none
+     - none
+   * - Detailed route violations
+     - 0
+     - 0
+     - 0
+     - 0
+
+Project checks on repair round 2 with the rebuilt tile-vt-1: scan shift passes through the strip's 68 chains, and
+four-state passes (``make scan-shift-strip four-state-strip``, 31 minutes beside other runs). Flat timing
+(flat-5, ``make flat-timing``, 20 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - flat-vt-1 (strip-route-3)
+     - flat-5 (strip-route-5)
+   * - clk_core skew over every register, SS / FF (at most 100 ps)
+     - 80.4 / 65.4
+     - 81.0 / 64.2
+   * - Setup WNS func SS
+     - +6.2
+     - -2.3 (log_ready into the log port buffer)
+   * - Hold WNS FF, func / shift
+     - -5.3 / -2.9
+     - -0.8 / -0.8 (3 endpoints, TNS -1.0)
+
+The tiles' scan inputs no longer miss: the 15 ps of uncertainty at the tile's clock pin made the strip repair them
+as flat timing reads them. What is left at FF are three of the tiles' record outputs into the band
+(u_tile_1/u_if.u_record.main_data[33] and [25], u_tile_7's [30]), 0.0 to -0.8 ps, on the output side that the margin
+does not cover. The setup miss is the log_ready path that signoff reads 18 ps short (below).
+
+Whole sign-off on repair round 2 (strip-signoff-4)
+--------------------------------------------------
+
+``signoff run signoff/strip.toml -j 10 --record`` on repair round 2, with the rebuilt tile-vt-1's views and GDS, 62
+minutes (DRC 3,708 seconds of it, beside other runs). The verdict line::
+
+    SIGNOFF FAIL strip (not signed off): 25 passed; failed: macros, slack, clocks; open: electrical; not applicable:
+    frozen, antenna, rebuilt, faults, record
+
+- clocks and macros failed only on their pending rows, which no longer matched a miss ("nothing fails under the
+  pending row ...: remove the row"): the clock slew at TT and the tile abstract now pass. The rows are removed.
+- slack: setup func SS -18.0 ps from log_ready to u_spine.u_log_merger.u_port_buffer.main_data[79] (25 endpoints,
+  195 ps in all). The path runs through two hold buffers and hold_patch_eco_1025661, the BUFx2 that the repair
+  round's hold patch put in front of main_data[79] while its own estimate left 20 ps of setup. Hold passes in both
+  modes at every corner (+4.9 ps).
+- electrical: 5 slew pins at SS, 3 at TT, 2 at FF, worst _43989_/A and place17209/A at 398 ps: net17209, from the
+  BUFx16f place17210 in the AHB rows, runs 151 um on M3 at x = 772.1 um, just inside the channel's edge by tile 3.
+  Its driver's size changed in the round, so the net was routed again, and it took M3, of which the channel kept 5%.
+- IR drop 0.63% (4.4 mV) on the worst rail, DRC on 624 of 3,120 windows, LVS, levels, grid, routing, power
+  (1,051.8 mW), bench, coverage, mutants, equivalence and gate simulation pass.
+
+The targets check passes on the rebuilt tile and this round (``make check-targets``): IR drop over both levels 1.25%
+on VDD and 1.29% on VSS, SLVT 5.4% and 1.6%, tile utilization 51.9%, outline 8.00:1, channels 6.05 um.
+
+Weaknesses found in this build and not yet settled: the detailed placer reports 114 site alignment problems
+(DPL-0314, with DPL-0201) at placement, where our own check of every cell's offset from the rows' origin finds none;
+two AHB flops (hreadyout_q, hresp_q) and a few gates sit in the AHB rows, since legalization moves there what global
+placement left in the channel; the hold patch's setup floor is judged on the round's own estimates, which read the
+log_ready path some 20 ps better than signoff.
+
+Repair round 3 (eco3)
+---------------------
+
+A third repair round from the balance round, in a variant of its own (``make -f flow/flow.mk strip-eco
+STRIP_ECO_VARIANT=eco3 FLOW_CORES=5``) so that the whole run above kept its database: M3 given no capacity in the
+channel below the AHB rows (flow/strip/global_route.tcl), and the hold patch keeping 50 ps of setup at SS
+(flow/common/eco.tcl).
