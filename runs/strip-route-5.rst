@@ -214,3 +214,28 @@ A third repair round from the balance round, in a variant of its own (``make -f 
 STRIP_ECO_VARIANT=eco3 FLOW_CORES=5``) so that the whole run above kept its database: M3 given no capacity in the
 channel below the AHB rows (flow/strip/global_route.tcl), and the hold patch keeping 50 ps of setup at SS
 (flow/common/eco.tcl).
+
+Result (53 minutes on 5 threads, 0 route violations), from its report and ``signoff run signoff/strip.toml -D
+strip_results=build/flow/strip/results/asap7/strip/eco3 --only slack,electrical`` (out build/signoff/strip-eco3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - repair round 2 (strip-signoff-4)
+     - repair round 3 (eco3)
+   * - Setup, signoff func SS
+     - -18.0 ps (25 endpoints), log_ready into main_data[79]
+     - -15.0 ps (24 endpoints), log_ready into main_data[123]
+   * - Slew pins over, signoff SS / TT / FF
+     - 5 / 3 / 2, worst 398 ps
+     - 9 / 5 / 3, worst 410 ps (place17503/A), among them the D pins of hreadyout_q and hresp_q in the AHB rows
+   * - Hold WNS FF (round's report)
+     - +4.9 ps
+     - +2.9 ps
+
+No M3 in the channel did not clear the slew: the channel's wires are about 150 um long with no repeater between the
+rows and the band, and what misses moves from net to net with the route. The log_ready miss is not the patch's: the
+path also carries two hold buffers from the repairs, since log_ready's budget binds hold as well as setup on the log
+port buffer's enables. Round 3 is not better, so repair round 2 stays the strip's final database, and the flow keeps
+round 2's settings (5% of M3 in the channel, a 20 ps setup floor for the hold patch).

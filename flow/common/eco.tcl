@@ -102,12 +102,13 @@ if {$repair} {
     }
     log_cmd repair_timing -hold -hold_margin $hold_margin {*}$hold_args -verbose
     # What repair_timing leaves under the margin gets buffers in front of
-    # its endpoint (hold_patch.tcl), while setup at SS keeps 50 ps: at 20 ps
-    # a patch on the log port buffer's main_data[79] left its log_ready path
-    # 18 ps short in signoff (strip-signoff-4).
+    # its endpoint (hold_patch.tcl), while setup at SS keeps 20 ps. Signoff
+    # read the log_ready path into the log port buffer 18 ps short with a
+    # patch on it (strip-signoff-4) and 15 ps short with a 50 ps floor
+    # (eco3): the repairs' hold buffers before it bind, not the patch.
     source [file join [file dirname [info script]] hold_patch.tcl]
     set patch_prefix hold_patch_[expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "eco"}]
-    hold_patch $hold_margin 50 BUFx2_ASAP7_75t_R 10 $patch_prefix
+    hold_patch $hold_margin 20 BUFx2_ASAP7_75t_R 10 $patch_prefix
 }
 set repaired [corner_figures "AFTER REPAIR (changed nets estimated from global routing)"]
 

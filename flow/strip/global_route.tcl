@@ -13,10 +13,11 @@ set_global_routing_layer_adjustment M6 0.10
 # router put 37 of its 56 inputs on M3 (36 ohm/um against 19 on M5 and 12.5
 # on M7), and the slew at the band's input buffers reached 0.50 ns against
 # 0.32 ns. M3 in the channel, from the band to the AHB rows at its north end
-# (ahb_rows.tcl), has no capacity, so that these wires take M5 and M7; the
-# pins, their stubs and the buffers in the rows lie above the region. With 5%
-# left (strip-route-5), rerouted nets took it: net17209 ran 151 um on M3 from
-# a BUFx16f and reached 398 ps.
+# (ahb_rows.tcl), keeps 5% of its capacity, so that these wires take M5 and
+# M7; the pins, their stubs and the buffers in the rows lie above the region.
+# In strip-route-5 rerouted nets still took that 5% (net17209, 151 um on M3
+# from a BUFx16f, 398 ps); a repair round with none left (eco3) ended with 9
+# slew pins instead of 5, so the build keeps 5%.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set west_tile [$block findInst u_tile_3]
@@ -27,8 +28,8 @@ if {$west_tile eq "NULL" || $east_tile eq "NULL"} {
 source [file join [file dirname [info script]] ahb_rows.tcl]
 set channel [list [expr {double([[$west_tile getBBox] xMax]) / $dbu}] [expr {double([[$west_tile getBBox] yMin]) / $dbu}] \
                   [expr {double([[$east_tile getBBox] xMin]) / $dbu}] [expr {double([lindex [ahb_rows_box] 1]) / $dbu}]]
-set_global_routing_region_adjustment $channel -layer M3 -adjustment 1.0
-puts "AHB channel: M3 capacity cut by 100% over $channel"
+set_global_routing_region_adjustment $channel -layer M3 -adjustment 0.95
+puts "AHB channel: M3 capacity cut by 95% over $channel"
 
 # INCREMENTAL REROUTES
 # The reroutes after repair accept what little overflow is left, as the
