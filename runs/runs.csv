@@ -66,3 +66,4 @@ strip-route-5,2026-12-23,strip,eco repair round 1 (replaced),-4.6,-15.9,2.9,,0,,
 strip-route-5,2026-12-23,strip,eco repair round 2,-5.7,-12.9,4.9,,0,,
 strip-signoff-4,2026-12-24,strip,signoff (SIGNOFF FAIL; repair round 2),-18.0,-195,4.9,,0,300490,
 flat-5,2026-12-24,both,flat timing (tile-vt-1 rebuilt + strip-route-5 repair round 2),-2.3,-2.3,-0.8,,,,
+strip-route-5,2026-12-24,strip,eco repair round 3 (eco3; not used),-2.1,-7.8,2.9,,0,,

@@ -16,10 +16,10 @@ round 2 of strip-route-5): 25 checks pass, among them hold in both modes, IR dro
 merged GDS (624 drawn windows of 3,120), LVS and levels. Its clock slew and the tile abstract, open before, now pass;
 their pending rows were stale in that run, which is why macros and clocks read as failed. Two items stay open: 5
 slew pins at up to 398 ps on nets that cross the AHB channel on M3, and setup at SS 18 ps short on the log_ready
-input path, where the ECO stage's hold patch put a buffer. Flat timing over both levels passes skew (81 and 64 ps)
+input path, which carries hold buffers that its port budget calls for. Flat timing over both levels passes skew (81 and 64 ps)
 and misses hold at FF by 0.8 ps on three of the tiles' record outputs and setup by 2.3 ps on the same log_ready path;
 the targets check, scan shift and four-state pass. A third repair round with no M3 in the channel and a stricter
-hold patch (eco3) is recorded in runs/strip-route-5.rst. RTL frozen at 84a6696. Each miss is in signoff/pending
+hold patch (eco3) was no better (runs/strip-route-5.rst). RTL frozen at 84a6696. Each miss is in signoff/pending
 with its cause.
 
 ![Routed strip](runs/strip-route-5.png)
@@ -68,8 +68,10 @@ here an RTL change needs a reason from a report, a review finding or a failing t
 - Strip slew (signoff electrical): 5 pins over 320 ps at SS, 2 at FF, on nets that cross the AHB channel between the
   AHB rows at its north end and the band; the worst, net17209, runs 151 um on M3 from a BUFx16f (_43989_/A 398 ps).
   Before the AHB rows there were 14 pins at up to 497 ps (runs/strip-route-3.rst, runs/strip-route-5.rst).
-- Strip setup (signoff slack): -18.0 ps at SS from log_ready into the log port buffer's main_data, where the repair
-  round's hold patch added a BUFx2 with 20 ps of setup left in its own estimate; the patch now keeps 50 ps.
+- Strip setup (signoff slack): -18.0 ps at SS from log_ready into the log port buffer's main_data. The path carries
+  two hold buffers from the repairs and a hold-patch buffer, since log_ready's budget binds hold as well as setup on
+  the port buffer's enables; a round whose patch kept 50 ps of setup (eco3) still missed by 15.0 ps. The fix lies in
+  the enable's structure or the budget's split, and has not been tried.
 - Flat timing: hold at FF -0.8 ps (func and shift) on three of the tiles' record outputs into the band, and setup
   at SS -2.3 ps on the log_ready path above (flat-5). The tiles' scan inputs, -5.3 ps before, pass with 15 ps of
   hold uncertainty at the tile's clock pin in the strip's SDC: the tile's Liberty view carries nominal check arcs,
