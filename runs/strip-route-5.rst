@@ -239,3 +239,21 @@ rows and the band, and what misses moves from net to net with the route. The log
 path also carries two hold buffers from the repairs, since log_ready's budget binds hold as well as setup on the log
 port buffer's enables. Round 3 is not better, so repair round 2 stays the strip's final database, and the flow keeps
 round 2's settings (5% of M3 in the channel, a 20 ps setup floor for the hold patch).
+
+What a clean ``make signoff`` will not repeat exactly
+------------------------------------------------------
+
+The flow's files changed while this build ran, each change recorded above; a clean build from the current commit
+differs from strip-route-5 in three places:
+
+- The strip's first placement ran on views of the tile's placement and was then redone from synthesis on the views of
+  its global route (make took the newer views for a reason to rebuild); a clean build starts on the global-route
+  views, as the redone one did.
+- The clock-leaf copies after the tree looked at leaf nets only (3 copies); the committed script takes every net of
+  the tree builder's, so a clean build also copies clknet_4_3_0_clk_ahb's driver at the tree, where this build did it
+  in the balance round.
+- The 15 ps of hold uncertainty at the tile's clock pin reached the balance and repair rounds, not the placement,
+  tree and global route of this build.
+
+The final views' dates were set back by hand to before the strip's synthesis, so that the final stages could read
+them without a rebuild; the target both-levels now does the same.
