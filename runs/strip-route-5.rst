@@ -257,3 +257,16 @@ differs from strip-route-5 in three places:
 
 The final views' dates were set back by hand to before the strip's synthesis, so that the final stages could read
 them without a rebuild; the target both-levels now does the same.
+
+Hand-off views not rebuilt
+--------------------------
+
+``make handoff`` was started on the final databases and stopped twice: its strip inputs are one grouped target whose
+recipe runs strip-views, which makes strip-final first, and ORFS took the strip's global-route hook
+(flow/strip/global_route.tcl, changed in comments only since the route) for a reason to route the base strip again.
+Stopping make while it built that grouped target deleted the repair round's 6_final.odb and 6_final.v; both were
+written again from the round's unchanged 6_1_fill.odb by the flow's final report step (do-6_report for the eco
+variant, 5 minutes), whose SPEF came out byte for byte the same size as the one signoff read (74,032,609 bytes). The
+hand-off views in build/handoff and the figures in doc/integration.rst therefore still come from strip-route-3's repair
+round; they are to be rebuilt with the next whole run. The hazard is listed: the hand-off runs the flow whenever a
+hook file is newer than a stage, whatever its content.
