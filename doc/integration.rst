@@ -7,6 +7,11 @@ inside the strip, and M8 and M9 carry its supply mesh, with the supply pins on M
 on the north edge with clk_ahb and rst_ahb_n. The log port, clk_core, rst_core_n and the scan ports are on the south
 edge.
 
+Since these notes were written, the strip was built again (strip-route-5, with rows for the AHB port's buffers at the
+channel's north end) and its whole run on that build gives SIGNOFF FAIL strip (strip-signoff-4; README and
+runs/strip-route-5.rst). The hand-off has not been rebuilt from it yet, so the strip's figures below are still those
+of strip-route-3's repair round; the tile's were repeated figure for figure by its rebuild (tile-signoff-5).
+
 The tile is signed off. Its final database is tile-vt-1, the threshold-voltage swap round of tile-route-3, and its
 whole sign-off run on it (tile-signoff-4) gives SIGNOFF PASS tile. The strip is not signed off yet. Its final database
 is the repair round of strip-route-3's ECO stage. Sign-off's timing and layout groups on it form the run
