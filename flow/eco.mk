@@ -59,9 +59,19 @@ STRIP_ECO_RESULTS      = $(STRIP_WORK)/results/asap7/strip/$(STRIP_ECO_VARIANT)
 
 # The repair round repairs setup to 10 ps: its routing took 4.6 ps back on
 # nine endpoints of the log merger in strip-route-5. It sizes the AHB
-# channel's drivers first (flow/strip/eco_ahb.tcl) and routes again with the
-# strip's own global-route settings.
+# channel's drivers first (flow/strip/eco_ahb.tcl), routes again with the
+# strip's own global-route settings, and routes every net that crosses the
+# AHB channel again on M5 (flow/strip/eco_channel.tcl).
 STRIP_ECO_SETUP_MARGIN ?= 10
+# Hold is repaired by the hold patch alone, the band's registers that take a
+# tile output first (flow/strip/tile_loads_patch.tcl), then every endpoint
+# left under the margin. With those registers' 15 ps of hold uncertainty
+# (constraints/strip.sdc), repair_timing -hold twice brought its endpoints
+# to the margin but one, and then went on inserting a buffer an iteration
+# with no change in that one's slack: on rec_q[59] of tile 0's band stage,
+# 0.8 ps short, for 1,160 iterations with -max_iterations 300 given, and,
+# with the tile outputs patched first, on rdata_q[28]/SI of tile 4's fields,
+# 11.9 ps short, for 300 (runs/strip-route-5.rst, repair round 4).
 
 .PHONY: strip-eco-balance strip-eco
 
@@ -77,8 +87,10 @@ strip-eco:
 	test -f $(STRIP_BALANCE_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-eco-balance
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_ECO_VARIANT) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE_DIR=$(abspath $(STRIP_BALANCE_RESULTS)) ECO_SOURCE=6_final ECO_SIZE_TCL=flow/strip/eco_ahb.tcl \
+	  ECO_PRE_ROUTE_TCL=flow/strip/eco_channel.tcl \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_SETUP_MARGIN=$(STRIP_ECO_SETUP_MARGIN)
+	  ECO_SETUP_MARGIN=$(STRIP_ECO_SETUP_MARGIN) \
+	  ECO_PRE_HOLD_TCL=flow/strip/tile_loads_patch.tcl ECO_HOLD_PATCH_ONLY=1
 	cp $(STRIP_ECO_RESULTS)/6_1_fill.sdc $(STRIP_ECO_RESULTS)/6_final.sdc
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_ECO_VARIANT) do-6_report do-gds
 	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_ECO_VARIANT)/6_0_eco.rpt

@@ -132,7 +132,12 @@ strip-route: strip-cts
 strip-final: strip-route
 	$(STRIP_ORFS) finish
 
-strip-views: strip-final
+# The views read the final database as the flow left it, and run the flow
+# only where a database is missing: with strip-final as a prerequisite, ORFS
+# routed the base strip again because a hook file was newer than its route,
+# and stopping that deleted the repair round's database (runs/strip-route-5.rst).
+strip-views:
+	test -f $(STRIP_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-final
 	$(if $(filter base,$(STRIP_FINAL_VARIANT)),,test -f $(STRIP_FINAL_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk $(if $(filter hold,$(STRIP_FINAL_VARIANT)),strip-eco-hold,strip-eco))
 	for corner in slow fast typical; do \
 	  $(STRIP_ORFS) FLOW_VARIANT=$(STRIP_FINAL_VARIANT) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \

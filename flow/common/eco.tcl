@@ -29,14 +29,9 @@ proc instance_states {block} {
 }
 
 # ROUTED DATABASE
-# The SDC is read again with the tree built, as after clock tree synthesis,
-# so that the port budgets count from the registers' mean clock arrival.
 log_cmd read_db $base/$source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} { source $::env(PLATFORM_DIR)/derate.tcl }
-set ::clock_tree_built 1
-read_sdc $::env(TSE_SDC)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -82,6 +77,20 @@ foreach corner $corners {
     log_cmd read_spef -corner $corner $base/$source.spef
 }
 puts $report "ECO of $base/$source.odb, parasitics from $source.spef at $corners"
+
+# CONSTRAINTS
+# The SDC is read again with the tree built, as after clock tree synthesis,
+# so that the port budgets count from the registers' mean clock arrival. It
+# is read after the parasitics: at_mean_arrival picks its reference register
+# when the SDC is read, and before them it picked one on unloaded wires. In
+# strip-route-5's repair round that register stood 10 ps before the slow
+# corner's mean and 15 ps before the fast corner's, so the round read setup
+# from log_ready 10 ps better and its hold 15 ps worse than signoff, which
+# picks on extracted wires, and gave the log port buffer hold buffers that
+# signoff then read as an 18 ps setup miss (runs/strip-route-5.rst, repair round 4).
+set ::clock_tree_built 1
+read_sdc $::env(TSE_SDC)
+set_propagated_clock [all_clocks]
 set before [corner_figures "BEFORE REPAIR (extracted)"]
 
 if {$pre_repair_tcl ne ""} {
@@ -100,7 +109,19 @@ if {$repair} {
     if {[info exists ::env(ECO_HOLD_MAX_ITERATIONS)] && $::env(ECO_HOLD_MAX_ITERATIONS) ne ""} {
         lappend hold_args -max_iterations $::env(ECO_HOLD_MAX_ITERATIONS)
     }
-    log_cmd repair_timing -hold -hold_margin $hold_margin {*}$hold_args -verbose
+    if {[info exists ::env(ECO_HOLD_MAX_PASSES)] && $::env(ECO_HOLD_MAX_PASSES) ne ""} {
+        lappend hold_args -max_passes $::env(ECO_HOLD_MAX_PASSES)
+    }
+    # A level may repair some hold endpoints its own way first
+    # (ECO_PRE_HOLD_TCL, which sees hold_margin).
+    if {[info exists ::env(ECO_PRE_HOLD_TCL)] && $::env(ECO_PRE_HOLD_TCL) ne ""} {
+        source $::env(ECO_PRE_HOLD_TCL)
+    }
+    # A level may leave hold to the patch alone (ECO_HOLD_PATCH_ONLY = 1).
+    set patch_only [expr {[info exists ::env(ECO_HOLD_PATCH_ONLY)] && $::env(ECO_HOLD_PATCH_ONLY) eq "1"}]
+    if {!$patch_only} {
+        log_cmd repair_timing -hold -hold_margin $hold_margin {*}$hold_args -verbose
+    }
     # What repair_timing leaves under the margin gets buffers in front of
     # its endpoint (hold_patch.tcl), while setup at SS keeps 20 ps. Signoff
     # read the log_ready path into the log port buffer 18 ps short with a
@@ -108,7 +129,7 @@ if {$repair} {
     # (eco3): the repairs' hold buffers before it bind, not the patch.
     source [file join [file dirname [info script]] hold_patch.tcl]
     set patch_prefix hold_patch_[expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "eco"}]
-    hold_patch $hold_margin 20 BUFx2_ASAP7_75t_R 10 $patch_prefix
+    hold_patch $hold_margin 20 BUFx2_ASAP7_75t_R 10 $patch_prefix 4000
 }
 set repaired [corner_figures "AFTER REPAIR (changed nets estimated from global routing)"]
 
@@ -189,6 +210,13 @@ puts $report "\n$change_line"
 # (GRT-0116 without this), which detailed routing clears.
 log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# A level may prepare the routing of some nets (ECO_PRE_ROUTE_TCL), and
+# take its aids away again after detailed routing (a procedure
+# eco_post_route, when the script defines one).
+if {[info exists ::env(ECO_PRE_ROUTE_TCL)] && $::env(ECO_PRE_ROUTE_TCL) ne ""} {
+    source $::env(ECO_PRE_ROUTE_TCL)
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -222,6 +250,9 @@ while {1} {
     incr attempt
 }
 set violations [drt::detailed_route_num_drvs]
+if {[info procs eco_post_route] ne ""} {
+    eco_post_route
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {![design_is_routed]} { error "ECO: the design has unrouted nets" }
 

@@ -6,15 +6,18 @@
 # insert_buffer -load_pins, until its hold slack at the fast corner reaches
 # the margin, its setup slack at the slow corner would fall under
 # setup_floor, or max_buffers stand in front of it. Slacks are in the
-# libraries' unit (ps). New cells and nets are named from prefix. The caller
+# libraries' unit (ps). New cells and nets are named from prefix. With
+# from, only the endpoints of paths from those pins are taken. The caller
 # legalizes afterwards.
-proc hold_patch {margin setup_floor cell max_buffers prefix {limit 2000}} {
+proc hold_patch {margin setup_floor cell max_buffers prefix {limit 2000} {from {}}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL"} { utl::error FLW 980 "Hold patch: no cell $cell" }
+    set from_args {}
+    if {[llength $from]} { set from_args [list -from $from] }
     # Path objects do not outlive a netlist change: take the names first
     set endpoints {}
-    foreach path [find_timing_paths -path_delay min -group_path_count $limit -endpoint_path_count 1 -slack_max $margin] {
+    foreach path [find_timing_paths -path_delay min {*}$from_args -group_path_count $limit -endpoint_path_count 1 -slack_max $margin] {
         lappend endpoints [get_full_name [get_property $path endpoint]]
     }
     set inserted 0

@@ -59,6 +59,9 @@ export TAPCELL_TCL         = $(STRIP_DIR)/tapcell.tcl
 # a site more than the macro halo in from either tile
 export STRIP_AHB_ROWS       = 60
 export STRIP_AHB_ROWS_INSET = 1.08
+# The repair round routes the AHB channel's nets on M5 (eco_channel.tcl) and
+# leaves M3 open this far into the channel at either end for their turns
+export STRIP_CHANNEL_M3_END = 2.0
 export PDN_TCL             = $(STRIP_DIR)/pdn.tcl
 
 # PLACEMENT
