@@ -44,39 +44,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The clock pins of the registers that the given output pins reach through
-# buffers and gates, not through other registers or the tiles.
-proc register_clock_pins {pins} {
-    set seen [dict create]
-    set found {}
-    set frontier $pins
-    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
-        set next {}
-        foreach pin $frontier {
-            foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
-                set cell [get_cells -of_objects $load]
-                set name [get_full_name $cell]
-                if {[dict exists $seen $name]} continue
-                dict set seen $name 1
-                if {[string match u_tile_* $name]} continue
-                set clock {}
-                set outputs {}
-                foreach cell_pin [get_pins -of_objects $cell] {
-                    if {[get_property $cell_pin lib_pin_name] eq "CLK"} { lappend clock $cell_pin }
-                    if {[get_property $cell_pin direction] eq "output"} { lappend outputs $cell_pin }
-                }
-                if {[llength $clock]} {
-                    lappend found {*}$clock
-                } else {
-                    lappend next {*}$outputs
-                }
-            }
-        }
-        set frontier $next
-    }
-    return $found
-}
-
 # TILE VIEW HOLD MARGIN
 # The tile's Liberty view holds its inputs' setup and hold constraints from
 # nominal delays: write_timing_model leaves out the 5% derates on the tile's
@@ -90,20 +57,18 @@ proc register_clock_pins {pins} {
 # the tile's own cells, so there the margin is not set.
 #
 # The tile's outputs are read the same way from the other side: the view's
-# clock-to-output arcs are nominal, and flat timing, with the 5% early derate
-# on the tile's clock tree and output paths, missed hold by 0.8 ps at FF on
-# rec_q[42] of tile 0's band stage from the tile's record buffer (flat-5).
-# The band's registers that take a tile output, through buffers and gates
-# alone (808 of them), carry the same 15 ps; with it the strip's own timing
-# of that path on strip-route-5's repair round reads -0.79 ps, as flat
-# timing does.
+# clock-to-output arcs are nominal, and flat timing missed hold by 0.8 ps at
+# FF on rec_q[42] of tile 0's band stage from the tile's record buffer
+# (flat-5), 15 ps worse than the strip alone. The same 15 ps on the clock
+# pins of the 808 band registers that take a tile output reached their scan
+# inputs as well; the round's 2,363 hold buffers then left 675 route
+# violations in the band, 324 of them near x = 953 um under tile 4's pins
+# (runs/strip-route-5.rst, repair round 4). The paths from the tiles'
+# outputs get a larger hold margin in the flow instead
+# (flow/strip/tile_loads_patch.tcl).
 set tile_cells [get_cells -quiet u_tile_*]
 if {[llength $tile_cells] && ![get_property [lindex $tile_cells 0] is_hierarchical]} {
     set_clock_uncertainty -hold [expr {8 + 15}] [get_pins u_tile_*/clk_core]
-    set tile_loads [register_clock_pins [get_pins -of_objects $tile_cells -filter "direction == output"]]
-    if {[llength $tile_loads]} {
-        set_clock_uncertainty -hold [expr {8 + 15}] [lsort -unique $tile_loads]
-    }
 }
 
 # DRIVERS AND LOADS

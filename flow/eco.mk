@@ -61,17 +61,25 @@ STRIP_ECO_RESULTS      = $(STRIP_WORK)/results/asap7/strip/$(STRIP_ECO_VARIANT)
 # nine endpoints of the log merger in strip-route-5. It sizes the AHB
 # channel's drivers first (flow/strip/eco_ahb.tcl), routes again with the
 # strip's own global-route settings, and routes every net that crosses the
-# AHB channel again on M5 (flow/strip/eco_channel.tcl).
+# AHB channel again, on M7 through the channel's middle
+# (flow/strip/eco_channel.tcl).
 STRIP_ECO_SETUP_MARGIN ?= 10
-# Hold is repaired by the hold patch alone, the band's registers that take a
-# tile output first (flow/strip/tile_loads_patch.tcl), then every endpoint
-# left under the margin. With those registers' 15 ps of hold uncertainty
-# (constraints/strip.sdc), repair_timing -hold twice brought its endpoints
-# to the margin but one, and then went on inserting a buffer an iteration
-# with no change in that one's slack: on rec_q[59] of tile 0's band stage,
-# 0.8 ps short, for 1,160 iterations with -max_iterations 300 given, and,
-# with the tile outputs patched first, on rdata_q[28]/SI of tile 4's fields,
-# 11.9 ps short, for 300 (runs/strip-route-5.rst, repair round 4).
+# The paths from the tiles' outputs get their hold buffers first, to 20 ps
+# (flow/strip/tile_loads_patch.tcl). Then repair_timing -hold takes every
+# endpoint to 8 ps and the hold patch to 12, while setup at SS keeps 20.
+# With the port budgets read as signoff reads them, the log port buffer's
+# data inputs reach 8.2 ps of hold at most with setup met (repair round 5),
+# and repair_timing -hold, given a larger margin, does not stop: in repair
+# round 5, at 15 ps, it stood on main_data[61] from its 420th iteration and
+# went on inserting buffers with no change in slack; -max_passes and
+# -max_iterations did not end it. Routing took up to 7 ps from the repair's
+# estimates in repair round 4 (runs/strip-route-5.rst).
+STRIP_ECO_HOLD_MARGIN ?= 12
+STRIP_ECO_HOLD_REPAIR_MARGIN ?= 8
+# Slews are repaired 20% under the limit: in repair round 4 signoff read
+# INVx2 drivers in the band at up to 332 ps against 320 ps, which the round,
+# at 10%, had left alone.
+STRIP_ECO_SLEW_MARGIN ?= 20
 
 .PHONY: strip-eco-balance strip-eco
 
@@ -88,9 +96,9 @@ strip-eco:
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_ECO_VARIANT) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE_DIR=$(abspath $(STRIP_BALANCE_RESULTS)) ECO_SOURCE=6_final ECO_SIZE_TCL=flow/strip/eco_ahb.tcl \
 	  ECO_PRE_ROUTE_TCL=flow/strip/eco_channel.tcl \
-	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_SETUP_MARGIN=$(STRIP_ECO_SETUP_MARGIN) \
-	  ECO_PRE_HOLD_TCL=flow/strip/tile_loads_patch.tcl ECO_HOLD_PATCH_ONLY=1
+	  ECO_SLEW_MARGIN=$(STRIP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(STRIP_ECO_HOLD_MARGIN) \
+	  ECO_HOLD_REPAIR_MARGIN=$(STRIP_ECO_HOLD_REPAIR_MARGIN) ECO_SETUP_MARGIN=$(STRIP_ECO_SETUP_MARGIN) \
+	  ECO_PRE_HOLD_TCL=flow/strip/tile_loads_patch.tcl
 	cp $(STRIP_ECO_RESULTS)/6_1_fill.sdc $(STRIP_ECO_RESULTS)/6_final.sdc
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_ECO_VARIANT) do-6_report do-gds
 	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_ECO_VARIANT)/6_0_eco.rpt

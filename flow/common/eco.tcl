@@ -117,11 +117,14 @@ if {$repair} {
     if {[info exists ::env(ECO_PRE_HOLD_TCL)] && $::env(ECO_PRE_HOLD_TCL) ne ""} {
         source $::env(ECO_PRE_HOLD_TCL)
     }
-    # A level may leave hold to the patch alone (ECO_HOLD_PATCH_ONLY = 1).
-    set patch_only [expr {[info exists ::env(ECO_HOLD_PATCH_ONLY)] && $::env(ECO_HOLD_PATCH_ONLY) eq "1"}]
-    if {!$patch_only} {
-        log_cmd repair_timing -hold -hold_margin $hold_margin {*}$hold_args -verbose
+    # A level may give repair_timing a smaller margin than the patch's
+    # (ECO_HOLD_REPAIR_MARGIN): where an endpoint cannot reach the margin
+    # without breaking setup, repair_timing -hold does not stop.
+    set repair_hold_margin $hold_margin
+    if {[info exists ::env(ECO_HOLD_REPAIR_MARGIN)] && $::env(ECO_HOLD_REPAIR_MARGIN) ne ""} {
+        set repair_hold_margin $::env(ECO_HOLD_REPAIR_MARGIN)
     }
+    log_cmd repair_timing -hold -hold_margin $repair_hold_margin {*}$hold_args -verbose
     # What repair_timing leaves under the margin gets buffers in front of
     # its endpoint (hold_patch.tcl), while setup at SS keeps 20 ps. Signoff
     # read the log_ready path into the log port buffer 18 ps short with a
@@ -132,6 +135,11 @@ if {$repair} {
     hold_patch $hold_margin 20 BUFx2_ASAP7_75t_R 10 $patch_prefix 4000
 }
 set repaired [corner_figures "AFTER REPAIR (changed nets estimated from global routing)"]
+# A level's scripts may undo what they set for the repairs alone (a
+# procedure eco_post_repair), before the changed nets are routed again.
+if {[info procs eco_post_repair] ne ""} {
+    eco_post_repair
+}
 
 # LEGALIZATION
 # Only new, resized and edited cells may move, so every other placed cell is
@@ -238,7 +246,11 @@ while {1} {
     set route_log [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {![llength $pins] || $attempt == 3} { error $message }
+    if {![llength $pins] || $attempt == 3} {
+        # The database as the router got it, for finding the cause
+        write_db $::env(RESULTS_DIR)/6_0_eco_unrouted.odb
+        error $message
+    }
     foreach {line pin} $pins {
         set split [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]

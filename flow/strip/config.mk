@@ -59,9 +59,12 @@ export TAPCELL_TCL         = $(STRIP_DIR)/tapcell.tcl
 # a site more than the macro halo in from either tile
 export STRIP_AHB_ROWS       = 60
 export STRIP_AHB_ROWS_INSET = 1.08
-# The repair round routes the AHB channel's nets on M5 (eco_channel.tcl) and
-# leaves M3 open this far into the channel at either end for their turns
-export STRIP_CHANNEL_M3_END = 2.0
+# The repair round routes the AHB channel's nets whose pins lie this far
+# apart on M7 through the channel's middle, the others off M3
+# (eco_channel.tcl), and leaves M3 open this far into the channel at either
+# end for their turns
+export STRIP_CHANNEL_M7_SPAN = 160.0
+export STRIP_CHANNEL_M3_END  = 2.0
 export PDN_TCL             = $(STRIP_DIR)/pdn.tcl
 
 # PLACEMENT
@@ -108,6 +111,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired 15 ps past zero, as in the tile, since the tile's views
 # read its boundary a few ps better than flat timing does.
 export HOLD_SLACK_MARGIN      = 15
+# Paths from the tiles' outputs are held to 20 ps in the ECO stage's repair
+# round (tile_loads_patch.tcl): the strip reads them 15 ps better than flat
+# timing does.
+export STRIP_TILE_OUTPUT_HOLD_MARGIN = 20
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING

@@ -14,6 +14,7 @@ lassign [ahb_rows_box] rows_x0 rows_y0 rows_x1 rows_y1
 set band_top [expr {round($::env(STRIP_BAND_HEIGHT) * [$block getDbUnitsPerMicron])}]
 set resized 0
 set kept 0
+set channel_held {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     set north 0
@@ -28,9 +29,23 @@ foreach net [$block getNets] {
     if {!$north || !$south || $driver eq "NULL"} continue
     set master [[$driver getMaster] getName]
     if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> flavour]} { incr kept; continue }
+    lappend channel_held $net
     set target "BUFx16f_ASAP7_75t_$flavour"
     if {$master eq $target} continue
     replace_cell [$driver getName] $target
     incr resized
 }
 puts "AHB channel: $resized buffers driving channel nets set to BUFx16f, $kept channel nets driven by other cells left to the repair"
+# The repairs leave these nets as sized here: a buffer that repair_design
+# puts on one can stand only in the AHB rows or the band, not along the
+# channel. They are released once the repairs are done, before the changed
+# nets are routed again: held through the global route, the nets kept the
+# guides of their old, smaller drivers, and detailed routing stopped on them
+# with DRT-0229 (repair round 5).
+foreach net $channel_held { $net setDoNotTouch 1 }
+puts "AHB channel: [llength $channel_held] buffered channel nets held from the repairs"
+proc eco_post_repair {} {
+    global channel_held
+    foreach net $channel_held { $net setDoNotTouch 0 }
+    puts "AHB channel: [llength $channel_held] channel nets released after the repairs"
+}

@@ -1,23 +1,22 @@
-# AHB CHANNEL NETS ON M5
+# AHB CHANNEL NETS ON M7
 # Sourced by the repair round (flow/common/eco.tcl, ECO_PRE_ROUTE_TCL) after
 # its incremental global route and before detailed routing.
 #
-# The nets that cross the AHB channel between tiles 3 and 4 run about 150 um
-# from the AHB rows at its north end to the band. On M3 (36 ohm/um) such a
-# wire from a BUFx16f gave 398 ps of slew against 320 ps at SS (net17209 in
-# strip-signoff-4); on M5 (19 ohm/um) none of the 59 nets that took it missed.
-# The global router's 95% cut of M3 in the channel (global_route.tcl) does
-# not move nets that it routed before: the incremental reroute only takes
-# nets that the repair changed, and detailed routing follows each other net's
-# stored guides, so 21 of about 85 nets kept their M3 guides through every
-# repair round (strip-route-5, eco3).
+# The nets that cross the AHB channel between tiles 3 and 4 run about 150 to
+# 165 um from the AHB rows at its north end to the band, with no repeater
+# between. On M3 (36 ohm/um) such a wire from a BUFx16f gave 398 ps of slew
+# against 320 ps at SS (net17209 in strip-signoff-4). The global router's 95%
+# cut of M3 in the channel (global_route.tcl) does not move nets that it
+# routed before: the incremental reroute only takes nets that the repair
+# changed, and detailed routing follows each other net's stored guides, so
+# 14 to 21 of about 85 nets kept their M3 guides through every repair round
+# (strip-route-5, eco3).
 #
-# Here every net that crosses the channel loses its wires, each of its
-# guides on M3 that spans the channel's middle is replaced by guides of the
-# same box on M4 and M5, and its ends keep M3 for the turn into the rows and
-# the band. An M3 obstruction over the channel's middle keeps detailed routing
-# off M3 there; eco_post_route removes it after routing, so that the
-# database, DEF and GDS carry no trace of it.
+# Here every net that crosses the channel loses its wires, and its vertical
+# guides through the channel's middle are replaced as set out below. An M3
+# obstruction over the channel's middle keeps detailed routing off M3 there;
+# eco_post_route removes it after routing, so that the database, DEF and GDS
+# carry no trace of it.
 
 source [file join [file dirname [info script]] ahb_rows.tcl]
 
@@ -59,6 +58,22 @@ set channel_m4 [$channel_tech findLayer M4]
 set channel_m5 [$channel_tech findLayer M5]
 lassign [channel_middle] mid_x0 mid_y0 mid_x1 mid_y1
 
+# Each net's guides are cut at the channel's middle, and the middle gets
+# lanes as wide as the channel: on M7 (12.5 ohm/um) for the longest nets,
+# those whose pins lie STRIP_CHANNEL_M7_SPAN um apart or more, and on M4 and
+# M5 (19 ohm/um) for the others, with M3 to M6 (M3 and M4) at either end of
+# the middle for the vias. On M5, in repair round 4, the loads of 5 of the
+# 83 nets still read 321 to 328 ps at SS (place17510/A, net26 from input27,
+# pins 165 um apart). The channel holds about 70 free M7 tracks beside the
+# strip's M7 straps, too few for every net. The guides inside the middle go
+# whole, whatever their layer: an M2 jog left there without its M3 stopped
+# detailed routing with DRT-0229 (repair round 5).
+set dbu [$channel_block getDbUnitsPerMicron]
+set m7_span [expr {round($::env(STRIP_CHANNEL_M7_SPAN) * $dbu)}]
+set joint [expr {round(1.0 * $dbu)}]
+set channel_m6 [$channel_tech findLayer M6]
+set channel_m7 [$channel_tech findLayer M7]
+set channel_m7_nets 0
 set channel_moved 0
 set channel_guides 0
 set channel_unguided {}
@@ -67,11 +82,17 @@ foreach net $channel_list {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     set guides [$net getGuides]
     if {![llength $guides]} { lappend channel_unguided [$net getName]; continue }
-    set moved 0
+    set low 1e12
+    set high -1e12
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set low [expr {min($low, [$box yMin])}]
+        set high [expr {max($high, [$box yMax])}]
+    }
+    set on_m7 [expr {$high - $low >= $m7_span}]
     foreach guide $guides {
-        if {[$guide getLayer] ne $channel_m3} continue
+        set layer [$guide getLayer]
         set box [$guide getBox]
-        # Any M3 guide that reaches into the channel's middle
         if {[$box xMin] >= $mid_x1 || [$box xMax] <= $mid_x0} continue
         if {[$box yMin] >= $mid_y1 || [$box yMax] <= $mid_y0} continue
         set congested [$guide isCongested]
@@ -80,26 +101,39 @@ foreach net $channel_list {
         set y0 [$box yMin]
         set y1 [$box yMax]
         odb::dbGuide_destroy $guide
-        foreach layer [list $channel_m4 $channel_m5] {
-            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-            incr channel_guides
-        }
-        # What lies beyond the middle stays on M3, for the turns at the ends
+        # What lies beyond the middle keeps its layer, for the turns at the ends
         if {$y0 < $mid_y0} {
-            odb::dbGuide_create $net $channel_m3 $channel_m3 [odb::new_Rect $x0 $y0 $x1 $mid_y0] $congested
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $mid_y0] $congested
         }
         if {$y1 > $mid_y1} {
-            odb::dbGuide_create $net $channel_m3 $channel_m3 [odb::new_Rect $x0 $mid_y1 $x1 $y1] $congested
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $mid_y1 $x1 $y1] $congested
         }
-        set moved 1
     }
-    incr channel_moved $moved
+    if {$on_m7} {
+        set lanes [list $channel_m7]
+        set joints [list $channel_m3 $channel_m4 $channel_m5 $channel_m6]
+        incr channel_m7_nets
+    } else {
+        set lanes [list $channel_m4 $channel_m5]
+        set joints [list $channel_m3]
+    }
+    foreach layer $lanes {
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $mid_x0 [expr {$mid_y0 - $joint}] $mid_x1 [expr {$mid_y1 + $joint}]] 0
+        incr channel_guides
+    }
+    foreach y [list $mid_y0 $mid_y1] {
+        foreach layer $joints {
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $mid_x0 [expr {$y - $joint}] $mid_x1 [expr {$y + $joint}]] 0
+            incr channel_guides
+        }
+    }
+    incr channel_moved
 }
 if {[llength $channel_unguided]} {
     utl::error FLW 977 "AHB channel: nets without guides: [join $channel_unguided]"
 }
 set channel_obstruction [odb::dbObstruction_create $channel_block $channel_m3 $mid_x0 $mid_y0 $mid_x1 $mid_y1]
-set channel_line "AHB channel: [llength $channel_list] nets to route again, $channel_moved moved off M3 ($channel_guides guides on M4 and M5), M3 obstructed over [expr {$mid_x0 / 1000.0}] [expr {$mid_y0 / 1000.0}] [expr {$mid_x1 / 1000.0}] [expr {$mid_y1 / 1000.0}] while routing"
+set channel_line "AHB channel: [llength $channel_list] nets to route again through new lanes, $channel_m7_nets of them on M7 ($channel_guides new guides), M3 obstructed over [expr {$mid_x0 / 1000.0}] [expr {$mid_y0 / 1000.0}] [expr {$mid_x1 / 1000.0}] [expr {$mid_y1 / 1000.0}] while routing"
 puts $channel_line
 if {[info exists report]} { puts $report $channel_line }
 

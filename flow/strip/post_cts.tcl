@@ -6,13 +6,6 @@ split_far_clock_leaves $::env(STRIP_CLOCK_LEAF_REACH) clock_leaf_copy
 detailed_placement
 balance_clocks placement clock_balance.rpt
 detailed_placement
-# The band's registers that take a tile output get their hold buffers first
-# (tile_loads_patch.tcl), as in the ECO stage's repair round.
-estimate_parasitics -placement
-set tile_loads_margin $::env(HOLD_SLACK_MARGIN)
-set tile_loads_prefix hold_patch_tile_cts
-source [file join [file dirname [info script]] tile_loads_patch.tcl]
-detailed_placement
 source [file join [file dirname [info script]] ../common/post_cts.tcl]
 
 # SECOND HOLD PASS

@@ -1,15 +1,14 @@
 # HOLD ON THE TILES' OUTPUTS
-# The band's registers that take a tile output carry 15 ps more hold
-# uncertainty (constraints/strip.sdc), which put about 450 more endpoints
-# under the hold margin in the ECO stage's repair round. Each such path runs
-# from a tile's output pin to one register, so a buffer in front of its pin
-# (hold_patch.tcl) serves it, and these endpoints get theirs first, while
-# setup at SS keeps 20 ps. In the repair round, repair_timing -hold stood on
-# one of them and went on inserting buffers without end (flow/eco.mk).
-# Sourced by flow/common/eco.tcl (ECO_PRE_HOLD_TCL, hold_margin set) and by
-# flow/strip/post_cts.tcl (tile_loads_margin set).
+# The tile's view reads its clock-to-output arcs at nominal delay, and flat
+# timing, with the tile's own 5% early derate, read hold on the band's
+# registers that take a tile output 15 ps worse than the strip alone: rec_q[42]
+# of tile 0's band stage had 14.2 ps in the strip and -0.8 ps flat (flat-5).
+# So the paths from the tiles' outputs are held to
+# STRIP_TILE_OUTPUT_HOLD_MARGIN, 15 ps and 5 for routing, by a buffer in
+# front of each register's pin (hold_patch.tcl), while setup at SS keeps
+# 20 ps. They go first, so that the flow's hold repair finds them done.
+# Sourced by flow/common/eco.tcl (ECO_PRE_HOLD_TCL).
 source [file join [file dirname [info script]] ../common/hold_patch.tcl]
-if {![info exists tile_loads_margin]} { set tile_loads_margin $hold_margin }
-if {![info exists tile_loads_prefix]} { set tile_loads_prefix hold_patch_tile }
+set tile_loads_margin $::env(STRIP_TILE_OUTPUT_HOLD_MARGIN)
 set tile_loads_outputs [get_pins -of_objects [get_cells u_tile_*] -filter "direction == output"]
-hold_patch $tile_loads_margin 20 BUFx2_ASAP7_75t_R 4 $tile_loads_prefix 4000 $tile_loads_outputs
+hold_patch $tile_loads_margin 20 BUFx2_ASAP7_75t_R 4 hold_patch_tile 4000 $tile_loads_outputs
