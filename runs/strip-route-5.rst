@@ -240,6 +240,73 @@ path also carries two hold buffers from the repairs, since log_ready's budget bi
 port buffer's enables. Round 3 is not better, so repair round 2 stays the strip's final database, and the flow keeps
 round 2's settings (5% of M3 in the channel, a 20 ps setup floor for the hold patch).
 
+Repair round 4 (eco, then kept aside)
+-------------------------------------
+
+Each open item was traced to its cause on repair round 2 before this round:
+
+- log_ready setup. Signoff times one corner a session, and the port budgets count from the register nearest that
+  corner's mean clock arrival: at SS u_band.g_tile[7].u_record_credit.ready (856.4 ps), at FF the log merger's
+  g_tile[2].u_queue.read_pointer[0] (597.7 ps). With both corners and the extracted parasitics loaded, at_mean_arrival
+  picks rec_q[31] of tile 6's band stage, within 3 ps of both. The repair round, though, read the SDC before its
+  parasitics, and there picked cfg_ready_q of tile 7's band stage, whose clock, once the parasitics were read, came
+  10.3 ps before the slow corner's reference and 14.7 ps before the fast one's. The round so read setup from
+  log_ready 10 ps better and its hold 15 ps worse than signoff, and gave the log port buffer's enables hold buffers
+  that signoff read as an 18 ps setup miss, with hold at FF +25 to +41 ps on the same endpoints. flow/common/eco.tcl
+  now reads the SDC after the parasitics.
+- AHB slew. Of the 80 nets that cross the channel, 21 ran on M3 (36 ohm/um) for 144 to 162 um, the others on M5.
+  The region's M3 cut does not move them: the incremental global route reroutes only nets that the repair changed
+  (a test on the balance round's database left the 14 M3 nets' guides as they were, with M3 obstructed and each
+  net's pin reconnected), and detailed routing follows each other net's stored guides. eco3's "no M3" had
+  therefore never reached these nets. flow/strip/eco_channel.tcl takes every channel net's wires off and moves its
+  M3 guides through the channel's middle to M4 and M5, with M3 obstructed there while routing.
+- Flat hold on the tiles' record outputs. The strip's own timing of rec_q[42] of tile 0's band stage, with 15 ps
+  more hold uncertainty at its clock pin, reads -0.79 ps at FF, as flat timing does (-0.8): the tile view's
+  clock-to-output arcs are read 15 ps better than the tile's own derated paths. The strip's SDC gave the 808 band
+  registers that take a tile output those 15 ps.
+
+The round (``make -f flow/flow.mk strip-eco FLOW_CORES=12``, 66 minutes) was started three times. With the extra
+uncertainty, repair_timing -hold brought 2,100 endpoints to its 15 ps margin in about 230 iterations and then stood
+on rec_q[59] of tile 0's band stage, 0.8 ps short, inserting a buffer an iteration with no change in slack; it was
+stopped at iteration 720, and again at 1,390 with -max_iterations 300 given. With the tiles' outputs patched first
+(flow/strip/tile_loads_patch.tcl: 456 endpoints, 598 BUFx2) it stood on rdata_q[28]/SI of tile 4's fields from
+iteration 600 and was stopped at 910. The third start left hold to the patch alone: 1,641 more endpoints with
+1,765 BUFx2, 2 left under the margin (the log port buffer's main_data[122] and [101] at 13.1 ps, held by the setup
+floor), 2,391 cells added in all. Detailed routing stopped once with DRT-1231 (main_data[71]/SI), routed again, and
+ended with 675 violations that did not fall after its 10th iteration, most of them shorts and end-of-line
+keep-outs on M2; 324 lie near x = 953 um under tile 4's pins, 134 of those on a hold-patch net.
+
+Signoff's slack and electrical groups on the round (``signoff run signoff/strip.toml -D
+strip_results=build/flow/strip/results/asap7/strip/eco --only slack,electrical``, out build/signoff/strip-r4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - repair round 2 (strip-signoff-4)
+     - repair round 4 (strip-r4)
+   * - Setup, func SS
+     - -18.0 ps, log_ready into main_data[79]
+     - +0.45 ps
+   * - Hold, func and shift, worst corner
+     - +4.9 ps
+     - +8.2 ps at FF (u_band.g_tile[1].u_fields.fields_q[13]/SI)
+   * - Slew pins over, SS / TT / FF
+     - 5 / 3 / 2, worst 398 ps (net17209 on M3)
+     - 7 / 3 / 0, worst 331.5 ps (_28899_/Y, an INVx2 in the band driving tile_job_seed[319] 168 um to tile 4);
+       the channel's worst place17510/A 328.3 ps (net26 from input27, 165 um, now on M5)
+   * - Channel nets on M3 / M5 / M7 (odb, final database)
+     - 21 / 59 / 0
+     - 0 / 83 (12,209 um) / 115 um
+   * - Detailed route violations
+     - 0
+     - 675
+
+Setup and the channel's M3 are settled; the round itself is not usable, since it does not route clean. Its 2,363
+hold-patch buffers stand each in front of its register, many under the tiles' pins, and the extra uncertainty had
+reached the same registers' scan inputs as well. The tile-output margin moves into the flow (tile_loads_patch.tcl,
+to 20 ps on the paths from the tiles' outputs alone), and hold goes back to the repair.
+
 What a clean ``make signoff`` will not repeat exactly
 ------------------------------------------------------
 

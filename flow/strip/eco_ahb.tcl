@@ -39,9 +39,7 @@ puts "AHB channel: $resized buffers driving channel nets set to BUFx16f, $kept c
 # The repairs leave these nets as sized here: a buffer that repair_design
 # puts on one can stand only in the AHB rows or the band, not along the
 # channel. They are released once the repairs are done, before the changed
-# nets are routed again: held through the global route, the nets kept the
-# guides of their old, smaller drivers, and detailed routing stopped on them
-# with DRT-0229 (repair round 5).
+# nets are routed again.
 foreach net $channel_held { $net setDoNotTouch 1 }
 puts "AHB channel: [llength $channel_held] buffered channel nets held from the repairs"
 proc eco_post_repair {} {
