@@ -307,6 +307,63 @@ hold-patch buffers stand each in front of its register, many under the tiles' pi
 reached the same registers' scan inputs as well. The tile-output margin moves into the flow (tile_loads_patch.tcl,
 to 20 ps on the paths from the tiles' outputs alone), and hold goes back to the repair.
 
+Repair round 5 (eco5)
+---------------------
+
+From the balance round, in a variant of its own (``make -f flow/flow.mk strip-eco STRIP_ECO_VARIANT=eco5
+FLOW_CORES=12``, 54 minutes on its last start), with the flow as committed in 461b3a8 and later:
+
+- The tile-output margin moved from the SDC into the flow: the paths from the tiles' outputs patched to 20 ps
+  (flow/strip/tile_loads_patch.tcl; 244 endpoints, 274 BUFx2).
+- repair_timing -hold to 8 ps (146 buffers, 103 seconds), then the hold patch to 12 ps (213 BUFx2). Given 15 ps, in
+  a first start of this round, repair_timing -hold stood on the log port buffer's main_data[61] at 8.2 ps from its
+  420th iteration and was stopped at 960: with the port budgets read as signoff reads them, those inputs have no
+  more hold to give while setup at SS is met.
+- repair_design at a 20% slew margin (83 buffers in 108 nets), with the channel nets held from it.
+- The channel's nets routed through lanes as wide as the channel: M7 for the 48 nets whose pins lie 160 um apart or
+  more, M4 and M5 for the rest. A first version of the lanes, which reached 5 um over either tile and left the
+  middle's other guides in place, stopped detailed routing with DRT-0229 (a guide on M2 with nothing to join), as
+  did a start with no M7 lane at all (eco6, stopped after that); with every guide inside the middle cut away, the
+  router ran. Detailed routing stopped once on DRT-1231 (a queue flop's SI in the log merger), routed again, and
+  ended with 295 violations, unchanged from its 7th iteration to its 64th: 93 near x = 950 to 1,000 um in the band
+  under tile 4's pins, where repair round 4 had its 324, and 21 on net15647 on M7 at x = 775.904 um, 0.256 um from
+  the VDD strap, each a V6 cut-spacing miss against the strap's vias.
+
+Signoff's slack and electrical groups on the round (``--only slack,electrical``, out build/signoff/strip-r5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - repair round 2 (strip-signoff-4)
+     - repair round 4 (strip-r4)
+     - repair round 5 (strip-r5)
+   * - Setup, func SS
+     - -18.0 ps (25 endpoints)
+     - +0.45 ps
+     - -2.7 ps (3 endpoints, log_ready into main_data[80])
+   * - Hold, worst
+     - +4.9 ps
+     - +8.2 ps
+     - +2.4 ps
+   * - Slew pins over, SS / TT / FF
+     - 5 / 3 / 2, worst 398 ps
+     - 7 / 3 / 0, worst 331.5 ps
+     - 0 / 0 / 0
+   * - Detailed route violations
+     - 0
+     - 675
+     - 295
+
+M7 through the channel clears the slew. What is left is routing: the band under tile 4's pins, where both rounds
+that added hold buffers in front of the tiles' output registers failed to route, and one net beside the channel's
+VDD strap. A round 7 started at the end of the session takes the tile-output patch out (its margin at 0) and keeps
+the M7 lanes 0.3 um off the supply straps (flow/strip/eco_channel.tcl, STRIP_CHANNEL_STRAP_GAP); its detailed
+route (variant eco7, ``FLOW_OPTIONS="STRIP_TILE_OUTPUT_HOLD_MARGIN=0"``) ended with 214 violations, 108 of them
+between x = 900 and 1,000 um in the band and one left in the channel or the AHB rows, so the tile-output patch is not
+what crowds the band under tile 4; its signoff groups were not run. Repair round 2 stays the strip's final database (build/flow/strip/results/asap7/strip/eco
+again; round 4 is in eco4), since it is the one that routes clean and that the whole run judged.
+
 What a clean ``make signoff`` will not repeat exactly
 ------------------------------------------------------
 

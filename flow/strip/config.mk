@@ -65,6 +65,7 @@ export STRIP_AHB_ROWS_INSET = 1.08
 # end for their turns
 export STRIP_CHANNEL_M7_SPAN = 160.0
 export STRIP_CHANNEL_M3_END  = 2.0
+export STRIP_CHANNEL_STRAP_GAP = 0.3
 export PDN_TCL             = $(STRIP_DIR)/pdn.tcl
 
 # PLACEMENT

@@ -51,6 +51,36 @@ proc channel_middle {} {
     return [list [[$west getBBox] xMax] [expr {$band_top + $end}] [[$east getBBox] xMin] [expr {$rows_y0 - $end}]]
 }
 
+# The channel's width on a layer, less the strip's supply straps on it and
+# STRIP_CHANNEL_STRAP_GAP um either side: in repair round 5, net15647 ran on
+# M7 at x = 775.904 um, 0.256 um from the VDD strap, and broke the cut
+# spacing of V6 21 times against the strap's vias.
+proc channel_lanes {layer} {
+    set block [ord::get_db_block]
+    lassign [channel_middle] x0 y0 x1 y1
+    set gap [expr {round($::env(STRIP_CHANNEL_STRAP_GAP) * [$block getDbUnitsPerMicron])}]
+    set cuts {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] ne $layer} continue
+                if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+                lappend cuts [list [expr {[$box xMin] - $gap}] [expr {[$box xMax] + $gap}]]
+            }
+        }
+    }
+    set lanes {}
+    set from $x0
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut cut_x0 cut_x1
+        if {$cut_x0 > $from} { lappend lanes $from $cut_x0 }
+        set from [expr {max($from, $cut_x1)}]
+    }
+    if {$from < $x1} { lappend lanes $from $x1 }
+    return $lanes
+}
+
 set channel_block [ord::get_db_block]
 set channel_tech [ord::get_db_tech]
 set channel_m3 [$channel_tech findLayer M3]
@@ -118,8 +148,10 @@ foreach net $channel_list {
         set joints [list $channel_m3]
     }
     foreach layer $lanes {
-        odb::dbGuide_create $net $layer $layer [odb::new_Rect $mid_x0 [expr {$mid_y0 - $joint}] $mid_x1 [expr {$mid_y1 + $joint}]] 0
-        incr channel_guides
+        foreach {lane_x0 lane_x1} [channel_lanes $layer] {
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $lane_x0 [expr {$mid_y0 - $joint}] $lane_x1 [expr {$mid_y1 + $joint}]] 0
+            incr channel_guides
+        }
     }
     foreach y [list $mid_y0 $mid_y1] {
         foreach layer $joints {

@@ -22,6 +22,16 @@ the targets check, scan shift and four-state pass. A third repair round with no 
 hold patch (eco3) was no better (runs/strip-route-5.rst). RTL frozen at 84a6696. Each miss is in signoff/pending
 with its cause.
 
+Since then both causes were found and fixed in the flow, but no round with the fixes routes clean yet, so repair
+round 2 stays the strip's final database. The repair round had chosen its port reference register before reading
+the parasitics (10 and 15 ps off signoff's); it now reads the SDC after them, and signoff's setup on log_ready went
+from -18.0 to +0.45 ps (round 4) and -2.7 ps (round 5). The channel's M3 nets had never been routed again, since the
+incremental reroute keeps old guides; the round now routes every channel net through lanes, on M7 for the long ones,
+and round 5 has no slew pin over at any corner. Both rounds leave detailed-route violations (675 and 295), most in
+the band under tile 4's pins where hold buffers went in front of the tiles' output registers (runs/strip-route-5.rst,
+repair rounds 4 and 5). **The committed flow's strip-eco target is that of round 5 with its route violations; a clean
+`make signoff` will not reproduce repair round 2.**
+
 ![Routed strip](runs/strip-route-5.png)
 
 Routed strip (run strip-route-5, repair round 2 of its ECO stage): eight tiles above the 27 um spine band, the
@@ -68,10 +78,13 @@ here an RTL change needs a reason from a report, a review finding or a failing t
 - Strip slew (signoff electrical): 5 pins over 320 ps at SS, 2 at FF, on nets that cross the AHB channel between the
   AHB rows at its north end and the band; the worst, net17209, runs 151 um on M3 from a BUFx16f (_43989_/A 398 ps).
   Before the AHB rows there were 14 pins at up to 497 ps (runs/strip-route-3.rst, runs/strip-route-5.rst).
-- Strip setup (signoff slack): -18.0 ps at SS from log_ready into the log port buffer's main_data. The path carries
-  two hold buffers from the repairs and a hold-patch buffer, since log_ready's budget binds hold as well as setup on
-  the port buffer's enables; a round whose patch kept 50 ps of setup (eco3) still missed by 15.0 ps. The fix lies in
-  the enable's structure or the budget's split, and has not been tried.
+- Strip setup (signoff slack): -18.0 ps at SS from log_ready into the log port buffer's main_data on the final
+  database. The cause was the repair round's port reference, picked before its parasitics; with the SDC read after
+  them, rounds 4 and 5 read +0.45 and -2.7 ps, but neither routes clean.
+- Strip routing of repair rounds 4 and 5: 675 and 295 detailed-route violations, most under tile 4's pins in the
+  band, and in round 5 one M7 channel net beside the VDD strap (V6 cut spacing). A round without the tile-output
+  hold patch and with the M7 lanes kept off the straps (eco7) still left 214, 108 of them in the band between x = 900
+  and 1,000 um and one in the channel; the band's crowding there is the next cause to find.
 - Flat timing: hold at FF -0.8 ps (func and shift) on three of the tiles' record outputs into the band, and setup
   at SS -2.3 ps on the log_ready path above (flat-5). The tiles' scan inputs, -5.3 ps before, pass with 15 ps of
   hold uncertainty at the tile's clock pin in the strip's SDC: the tile's Liberty view carries nominal check arcs,
