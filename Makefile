@@ -44,11 +44,11 @@ SIGNOFF_STEPS = tile-signoff strip-signoff scan-shift-tile scan-shift-strip four
                 flat-timing check-targets
 
 FINAL_DATABASES = SCAN_TILE_DB=build/flow/tile/results/asap7/tile/vt/6_final.odb \
-                  SCAN_STRIP_DB=build/flow/strip/results/asap7/strip/eco/6_final.odb
+                  SCAN_STRIP_DB=build/flow/strip/results/asap7/strip/vt/6_final.odb
 
 signoff:
 	$(MAKE) both-levels
-	$(MAKE) strip-eco
+	$(MAKE) strip-swap
 	$(MAKE) strip-views
 	$(MAKE) handoff
 	failed=""; \

@@ -99,9 +99,35 @@ strip-eco:
 	  ECO_SLEW_MARGIN=$(STRIP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(STRIP_ECO_HOLD_MARGIN) \
 	  ECO_HOLD_REPAIR_MARGIN=$(STRIP_ECO_HOLD_REPAIR_MARGIN) ECO_SETUP_MARGIN=$(STRIP_ECO_SETUP_MARGIN) \
 	  ECO_PRE_HOLD_TCL=flow/strip/tile_loads_patch.tcl
+	if grep -q 'violation type' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_ECO_VARIANT)/6_0_eco_drc.rpt; then \
+	  $(STRIP_ORFS) FLOW_VARIANT=$(STRIP_ECO_VARIANT) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute || exit 1; \
+	fi
 	cp $(STRIP_ECO_RESULTS)/6_1_fill.sdc $(STRIP_ECO_RESULTS)/6_final.sdc
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_ECO_VARIANT) do-6_report do-gds
 	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_ECO_VARIANT)/6_0_eco.rpt
+
+# STRIP THRESHOLD-VOLTAGE SWAP
+# The repair round leaves setup a few ps short on the log_ready input path
+# (-2.7 ps at SS in repair round 5, strip-r5): its repairs are judged on
+# global-route estimates of the changed nets, and routing took 9 ps of setup
+# and 10 ps of hold back from them. The tile's swap stage (eco_swap.tcl)
+# then moves the gates and flops of the setup paths within STRIP_SWAP_MARGIN
+# ps at SS to SLVT on the routed, extracted strip, changes no wire, and takes
+# back each swap on a hold path at FF below ECO_SWAP_HOLD_FLOOR.
+STRIP_SWAP_VARIANT ?= vt
+STRIP_SWAP_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_SWAP_VARIANT)
+STRIP_SWAP_MARGIN  ?= 10
+
+.PHONY: strip-swap
+
+strip-swap:
+	test -f $(STRIP_ECO_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-eco
+	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_SWAP_VARIANT) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE_DIR=$(abspath $(STRIP_ECO_RESULTS)) ECO_SOURCE=6_final \
+	  ECO_SWAP_MARGIN=$(STRIP_SWAP_MARGIN) ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) ECO_SWAP_FLOPS=$(ECO_SWAP_FLOPS)
+	cp $(STRIP_SWAP_RESULTS)/6_1_fill.sdc $(STRIP_SWAP_RESULTS)/6_final.sdc
+	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_SWAP_VARIANT) do-6_report do-gds
+	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_SWAP_VARIANT)/6_0_eco.rpt
 
 # STRIP HOLD ROUND
 # Flat timing over both levels read hold at FF 5 to 7 ps worse than the

@@ -22,16 +22,17 @@ TILE_RESULTS  = $(TILE_WORK)/results/asap7/tile/base
 STRIP_RESULTS = $(STRIP_WORK)/results/asap7/strip/base
 
 # The strip's final database is its ECO stage's (flow/eco.mk): a round that
-# sets the clock chains on the routed strip, then one that repairs what
-# routing left. A third round for the hold that flat timing needs
-# (strip-eco-hold) has not yet finished a run, so it stays out. The
+# sets the clock chains on the routed strip, one that repairs what routing
+# left, and a threshold-voltage swap (vt) on the setup paths that the repair
+# round's routing left within 10 ps. A round for the hold that flat timing
+# needs (strip-eco-hold) has not yet finished a run, so it stays out. The
 # tile's final database is its threshold-voltage swap's (vt, flow/eco.mk),
 # which moves the gates and flops of the setup paths within 10 ps to SLVT
 # and routes nothing; its useful-skew round (eco) stays out until its
 # routed result is clean (runs/tile-route-3.rst).
 TILE_FINAL_VARIANT  ?= vt
 TILE_FINAL_RESULTS   = $(TILE_WORK)/results/asap7/tile/$(TILE_FINAL_VARIANT)
-STRIP_FINAL_VARIANT ?= eco
+STRIP_FINAL_VARIANT ?= vt
 STRIP_FINAL_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_FINAL_VARIANT)
 
 .PHONY: flow-platform flow-platform-check
@@ -138,7 +139,7 @@ strip-final: strip-route
 # and stopping that deleted the repair round's database (runs/strip-route-5.rst).
 strip-views:
 	test -f $(STRIP_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-final
-	$(if $(filter base,$(STRIP_FINAL_VARIANT)),,test -f $(STRIP_FINAL_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk $(if $(filter hold,$(STRIP_FINAL_VARIANT)),strip-eco-hold,strip-eco))
+	$(if $(filter base,$(STRIP_FINAL_VARIANT)),,test -f $(STRIP_FINAL_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk $(if $(filter hold,$(STRIP_FINAL_VARIANT)),strip-eco-hold,$(if $(filter vt,$(STRIP_FINAL_VARIANT)),strip-swap,strip-eco)))
 	for corner in slow fast typical; do \
 	  $(STRIP_ORFS) FLOW_VARIANT=$(STRIP_FINAL_VARIANT) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
 	    ABSTRACT_SOURCE=6_final VIEWS_DIR=$(abspath $(STRIP_WORK))/views RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \

@@ -32,13 +32,15 @@ source [file join [file dirname [info script]] eco_figures.tcl]
 log_cmd read_db $base/$source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} { source $::env(PLATFORM_DIR)/derate.tcl }
-set ::clock_tree_built 1
-read_sdc $::env(TSE_SDC)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 foreach corner $corners {
     log_cmd read_spef -corner $corner $base/$source.spef
 }
+# The SDC follows the parasitics, as in eco.tcl: the port budgets' reference
+# register is picked when the SDC is read.
+set ::clock_tree_built 1
+read_sdc $::env(TSE_SDC)
+set_propagated_clock [all_clocks]
 puts $report "Threshold-voltage swap on $base/$source.odb, parasitics from $source.spef at $corners"
 puts $report "setup paths below $swap_margin ps at $setup_corner, hold floor $hold_floor ps at $hold_corner"
 set before [corner_figures "BEFORE SWAP (extracted)"]
