@@ -1,0 +1,123 @@
+Strip route 6: the repair round routed clean in a session of its own, and a threshold-voltage swap on the strip
+==============================================================================================================
+
+Starts from strip-route-5's balance round (build/flow/strip/results/asap7/strip/balance) and the tile's final views
+(tile-vt-1). Two stages were added to the strip's ECO chain (flow/eco.mk), each from a cause read below:
+
+- ``flow/common/eco_reroute.tcl``: where the repair round's detailed route ends with violations, the round's
+  6_1_fill.odb is read into a new session and routed again there.
+- ``strip-swap`` (variant vt, ``flow/common/eco_swap.tcl``, the tile's swap stage): the gates and flops of the setup
+  paths within 10 ps at SS move to SLVT on the routed, extracted strip; no wire changes. The swap now reads its SDC
+  after the parasitics, as the repair round does since strip-route-5.
+
+The strip's final database is now variant vt (flow/flow.mk, signoff/strip.toml, the scan and targets checks).
+
+Why repair rounds 4, 5 and 7 did not route clean
+------------------------------------------------
+
+strip-route-5 left the cause open and pointed at the band under tile 4's pins. The routers' logs and the cell
+density say otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair round
+     - DRT-1231 in the first route
+     - Violations by iteration (second route where there was one)
+     - Final
+   * - 2 (strip-route-5's final)
+     - no
+     - one route, 29 minutes for the round
+     - 0
+   * - 3 (eco3)
+     - no
+     - 3,731, 314, 275, 4, 0
+     - 0
+   * - 4 (eco4)
+     - yes, main_data[71]/SI
+     - 11,159, 1,519, 1,295, 842, 811, 748, 700, 687, 687, 681, 679 ... 675 to the 64th
+     - 675
+   * - 5 (eco5)
+     - yes, entry[2][42]/SI of the log merger's queue 3
+     - 6,915, 627, 522, 302, 296, 295 ... 295 to the 64th
+     - 295
+   * - 7 (eco7)
+     - yes, the same pin
+     - 6,199, 479, 403, 216, 214 ... 214 to the 64th
+     - 214
+
+Every round whose router stopped once with DRT-1231 and was run again in the same session ended with violations
+that did not change for over 50 iterations, and each of those iterations took under a second of wall time (eco7's
+log: cpu 00:00:00, elapsed 00:00:00 from the 10th to the 63rd), so its workers found nothing to repair where the
+markers stood. Every round that routed in one run ended clean. The pin in DRT-1231 lies in the log merger at
+x = 695 um, on a scan net that the round did not touch.
+
+The band under tile 4 is not more crowded in round 7 than in round 2, which routed clean: cell utilization in 5 um
+bins of the band (odb, fill, decap and taps left out) differs by at most 0.04 between the two, 0.65 and 0.66 at
+x = 950 um, and round 2 is the denser at x = 985 um (0.79 against 0.75). Only 2 of round 7's 238 nets in violations
+cross the AHB channel. The markers stand where the first route left its own: next to the band's M5 straps and via
+stacks at x = 947.6 to 990.9 um, under tile 4 and tile 5.
+
+Round 7's routed database read into a new session (``remove_fillers``, ``detailed_route`` with the round's arguments,
+8 threads, 22 minutes) gave 27 violations after the first pass, then 27, 2, 1, 1 and 0. The ECO stage now does the
+same when the round's route report lists violations (eco_reroute.tcl; the stage stops if any are left).
+
+Round 7 routed again and swapped (eco7r, vt7r)
+----------------------------------------------
+
+The rerouted round 7 (fill and supplies by hand, variant eco7r) went through the flow's final report and GDS, then the
+swap (``make -f flow/flow.mk strip-swap STRIP_ECO_VARIANT=eco7r STRIP_SWAP_VARIANT=vt7r``): 124 gates on 96 setup
+paths swapped in its first round, 2 taken back for hold at FF under 5 ps, 122 kept; SLVT from 1.66% to 1.95% of the
+strip's 41,214 cells. The flow's extraction read setup at SS -8.6 ps before the swap and +11.8 ps after, hold at FF
++2.3 ps both times.
+
+Signoff on vt7r (``signoff run signoff/strip.toml -D strip_results=build/flow/strip/results/asap7/strip/vt7r --only
+slack,electrical``, out build/signoff/strip-vt7r): every item passes but the two pending rows, which now have
+nothing under them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - repair round 2 (strip-signoff-4)
+     - repair round 5 (strip-r5)
+     - round 7 rerouted and swapped (strip-vt7r)
+   * - Setup, func SS
+     - -18.0 ps
+     - -2.7 ps
+     - +14.3 ps
+   * - Hold, worst (func and shift)
+     - +4.9 ps
+     - +2.4 ps
+     - +2.3 ps at FF (g_tile[3].u_fields.fields_q[139])
+   * - Slew pins over, SS / TT / FF
+     - 5 / 3 / 2
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+   * - Detailed route violations
+     - 0
+     - 295
+     - 0
+
+Its LVS group passed (build/signoff/strip-vt7r-phys, 7 of 7 items).
+
+Flat timing on vt7r (``make flat-timing CHECKS_STRIP_RESULTS=build/flow/strip/results/asap7/strip/vt7r
+FLAT_DIR=build/flat/vt7r``): func at SS passes (setup +6.2 ps, hold +5.9 ps, skew 80.7 ps); func at FF fails hold,
+-7.3 ps on 20 endpoints: 11 are the log port buffer's main_data registers from log_ready, the others the band's
+record stages from the tiles' record outputs (-3.8 ps worst, u_tile_7 into g_tile[7].g_stage[3].rec_q[45]), which
+round 7 left unpatched (its tile-output margin was 0). The log_ready paths read 16 ps worse in flat timing than at
+the strip: main_data[59] has +8.57 ps at FF in the strip's own timing (openroad, signoff's FF parasitics, the tile's
+fast view) and -7.3 ps flat, with the same required time (654.7 ps) and an arrival 15.8 ps earlier. The port's
+budget counts from the register nearest the mean clock arrival, and flat timing takes that mean over the tiles'
+110,216 registers and their memories as well, where the strip's own timing leaves the hardened tile out: the flat
+reference sits at 548.3 ps at FF. The swap made those paths faster still; its hold floor is judged at the strip.
+
+Repair round 8 (eco8, vt): the committed flow
+---------------------------------------------
+
+``make -f flow/flow.mk strip-eco STRIP_ECO_VARIANT=eco8 FLOW_CORES=12`` from the balance round, with the flow of
+8106fd6: the same repairs as round 5 (tile-output patch to 20 ps, 274 BUFx2 on 244 endpoints; repair_timing -hold to 8
+ps, 146 buffers; hold patch to 12 ps, 213 BUFx2; 868 cells added, 139 resized, 1,959 nets routed again), the M7
+lanes kept 0.3 um off the channel's straps. Its first route stopped with DRT-1231 at the same queue flop's SI, its
+second ended with 293 violations (52 minutes on 12 threads), and the new session's route cleared them: 27, 27, 27, 2,
+2, 0.
