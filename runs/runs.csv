@@ -67,3 +67,10 @@ strip-route-5,2026-12-23,strip,eco repair round 2,-5.7,-12.9,4.9,,0,,
 strip-signoff-4,2026-12-24,strip,signoff (SIGNOFF FAIL; repair round 2),-18.0,-195,4.9,,0,300490,
 flat-5,2026-12-24,both,flat timing (tile-vt-1 rebuilt + strip-route-5 repair round 2),-2.3,-2.3,-0.8,,,,
 strip-route-5,2026-12-24,strip,eco repair round 3 (eco3; not used),-2.1,-7.8,2.9,,0,,
+strip-route-6,2026-12-24,strip,eco repair round 7 routed again in a new session (eco7r; 214 to 0 violations),-8.6,-24.1,2.3,,0,,
+strip-route-6,2026-12-24,strip,round 7 swapped (vt7r; signoff slack and electrical: setup +14.3 ps),11.8,0.0,2.3,,0,,41214
+flat-vt7r,2026-12-24,both,flat timing (tile-vt-1 + vt7r; hold -7.3 ps at FF on log_ready and record outputs),6.2,0.0,-7.3,,,,
+strip-route-6,2026-12-24,strip,eco repair round 8 (eco8; 293 violations in the round's second route; 0 after the new session),-6.2,-17.9,2.5,,0,,
+strip-route-6,2026-12-24,strip,threshold-voltage swap on round 8 (vt; final),23.8,0.0,2.4,,0,,41399
+strip-signoff-5,2026-12-24,strip,signoff (SIGNOFF PASS; strip-route-6 vt),26.0,0,2.4,,0,300486,41416
+flat-6,2026-12-24,both,flat timing (tile-vt-1 + strip-route-6 vt; hold fails on log_ready only),6.2,0.0,-9.4,,,,
