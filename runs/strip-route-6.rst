@@ -121,3 +121,90 @@ ps, 146 buffers; hold patch to 12 ps, 213 BUFx2; 868 cells added, 139 resized, 1
 lanes kept 0.3 um off the channel's straps. Its first route stopped with DRT-1231 at the same queue flop's SI, its
 second ended with 293 violations (52 minutes on 12 threads), and the new session's route cleared them: 27, 27, 27, 2,
 2, 0.
+The round's flow report (6_report on the rerouted database) reads setup at SS -5.9 ps (TNS -16.4 ps). The swap
+(``make -f flow/flow.mk strip-swap STRIP_ECO_VARIANT=eco8``, variant vt, 1 minute) moved 83 cells on 72 setup paths
+to SLVT and took none back; SLVT from 1.65% to 1.85% of 41,399 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (flow extraction)
+     - round 8, routed
+     - swapped (vt)
+   * - Setup WNS at SS
+     - -5.7 ps (5 endpoints, TNS -15.2 ps)
+     - +23.8 ps
+   * - Hold WNS at FF
+     - +2.4 ps
+     - +2.4 ps (596 endpoints under 15 ps, 549 before)
+   * - Slew and capacitance pins over
+     - 0
+     - 0
+
+Whole sign-off on vt (strip-signoff-5)
+--------------------------------------
+
+``signoff run signoff/strip.toml -j 12 --record`` (out build/signoff/strip, 3,403 s for its longest group, DRC), with
+the two pending rows of strip setup and slew removed from signoff/pending, since the slack and electrical groups of
+vt7r had nothing under them:
+
+    SIGNOFF PASS strip: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - strip-signoff-4 (repair round 2 of strip-route-5)
+     - strip-signoff-5 (strip-route-6, vt)
+   * - Setup, worst of func and shift, SS to FF
+     - -18.0 ps (func SS, log_ready)
+     - +26.0 ps (func SS)
+   * - Hold, worst
+     - +4.9 ps
+     - +2.4 ps (FF)
+   * - Slew pins over
+     - 5 at SS, 3 at TT, 2 at FF
+     - 0
+   * - Capacitance
+     - pass
+     - pass
+   * - Static IR drop, worst rail
+     - 0.63%
+     - 0.63% (4.38 mV)
+   * - DRC on the merged GDS
+     - pass, 624 of 3,120 windows
+     - pass, 624 of 3,120 windows drawn by the tool
+   * - LVS
+     - pass
+     - pass
+   * - Detailed route violations (signoff's routing group)
+     - 0
+     - 0
+
+runs/signoff.csv holds the run's 14 recorded figures. Power in the workload run is 1,051.8 mW, as before.
+
+Project checks on vt
+--------------------
+
+- ``make check-targets``: TARGETS PASS, 7 of 7 (strip SLVT 1.8%, IR drop over both levels 1.247% on VDD and
+  1.286% on VSS).
+- ``make scan-shift-strip`` with the final databases: SCAN SHIFT PASS strip (68 chains, 0 failures).
+- ``make four-state-strip``: FOUR-STATE PASS strip.
+- ``make flat-timing`` (flat-6): func and shift pass at SS (setup +6.2 ps, hold +16.9 ps, skew 80.7 ps); at FF
+  setup and skew (65.4 ps) pass and hold fails, -9.4 ps in func (TNS -189.8 ps) and -6.5 ps in shift (TNS -82.2 ps).
+  Every failing endpoint in both reports is a data register of the log port buffer (u_log_merger.u_port_buffer
+  .main_data) from log_ready. The tiles' record outputs, -3.8 ps on vt7r, pass: round 8 has the tile-output patch.
+  The log_ready paths stay open in signoff/pending (flat-timing) with the cause above: main_data[79] is among the
+  failing endpoints and also bounds the strip's setup at SS, so the miss is not closed by more delay.
+- ``make handoff HANDOFF_TILE_RUN=tile-vt-1 HANDOFF_STRIP_RUN=strip-route-6`` after ``make -f flow/flow.mk
+  strip-views`` (one corner a session), then ``make handoff-clocks`` and ``make handoff-pins``: 25 files and the
+  manifest in build/handoff, from commit 3afa119. clk_core at the strip's registers (mean) 869.4 ps at SS, 702.6 ps
+  at TT, 604.0 ps at FF; pins as before.
+
+What a clean ``make signoff`` will not repeat exactly
+------------------------------------------------------
+
+The balance round is strip-route-5's, built before the 15 ps of hold uncertainty at the tile's clock pin reached the
+strip's placement, tree and global route (runs/strip-route-5.rst). Repair round 8, its new-session route and the swap ran
+through the committed targets (``strip-eco``, which calls eco_reroute.tcl when the round's route report lists
+violations, and ``strip-swap``), in variant eco8 instead of eco.
