@@ -7,21 +7,16 @@ inside the strip, and M8 and M9 carry its supply mesh, with the supply pins on M
 on the north edge with clk_ahb and rst_ahb_n. The log port, clk_core, rst_core_n and the scan ports are on the south
 edge.
 
-Since these notes were written, the strip was built again (strip-route-5, with rows for the AHB port's buffers at the
-channel's north end) and its whole run on that build gives SIGNOFF FAIL strip (strip-signoff-4; README and
-runs/strip-route-5.rst). The hand-off has not been rebuilt from it yet, so the strip's figures below are still those
-of strip-route-3's repair round; the tile's were repeated figure for figure by its rebuild (tile-signoff-5).
+Both levels are signed off at their own level. The tile's final database is tile-vt-1, the threshold-voltage swap
+round of tile-route-3, and its whole sign-off run (tile-signoff-5, figure for figure as tile-signoff-4) gives SIGNOFF
+PASS tile. The strip's final database is strip-route-6: repair round 8 of its ECO stage, routed again in a session of
+its own, then the threshold-voltage swap (build/flow/strip/results/asap7/strip/vt). Its whole sign-off run
+(strip-signoff-5) gives SIGNOFF PASS strip, 29 checks, DRC on 624 drawn windows of 3,120 and LVS among them. Flat
+timing over both levels (flat-6) still fails hold at FF on the log_ready input's paths (listed at the end).
 
-The tile is signed off. Its final database is tile-vt-1, the threshold-voltage swap round of tile-route-3, and its
-whole sign-off run on it (tile-signoff-4) gives SIGNOFF PASS tile. The strip is not signed off yet. Its final database
-is the repair round of strip-route-3's ECO stage. Sign-off's timing and layout groups on it form the run
-strip-signoff-tl, and its whole run (strip-signoff-3) gives SIGNOFF OPEN strip: 26 checks pass, DRC on 624 drawn
-windows of 3,120 and LVS among them, and three items are open (listed at the end). The two runs give the same timing,
-IR and slew figures.
-
-Every figure below names the run that made it. Most come from the hand-off of tile-vt-1 and strip-route-3's repair
-round. The few that have not been measured again since the first routed pass (tile-route-2, strip-route-2) keep that
-run's name and say so. The last section lists what is still open.
+Every figure below names the run that made it. Most come from the hand-off of tile-vt-1 and strip-route-6. The few
+that have not been measured again since an earlier build keep that run's name and say so. The last section lists
+what is still open.
 
 Hand-off views
 --------------
@@ -33,9 +28,10 @@ checksum, and the commit of the checkout (marked dirty if the tree had changes).
 HANDOFF_STRIP_RUN name the runs in the manifest. With ``-j2`` it takes about 4 minutes, each OpenROAD session on two
 threads.
 
-The current views are the hand-off of tile-vt-1 (build/flow/tile/results/asap7/tile/vt) and strip-route-3's repair
-round (build/flow/strip/results/asap7/strip/eco), written from commit bf9ccbd. The strip was placed and routed with an
-earlier abstract of the tile than the tse_tile.lef handed off (see the open items).
+The current views are the hand-off of tile-vt-1 (build/flow/tile/results/asap7/tile/vt) and strip-route-6
+(build/flow/strip/results/asap7/strip/vt), written from commit 3afa119 (``make handoff HANDOFF_TILE_RUN=tile-vt-1
+HANDOFF_STRIP_RUN=strip-route-6``, after ``make -f flow/flow.mk strip-views``). The strip was routed with the
+tile's final abstract.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +70,8 @@ Some points need care:
   through procedures of the installed sign-off tool. The written tse_LEVEL_MODE.sdc files hold the result (a
   -reference_pin on each port delay) and source nothing, so they are the ones to use outside this machine. Read with
   tse_strip.v, tse_strip.spef and the SS views, tse_strip_func.sdc gave the strip's own sign-off figures again on
-  strip-route-2 (setup -101.7 ps and hold -43.4 ps at SS). That comparison has not been repeated on the repair round,
-  where sign-off gives setup +1.1 ps and hold +21.2 ps at SS (strip-signoff-tl).
+  strip-route-2 (setup -101.7 ps and hold -43.4 ps at SS). That comparison has not been repeated on strip-route-6,
+  where sign-off gives setup +26.0 ps at SS and hold +2.4 ps at FF (strip-signoff-5).
 - The strip's GDS holds the shapes of the standard cells that the tile uses twice, once from the kit and once from the
   tile's GDS (20,969 repeated shapes on strip-route-2, not counted again since). The copies are exact, so they change
   no geometry.
@@ -86,8 +82,9 @@ Some points need care:
 Pins
 ----
 
-Positions are from the hand-off of strip-route-3's repair round, measured with ``make handoff-pins`` and read from
-its LEF abstract, which holds every pin's shape. They are the same as on strip-route-2 apart from the supply straps.
+Positions are from the hand-off of strip-route-6, measured with ``make handoff-pins`` and read from its LEF
+abstract, which holds every pin's shape. They are the same as on strip-route-3 and strip-route-2 apart from the
+supply straps.
 x counts from the strip's west edge.
 
 .. list-table::
@@ -131,11 +128,11 @@ tiles 3 and 4 into the band.
 Power and IR drop
 -----------------
 
-The strip draws 1,052 mW in the workload run at the typical corner (strip-signoff-tl, sign-off power), 1.5 A on each
+The strip draws 1,052 mW in the workload run at the typical corner (strip-signoff-5, sign-off power), 1.5 A on each
 rail at 0.7 V. Of that, 1,027 mW is the eight tiles (128.3 mW each in tile-signoff-4) and 25 mW the spine. The
 memories count at the specification's fixed figures (18.4 mW a tile), so these powers and the drops below are
 estimates. The figures are power_mw and ir_drop_pct in the report.json of each sign-off run (build/signoff/tile for
-tile-signoff-4, build/signoff/strip-eco-tl for strip-signoff-tl).
+tile-signoff-4, build/signoff/strip for strip-signoff-5).
 
 The specification's static IR drop of 2% a rail (14 mV) is shared by the tile (1.0%) and the strip (1.0%), and is
 counted from the strip's M9 pins, which the strip's own analysis takes as ideal sources. Everything above the pins is
@@ -145,13 +142,12 @@ at the cells allows minus the strip's 2%.
 - The chip's grid must land on every one of the 72 VDD and 72 VSS straps, with V9 cuts from the Pad layer spread
   along each strap. The strip's figures assume all 144 straps fed. A strap fed at one end only adds a drop that the
   strip's analysis does not see.
-- About 21 mA flows through each strap on average (strip-signoff-tl).
-- The strip's next build routes it again for the open items below, so the straps may still move. The release's LEF is
-  the reference.
+- About 21 mA flows through each strap on average (1.5 A over 72 straps a rail).
+- The straps are those of strip-route-6. The release's LEF is the reference.
 
 Each level keeps to its share. The tile's worst drop is 0.62% on VDD and 0.73% on VSS (tile-signoff-4), both at the
-register files, and the strip's own is 0.64% on VDD and 0.49% on VSS (strip-signoff-tl). The worst points of the two
-levels added give 1.26% on VDD and 1.21% on VSS, as the targets check measures them on these databases. The chip can count on the strip's 2% a rail.
+register files, and the strip's own is 0.63% on VDD and 0.56% on VSS (strip-signoff-5). The worst points of the two
+levels added give 1.25% on VDD and 1.29% on VSS, as the targets check measures them on these databases. The chip can count on the strip's 2% a rail.
 
 Clocks
 ------
@@ -162,7 +158,7 @@ registers. clk_ahb is asynchronous to clk_core and clocks only the AHB slave and
 at the centre of the band. Every signal between the two clocks passes a two-flop synchronizer inside the strip.
 
 The insertion delay from the strip's clock pin was measured on the strip's final database with one corner loaded a
-session and the clocks propagated (the hand-off of strip-route-3's repair round, ``make handoff-clocks``, which runs
+session and the clocks propagated (the hand-off of strip-route-6, ``make handoff-clocks``, which runs
 scripts/clock_insertion.tcl). Each figure is midway between the early and late arrival of the rising edge. A tile
 register's arrival is its tile pin's arrival plus the register's own arrival inside the tile, which the tile's views
 give for each corner (tse_tile_CORNER.insertion of tile-vt-1, a mean of 289.0 ps at SS, 227.0 ps at TT and 191.7 ps at
@@ -176,31 +172,31 @@ FF, taken here without its 5% late derate).
      - TT
      - FF
    * - clk_core, spine registers (9,146): least, mean, most
-     - 865.5, 892.4, 921.0
-     - 700.3, 723.3, 748.1
-     - 596.3, 623.2, 651.1
+     - 839.2, 869.4, 908.3
+     - 681.6, 702.6, 732.3
+     - 575.2, 604.0, 628.7
    * - clk_core, log port registers (134): mean
-     - 882.1
-     - 720.5
-     - 624.4
+     - 856.6
+     - 698.5
+     - 604.5
    * - clk_core, tile clock pins: least, most
-     - 589.8, 609.5
-     - 488.2, 495.7
-     - 423.4, 429.1
+     - 577.1, 585.4
+     - 469.7, 479.6
+     - 401.0, 415.6
    * - clk_core, tile registers (110,216): least, mean, most
-     - 843.5, 876.9, 903.4
-     - 687.6, 708.6, 731.3
-     - 589.8, 608.8, 631.1
+     - 830.8, 857.0, 879.3
+     - 669.1, 689.6, 715.2
+     - 567.5, 590.6, 617.6
    * - clk_ahb, registers (115): mean
-     - 170.0
-     - 138.2
-     - 119.7
+     - 198.7
+     - 160.9
+     - 139.2
 
-The log port's registers sit within 10.3 ps of the spine's mean arrival at every corner (10.3 ps ahead at SS, 1.2 ps
-behind at FF), and sign-off finds none further than 21.0 ps from the mean against the 46.9 ps allowed
-(strip-signoff-tl). Timed flat over both levels, the clk_core registers spread over 80.4 ps at SS and 65.4 ps at FF
-(flat-vt-1), against the specification's 100 ps of skew. The LPDDR5X controller's end of the log port should be
-balanced to the mean clk_core arrival of this table, since the log port's budgets count from it.
+The log port's registers sit within 12.8 ps of the spine's mean arrival at every corner (12.8 ps ahead at SS, 0.5 ps
+behind at FF), and sign-off's port skew check passes (strip-signoff-5, clocks group). Timed flat over both levels,
+the clk_core registers spread over 80.7 ps at SS and 65.4 ps at FF (flat-6), against the specification's 100 ps of
+skew. The LPDDR5X controller's end of the log port should be balanced to the mean clk_core arrival of the spine's
+registers in this table, since the log port's budgets count from it at the strip.
 
 Port budgets
 ------------
@@ -288,10 +284,9 @@ QN, so a chain with an odd number of flops gives its data back inverted.
      - 107
      - inverted
 
-Figures from the scan shift simulation through every chain of strip-route-3's repair round (``make scan-shift-strip``,
-SCAN SHIFT PASS on 68 chains), which agrees with the flow's chain reports. That run took the tiles' netlist from
-tile-route-3's own database. The swap round tile-vt-1 changed only the threshold voltage of 25 cells, and its eight
-chains pass on their own with the same lengths (``make scan-shift-tile``). A full load takes 3,046 shift cycles,
+Figures from the scan shift simulation through every chain of strip-route-6 (``make scan-shift-strip``, SCAN SHIFT
+PASS on 68 chains), which agrees with the flow's chain reports. That run took the tiles' netlist from
+tile-vt-1's database. A full load takes 3,046 shift cycles,
 30.5 us at 100 MHz. The reset synchronizers, the AHB slave's two asynchronously reset output flops and the register
 crossing's synchronizers are outside the chains.
 
@@ -321,25 +316,18 @@ The memory-change note describes the memories that replaced the 256 x 64.
 Open items
 ----------
 
-The tile has none. Its whole sign-off run tile-signoff-4 passes every check (setup +4.3 ps at SS, hold +8.7 ps at FF,
-IR drop 0.73% on the worst rail, DRC 0, LVS pass). The strip's items below stand in signoff/pending with their figures
-and causes, apart from the last two.
+Both levels' whole sign-off runs pass: tile-signoff-5 (setup +4.3 ps at SS, hold +8.7 ps at FF, IR drop 0.73% on
+the worst rail, DRC 0, LVS pass) and strip-signoff-5 (setup +26.0 ps at SS, hold +2.4 ps at FF, no slew pin over, IR
+drop 0.63%, DRC and LVS pass). What stays open:
 
-- Strip slew on 14 pins at SS and 12 at FF, up to 497 ps against 320 ps (input53/A, strip-signoff-tl). All but one
-  are the first buffers of the AHB inputs, whose wires run 165 um south on M3 in the channel between tiles 3 and 4,
-  which has no rows for repeaters. The strip's next build (strip-route-4) keeps M3 out of the channel at its first
-  global route.
-- Strip clock slew of 94.2 ps against 60 ps at TT on u_spine.u_reg_bus.cfg_valid_q[7], and just over 60 ps on five
-  of the band's u_centre.rec_word_q flops for tile 5 (strip-signoff-tl). All six hang on one leaf of the band's
-  centre, which reaches 97 um east of its buffer. It is not repaired yet.
-- The strip was placed and routed with an earlier abstract of the tile, whose obstructions reach 163.737 um. The final
-  abstract (the tse_tile.lef handed off) covers the tile's whole outline, so the two differ on all 12 layers
-  (strip-signoff-tl). The strip's next build carries the final abstract.
-- Flat timing over both levels misses hold at FF by 5.3 ps in func (TNS -35.3 ps) and 2.9 ps in shift (TNS -14.0 ps),
-  on the tiles' scan inputs and the record ports into the band (flat-vt-1). Setup passes at SS (+6.2 ps) and skew
-  passes. The strip's sign-off reads these paths 5 to 7 ps better with the tile's Liberty view. A hold round on the
-  routed strip has not yet finished a run.
-- The strip's DRC (strip-signoff-3) ran on 624 of the die's 3,120 windows, drawn by the tool, and passed there. The
+- Flat timing over both levels fails hold at FF, -9.4 ps in func (TNS -189.8 ps) and -6.5 ps in shift, on the log
+  port buffer's data registers fed from log_ready, and nowhere else (flat-6; signoff/pending, flat-timing). Flat
+  timing takes the port's reference register from the mean clock arrival over the tiles' registers as well and reads
+  these paths 16 ps worse than the strip's own timing does (on vt7r, the strip-route-6 database before repair round
+  8, the flat reference register's clock came 15.8 ps before the strip's at FF). For the chip this means: if the
+  LPDDR5X controller's clock is balanced to the mean arrival over all of the strip's registers, tiles included,
+  rather than the spine's, log_ready needs up to 9.4 ps more hold at FF than the budget's zero minimum delay gives.
+- The strip's DRC (strip-signoff-5) ran on 624 of the die's 3,120 windows, drawn by the tool, and passed there. The
   other windows were not checked.
 - These views are not a release. A release needs a ``make signoff`` from a clean checkout that signs off both levels,
   followed by ``signoff run --release``, and it has not been made.
