@@ -323,8 +323,8 @@ drop 0.63%, DRC and LVS pass). What stays open:
 - Flat timing over both levels fails hold at FF, -9.4 ps in func (TNS -189.8 ps) and -6.5 ps in shift, on the log
   port buffer's data registers fed from log_ready, and nowhere else (flat-6; signoff/pending, flat-timing). Flat
   timing takes the port's reference register from the mean clock arrival over the tiles' registers as well and reads
-  these paths 16 ps worse than the strip's own timing does (on vt7r, the strip-route-6 database before repair round
-  8, the flat reference register's clock came 15.8 ps before the strip's at FF). For the chip this means: if the
+  these paths 16 ps worse than the strip's own timing does (on vt7r, repair round 7 routed again and swapped,
+  the flat reference register's clock came 15.8 ps before the strip's at FF). For the chip this means: if the
   LPDDR5X controller's clock is balanced to the mean arrival over all of the strip's registers, tiles included,
   rather than the spine's, log_ready needs up to 9.4 ps more hold at FF than the budget's zero minimum delay gives.
 - The strip's DRC (strip-signoff-5) ran on 624 of the die's 3,120 windows, drawn by the tool, and passed there. The
