@@ -129,6 +129,35 @@ strip-swap:
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_SWAP_VARIANT) do-6_report do-gds
 	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_SWAP_VARIANT)/6_0_eco.rpt
 
+# STRIP LOG_READY ROUND
+# Flat timing reads hold on the paths from log_ready 17.2 ps worse than the
+# strip does (flat-6 against strip-signoff-5), since its port reference is
+# chosen over both levels' registers. This round, on the swapped strip,
+# patches those paths alone (flow/strip/log_ready_patch.tcl) with every other
+# repair at a zero margin and the AHB channel's nets held from them (their
+# guides, cut by eco_channel.tcl, stopped repair_design with RSZ-0074 on
+# net17573), routes the changed nets, and routes again in a
+# new session if violations are left. It is not part of make signoff until a
+# whole run has judged it.
+STRIP_LOG_VARIANT ?= lr
+STRIP_LOG_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG_VARIANT)
+STRIP_LOG_READY_HOLD_MARGIN ?= 22
+
+.PHONY: strip-eco-log
+
+strip-eco-log:
+	test -f $(STRIP_SWAP_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-swap
+	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_VARIANT) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE_DIR=$(abspath $(STRIP_SWAP_RESULTS)) ECO_SOURCE=6_final ECO_SIZE_TCL=flow/strip/eco_ahb.tcl \
+	  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_HOLD_REPAIR_MARGIN=0 \
+	  ECO_PRE_HOLD_TCL=flow/strip/log_ready_patch.tcl STRIP_LOG_READY_HOLD_MARGIN=$(STRIP_LOG_READY_HOLD_MARGIN)
+	if grep -q 'violation type' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_LOG_VARIANT)/6_0_eco_drc.rpt; then \
+	  $(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_VARIANT) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute || exit 1; \
+	fi
+	cp $(STRIP_LOG_RESULTS)/6_1_fill.sdc $(STRIP_LOG_RESULTS)/6_final.sdc
+	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_VARIANT) do-6_report do-gds
+	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_LOG_VARIANT)/6_0_eco.rpt
+
 # STRIP HOLD ROUND
 # Flat timing over both levels read hold at FF 5 to 7 ps worse than the
 # strip alone, on the tiles' scan inputs and the record ports into the band

@@ -194,8 +194,11 @@ Project checks on vt
   setup and skew (65.4 ps) pass and hold fails, -9.4 ps in func (TNS -189.8 ps) and -6.5 ps in shift (TNS -82.2 ps).
   Every failing endpoint in both reports is a data register of the log port buffer (u_log_merger.u_port_buffer
   .main_data) from log_ready. The tiles' record outputs, -3.8 ps on vt7r, pass: round 8 has the tile-output patch.
-  The log_ready paths stay open in signoff/pending (flat-timing) with the cause above: main_data[79] is among the
-  failing endpoints and also bounds the strip's setup at SS, so the miss is not closed by more delay.
+  The log_ready paths stay open in signoff/pending (flat-timing) with the cause above. At the strip (openroad on vt
+  with strip-signoff-5's SS and FF parasitics and the tile's views), the 133 endpoints from log_ready read hold at FF
+  from +7.8 ps (main_data[50]) and 49 of them under 18 ps, and those 49 keep 45.9 to 106.8 ps of setup at SS, since
+  the swap sped up the setup side: flat timing reads main_data[50] and [79] 17.2 ps worse than the strip. A patch
+  of the log_ready paths alone therefore fits in front of each endpoint (below).
 - ``make handoff HANDOFF_TILE_RUN=tile-vt-1 HANDOFF_STRIP_RUN=strip-route-6`` after ``make -f flow/flow.mk
   strip-views`` (one corner a session), then ``make handoff-clocks`` and ``make handoff-pins``: 25 files and the
   manifest in build/handoff, from commit 3afa119. clk_core at the strip's registers (mean) 869.4 ps at SS, 702.6 ps
@@ -208,3 +211,14 @@ The balance round is strip-route-5's, built before the 15 ps of hold uncertainty
 strip's placement, tree and global route (runs/strip-route-5.rst). Repair round 8, its new-session route and the swap ran
 through the committed targets (``strip-eco``, which calls eco_reroute.tcl when the round's route report lists
 violations, and ``strip-swap``), in variant eco8 instead of eco.
+
+Log_ready round (lr), on vt
+---------------------------
+
+``make -f flow/flow.mk strip-eco-log FLOW_CORES=10`` (flow/strip/log_ready_patch.tcl): buffers in front of each
+endpoint from log_ready until its hold at FF reads 22 ps at the strip (17.2 ps for flat timing's reference, and
+about 5 for routing), while setup at SS keeps 10 ps; every other repair at a zero margin, the AHB channel's nets held
+from them. A first start stopped in repair_design with RSZ-0074 on net17573, a channel net whose guides
+eco_channel.tcl had cut, and now holds those nets as the repair round does. A second start with a 20 ps setup floor
+patched 96 endpoints with 115 BUFx2 and left main_data[50] at 16.8 ps, which flat timing would read 0.4 ps short; it
+was stopped and started again with the 10 ps floor.

@@ -80,9 +80,10 @@ here an RTL change needs a reason from a report, a review finding or a failing t
   the log port buffer's data registers fed from log_ready, and nowhere else (flat-6). The strip's own timing reads
   the same paths 16 ps better (main_data[59]: +8.57 ps at the strip, -7.3 ps flat on vt7r, same required time): flat
   timing takes the port's reference register from the mean clock arrival over the tiles' 110,216 registers and
-  their memories as well, where the strip's own timing leaves the hardened tile out. main_data[79] bounds the
-  strip's setup at SS too, so more hold delay on it breaks setup; the fix is a balanced log_ready fan-out (one BUFx10
-  drives 74 enables in vt7r, one BUFx2 15 in repair round 5) or a flat reference that matches the strip's. Not attempted yet.
+  their memories as well, where the strip's own timing leaves the hardened tile out. After the swap, the 49 endpoints
+  under 18 ps at the strip keep 45.9 to 106.8 ps of setup at SS (strip-signoff-5's parasitics), so hold delay fits in
+  front of each: a round that patches the paths from log_ready alone on the swapped strip (`make -f flow/flow.mk
+  strip-eco-log`, variant lr) is the next step; it is not part of `make signoff` until a whole run has judged it.
 - The repair round's second detailed route in the same session (after DRT-1231) still runs to its 64th iteration
   and reports violations that a new session does not find; the new session (eco_reroute.tcl) costs about 20
   minutes on 12 threads. Restarting the route in a new process straight after DRT-1231 would save the first one.
