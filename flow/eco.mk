@@ -136,7 +136,9 @@ strip-swap:
 # patches those paths alone (flow/strip/log_ready_patch.tcl) with every other
 # repair at a zero margin and the AHB channel's nets held from them (their
 # guides, cut by eco_channel.tcl, stopped repair_design with RSZ-0074 on
-# net17573), routes the changed nets, and routes again in a
+# net17573), routes the changed nets and the channel's through their lanes
+# again (the incremental global route left net17504's guides unjoined where
+# eco_channel.tcl had cut them: DRT-0218), and routes again in a
 # new session if violations are left. It is not part of make signoff until a
 # whole run has judged it.
 STRIP_LOG_VARIANT ?= lr
@@ -150,7 +152,8 @@ strip-eco-log:
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_VARIANT) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE_DIR=$(abspath $(STRIP_SWAP_RESULTS)) ECO_SOURCE=6_final ECO_SIZE_TCL=flow/strip/eco_ahb.tcl \
 	  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_HOLD_REPAIR_MARGIN=0 \
-	  ECO_PRE_HOLD_TCL=flow/strip/log_ready_patch.tcl STRIP_LOG_READY_HOLD_MARGIN=$(STRIP_LOG_READY_HOLD_MARGIN)
+	  ECO_PRE_HOLD_TCL=flow/strip/log_ready_patch.tcl STRIP_LOG_READY_HOLD_MARGIN=$(STRIP_LOG_READY_HOLD_MARGIN) \
+	  ECO_PRE_ROUTE_TCL=flow/strip/eco_channel.tcl
 	if grep -q 'violation type' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_LOG_VARIANT)/6_0_eco_drc.rpt; then \
 	  $(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_VARIANT) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute || exit 1; \
 	fi

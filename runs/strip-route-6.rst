@@ -222,3 +222,7 @@ from them. A first start stopped in repair_design with RSZ-0074 on net17573, a c
 eco_channel.tcl had cut, and now holds those nets as the repair round does. A second start with a 20 ps setup floor
 patched 96 endpoints with 115 BUFx2 and left main_data[50] at 16.8 ps, which flat timing would read 0.4 ps short; it
 was stopped and started again with the 10 ps floor.
+The third start (10 ps floor) patched all 96 endpoints with 117 BUFx2 and left none under 22 ps; its detailed
+route stopped at once with DRT-0218 (a guide not joined to the design, net17504, one of the AHB channel's nets): the
+incremental global route had kept the channel nets' guides as eco_channel.tcl had cut them. The round now routes
+the channel's nets through their lanes again (ECO_PRE_ROUTE_TCL), as the repair round does; a fourth start runs so.
