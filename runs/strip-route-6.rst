@@ -226,3 +226,11 @@ The third start (10 ps floor) patched all 96 endpoints with 117 BUFx2 and left n
 route stopped at once with DRT-0218 (a guide not joined to the design, net17504, one of the AHB channel's nets): the
 incremental global route had kept the channel nets' guides as eco_channel.tcl had cut them. The round now routes
 the channel's nets through their lanes again (ECO_PRE_ROUTE_TCL), as the repair round does; a fourth start runs so.
+
+The fourth start (``FLOW_CORES=12``) patched the 96 endpoints with 117 BUFx2, none left under 22 ps, routed the 213
+changed nets and the channel's 85 again, stopped once with DRT-1231 (main_data[71]/SI), ended its second route with
+73 violations (40 minutes), and the new session cleared them (23, 23, 23, 3, 3, 0; 20 minutes). The patch checks
+setup before each buffer, so the last buffer can take an endpoint a buffer's delay below the 10 ps floor: the flow's
+extraction read setup at SS -8.0 ps on 2 endpoints after routing. The swap on it (``make -f flow/flow.mk strip-swap
+STRIP_ECO_VARIANT=lr STRIP_SWAP_VARIANT=lrvt``) moved 27 cells to SLVT (4 taken back for hold) and read +15.9 ps at
+SS, hold at FF +2.4 ps, no slew pin over.
