@@ -74,3 +74,5 @@ strip-route-6,2026-12-24,strip,eco repair round 8 (eco8; 293 violations in the r
 strip-route-6,2026-12-24,strip,threshold-voltage swap on round 8 (vt; final),23.8,0.0,2.4,,0,,41399
 strip-signoff-5,2026-12-24,strip,signoff (SIGNOFF PASS; strip-route-6 vt),26.0,0,2.4,,0,300486,41416
 flat-6,2026-12-24,both,flat timing (tile-vt-1 + strip-route-6 vt; hold fails on log_ready only),6.2,0.0,-9.4,,,,
+strip-route-6,2026-12-24,strip,log_ready round on vt routed again in a new session and swapped (lrvt; not final),15.9,0.0,2.4,,0,,41516
+flat-lrvt,2026-12-24,both,flat timing (tile-vt-1 + lrvt; func FF hold -1.0 ps on main_data[51] only),6.2,0.0,-1.0,,,,

@@ -234,3 +234,30 @@ setup before each buffer, so the last buffer can take an endpoint a buffer's del
 extraction read setup at SS -8.0 ps on 2 endpoints after routing. The swap on it (``make -f flow/flow.mk strip-swap
 STRIP_ECO_VARIANT=lr STRIP_SWAP_VARIANT=lrvt``) moved 27 cells to SLVT (4 taken back for hold) and read +15.9 ps at
 SS, hold at FF +2.4 ps, no slew pin over.
+
+Judged on lrvt, not by a whole run:
+
+- ``signoff run signoff/strip.toml -D strip_results=build/flow/strip/results/asap7/strip/lrvt --only
+  slack,electrical,routing`` (out build/signoff/strip-lrvt): all three groups pass, setup +18.7 ps at SS, hold +2.4 ps
+  at FF.
+- ``make flat-timing CHECKS_STRIP_RESULTS=build/flow/strip/results/asap7/strip/lrvt FLAT_DIR=build/flat/lrvt``
+  (flat-lrvt): shift passes at SS and FF (hold +1.3 ps at FF), func passes at SS (setup +6.2 ps, hold +16.9 ps, skew
+  80.1 ps); func at FF fails hold on one endpoint, main_data[51] from log_ready, -1.0 ps (TNS -1.0 ps), against -9.4 ps
+  and -189.8 ps on strip-route-6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing, hold at FF
+     - flat-6 (vt, signed off)
+     - flat-lrvt
+   * - func
+     - -9.4 ps, TNS -189.8 ps
+     - -1.0 ps, TNS -1.0 ps (main_data[51])
+   * - shift
+     - -6.5 ps, TNS -82.2 ps
+     - +1.3 ps
+
+The 22 ps margin at the strip left main_data[51] 1.0 ps short after routing and the swap. lrvt is not the strip's
+final database: no whole run has judged it, and the session ended before one could. The next round takes the margin
+to 25 ps with the 20 ps setup floor, then the swap, then a whole run; if it passes, the final variant moves to it.

@@ -82,8 +82,10 @@ here an RTL change needs a reason from a report, a review finding or a failing t
   timing takes the port's reference register from the mean clock arrival over the tiles' 110,216 registers and
   their memories as well, where the strip's own timing leaves the hardened tile out. After the swap, the 49 endpoints
   under 18 ps at the strip keep 45.9 to 106.8 ps of setup at SS (strip-signoff-5's parasitics), so hold delay fits in
-  front of each: a round that patches the paths from log_ready alone on the swapped strip (`make -f flow/flow.mk
-  strip-eco-log`, variant lr) is the next step; it is not part of `make signoff` until a whole run has judged it.
+  front of each. A round that patches the paths from log_ready alone on the swapped strip (`make -f flow/flow.mk
+  strip-eco-log`, variant lr, then the swap as lrvt) took flat hold at FF to -1.0 ps on one endpoint in func and
+  +1.3 ps in shift (flat-lrvt), with signoff's slack, electrical and routing groups passing on it (strip-lrvt);
+  no whole run has judged it yet, so it stays out of `make signoff` and the final database is still vt.
 - The repair round's second detailed route in the same session (after DRT-1231) still runs to its 64th iteration
   and reports violations that a new session does not find; the new session (eco_reroute.tcl) costs about 20
   minutes on 12 threads. Restarting the route in a new process straight after DRT-1231 would save the first one.
