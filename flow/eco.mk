@@ -139,8 +139,10 @@ strip-swap:
 # net17573), routes the changed nets and the channel's through their lanes
 # again (the incremental global route left net17504's guides unjoined where
 # eco_channel.tcl had cut them: DRT-0218), and routes again in a
-# new session if violations are left. It is not part of make signoff until a
-# whole run has judged it.
+# new session if violations are left. The patch can leave setup a buffer's
+# delay under its floor, so the swap follows it (make -f flow/flow.mk
+# strip-swap STRIP_ECO_VARIANT=lr STRIP_SWAP_VARIANT=lrvt). It is not part of
+# make signoff until a whole run has judged it (runs/strip-route-6.rst).
 STRIP_LOG_VARIANT ?= lr
 STRIP_LOG_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG_VARIANT)
 STRIP_LOG_READY_HOLD_MARGIN ?= 22
