@@ -139,15 +139,21 @@ strip-swap:
 # net17573), routes the changed nets and the channel's through their lanes
 # again (the incremental global route left net17504's guides unjoined where
 # eco_channel.tcl had cut them: DRT-0218), and routes again in a
-# new session if violations are left. The patch can leave setup a buffer's
-# delay under its floor, so the swap follows it (make -f flow/flow.mk
-# strip-swap STRIP_ECO_VARIANT=lr STRIP_SWAP_VARIANT=lrvt). It is not part of
-# make signoff until a whole run has judged it (runs/strip-route-6.rst).
+# new session if violations are left. A swap with a guard on the log_ready
+# paths follows it (strip-swap-log). It is not part of make signoff until a
+# whole run has judged it (runs/strip-route-6.rst).
 STRIP_LOG_VARIANT ?= lr
 STRIP_LOG_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG_VARIANT)
-STRIP_LOG_READY_HOLD_MARGIN ?= 22
+# Flat timing reads these paths 17.2 ps worse than the strip; the margin
+# leaves about 6 ps for routing and the swap after it. The setup floor is
+# checked ahead of each buffer (log_ready_patch.tcl). On vt's extracted
+# parasitics, the patch at these settings took every endpoint to 24 ps of
+# hold or more (main_data[50] from 5.3 to 29.6 ps, its setup from 44.5 to
+# 24.6 ps) with 169 buffers, 67 of them off the endpoint.
+STRIP_LOG_READY_HOLD_MARGIN ?= 24
+STRIP_LOG_READY_SETUP_FLOOR ?= 10
 
-.PHONY: strip-eco-log
+.PHONY: strip-eco-log strip-swap-log
 
 strip-eco-log:
 	test -f $(STRIP_SWAP_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-swap
@@ -155,6 +161,7 @@ strip-eco-log:
 	  ECO_BASE_DIR=$(abspath $(STRIP_SWAP_RESULTS)) ECO_SOURCE=6_final ECO_SIZE_TCL=flow/strip/eco_ahb.tcl \
 	  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_HOLD_REPAIR_MARGIN=0 \
 	  ECO_PRE_HOLD_TCL=flow/strip/log_ready_patch.tcl STRIP_LOG_READY_HOLD_MARGIN=$(STRIP_LOG_READY_HOLD_MARGIN) \
+	  STRIP_LOG_READY_SETUP_FLOOR=$(STRIP_LOG_READY_SETUP_FLOOR) \
 	  ECO_PRE_ROUTE_TCL=flow/strip/eco_channel.tcl
 	if grep -q 'violation type' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_LOG_VARIANT)/6_0_eco_drc.rpt; then \
 	  $(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_VARIANT) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute || exit 1; \
@@ -162,6 +169,24 @@ strip-eco-log:
 	cp $(STRIP_LOG_RESULTS)/6_1_fill.sdc $(STRIP_LOG_RESULTS)/6_final.sdc
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_VARIANT) do-6_report do-gds
 	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_LOG_VARIANT)/6_0_eco.rpt
+
+# The swap after the log_ready round: the setup paths within
+# STRIP_SWAP_MARGIN at SS go to SLVT as in strip-swap, and a swap on a path
+# from log_ready whose hold at FF falls under STRIP_LOG_SWAP_GUARD ps at the
+# strip is taken back (flat timing reads those paths 17.2 ps worse).
+STRIP_LOG_SWAP_VARIANT ?= lrvt
+STRIP_LOG_SWAP_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG_SWAP_VARIANT)
+STRIP_LOG_SWAP_GUARD   ?= 20
+
+strip-swap-log:
+	test -f $(STRIP_LOG_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-eco-log
+	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_SWAP_VARIANT) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE_DIR=$(abspath $(STRIP_LOG_RESULTS)) ECO_SOURCE=6_final \
+	  ECO_SWAP_MARGIN=$(STRIP_SWAP_MARGIN) ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) ECO_SWAP_FLOPS=$(ECO_SWAP_FLOPS) \
+	  ECO_SWAP_GUARD_FROM=log_ready ECO_SWAP_GUARD_FLOOR=$(STRIP_LOG_SWAP_GUARD)
+	cp $(STRIP_LOG_SWAP_RESULTS)/6_1_fill.sdc $(STRIP_LOG_SWAP_RESULTS)/6_final.sdc
+	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_SWAP_VARIANT) do-6_report do-gds
+	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_LOG_SWAP_VARIANT)/6_0_eco.rpt
 
 # STRIP HOLD ROUND
 # Flat timing over both levels read hold at FF 5 to 7 ps worse than the

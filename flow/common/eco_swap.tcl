@@ -128,6 +128,34 @@ foreach path_end [find_timing_paths -path_delay min -scenes $hold_corner -slack_
     }
 }
 puts $report "hold at $hold_corner below $hold_floor ps: $taken_back swaps taken back"
+
+# A guard: paths from the pins named in ECO_SWAP_GUARD_FROM keep
+# ECO_SWAP_GUARD_FLOOR (ps) of hold at the fast corner. The strip's
+# log_ready round raises hold on the paths from log_ready for flat timing,
+# which reads them 17.2 ps worse than the strip does; the general floor let
+# the swap after it take place13076 (fanout 74) and hold24602 to SLVT and
+# main_data[51] to -1.0 ps flat (lrvt, runs/strip-route-6.rst).
+if {[info exists ::env(ECO_SWAP_GUARD_FROM)] && $::env(ECO_SWAP_GUARD_FROM) ne ""} {
+    set guard_floor $::env(ECO_SWAP_GUARD_FLOOR)
+    set guard_pins [get_ports $::env(ECO_SWAP_GUARD_FROM)]
+    if {[llength $guard_pins] == 0} { utl::error FLW 978 "Swap guard: no port $::env(ECO_SWAP_GUARD_FROM)" }
+    set guard_back 0
+    foreach path_end [find_timing_paths -path_delay min -scenes $hold_corner -from $guard_pins -slack_max $guard_floor \
+                          -group_path_count 10000 -endpoint_path_count 4] {
+        dict for {name pair} [path_instances $path_end] {
+            lassign $pair inst cell
+            if {![dict exists $swapped $name]} continue
+            set lib_cell [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+            replace_cell $cell $lib_cell
+            dict unset swapped $name
+            incr guard_back
+        }
+    }
+    puts $report "hold at $hold_corner from $::env(ECO_SWAP_GUARD_FROM) below $guard_floor ps: $guard_back swaps taken back"
+    set guard_worst [find_timing_paths -path_delay min -scenes $hold_corner -from $guard_pins -group_path_count 1]
+    puts $report [format "hold at %s from %s after the swap: %.1f ps" $hold_corner $::env(ECO_SWAP_GUARD_FROM) \
+                      [get_property [lindex $guard_worst 0] slack]]
+}
 puts $report "\nswapped gates ([dict size $swapped]):"
 dict for {name old} $swapped {
     regsub {_(L|R)$} $old _SL new
