@@ -38,22 +38,54 @@ ci:
 
 # FULL BUILD AND SIGN-OFF
 # Every level from the committed sources to GDS and views, then signoff at
-# each level and the project's own checks. A failing step does not stop the
-# later ones, and the target fails at the end if any did.
+# each level and the project's own checks. A failing flow stage stops the
+# chain; a failing check does not stop the later ones, and the target fails
+# at the end if any did.
+#
+# The whole chain takes longer than a working session. Each stage that ends
+# well leaves a stamp in build/stamps holding the hash of the sources (every
+# tracked file but the documents and run records), and make signoff keeps a
+# stage whose stamp holds the same hash, so that a run stopped with its
+# session goes on, in a new checkout of the same commit with the same build
+# folder, from the stage it was in. Inside a stage ORFS judges by date, so
+# the tracked files first get their last commit's date (flow/restore_dates.sh).
+# build/stamps/chain.log records each stage's start, end and hash. Under
+# make -n, which runs lines that call make, the chain only says so.
+SIGNOFF_FLOW_STAGES = both-levels strip-eco-balance strip-eco strip-swap strip-eco-log strip-swap-log \
+                      strip-views handoff
 SIGNOFF_STEPS = tile-signoff strip-signoff scan-shift-tile scan-shift-strip four-state-tile four-state-strip \
                 flat-timing check-targets
+SIGNOFF_STAMPS = build/stamps
+SOURCE_PATHS = . ':!doc' ':!runs' ':!README.md'
+SOURCE_HASH = $(shell { git ls-files -s -- $(SOURCE_PATHS); git diff HEAD -- $(SOURCE_PATHS); } | sha256sum | cut -c1-16)
 
+# The checks read the final databases; flat timing runs its four sessions
+# side by side (about 10 minutes each, 160,000 cells a session).
 FINAL_DATABASES = SCAN_TILE_DB=build/flow/tile/results/asap7/tile/vt/6_final.odb \
-                  SCAN_STRIP_DB=build/flow/strip/results/asap7/strip/vt/6_final.odb
+                  SCAN_STRIP_DB=build/flow/strip/results/asap7/strip/$(STRIP_FINAL_VARIANT)/6_final.odb FLAT_JOBS=4
 
 signoff:
-	$(MAKE) both-levels
-	$(MAKE) strip-swap
-	$(MAKE) strip-views
-	$(MAKE) handoff
+	git rev-parse HEAD > /dev/null
+	sh flow/restore_dates.sh
+	@if [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then echo "make signoff: dry run, no stage run or stamped"; exit 0; fi; \
+	hash=$(SOURCE_HASH); mkdir -p $(SIGNOFF_STAMPS); log=$(SIGNOFF_STAMPS)/chain.log; \
+	note() { echo "$$(date -u '+%Y-%m-%d %H:%M:%S') $$*" | tee -a $$log; }; \
+	note "make signoff at commit $$(git rev-parse --short HEAD), sources $$hash"; \
+	for stage in $(SIGNOFF_FLOW_STAGES); do \
+	  if [ "$$(cat $(SIGNOFF_STAMPS)/$$stage 2>/dev/null)" = "$$hash" ]; then note "$$stage kept (done at these sources)"; continue; fi; \
+	  note "$$stage started"; \
+	  $(MAKE) $$stage || { note "$$stage failed"; exit 1; }; \
+	  echo $$hash > $(SIGNOFF_STAMPS)/$$stage; note "$$stage done"; \
+	done; \
 	failed=""; \
-	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step $(FINAL_DATABASES) || failed="$$failed $$step"; done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ "$$(cat $(SIGNOFF_STAMPS)/$$step 2>/dev/null)" = "$$hash" ]; then note "$$step kept (passed at these sources)"; continue; fi; \
+	  note "$$step started"; \
+	  if $(MAKE) $$step $(FINAL_DATABASES); then echo $$hash > $(SIGNOFF_STAMPS)/$$step; note "$$step passed"; \
+	  else failed="$$failed $$step"; note "$$step failed"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then note "make signoff: failed:$$failed"; exit 1; fi; \
+	note "make signoff: every stage and check passed"
 
 -include flow/flow.mk
 -include flow/signoff_checks.mk

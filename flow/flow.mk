@@ -137,9 +137,14 @@ strip-final: strip-route
 # only where a database is missing: with strip-final as a prerequisite, ORFS
 # routed the base strip again because a hook file was newer than its route,
 # and stopping that deleted the repair round's database (runs/strip-route-5.rst).
+STRIP_VARIANT_TARGET_hold = strip-eco-hold
+STRIP_VARIANT_TARGET_vt   = strip-swap
+STRIP_VARIANT_TARGET_lr   = strip-eco-log
+STRIP_VARIANT_TARGET_lrvt = strip-swap-log
+
 strip-views:
 	test -f $(STRIP_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-final
-	$(if $(filter base,$(STRIP_FINAL_VARIANT)),,test -f $(STRIP_FINAL_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk $(if $(filter hold,$(STRIP_FINAL_VARIANT)),strip-eco-hold,$(if $(filter vt,$(STRIP_FINAL_VARIANT)),strip-swap,strip-eco)))
+	$(if $(filter base,$(STRIP_FINAL_VARIANT)),,test -f $(STRIP_FINAL_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk $(or $(STRIP_VARIANT_TARGET_$(STRIP_FINAL_VARIANT)),strip-eco))
 	for corner in slow fast typical; do \
 	  $(STRIP_ORFS) FLOW_VARIANT=$(STRIP_FINAL_VARIANT) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
 	    ABSTRACT_SOURCE=6_final VIEWS_DIR=$(abspath $(STRIP_WORK))/views RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
@@ -170,8 +175,15 @@ STRIP_ROUTE_CORES ?= 8
 tile-grt: tile-cts
 	$(TILE_ORFS) $(abspath $(TILE_RESULTS))/5_1_grt.odb
 
-both-levels: tile-grt
+# The early views are written once for each global route of the tile: were
+# they written again when make signoff goes on after a stop, their new dates
+# would send the strip back to synthesis. The typical view is the last one
+# that tile-abstract writes.
+$(TILE_EARLY_VIEWS)/tse_tile_typical.lib: $(TILE_RESULTS)/5_1_grt.odb
 	$(MAKE) -f flow/flow.mk tile-abstract TILE_ABSTRACT_SOURCE=5_1_grt TILE_VIEWS_DIR=$(TILE_EARLY_VIEWS) FLOW_CORES=2
+
+both-levels: tile-grt
+	$(MAKE) -f flow/flow.mk $(TILE_EARLY_VIEWS)/tse_tile_typical.lib
 	{ $(MAKE) -f flow/flow.mk tile-views > $(FLOW_BUILD)/tile-views.log 2>&1; echo $$? > $(FLOW_BUILD)/tile-views.rc; } & \
 	$(MAKE) -f flow/flow.mk strip-cts STRIP_TILE_VIEWS=$(TILE_EARLY_VIEWS) FLOW_CORES=$(STRIP_EARLY_CORES); \
 	strip=$$?; wait; \
