@@ -140,8 +140,8 @@ strip-swap:
 # again (the incremental global route left net17504's guides unjoined where
 # eco_channel.tcl had cut them: DRT-0218), and routes again in a
 # new session if violations are left. A swap with a guard on the log_ready
-# paths follows it (strip-swap-log). It is not part of make signoff until a
-# whole run has judged it (runs/strip-route-6.rst).
+# paths follows it (strip-swap-log). A second pass (strip-eco-log2) comes
+# between them (runs/strip-route-6.rst).
 STRIP_LOG_VARIANT ?= lr
 STRIP_LOG_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG_VARIANT)
 # Flat timing reads these paths 17.2 ps worse than the strip; the margin
@@ -153,22 +153,41 @@ STRIP_LOG_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG_VARIANT)
 STRIP_LOG_READY_HOLD_MARGIN ?= 24
 STRIP_LOG_READY_SETUP_FLOOR ?= 10
 
-.PHONY: strip-eco-log strip-swap-log
+.PHONY: strip-eco-log strip-eco-log2 strip-swap-log
+
+# One log_ready round: variant, source results, the largest fanout of a
+# net that takes a buffer (empty: any)
+define strip_log_round
+	$(STRIP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE_DIR=$(abspath $(2)) ECO_SOURCE=6_final ECO_SIZE_TCL=flow/strip/eco_ahb.tcl \
+	  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_HOLD_REPAIR_MARGIN=0 \
+	  ECO_PRE_HOLD_TCL=flow/strip/log_ready_patch.tcl STRIP_LOG_READY_HOLD_MARGIN=$(STRIP_LOG_READY_HOLD_MARGIN) \
+	  STRIP_LOG_READY_SETUP_FLOOR=$(STRIP_LOG_READY_SETUP_FLOOR) STRIP_LOG_READY_MAX_FANOUT=$(3) \
+	  ECO_PRE_ROUTE_TCL=flow/strip/eco_channel.tcl
+	if grep -q 'violation type' $(STRIP_WORK)/reports/asap7/strip/$(1)/6_0_eco_drc.rpt; then \
+	  $(STRIP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute || exit 1; \
+	fi
+	cp $(STRIP_WORK)/results/asap7/strip/$(1)/6_1_fill.sdc $(STRIP_WORK)/results/asap7/strip/$(1)/6_final.sdc
+	$(STRIP_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(1)/6_0_eco.rpt
+endef
 
 strip-eco-log:
 	test -f $(STRIP_SWAP_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-swap
-	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_VARIANT) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_BASE_DIR=$(abspath $(STRIP_SWAP_RESULTS)) ECO_SOURCE=6_final ECO_SIZE_TCL=flow/strip/eco_ahb.tcl \
-	  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_HOLD_REPAIR_MARGIN=0 \
-	  ECO_PRE_HOLD_TCL=flow/strip/log_ready_patch.tcl STRIP_LOG_READY_HOLD_MARGIN=$(STRIP_LOG_READY_HOLD_MARGIN) \
-	  STRIP_LOG_READY_SETUP_FLOOR=$(STRIP_LOG_READY_SETUP_FLOOR) \
-	  ECO_PRE_ROUTE_TCL=flow/strip/eco_channel.tcl
-	if grep -q 'violation type' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_LOG_VARIANT)/6_0_eco_drc.rpt; then \
-	  $(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_VARIANT) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute || exit 1; \
-	fi
-	cp $(STRIP_LOG_RESULTS)/6_1_fill.sdc $(STRIP_LOG_RESULTS)/6_final.sdc
-	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_VARIANT) do-6_report do-gds
-	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_LOG_VARIANT)/6_0_eco.rpt
+	$(call strip_log_round,$(STRIP_LOG_VARIANT),$(STRIP_SWAP_RESULTS),)
+
+# The second pass, on the first pass's routed and extracted strip: the
+# first pass put buffers on loads of place13076 (74 loads), whose net was
+# routed again and took 20 to 28 ps of hold from the paths behind it
+# (main_valid -4.7 ps, main_data[34] +7.2 ps at FF, lr), so this pass
+# leaves nets of more than STRIP_LOG2_MAX_FANOUT loads alone.
+STRIP_LOG2_VARIANT    ?= lr2
+STRIP_LOG2_RESULTS     = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG2_VARIANT)
+STRIP_LOG2_MAX_FANOUT ?= 4
+
+strip-eco-log2:
+	test -f $(STRIP_LOG_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-eco-log
+	$(call strip_log_round,$(STRIP_LOG2_VARIANT),$(STRIP_LOG_RESULTS),$(STRIP_LOG2_MAX_FANOUT))
 
 # The swap after the log_ready round: the setup paths within
 # STRIP_SWAP_MARGIN at SS go to SLVT as in strip-swap, and a swap on a path
@@ -179,9 +198,9 @@ STRIP_LOG_SWAP_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG_SWAP_VAR
 STRIP_LOG_SWAP_GUARD   ?= 20
 
 strip-swap-log:
-	test -f $(STRIP_LOG_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-eco-log
+	test -f $(STRIP_LOG2_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-eco-log2
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_SWAP_VARIANT) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_BASE_DIR=$(abspath $(STRIP_LOG_RESULTS)) ECO_SOURCE=6_final \
+	  ECO_BASE_DIR=$(abspath $(STRIP_LOG2_RESULTS)) ECO_SOURCE=6_final \
 	  ECO_SWAP_MARGIN=$(STRIP_SWAP_MARGIN) ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) ECO_SWAP_FLOPS=$(ECO_SWAP_FLOPS) \
 	  ECO_SWAP_GUARD_FROM=log_ready ECO_SWAP_GUARD_FLOOR=$(STRIP_LOG_SWAP_GUARD)
 	cp $(STRIP_LOG_SWAP_RESULTS)/6_1_fill.sdc $(STRIP_LOG_SWAP_RESULTS)/6_final.sdc

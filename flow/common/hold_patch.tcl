@@ -62,8 +62,13 @@ proc hold_patch {margin setup_floor cell max_buffers prefix {limit 2000} {from {
 # slack less the buffer's expected drop (first_drop for a pin's first
 # buffer, then the drop measured there) stays at setup_floor. It repeats
 # until the endpoint's hold from those pins reaches the margin, no pin on
-# the path has room, or max_buffers went in for it. Slacks are in ps; the
-# caller legalizes afterwards.
+# the path has room, or max_buffers went in for it. With max_fanout above 0,
+# no buffer goes in front of a pin whose net has more loads than that: a
+# buffer there routes the whole net again, and in the first log_ready round
+# the net of place13076 (74 loads), rerouted so, took 20 to 28 ps of hold at
+# FF from endpoints the patch had left at 24 ps or more (main_valid from
+# +25.7 to -4.7 ps, main_data[50] from an estimated 29.6 to 9.5 ps; lr).
+# Slacks are in ps; the caller legalizes afterwards.
 proc pin_setup_slack {pin} {
     set rise [get_property $pin slack_max_rise]
     set fall [get_property $pin slack_max_fall]
@@ -71,7 +76,13 @@ proc pin_setup_slack {pin} {
     return $rise
 }
 
-proc hold_patch_branch {margin setup_floor cell max_buffers prefix from first_drop {limit 4000}} {
+proc pin_net_loads {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { return 0 }
+    return [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+}
+
+proc hold_patch_branch {margin setup_floor cell max_buffers prefix from first_drop {limit 4000} {max_fanout 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     if {[[ord::get_db] findMaster $cell] eq "NULL"} { utl::error FLW 977 "Hold patch: no cell $cell" }
@@ -100,6 +111,7 @@ proc hold_patch_branch {margin setup_floor cell max_buffers prefix from first_dr
                 if {[llength [get_cells -quiet -of_objects $pin]] == 0} continue
                 set name [get_full_name $pin]
                 if {[dict exists $refused $name]} continue
+                if {$max_fanout > 0 && [pin_net_loads $pin] > $max_fanout} continue
                 set setup [pin_setup_slack $pin]
                 set drop [expr {[dict exists $drops $name] ? [dict get $drops $name] : $first_drop}]
                 if {$setup - $drop < $setup_floor} continue

@@ -20,5 +20,11 @@ source [file join [file dirname [info script]] ../common/hold_patch.tcl]
 # a BUFx2's delay at SS): in lr1, checked before each buffer at a floor of
 # 10, the last buffer took two paths to -9.4 ps, and the swap that mended
 # them took the hold back (lrvt1).
+# With STRIP_LOG_READY_MAX_FANOUT set (the second pass), no buffer goes on
+# a net of more loads than that, so that the high-fanout nets from log_ready
+# keep their routing (hold_patch.tcl).
+set log_ready_max_fanout [expr {[info exists ::env(STRIP_LOG_READY_MAX_FANOUT)] && $::env(STRIP_LOG_READY_MAX_FANOUT) ne "" \
+                                    ? $::env(STRIP_LOG_READY_MAX_FANOUT) : 0}]
+set log_ready_prefix [expr {$log_ready_max_fanout > 0 ? "hold_patch_log2" : "hold_patch_log"}]
 hold_patch_branch $::env(STRIP_LOG_READY_HOLD_MARGIN) $::env(STRIP_LOG_READY_SETUP_FLOOR) BUFx2_ASAP7_75t_R 6 \
-    hold_patch_log [get_ports log_ready] 18
+    $log_ready_prefix [get_ports log_ready] 18 4000 $log_ready_max_fanout
