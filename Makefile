@@ -51,7 +51,7 @@ ci:
 # the tracked files first get their last commit's date (flow/restore_dates.sh).
 # build/stamps/chain.log records each stage's start, end and hash. Under
 # make -n, which runs lines that call make, the chain only says so.
-SIGNOFF_FLOW_STAGES = both-levels strip-eco-balance strip-eco strip-swap strip-eco-log strip-swap-log \
+SIGNOFF_FLOW_STAGES = both-levels strip-eco-balance strip-eco strip-swap strip-eco-log strip-eco-log2 strip-swap-log \
                       strip-views handoff
 SIGNOFF_STEPS = tile-signoff strip-signoff scan-shift-tile scan-shift-strip four-state-tile four-state-strip \
                 flat-timing check-targets

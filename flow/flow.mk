@@ -23,16 +23,18 @@ STRIP_RESULTS = $(STRIP_WORK)/results/asap7/strip/base
 
 # The strip's final database is its ECO stage's (flow/eco.mk): a round that
 # sets the clock chains on the routed strip, one that repairs what routing
-# left, and a threshold-voltage swap (vt) on the setup paths that the repair
-# round's routing left within 10 ps. A round for the hold that flat timing
-# needs (strip-eco-hold) has not yet finished a run, so it stays out. The
+# left, a threshold-voltage swap (vt) on the setup paths that the repair
+# round's routing left within 10 ps, two log_ready rounds (lr, lr2) that
+# give the paths from log_ready the hold that flat timing needs, and a swap
+# with a guard on those paths (lrvt). The hold round at a larger margin
+# (strip-eco-hold) has not finished a run, so it stays out. The
 # tile's final database is its threshold-voltage swap's (vt, flow/eco.mk),
 # which moves the gates and flops of the setup paths within 10 ps to SLVT
 # and routes nothing; its useful-skew round (eco) stays out until its
 # routed result is clean (runs/tile-route-3.rst).
 TILE_FINAL_VARIANT  ?= vt
 TILE_FINAL_RESULTS   = $(TILE_WORK)/results/asap7/tile/$(TILE_FINAL_VARIANT)
-STRIP_FINAL_VARIANT ?= vt
+STRIP_FINAL_VARIANT ?= lrvt
 STRIP_FINAL_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_FINAL_VARIANT)
 
 .PHONY: flow-platform flow-platform-check

@@ -1,5 +1,5 @@
 CHECKS_TILE_RESULTS  ?= build/flow/tile/results/asap7/tile/vt
-CHECKS_STRIP_RESULTS ?= build/flow/strip/results/asap7/strip/vt
+CHECKS_STRIP_RESULTS ?= build/flow/strip/results/asap7/strip/lrvt
 CHECKS_OPENROAD      ?= openroad -no_init -no_splash -exit
 CHECKS_STA           ?= sta -no_init -no_splash -exit
 

@@ -1,18 +1,18 @@
 name,figure,value
 strip,bench_mframes_per_s,4.4091
-strip,cell_area_um2,6328.87
+strip,cell_area_um2,6346.22
 strip,core_area_um2,294641
 strip,die_area_um2,300486
 strip,excepted_endpoints,1570
 strip,exceptions,10
-strip,hold_slack_ns,0.002413
+strip,hold_slack_ns,0.001883
 strip,max_delays_ns,26.2077
 strip,period_ns,0.9372
 strip,power_mw,1051.78
-strip,setup_slack_ns,0.02602
+strip,setup_slack_ns,0.004237
 strip,synth_cells,29221
 strip,timed_endpoints,40194
-strip,wire_length_um,864509
+strip,wire_length_um,864631
 tile,bench_mframes_per_s,4.4091
 tile,cell_area_um2,12831.6
 tile,core_area_um2,30193.4

@@ -212,8 +212,10 @@ strip's placement, tree and global route (runs/strip-route-5.rst). Repair round 
 through the committed targets (``strip-eco``, which calls eco_reroute.tcl when the round's route report lists
 violations, and ``strip-swap``), in variant eco8 instead of eco.
 
-Log_ready round (lr), on vt
----------------------------
+Log_ready round (lr1), on vt
+----------------------------
+
+The variants of this first round were renamed lr1 and lrvt1 in the build folder when the next round started.
 
 ``make -f flow/flow.mk strip-eco-log FLOW_CORES=10`` (flow/strip/log_ready_patch.tcl): buffers in front of each
 endpoint from log_ready until its hold at FF reads 22 ps at the strip (17.2 ps for flat timing's reference, and
@@ -261,3 +263,48 @@ Judged on lrvt, not by a whole run:
 The 22 ps margin at the strip left main_data[51] 1.0 ps short after routing and the swap. lrvt is not the strip's
 final database: no whole run has judged it, and the session ended before one could. The next round takes the margin
 to 25 ps with the 20 ps setup floor, then the swap, then a whole run; if it passes, the final variant moves to it.
+
+Why main_data[51] missed on lrvt1, and the next rounds
+--------------------------------------------------------
+
+Read with the strip's parasitics of vt (a probe session, one corner a path), main_data[51]'s hold from log_ready at
+FF was +24.9 ps at the strip, so lr1's patch did not touch it; the swap on lr1 then moved place13076 (BUFx10, 74
+loads, the fan-out of log_ready) and hold24602 on its path to SLVT, and flat timing read it at -1.0 ps. The swap now
+takes a guard (eco_swap.tcl, ECO_SWAP_GUARD_FROM and ECO_SWAP_GUARD_FLOOR): a swap on a path from log_ready whose
+hold at FF falls under 20 ps at the strip is taken back (``strip-swap-log``).
+
+On the same parasitics, main_data[50] reads hold at FF on log_ready -> place13076 -> OA21 -> D (+5.3 ps) and setup
+at SS on log_ready -> place13076 -> hold24602 -> NAND2 -> OA21 -> D (+44.5 ps): the short path that sets hold and the
+long one that sets setup part at the OA21, so buffers at D pay setup for the long path. That is why buffers at D
+stopped at 16.8 ps of hold there with a 20 ps setup floor, and why a second start of the same patch with a setup
+check that looks ahead by each buffer's drop (variant lrk, stopped during its detailed route) left main_data[50] at
+16.8 ps again.
+
+hold_patch_branch (flow/common/hold_patch.tcl) puts each buffer in front of the input pin on the endpoint's worst
+hold path with the most setup slack, as long as that slack less the buffer's expected drop stays at the floor. On
+vt's parasitics, at a 24 ps margin and a 10 ps floor, it took all 103 endpoints under 24 ps to 24 ps or more with 169
+BUFx2 (67 of them in front of a pin before the endpoint): main_data[50] from +5.3 to +29.6 ps of hold with setup from
++44.5 to +24.6 ps; the strip's setup WNS read +21.9 ps.
+
+Log_ready round, first pass (lr)
+--------------------------------
+
+``make -f flow/flow.mk strip-eco-log`` (12 threads, margin 24 ps, floor 10 ps): 103 endpoints under 24 ps, 102
+patched with 167 BUFx2 (61 off the endpoint), none left under the margin; detailed route clean in one run (no
+DRT-1231), 26 minutes. The flow's extraction then read setup at SS +24.9 ps and hold at FF -9.7 ps on one endpoint
+(6_0_eco.rpt; the final report -11.7 ps).
+
+A probe on lr's parasitics (SDC read after them) shows why: the endpoints behind place13076 lost 20 to 28 ps of hold
+against the patch's estimates. main_valid, at +25.7 ps on vt and left alone by the patch, read -4.7 ps: its OA21,
+fed by place13076, took 58.9 ps at FF on vt and 30.6 ps on lr, and its clock arrived 8.9 ps later while the port's
+reference register arrived 5.2 ps later. main_data[50], patched to an estimated +29.6 ps, read +9.5 ps. The patch had
+put 61 buffers on loads of place13076, so the router laid that whole net again, and the estimate of its new wiring
+was far from the routed one.
+
+Log_ready round, second pass (lr2)
+----------------------------------
+
+``make -f flow/flow.mk strip-eco-log2`` on lr, with its extracted parasitics, and no buffer on a net of more than
+four loads (STRIP_LOG2_MAX_FANOUT), so that place13076's net keeps its routing: 60 endpoints under 24 ps, 59 patched
+with 71 BUFx2 (11 off the endpoint), main_data[44] left at 23.9 ps. Its detailed route stopped with DRT-1231 at
+main_data[71]/SI, as lr1's had.

@@ -6,7 +6,7 @@ design = "designs/strip.json"
 tile_views = "build/flow/tile/views"
 tile_gds = "build/flow/tile/results/asap7/tile/vt/6_final.gds"
 # The strip's final database; -D strip_results=... judges another ECO round
-strip_results = "build/flow/strip/results/asap7/strip/vt"
+strip_results = "build/flow/strip/results/asap7/strip/lrvt"
 
 [files]
 synth = "build/flow/strip/results/asap7/strip/base/1_2_yosys.v"
