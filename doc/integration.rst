@@ -9,10 +9,11 @@ edge.
 
 Both levels are signed off at their own level. The tile's final database is tile-vt-1, the threshold-voltage swap
 round of tile-route-3, and its whole sign-off run (tile-signoff-5, figure for figure as tile-signoff-4) gives SIGNOFF
-PASS tile. The strip's final database is strip-route-6: repair round 8 of its ECO stage, routed again in a session of
-its own, then the threshold-voltage swap (build/flow/strip/results/asap7/strip/vt). Its whole sign-off run
-(strip-signoff-5) gives SIGNOFF PASS strip, 29 checks, DRC on 624 drawn windows of 3,120 and LVS among them. Flat
-timing over both levels (flat-6) still fails hold at FF on the log_ready input's paths (listed at the end).
+PASS tile. The strip's final database is strip-route-6's variant lrvt: repair round 8 of its ECO stage, routed again
+in a session of its own, the threshold-voltage swap, two passes that give the paths from log_ready the hold that flat
+timing needs, and a swap guarded on those paths (build/flow/strip/results/asap7/strip/lrvt). Its whole sign-off run
+(strip-signoff-6) gives SIGNOFF PASS strip, 29 checks, DRC on 624 drawn windows of 3,120 and LVS among them. Flat
+timing over both levels passes in func and shift at SS and FF (flat-lrvt2).
 
 Every figure below names the run that made it. Most come from the hand-off of tile-vt-1 and strip-route-6. The few
 that have not been measured again since an earlier build keep that run's name and say so. The last section lists
@@ -29,7 +30,7 @@ HANDOFF_STRIP_RUN name the runs in the manifest. With ``-j2`` it takes about 4 m
 threads.
 
 The current views are the hand-off of tile-vt-1 (build/flow/tile/results/asap7/tile/vt) and strip-route-6
-(build/flow/strip/results/asap7/strip/vt), written from commit 3afa119 (``make handoff HANDOFF_TILE_RUN=tile-vt-1
+(build/flow/strip/results/asap7/strip/lrvt), written from commit 4dd0221 (``make handoff HANDOFF_TILE_RUN=tile-vt-1
 HANDOFF_STRIP_RUN=strip-route-6``, after ``make -f flow/flow.mk strip-views``). The strip was routed with the
 tile's final abstract.
 
@@ -71,7 +72,7 @@ Some points need care:
   -reference_pin on each port delay) and source nothing, so they are the ones to use outside this machine. Read with
   tse_strip.v, tse_strip.spef and the SS views, tse_strip_func.sdc gave the strip's own sign-off figures again on
   strip-route-2 (setup -101.7 ps and hold -43.4 ps at SS). That comparison has not been repeated on strip-route-6,
-  where sign-off gives setup +26.0 ps at SS and hold +2.4 ps at FF (strip-signoff-5).
+  where sign-off gives setup +4.2 ps at SS and hold +1.9 ps at FF (strip-signoff-6).
 - The strip's GDS holds the shapes of the standard cells that the tile uses twice, once from the kit and once from the
   tile's GDS (20,969 repeated shapes on strip-route-2, not counted again since). The copies are exact, so they change
   no geometry.
@@ -128,11 +129,11 @@ tiles 3 and 4 into the band.
 Power and IR drop
 -----------------
 
-The strip draws 1,052 mW in the workload run at the typical corner (strip-signoff-5, sign-off power), 1.5 A on each
+The strip draws 1,052 mW in the workload run at the typical corner (strip-signoff-6, sign-off power), 1.5 A on each
 rail at 0.7 V. Of that, 1,027 mW is the eight tiles (128.3 mW each in tile-signoff-4) and 25 mW the spine. The
 memories count at the specification's fixed figures (18.4 mW a tile), so these powers and the drops below are
 estimates. The figures are power_mw and ir_drop_pct in the report.json of each sign-off run (build/signoff/tile for
-tile-signoff-4, build/signoff/strip for strip-signoff-5).
+tile-signoff-4, build/signoff/strip for strip-signoff-6).
 
 The specification's static IR drop of 2% a rail (14 mV) is shared by the tile (1.0%) and the strip (1.0%), and is
 counted from the strip's M9 pins, which the strip's own analysis takes as ideal sources. Everything above the pins is
@@ -146,7 +147,7 @@ at the cells allows minus the strip's 2%.
 - The straps are those of strip-route-6. The release's LEF is the reference.
 
 Each level keeps to its share. The tile's worst drop is 0.62% on VDD and 0.73% on VSS (tile-signoff-4), both at the
-register files, and the strip's own is 0.63% on VDD and 0.56% on VSS (strip-signoff-5). The worst points of the two
+register files, and the strip's own is 0.63% on VDD and 0.56% on VSS (strip-signoff-6). The worst points of the two
 levels added give 1.25% on VDD and 1.29% on VSS, as the targets check measures them on these databases. The chip can count on the strip's 2% a rail.
 
 Clocks
@@ -172,30 +173,32 @@ FF, taken here without its 5% late derate).
      - TT
      - FF
    * - clk_core, spine registers (9,146): least, mean, most
-     - 839.2, 869.4, 908.3
-     - 681.6, 702.6, 732.3
-     - 575.2, 604.0, 628.7
+     - 849.7, 877.4, 911.0
+     - 687.7, 709.7, 735.8
+     - 583.8, 610.6, 632.8
    * - clk_core, log port registers (134): mean
-     - 856.6
-     - 698.5
-     - 604.5
+     - 867.2
+     - 707.9
+     - 613.2
    * - clk_core, tile clock pins: least, most
-     - 577.1, 585.4
-     - 469.7, 479.6
-     - 401.0, 415.6
+     - 577.9, 595.7
+     - 470.0, 484.4
+     - 405.0, 421.7
    * - clk_core, tile registers (110,216): least, mean, most
-     - 830.8, 857.0, 879.3
-     - 669.1, 689.6, 715.2
-     - 567.5, 590.6, 617.6
+     - 831.6, 862.5, 889.7
+     - 669.5, 694.4, 720.0
+     - 571.5, 595.0, 623.7
    * - clk_ahb, registers (115): mean
      - 198.7
      - 160.9
      - 139.2
 
-The log port's registers sit within 12.8 ps of the spine's mean arrival at every corner (12.8 ps ahead at SS, 0.5 ps
-behind at FF), and sign-off's port skew check passes (strip-signoff-5, clocks group). Timed flat over both levels,
-the clk_core registers spread over 80.7 ps at SS and 65.4 ps at FF (flat-6), against the specification's 100 ps of
-skew. The LPDDR5X controller's end of the log port should be balanced to the mean clk_core arrival of the spine's
+The log port's registers sit within 10.2 ps of the spine's mean arrival at every corner (10.2 ps ahead at SS, 2.6 ps
+behind at FF), and sign-off's port skew check passes (strip-signoff-6, clocks group). Timed flat over both levels,
+the clk_core registers spread over 82.7 ps at SS and 65.8 ps at FF (flat-lrvt2), against the specification's 100 ps
+of skew. Flat timing takes the log port's reference register from the mean over all of the strip's registers, tiles
+included, which reads the paths from log_ready 17.2 ps worse at FF than the strip's own timing; the final database
+holds that hold too (flat-lrvt2: +0.6 ps in func, +1.3 ps in shift, at FF). The LPDDR5X controller's end of the log port should be balanced to the mean clk_core arrival of the spine's
 registers in this table, since the log port's budgets count from it at the strip.
 
 Port budgets
@@ -317,17 +320,12 @@ Open items
 ----------
 
 Both levels' whole sign-off runs pass: tile-signoff-5 (setup +4.3 ps at SS, hold +8.7 ps at FF, IR drop 0.73% on
-the worst rail, DRC 0, LVS pass) and strip-signoff-5 (setup +26.0 ps at SS, hold +2.4 ps at FF, no slew pin over, IR
-drop 0.63%, DRC and LVS pass). What stays open:
+the worst rail, DRC 0, LVS pass) and strip-signoff-6 (setup +4.2 ps at SS, hold +1.9 ps at FF, no slew pin over, IR
+drop 0.63%, DRC and LVS pass), and flat timing over both levels passes (flat-lrvt2). What stays open:
 
-- Flat timing over both levels fails hold at FF, -9.4 ps in func (TNS -189.8 ps) and -6.5 ps in shift, on the log
-  port buffer's data registers fed from log_ready, and nowhere else (flat-6; signoff/pending, flat-timing). Flat
-  timing takes the port's reference register from the mean clock arrival over the tiles' registers as well and reads
-  these paths 16 ps worse than the strip's own timing does (on vt7r, repair round 7 routed again and swapped,
-  the flat reference register's clock came 15.8 ps before the strip's at FF). For the chip this means: if the
-  LPDDR5X controller's clock is balanced to the mean arrival over all of the strip's registers, tiles included,
-  rather than the spine's, log_ready needs up to 9.4 ps more hold at FF than the budget's zero minimum delay gives.
-- The strip's DRC (strip-signoff-5) ran on 624 of the die's 3,120 windows, drawn by the tool, and passed there. The
+- Margins are thin: the strip's setup at SS +4.2 ps and hold at FF +1.9 ps (strip-signoff-6), flat hold at FF
+  +0.6 ps in func and +1.3 ps in shift (flat-lrvt2).
+- The strip's DRC (strip-signoff-6) ran on 624 of the die's 3,120 windows, drawn by the tool, and passed there. The
   other windows were not checked.
 - These views are not a release. A release needs a ``make signoff`` from a clean checkout that signs off both levels,
   followed by ``signoff run --release``, and it has not been made.

@@ -119,7 +119,7 @@ on every tile that captures or replays. It stops at the first count that differs
      - short, replay, noise
 
 All eleven bench runs passed in the tile's whole sign-off run tile-signoff-4, and the strip's bench in its whole runs
-strip-signoff-3 and strip-signoff-5 (15 of 15 items), on the RTL frozen at 84a6696.
+strip-signoff-3, strip-signoff-5 and strip-signoff-6 (15 of 15 items), on the RTL frozen at 84a6696.
 
 The place, timing and area figures of this note come from ``make handoff-memory`` on tile-vt-1, which runs
 scripts/memory_figures.tcl on the tile's final database, and the drops from scripts/memory_ir.py on the IR reports of

@@ -76,3 +76,8 @@ strip-signoff-5,2026-12-24,strip,signoff (SIGNOFF PASS; strip-route-6 vt),26.0,0
 flat-6,2026-12-24,both,flat timing (tile-vt-1 + strip-route-6 vt; hold fails on log_ready only),6.2,0.0,-9.4,,,,
 strip-route-6,2026-12-24,strip,log_ready round on vt routed again in a new session and swapped (lrvt; not final),15.9,0.0,2.4,,0,,41516
 flat-lrvt,2026-12-24,both,flat timing (tile-vt-1 + lrvt; func FF hold -1.0 ps on main_data[51] only),6.2,0.0,-1.0,,,,
+strip-route-6,2026-12-24,strip,log_ready first pass on vt (lr; hold -9.7 ps at FF after routing: place13076 net rerouted),24.9,0.0,-9.7,,0,,
+strip-route-6,2026-12-24,strip,log_ready second pass on lr (lr2; no buffer on nets over 4 loads),3.0,0.0,1.3,,0,,
+strip-route-6,2026-12-24,strip,guarded swap on lr2 (lrvt; 14 swaps all taken back; final),3.3,0.0,1.3,,0,,41654
+strip-signoff-6,2026-12-24,strip,signoff (SIGNOFF PASS; strip-route-6 lrvt),4.2,0,1.9,,0,300486,41654
+flat-lrvt2,2026-12-24,both,flat timing (tile-vt-1 + strip-route-6 lrvt; FLAT TIMING PASS),6.2,0.0,0.6,,,,

@@ -10,7 +10,9 @@ Starts from strip-route-5's balance round (build/flow/strip/results/asap7/strip/
   paths within 10 ps at SS move to SLVT on the routed, extracted strip; no wire changes. The swap now reads its SDC
   after the parasitics, as the repair round does since strip-route-5.
 
-The strip's final database is now variant vt (flow/flow.mk, signoff/strip.toml, the scan and targets checks).
+The strip's final database was variant vt (strip-signoff-5) until the log_ready passes below; it is now variant lrvt
+(flow/flow.mk, signoff/strip.toml, the scan and targets checks, strip-signoff-6), built by three more stages:
+``strip-eco-log``, ``strip-eco-log2`` and ``strip-swap-log``.
 
 Why repair rounds 4, 5 and 7 did not route clean
 ------------------------------------------------
@@ -308,3 +310,72 @@ Log_ready round, second pass (lr2)
 four loads (STRIP_LOG2_MAX_FANOUT), so that place13076's net keeps its routing: 60 endpoints under 24 ps, 59 patched
 with 71 BUFx2 (11 off the endpoint), main_data[44] left at 23.9 ps. Its detailed route stopped with DRT-1231 at
 main_data[71]/SI, as lr1's had.
+After 64 iterations the in-session route ended with 51 violations (41 minutes on 12 threads); the new session
+(eco_reroute.tcl) cleared them in 20 minutes. The flow's extraction then read setup at SS +3.0 ps and hold at FF
++1.3 ps, no slew or capacitance pin over.
+
+Guarded swap (lrvt)
+-------------------
+
+``make -f flow/flow.mk strip-swap-log``: 8 setup paths under 10 ps at SS, 14 gates swapped, all 14 taken back by the
+guard (hold at FF from log_ready under 20 ps at the strip); hold from log_ready at FF after it 22.5 ps. lrvt therefore
+holds the same cells as lr2; setup at SS +3.3 ps on the flow's extraction. 41,654 cells (fill, decap and taps apart).
+
+Judged on lrvt
+--------------
+
+- ``signoff run signoff/strip.toml -j 10 --out build/signoff/strip --record`` (strip-signoff-6, working tree of
+  22ac089 with the final variant set to lrvt, committed as 4dd0221): SIGNOFF PASS strip, 29 passed, not applicable
+  frozen, antenna, rebuilt, faults, record. Setup +4.2 ps at SS, hold +1.9 ps at FF, IR drop 0.626% on VDD and 0.558%
+  on VSS, DRC on 624 of 3,120 windows (3,746 s), LVS. runs/signoff.csv is recorded from it.
+- ``make flat-timing FLAT_DIR=build/flat/lrvt2 FLAT_JOBS=4`` (flat-lrvt2): FLAT TIMING PASS. func: setup +6.2 ps at
+  SS, hold +16.9 ps at SS and +0.6 ps at FF (scan_in[15] into tile 1's cfg_rdata[11]), skew 82.7 ps at SS and 65.8 ps
+  at FF; shift: hold +16.9 ps at SS and +1.3 ps at FF.
+- ``make check-targets``: TARGETS PASS (IR over both levels 1.247% on VDD, 1.286% on VSS; strip SLVT 1.8%).
+  ``make scan-shift-strip`` on lrvt: SCAN SHIFT PASS strip (68 chains, 0 failures), 27 minutes.
+  ``make four-state-strip``: FOUR-STATE PASS strip.
+- ``make handoff HANDOFF_TILE_RUN=tile-vt-1 HANDOFF_STRIP_RUN=strip-route-6`` after ``make -f flow/flow.mk
+  strip-views``: 25 files and the manifest in build/handoff from commit 4dd0221; then ``make handoff-clocks`` and
+  ``make handoff-pins``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - vt (strip-signoff-5, flat-6)
+     - lrvt (strip-signoff-6, flat-lrvt2)
+   * - Setup at SS, strip
+     - +26.0 ps
+     - +4.2 ps
+   * - Hold at FF, strip
+     - +2.4 ps
+     - +1.9 ps
+   * - Hold at FF, flat, func / shift
+     - -9.4 / -6.5 ps
+     - +0.6 / +1.3 ps
+   * - Skew, flat, SS / FF
+     - 80.7 / 65.4 ps
+     - 82.7 / 65.8 ps
+   * - Slew, capacitance
+     - none over
+     - none over
+   * - IR drop, VDD / VSS
+     - 0.63 / 0.56%
+     - 0.63 / 0.56%
+   * - DRC, route violations
+     - pass, 0
+     - pass, 0
+
+The log_ready paths' setup at SS is what the passes spent: the strip's setup margin fell from 26.0 to 4.2 ps.
+
+Stage times for a clean ``make signoff``
+----------------------------------------
+
+From the logs of the stages run here and for strip-route-5 and 6: the tile to its global route about 35 minutes
+(placement 12, tree 6.5, global route 11), its detailed route 42 and final report 6, swap and views about 15; the
+strip through its tree about 15 (on three threads beside the tile), its route 51 and report 6; balance round 19 plus
+6; repair round 52, its new-session route 20, report 6; swap 7; first log_ready pass 26 plus 6; second pass 41, 20
+and 6; guarded swap 7; views and hand-off about 20; then the strip's signoff run 62, scan shift of the strip 27,
+flat timing 12, the tile's run, its scan and four-state checks and the targets. About nine hours in all, so
+``make signoff`` keeps finished stages by their stamps (build/stamps) and is meant to be run twice on one build
+folder for a release.

@@ -9,32 +9,34 @@ smallest scale that still lands in the same trapping set. The spine (in tse_stri
 job dispatch and a 128-bit log port toward the LPDDR5X controller. It is built on ASAP7 with OpenROAD-flow-scripts at
 1.067 GHz, after the memory release that withdrew the 256 x 64 SRAM: 18 macros a tile, 144 in the strip.
 
-**Status: both levels are signed off at their own level; flat timing across them misses hold on one input port.**
+**Status: both levels are signed off at their own level, and flat timing across them passes. Release 1.0 has not
+been made: no `make signoff` has yet run whole from a clean checkout.**
 The tile's whole `signoff run` gives SIGNOFF PASS (tile-signoff-5, on tile-vt-1: setup +4.3 ps, hold +8.7 ps, IR
-drop 0.73%, DRC 0). The strip's whole run gives SIGNOFF PASS strip, 29 checks (strip-signoff-5, commit 3afa119, on
-strip-route-6: repair round 8 routed again in a session of its own, then the threshold-voltage swap): setup +26.0 ps
-at SS, hold +2.4 ps at FF, no slew pin over, IR drop 0.63% on VDD and 0.56% on VSS, DRC on the merged GDS (624 drawn
-windows of 3,120), LVS and levels. The targets check, scan shift through all 68 of the strip's chains and the
-four-state check pass on these databases. Flat timing over both levels (flat-6) passes setup (+6.2 ps at SS) and
-skew (80.7 ps at SS, 65.4 ps at FF) and fails hold at FF, -9.4 ps in func and -6.5 ps in shift, on the log port
-buffer's registers fed from log_ready only: flat timing takes the port's reference register from the mean clock
-arrival over the tiles' registers too, which reads those paths 16 ps worse than the strip's own timing, and the
-setup at SS on the same registers leaves no room for more delay (signoff/pending, runs/strip-route-6.rst). RTL
-frozen at 84a6696.
+drop 0.73%, DRC 0). The strip's whole run gives SIGNOFF PASS strip, 29 checks (strip-signoff-6, commit 4dd0221, on
+strip-route-6's final variant lrvt: repair round 8 routed again in a session of its own, the threshold-voltage swap,
+two log_ready passes and a guarded swap): setup +4.2 ps at SS, hold +1.9 ps at FF, no slew pin over, IR drop 0.63% on
+VDD and 0.56% on VSS, DRC on the merged GDS (624 drawn windows of 3,120), LVS and levels. Flat timing over both levels
+passes in func and shift at SS and FF (flat-lrvt2: setup +6.2 ps at SS, hold +0.6 ps at FF in func and +1.3 ps in
+shift, clk_core skew 82.7 ps at SS and 65.8 ps at FF). The targets check, scan shift through all 68 of the strip's
+chains and the four-state check pass on these databases. signoff/pending is empty. RTL frozen at 84a6696.
 
-These results come from stage-by-stage builds, not yet from one `make signoff` on a clean checkout, which takes
-longer than a working session; release 1.0 has not been made. The committed flow builds the strip's final database
-the way strip-route-6 did: repair round 8 is the committed `strip-eco` target, and `strip-swap` follows it.
+These results come from the committed stages run one by one on the build folder of earlier sessions, not from one
+`make signoff` on a clean checkout. That chain takes longer than a working session, so `make signoff` now keeps each
+finished stage (a stamp with the hash of the sources in build/stamps) and goes on from the stage it was in when it
+is run again on the same commit and build folder; the release run can thus span two sessions.
 
-What changed in strip-route-6: repair rounds whose detailed route stopped once with DRT-1231 and ran again in the same
-session ended with 214 to 675 violations that no iteration touched; the router had kept markers of its first run.
-Read into a new session, the same database routes clean (flow/common/eco_reroute.tcl). A threshold-voltage swap
-on the routed strip then took setup at SS from -5.7 to +23.8 ps on the flow's extraction, with 83 cells moved to
-SLVT (1.85% of the strip's cells).
+What changed since strip-signoff-5: flat timing took the log port's reference register from the mean over both
+levels' registers and read the paths from log_ready 17.2 ps worse than the strip does, so they failed hold at FF by
+up to 9.4 ps. The binding endpoints' short (hold) and long (setup) paths part at their last gate, so the log_ready
+rounds put each hold buffer in front of the pin on the hold path with the most setup slack
+(flow/common/hold_patch.tcl, hold_patch_branch). The first pass rerouted the 74-load net that fans log_ready out and
+lost 20 to 28 ps of hold behind it against its estimates; a second pass on the routed, extracted strip leaves nets of
+more than four loads alone. The swap after them takes back any swap on a log_ready path under 20 ps of hold at FF
+(runs/strip-route-6.rst).
 
-![Routed strip](runs/strip-route-6.png)
+![Routed strip](runs/strip-route-6-lrvt.png)
 
-Routed strip (run strip-route-6, the threshold-voltage swap of repair round 8): eight tiles above the 27 um spine
+Routed strip (run strip-route-6, final variant lrvt): eight tiles above the 27 um spine
 band, the centre's logic in the middle of the band, and the AHB rows at the north end of the channel between tiles 3
 and 4.
 
@@ -48,25 +50,25 @@ two columns at the east, pins on the south edge.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 937.2 ps | tile signoff: setup +4.3 ps, hold +8.7 ps at FF | tile-signoff-5 (rebuild of tile-signoff-4), db90f4b |
-| | | strip signoff: setup +26.0 ps at SS, hold +2.4 ps at FF, func and shift, SS to FF | strip-signoff-5 on strip-route-6, 3afa119 |
-| | | flat over both levels: setup +6.2 ps at SS; hold -9.4 ps (func) and -6.5 ps (shift) at FF, log_ready into the log port buffer only | flat-6, 3afa119 |
+| | | strip signoff: setup +4.2 ps at SS, hold +1.9 ps at FF, func and shift, SS to FF | strip-signoff-6 on strip-route-6 lrvt, 4dd0221 |
+| | | flat over both levels: setup +6.2 ps at SS; hold +0.6 ps (func) and +1.3 ps (shift) at FF | flat-lrvt2, 22ac089 |
 | Throughput, workload run | 4.4 million frames/s or more | 4.4091 | signoff bench, tile-signoff-4 |
 | Frame cycles at 10 iterations | 256 + 1,680 | 1,936 on every tile | bench |
 | Capture, table, replay cycles | the model's pre-release figures | equal (101, 3, frames + 105) | bench |
 | Noise accuracy | six sigma | tail within 0.9% of 2Q(t) up to 6.0 | model test |
 | Coverage, lines and branches | 90% | strip 96.7% and 94.3%, tile 95.7% and 93.0% | signoff coverage, runs verif-strip and verif-tile, bdc0f18 |
 | Tile cells | 162,000 planned | 80,883 at synthesis, 91,518 routed | tile-signoff-4, tile-route-3 |
-| Strip cells | 60,000 planned | 29,221 at synthesis; 41,416 placed after the ECO stage, fill, decap and taps apart | strip-signoff-5 |
+| Strip cells | 60,000 planned | 29,221 at synthesis; 41,654 placed after the ECO stage, fill, decap and taps apart | strip-signoff-6, check-targets |
 | Noise lanes | 4 to 6 | 4 | tile-synthesis-lanes |
 | Tile starting utilization | 52% | 51.9% (187.92 x 164.70 um) | check-targets on tile-vt-1 |
-| Die area goal | tile 30,300 to 31,600 um2, strip 294,500 to 306,500 um2 | tile 30,950 um2; strip 1,550.0 x 193.9 um, 300,486 um2 | tile-signoff-4, strip-signoff-5 |
-| Strip outline | about 8:1 | 1,550.0 x 193.9 um, 8.00:1 | check-targets on strip-route-6, 3afa119 |
-| Channels between tiles | at most 10 um | 6.05 um | check-targets on strip-route-6, 3afa119 |
-| SLVT share | at most 28% a level | tile 5.4%, strip 1.8% | check-targets on tile-vt-1 and strip-route-6, 3afa119 |
-| Scan chains | 8 a tile, 4 in the spine | tile 8 x 1,722 to 1,723; strip 68 chains (64 x 1,722 to 1,723, 3 x 3,046, chain 67 of 107), scan shift passes | scan-shift-tile on tile-vt-1, scan-shift-strip on strip-route-6 |
-| Static IR drop | 1.0% tile, 1.0% strip, 2% over both | tile 0.73% worst rail (tile-signoff-5); strip 0.63% VDD, 0.56% VSS (strip-signoff-5); both 1.25% VDD, 1.29% VSS (check-targets) | tile-signoff-5, strip-signoff-5 |
-| Skew across the hierarchy | 100 ps | 80.7 ps at SS, 65.4 ps at FF | flat-6, 3afa119 |
-| DRC and LVS | clean | tile 0 and pass (tile-signoff-5); strip pass on 624 drawn windows of 3,120, LVS pass (strip-signoff-5) | tile-signoff-5, strip-signoff-5 |
+| Die area goal | tile 30,300 to 31,600 um2, strip 294,500 to 306,500 um2 | tile 30,950 um2; strip 1,550.0 x 193.9 um, 300,486 um2 | tile-signoff-4, strip-signoff-6 |
+| Strip outline | about 8:1 | 1,550.0 x 193.9 um, 8.00:1 | check-targets on strip-route-6 lrvt, 4dd0221 |
+| Channels between tiles | at most 10 um | 6.05 um | check-targets on strip-route-6 lrvt, 4dd0221 |
+| SLVT share | at most 28% a level | tile 5.4%, strip 1.8% | check-targets on tile-vt-1 and strip-route-6 lrvt, 4dd0221 |
+| Scan chains | 8 a tile, 4 in the spine | tile 8 x 1,722 to 1,723; strip 68 chains (64 x 1,722 to 1,723, 3 x 3,046, chain 67 of 107), scan shift passes | scan-shift-tile on tile-vt-1, scan-shift-strip on strip-route-6 lrvt |
+| Static IR drop | 1.0% tile, 1.0% strip, 2% over both | tile 0.73% worst rail (tile-signoff-5); strip 0.63% VDD, 0.56% VSS (strip-signoff-6); both 1.25% VDD, 1.29% VSS (check-targets) | tile-signoff-5, strip-signoff-6 |
+| Skew across the hierarchy | 100 ps | 82.7 ps at SS, 65.8 ps at FF | flat-lrvt2, 22ac089 |
+| DRC and LVS | clean | tile 0 and pass (tile-signoff-5); strip pass on 624 drawn windows of 3,120, LVS pass (strip-signoff-6) | tile-signoff-5, strip-signoff-6 |
 
 Timing figures rest on typical-only memory views with a 10% derate, so they are estimates. Misses stand in
 signoff/pending with their causes.
@@ -76,16 +78,6 @@ here an RTL change needs a reason from a report, a review finding or a failing t
 
 ## Open items
 
-- Flat timing (signoff/pending, flat-timing): hold at FF -9.4 ps in func (TNS -189.8 ps) and -6.5 ps in shift, on
-  the log port buffer's data registers fed from log_ready, and nowhere else (flat-6). The strip's own timing reads
-  the same paths 16 ps better (main_data[59]: +8.57 ps at the strip, -7.3 ps flat on vt7r, same required time): flat
-  timing takes the port's reference register from the mean clock arrival over the tiles' 110,216 registers and
-  their memories as well, where the strip's own timing leaves the hardened tile out. After the swap, the 49 endpoints
-  under 18 ps at the strip keep 45.9 to 106.8 ps of setup at SS (strip-signoff-5's parasitics), so hold delay fits in
-  front of each. A round that patches the paths from log_ready alone on the swapped strip (`make -f flow/flow.mk
-  strip-eco-log`, variant lr, then the swap as lrvt) took flat hold at FF to -1.0 ps on one endpoint in func and
-  +1.3 ps in shift (flat-lrvt), with signoff's slack, electrical and routing groups passing on it (strip-lrvt);
-  no whole run has judged it yet, so it stays out of `make signoff` and the final database is still vt.
 - The repair round's second detailed route in the same session (after DRT-1231) still runs to its 64th iteration
   and reports violations that a new session does not find; the new session (eco_reroute.tcl) costs about 20
   minutes on 12 threads. Restarting the route in a new process straight after DRT-1231 would save the first one.
@@ -99,10 +91,16 @@ here an RTL change needs a reason from a report, a review finding or a failing t
   M6, the strip routes to M7), not a tool fault (runs/strip-m7-capacity.rst).
 - `make signoff` builds the strip through its clock tree on the views of the tile's global route while the tile is
   routed, and its routing, final stages and ECO rounds on the tile's final views (target both-levels in flow/flow.mk),
-  as strip-route-5 was built; strip-route-6 reused strip-route-5's balance round.
-- Release 1.0 (a `make signoff` from a clean checkout, then `signoff run --release`) has not been made: the whole
-  chain runs longer than one working session. The strip's pass (strip-signoff-5) comes from the committed stages run
-  one by one, not from one `make signoff`.
+  as strip-route-5 was built; strip-route-6 reused strip-route-5's balance round, so a clean run will not repeat
+  strip-route-6 exactly.
+- Release 1.0 (a `make signoff` from a clean checkout, then `signoff run --release`) has not been made. The chain's
+  stages, timed one by one, add up to about nine hours on this machine (tile to routing 1.5 h, strip routing 1 h,
+  balance round 25 min, repair round 80 min, swap 10 min, log_ready passes 35 and 70 min, guarded swap 10 min, views
+  and hand-off 20 min, signoff runs, scan, four-state, flat timing and targets about 2 h), longer than a working
+  session; the stamps in build/stamps let a second session finish it. The strip's pass (strip-signoff-6) comes from
+  the committed stages run one by one.
+- Thin margins on the final databases: the strip's setup at SS +4.2 ps and hold at FF +1.9 ps (strip-signoff-6);
+  flat hold at FF +0.6 ps (func, scan_in[15] into tile 1) and +1.3 ps (shift) (flat-lrvt2).
 - Mutant survivors are listed with their reasons in doc/verification.rst (tile 29 of 30 killed, strip 29 of 30).
 - The review's equivalence proof (S9) and two-stage read comparison (S10) rerun as `make review-s9` and
   `make review-s10`, each with a failing copy (`review-s9-fails`, `review-s10-fails`).
@@ -120,12 +118,16 @@ OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7 kit, Verilator, Icarus 
   `tile-route`, `tile-final`, `tile-views` and `tile-signoff`, and the same for the strip.
 - `make signoff` rebuilds both levels from a clean checkout to GDS and views, ECO stages included (flow/eco.mk,
   flow/common/eco.tcl, eco_reroute.tcl and eco_swap.tcl: the tile's threshold-voltage swap, the strip's balance round,
-  repair round, its route again in a new session where the round's route left violations, and its threshold-voltage
-  swap), runs `signoff run` at each level, and
-  then the project's own checks: scan shift through every chain (`make scan-shift-tile`, `scan-shift-strip`), the
-  four-state reset simulation (`four-state-tile`, `four-state-strip`), flat timing across the levels (`flat-timing`)
-  and the targets that signoff does not measure (`check-targets`). Each check has a `-fails` target that runs it on a
-  bad input. It takes hours and runs outside CI.
+  repair round, its route again in a new session where the round's route left violations, its threshold-voltage
+  swap, the two log_ready passes and the guarded swap), runs `signoff run` at each level, and then the project's own
+  checks: scan shift through every chain (`make scan-shift-tile`, `scan-shift-strip`), the four-state reset
+  simulation (`four-state-tile`, `four-state-strip`), flat timing across the levels (`flat-timing`) and the targets
+  that signoff does not measure (`check-targets`). Each check has a `-fails` target that runs it on a bad input. It
+  takes about nine hours and runs outside CI. Each stage that ends well leaves a stamp in build/stamps with the hash
+  of the sources (every tracked file but doc/, runs/ and this README); run again on the same commit and build folder,
+  it keeps the stamped stages and goes on. It first dates each tracked file by its last commit
+  (flow/restore_dates.sh), since ORFS judges its steps by date and a new checkout dates every file now.
+  build/stamps/chain.log records each stage's start and end.
 
 Documents: doc/plan.rst (the specification), doc/interface.rst (ports, registers, records, resets),
 doc/design_review.rst, doc/verification.rst, doc/integration.rst. Run records are in runs/.
