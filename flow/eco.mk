@@ -3,6 +3,12 @@
 # (eco_skew.tcl), with no repair, since hold and slew pass as routed. The stage reads the base results of
 # TILE_WORK and writes 6_1_fill.odb and .sdc of its own variant, and ORFS's
 # final report and GDS steps finish that variant from there.
+#
+# A stage that needs an earlier variant builds it unless its 6_final.gds is
+# there: the GDS is the last file a stage writes, while 6_final.odb comes at
+# the start of the final report, so a stage stopped in its report or GDS
+# step (the release run's tile swap, stopped with its session) is not taken
+# for done.
 TILE_ECO_VARIANT ?= eco
 TILE_ECO_SOURCE  ?= 6_final
 TILE_ECO_RESULTS  = $(TILE_WORK)/results/asap7/tile/$(TILE_ECO_VARIANT)
@@ -92,7 +98,7 @@ strip-eco-balance: $(STRIP_RESULTS)/6_final.odb $(STRIP_RESULTS)/6_final.spef
 	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_BALANCE_VARIANT)/6_0_eco.rpt
 
 strip-eco:
-	test -f $(STRIP_BALANCE_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-eco-balance
+	test -f $(STRIP_BALANCE_RESULTS)/6_final.gds || $(MAKE) -f flow/flow.mk strip-eco-balance
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_ECO_VARIANT) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE_DIR=$(abspath $(STRIP_BALANCE_RESULTS)) ECO_SOURCE=6_final ECO_SIZE_TCL=flow/strip/eco_ahb.tcl \
 	  ECO_PRE_ROUTE_TCL=flow/strip/eco_channel.tcl \
@@ -121,7 +127,7 @@ STRIP_SWAP_MARGIN  ?= 10
 .PHONY: strip-swap
 
 strip-swap:
-	test -f $(STRIP_ECO_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-eco
+	test -f $(STRIP_ECO_RESULTS)/6_final.gds || $(MAKE) -f flow/flow.mk strip-eco
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_SWAP_VARIANT) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE_DIR=$(abspath $(STRIP_ECO_RESULTS)) ECO_SOURCE=6_final \
 	  ECO_SWAP_MARGIN=$(STRIP_SWAP_MARGIN) ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) ECO_SWAP_FLOPS=$(ECO_SWAP_FLOPS)
@@ -173,7 +179,7 @@ define strip_log_round
 endef
 
 strip-eco-log:
-	test -f $(STRIP_SWAP_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-swap
+	test -f $(STRIP_SWAP_RESULTS)/6_final.gds || $(MAKE) -f flow/flow.mk strip-swap
 	$(call strip_log_round,$(STRIP_LOG_VARIANT),$(STRIP_SWAP_RESULTS),)
 
 # The second pass, on the first pass's routed and extracted strip: the
@@ -186,7 +192,7 @@ STRIP_LOG2_RESULTS     = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG2_VARIANT)
 STRIP_LOG2_MAX_FANOUT ?= 4
 
 strip-eco-log2:
-	test -f $(STRIP_LOG_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-eco-log
+	test -f $(STRIP_LOG_RESULTS)/6_final.gds || $(MAKE) -f flow/flow.mk strip-eco-log
 	$(call strip_log_round,$(STRIP_LOG2_VARIANT),$(STRIP_LOG_RESULTS),$(STRIP_LOG2_MAX_FANOUT))
 
 # The swap after the log_ready round: the setup paths within
@@ -198,7 +204,7 @@ STRIP_LOG_SWAP_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG_SWAP_VAR
 STRIP_LOG_SWAP_GUARD   ?= 20
 
 strip-swap-log:
-	test -f $(STRIP_LOG2_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-eco-log2
+	test -f $(STRIP_LOG2_RESULTS)/6_final.gds || $(MAKE) -f flow/flow.mk strip-eco-log2
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_SWAP_VARIANT) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE_DIR=$(abspath $(STRIP_LOG2_RESULTS)) ECO_SOURCE=6_final \
 	  ECO_SWAP_MARGIN=$(STRIP_SWAP_MARGIN) ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) ECO_SWAP_FLOPS=$(ECO_SWAP_FLOPS) \
@@ -227,7 +233,7 @@ STRIP_HOLD_ITERATIONS ?=
 .PHONY: strip-eco-hold
 
 strip-eco-hold:
-	test -f $(STRIP_ECO_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-eco
+	test -f $(STRIP_ECO_RESULTS)/6_final.gds || $(MAKE) -f flow/flow.mk strip-eco
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_HOLD_VARIANT) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE_DIR=$(abspath $(STRIP_ECO_RESULTS)) ECO_SOURCE=6_final \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(STRIP_HOLD_MARGIN) \

@@ -100,7 +100,7 @@ tile-abstract:
 # The hand-off set: abstract and Liberty by corner, and the final GDS,
 # netlist, parasitics and functional constraints beside them
 tile-views: tile-final
-	$(if $(filter base,$(TILE_FINAL_VARIANT)),,test -f $(TILE_FINAL_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk $(if $(filter vt,$(TILE_FINAL_VARIANT)),tile-swap,tile-eco))
+	$(if $(filter base,$(TILE_FINAL_VARIANT)),,test -f $(TILE_FINAL_RESULTS)/6_final.gds || $(MAKE) -f flow/flow.mk $(if $(filter vt,$(TILE_FINAL_VARIANT)),tile-swap,tile-eco))
 	$(MAKE) -f flow/flow.mk tile-abstract TILE_ABSTRACT_SOURCE=6_final FLOW_OPTIONS="$(FLOW_OPTIONS) FLOW_VARIANT=$(TILE_FINAL_VARIANT)"
 	cp $(TILE_FINAL_RESULTS)/6_final.gds $(TILE_VIEWS_DIR)/tse_tile.gds
 	cp $(TILE_FINAL_RESULTS)/6_final.v $(TILE_VIEWS_DIR)/tse_tile.v
@@ -145,8 +145,8 @@ STRIP_VARIANT_TARGET_lr   = strip-eco-log
 STRIP_VARIANT_TARGET_lrvt = strip-swap-log
 
 strip-views:
-	test -f $(STRIP_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk strip-final
-	$(if $(filter base,$(STRIP_FINAL_VARIANT)),,test -f $(STRIP_FINAL_RESULTS)/6_final.odb || $(MAKE) -f flow/flow.mk $(or $(STRIP_VARIANT_TARGET_$(STRIP_FINAL_VARIANT)),strip-eco))
+	test -f $(STRIP_RESULTS)/6_final.gds || $(MAKE) -f flow/flow.mk strip-final
+	$(if $(filter base,$(STRIP_FINAL_VARIANT)),,test -f $(STRIP_FINAL_RESULTS)/6_final.gds || $(MAKE) -f flow/flow.mk $(or $(STRIP_VARIANT_TARGET_$(STRIP_FINAL_VARIANT)),strip-eco))
 	for corner in slow fast typical; do \
 	  $(STRIP_ORFS) FLOW_VARIANT=$(STRIP_FINAL_VARIANT) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
 	    ABSTRACT_SOURCE=6_final VIEWS_DIR=$(abspath $(STRIP_WORK))/views RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
