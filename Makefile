@@ -43,12 +43,16 @@ ci:
 # at the end if any did.
 #
 # The whole chain takes longer than a working session. Each stage that ends
-# well leaves a stamp in build/stamps holding the hash of the sources (every
-# tracked file but the documents and run records), and make signoff keeps a
-# stage whose stamp holds the same hash, so that a run stopped with its
-# session goes on, in a new checkout of the same commit with the same build
-# folder, from the stage it was in. Inside a stage ORFS judges by date, so
-# the tracked files first get their last commit's date (flow/restore_dates.sh).
+# well leaves a stamp in build/stamps holding the hash of the sources that
+# it reads (flow/stage_hash.sh), and make signoff keeps a stage whose stamp
+# holds the same hash, so that a run stopped with its session goes on, in a
+# new checkout with the same build folder, from the stage it was in, and a
+# change redoes only the stages that read what changed, and those after
+# them. A flow stage's hash leaves out the files that only the checks read
+# (CHECK_ONLY) and those that a later stage reads first (STAGE_FILES_*);
+# a check's hash, and the hand-off's, leave out only doc/, runs/ and the
+# README. Once a stage runs, every stage and check after it runs too. Inside a stage ORFS judges by date, so the tracked files first
+# get their last commit's date (flow/restore_dates.sh).
 # build/stamps/chain.log records each stage's start, end and hash. Under
 # make -n, which runs lines that call make, the chain only says so.
 SIGNOFF_FLOW_STAGES = both-levels strip-eco-balance strip-eco strip-swap strip-eco-log strip-eco-log2 strip-swap-log \
@@ -56,8 +60,12 @@ SIGNOFF_FLOW_STAGES = both-levels strip-eco-balance strip-eco strip-swap strip-e
 SIGNOFF_STEPS = tile-signoff strip-signoff scan-shift-tile scan-shift-strip four-state-tile four-state-strip \
                 flat-timing check-targets
 SIGNOFF_STAMPS = build/stamps
-SOURCE_PATHS = . ':!doc' ':!runs' ':!README.md'
-SOURCE_HASH = $(shell { git ls-files -s -- $(SOURCE_PATHS); git diff HEAD -- $(SOURCE_PATHS); } | sha256sum | cut -c1-16)
+CHECK_ONLY = scripts tests tb sim model signoff designs .ci flow/signoff_checks.mk flow/checks.mk flow/review.mk \
+             flow/handoff.mk
+FULL_HASH_STAGES = handoff
+STAGE_FILES_strip_eco_log = flow/strip/log_ready.mk flow/strip/log_ready_patch.tcl flow/common/hold_patch_branch.tcl
+STAGE_HASH = env SIGNOFF_STAGES="$(SIGNOFF_FLOW_STAGES)" CHECK_ONLY="$(CHECK_ONLY)" FULL_HASH_STAGES="$(FULL_HASH_STAGES)" \
+             $(foreach v,$(filter STAGE_FILES_%,$(.VARIABLES)),$(v)="$($(v))") sh flow/stage_hash.sh
 
 # The checks read the final databases; flat timing runs its four sessions
 # side by side (about 10 minutes each, 160,000 cells a session).
@@ -68,19 +76,25 @@ signoff:
 	git rev-parse HEAD > /dev/null
 	sh flow/restore_dates.sh
 	@if [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then echo "make signoff: dry run, no stage run or stamped"; exit 0; fi; \
-	hash=$(SOURCE_HASH); mkdir -p $(SIGNOFF_STAMPS); log=$(SIGNOFF_STAMPS)/chain.log; \
+	mkdir -p $(SIGNOFF_STAMPS); log=$(SIGNOFF_STAMPS)/chain.log; \
 	note() { echo "$$(date -u '+%Y-%m-%d %H:%M:%S') $$*" | tee -a $$log; }; \
-	note "make signoff at commit $$(git rev-parse --short HEAD), sources $$hash"; \
+	note "make signoff at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
+	for stage in $(SIGNOFF_FLOW_STAGES) $(SIGNOFF_STEPS); do \
+	  $(STAGE_HASH) $$stage > /dev/null || { note "$$stage: no hash of its sources"; exit 1; }; \
+	done; \
+	ran=0; \
 	for stage in $(SIGNOFF_FLOW_STAGES); do \
-	  if [ "$$(cat $(SIGNOFF_STAMPS)/$$stage 2>/dev/null)" = "$$hash" ]; then note "$$stage kept (done at these sources)"; continue; fi; \
-	  note "$$stage started"; \
-	  $(MAKE) $$stage || { note "$$stage failed"; exit 1; }; \
+	  hash=$$($(STAGE_HASH) $$stage); \
+	  if [ $$ran = 0 ] && [ "$$(cat $(SIGNOFF_STAMPS)/$$stage 2>/dev/null)" = "$$hash" ]; then note "$$stage kept (done at sources $$hash)"; continue; fi; \
+	  note "$$stage started at sources $$hash"; \
+	  ran=1; $(MAKE) $$stage || { note "$$stage failed"; exit 1; }; \
 	  echo $$hash > $(SIGNOFF_STAMPS)/$$stage; note "$$stage done"; \
 	done; \
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  if [ "$$(cat $(SIGNOFF_STAMPS)/$$step 2>/dev/null)" = "$$hash" ]; then note "$$step kept (passed at these sources)"; continue; fi; \
-	  note "$$step started"; \
+	  hash=$$($(STAGE_HASH) $$step); \
+	  if [ $$ran = 0 ] && [ "$$(cat $(SIGNOFF_STAMPS)/$$step 2>/dev/null)" = "$$hash" ]; then note "$$step kept (passed at sources $$hash)"; continue; fi; \
+	  note "$$step started at sources $$hash"; \
 	  if $(MAKE) $$step $(FINAL_DATABASES); then echo $$hash > $(SIGNOFF_STAMPS)/$$step; note "$$step passed"; \
 	  else failed="$$failed $$step"; note "$$step failed"; fi; \
 	done; \

@@ -262,3 +262,4 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)/tile $(FLOW_BUILD)/strip $(FLOW_BUILD)/withdrawn $(PLATFORM_COPY)
 
 -include flow/eco.mk
+include flow/strip/log_ready.mk

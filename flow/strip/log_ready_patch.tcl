@@ -4,7 +4,7 @@
 # paths from log_ready into the log port buffer 17.2 ps worse at FF than the
 # strip's own timing (main_data[50]: +7.8 ps at the strip, -9.4 ps flat, on
 # strip-route-6). Those 49 endpoints keep 45.9 ps of setup or more at SS at
-# the strip, so each gets buffers on its hold path (hold_patch.tcl) until
+# the strip, so each gets buffers on its hold path (hold_patch_branch.tcl) until
 # its hold at FF reaches STRIP_LOG_READY_HOLD_MARGIN, while setup at SS keeps
 # STRIP_LOG_READY_SETUP_FLOOR: with a floor of 20, main_data[50] stopped at
 # 16.8 ps, which flat timing would read 0.4 ps short. At SS the flat
@@ -12,7 +12,7 @@
 # the spine's), so flat setup on these paths reads no worse than the
 # strip's. Sourced by flow/common/eco.tcl (ECO_PRE_HOLD_TCL) in the log
 # round (strip-eco-log).
-source [file join [file dirname [info script]] ../common/hold_patch.tcl]
+source [file join [file dirname [info script]] ../common/hold_patch_branch.tcl]
 # Each buffer goes in front of the input pin on the hold path with the most
 # setup slack (hold_patch_branch), since the short and the long paths into
 # the binding endpoints part at their last gate (main_data[50], [8]). The
@@ -22,7 +22,7 @@ source [file join [file dirname [info script]] ../common/hold_patch.tcl]
 # them took the hold back (lrvt1).
 # With STRIP_LOG_READY_MAX_FANOUT set (the second pass), no buffer goes on
 # a net of more loads than that, so that the high-fanout nets from log_ready
-# keep their routing (hold_patch.tcl).
+# keep their routing (hold_patch_branch.tcl).
 set log_ready_max_fanout [expr {[info exists ::env(STRIP_LOG_READY_MAX_FANOUT)] && $::env(STRIP_LOG_READY_MAX_FANOUT) ne "" \
                                     ? $::env(STRIP_LOG_READY_MAX_FANOUT) : 0}]
 set log_ready_prefix [expr {$log_ready_max_fanout > 0 ? "hold_patch_log2" : "hold_patch_log"}]

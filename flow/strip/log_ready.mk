@@ -1,0 +1,82 @@
+# STRIP LOG_READY ROUNDS (included by flow/flow.mk after flow/eco.mk)
+# make signoff leaves this file, flow/strip/log_ready_patch.tcl and
+# flow/common/hold_patch_branch.tcl out of the stamps of the stages before
+# strip-eco-log, so that a change here redoes only these rounds (Makefile).
+#
+# Flat timing reads hold on the paths from log_ready 17.2 ps worse than the
+# strip does (flat-6 against strip-signoff-5), since its port reference is
+# chosen over both levels' registers. This round, on the swapped strip,
+# patches those paths alone (flow/strip/log_ready_patch.tcl) with every other
+# repair at a zero margin and the AHB channel's nets held from them (their
+# guides, cut by eco_channel.tcl, stopped repair_design with RSZ-0074 on
+# net17573), routes the changed nets and the channel's through their lanes
+# again (the incremental global route left net17504's guides unjoined where
+# eco_channel.tcl had cut them: DRT-0218), and routes again in a
+# new session if violations are left. A swap with a guard on the log_ready
+# paths follows it (strip-swap-log). A second pass (strip-eco-log2) comes
+# between them (runs/strip-route-6.rst).
+STRIP_LOG_VARIANT ?= lr
+STRIP_LOG_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG_VARIANT)
+# Flat timing reads these paths 17.2 ps worse than the strip; the margin
+# leaves about 6 ps for routing and the swap after it. The setup floor is
+# checked ahead of each buffer (log_ready_patch.tcl). On vt's extracted
+# parasitics, the patch at these settings took every endpoint to 24 ps of
+# hold or more (main_data[50] from 5.3 to 29.6 ps, its setup from 44.5 to
+# 24.6 ps) with 169 buffers, 67 of them off the endpoint.
+STRIP_LOG_READY_HOLD_MARGIN ?= 24
+STRIP_LOG_READY_SETUP_FLOOR ?= 10
+
+.PHONY: strip-eco-log strip-eco-log2 strip-swap-log
+
+# One log_ready round: variant, source results, the largest fanout of a
+# net that takes a buffer (empty: any)
+define strip_log_round
+	$(STRIP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE_DIR=$(abspath $(2)) ECO_SOURCE=6_final ECO_SIZE_TCL=flow/strip/eco_ahb.tcl \
+	  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_HOLD_REPAIR_MARGIN=0 \
+	  ECO_PRE_HOLD_TCL=flow/strip/log_ready_patch.tcl STRIP_LOG_READY_HOLD_MARGIN=$(STRIP_LOG_READY_HOLD_MARGIN) \
+	  STRIP_LOG_READY_SETUP_FLOOR=$(STRIP_LOG_READY_SETUP_FLOOR) STRIP_LOG_READY_MAX_FANOUT=$(3) \
+	  ECO_PRE_ROUTE_TCL=flow/strip/eco_channel.tcl
+	if grep -q 'violation type' $(STRIP_WORK)/reports/asap7/strip/$(1)/6_0_eco_drc.rpt; then \
+	  $(STRIP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute || exit 1; \
+	fi
+	cp $(STRIP_WORK)/results/asap7/strip/$(1)/6_1_fill.sdc $(STRIP_WORK)/results/asap7/strip/$(1)/6_final.sdc
+	$(STRIP_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(1)/6_0_eco.rpt
+endef
+
+strip-eco-log:
+	test -f $(STRIP_SWAP_RESULTS)/6_final.gds || $(MAKE) -f flow/flow.mk strip-swap
+	$(call strip_log_round,$(STRIP_LOG_VARIANT),$(STRIP_SWAP_RESULTS),)
+
+# The second pass, on the first pass's routed and extracted strip: the
+# first pass put buffers on loads of place13076 (74 loads), whose net was
+# routed again and took 20 to 28 ps of hold from the paths behind it
+# (main_valid -4.7 ps, main_data[34] +7.2 ps at FF, lr), so this pass
+# leaves nets of more than STRIP_LOG2_MAX_FANOUT loads alone.
+STRIP_LOG2_VARIANT    ?= lr2
+STRIP_LOG2_RESULTS     = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG2_VARIANT)
+STRIP_LOG2_MAX_FANOUT ?= 4
+
+strip-eco-log2:
+	test -f $(STRIP_LOG_RESULTS)/6_final.gds || $(MAKE) -f flow/flow.mk strip-eco-log
+	$(call strip_log_round,$(STRIP_LOG2_VARIANT),$(STRIP_LOG_RESULTS),$(STRIP_LOG2_MAX_FANOUT))
+
+# The swap after the log_ready round: the setup paths within
+# STRIP_SWAP_MARGIN at SS go to SLVT as in strip-swap, and a swap on a path
+# from log_ready whose hold at FF falls under STRIP_LOG_SWAP_GUARD ps at the
+# strip is taken back (flat timing reads those paths 17.2 ps worse).
+STRIP_LOG_SWAP_VARIANT ?= lrvt
+STRIP_LOG_SWAP_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG_SWAP_VARIANT)
+STRIP_LOG_SWAP_GUARD   ?= 20
+
+strip-swap-log:
+	test -f $(STRIP_LOG2_RESULTS)/6_final.gds || $(MAKE) -f flow/flow.mk strip-eco-log2
+	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_SWAP_VARIANT) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE_DIR=$(abspath $(STRIP_LOG2_RESULTS)) ECO_SOURCE=6_final \
+	  ECO_SWAP_MARGIN=$(STRIP_SWAP_MARGIN) ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) ECO_SWAP_FLOPS=$(ECO_SWAP_FLOPS) \
+	  ECO_SWAP_GUARD_FROM=log_ready ECO_SWAP_GUARD_FLOOR=$(STRIP_LOG_SWAP_GUARD)
+	cp $(STRIP_LOG_SWAP_RESULTS)/6_1_fill.sdc $(STRIP_LOG_SWAP_RESULTS)/6_final.sdc
+	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_SWAP_VARIANT) do-6_report do-gds
+	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_LOG_SWAP_VARIANT)/6_0_eco.rpt
+

@@ -124,8 +124,10 @@ OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7 kit, Verilator, Icarus 
   simulation (`four-state-tile`, `four-state-strip`), flat timing across the levels (`flat-timing`) and the targets
   that signoff does not measure (`check-targets`). Each check has a `-fails` target that runs it on a bad input. It
   takes about nine hours and runs outside CI. Each stage that ends well leaves a stamp in build/stamps with the hash
-  of the sources (every tracked file but doc/, runs/ and this README); run again on the same commit and build folder,
-  it keeps the stamped stages and goes on. It first dates each tracked file by its last commit
+  of the sources it reads (flow/stage_hash.sh: every tracked file but doc/, runs/ and this README, and for a flow
+  stage also the checks' files and those that a later stage reads first, such as the log_ready rounds'
+  flow/strip/log_ready.mk); run again with the same build folder, it keeps each stage whose sources are unchanged and
+  redoes the first changed one and all after it. It first dates each tracked file by its last commit
   (flow/restore_dates.sh), since ORFS judges its steps by date and a new checkout dates every file now.
   build/stamps/chain.log records each stage's start and end.
 
