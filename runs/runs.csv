@@ -81,3 +81,6 @@ strip-route-6,2026-12-24,strip,log_ready second pass on lr (lr2; no buffer on ne
 strip-route-6,2026-12-24,strip,guarded swap on lr2 (lrvt; 14 swaps all taken back; final),3.3,0.0,1.3,,0,,41654
 strip-signoff-6,2026-12-24,strip,signoff (SIGNOFF PASS; strip-route-6 lrvt),4.2,0,1.9,,0,300486,41654
 flat-lrvt2,2026-12-24,both,flat timing (tile-vt-1 + strip-route-6 lrvt; FLAT TIMING PASS),6.2,0.0,0.6,,,,
+release-run-1,2026-12-25,strip,routed from a clean checkout (base; global route and detailed route),-6.55,,,0,0,,
+release-run-1,2026-12-25,strip,repair round (eco) after its route in a new session,-6.4,-32.3,-11.6,,0,,
+release-run-1,2026-12-25,strip,threshold-voltage swap (vt; 67 kept; 98 taken back),-5.9,-18.6,-11.5,,0,,

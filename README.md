@@ -9,8 +9,11 @@ smallest scale that still lands in the same trapping set. The spine (in tse_stri
 job dispatch and a 128-bit log port toward the LPDDR5X controller. It is built on ASAP7 with OpenROAD-flow-scripts at
 1.067 GHz, after the memory release that withdrew the 256 x 64 SRAM: 18 macros a tile, 144 in the strip.
 
-**Status: both levels are signed off at their own level, and flat timing across them passes. Release 1.0 has not
-been made: no `make signoff` has yet run whole from a clean checkout.**
+**Status: both levels are signed off at their own level, and flat timing across them passes, on databases built by
+the committed stages run one by one. Release 1.0 has not been made. The first `make signoff` from a clean checkout
+(runs/release-run-1.rst) reached the strip's threshold-voltage swap with setup at -5.9 ps at SS and hold at
+-11.5 ps at FF, and left the log_ready paths too little room for flat timing's hold, so a clean build does not yet
+repeat the signed-off strip.**
 The tile's whole `signoff run` gives SIGNOFF PASS (tile-signoff-5, on tile-vt-1: setup +4.3 ps, hold +8.7 ps, IR
 drop 0.73%, DRC 0). The strip's whole run gives SIGNOFF PASS strip, 29 checks (strip-signoff-6, commit 4dd0221, on
 strip-route-6's final variant lrvt: repair round 8 routed again in a session of its own, the threshold-voltage swap,
@@ -21,9 +24,13 @@ shift, clk_core skew 82.7 ps at SS and 65.8 ps at FF). The targets check, scan s
 chains and the four-state check pass on these databases. signoff/pending is empty. RTL frozen at 84a6696.
 
 These results come from the committed stages run one by one on the build folder of earlier sessions, not from one
-`make signoff` on a clean checkout. That chain takes longer than a working session, so `make signoff` now keeps each
-finished stage (a stamp with the hash of the sources in build/stamps) and goes on from the stage it was in when it
-is run again on the same commit and build folder; the release run can thus span two sessions.
+`make signoff` on a clean checkout. The clean chain differs from strip-route-6 in its early stages (strip-route-6
+reused strip-route-5's balance round) and, in release-run-1, came out with less room on the paths from log_ready:
+its repair round put hold buffers on the trunk from log_ready, and the log port buffer's clock runs 124 ps before
+the port budgets' reference register at SS and 98 ps after it at FF (the wire into the centre's clock tap takes about 100 ps at FF, and wire delay does not scale with the corner), which
+takes about 220 ps from every such path's setup and hold window. That clock balance is the fix that the release
+waits for. `make signoff` now stamps each stage with the hash of the sources that it reads, so that a change to a
+later stage redoes that stage and those after it, not the whole chain.
 
 What changed since strip-signoff-5: flat timing took the log port's reference register from the mean over both
 levels' registers and read the paths from log_ready 17.2 ps worse than the strip does, so they failed hold at FF by
@@ -93,12 +100,17 @@ here an RTL change needs a reason from a report, a review finding or a failing t
   routed, and its routing, final stages and ECO rounds on the tile's final views (target both-levels in flow/flow.mk),
   as strip-route-5 was built; strip-route-6 reused strip-route-5's balance round, so a clean run will not repeat
   strip-route-6 exactly.
-- Release 1.0 (a `make signoff` from a clean checkout, then `signoff run --release`) has not been made. The chain's
-  stages, timed one by one, add up to about nine hours on this machine (tile to routing 1.5 h, strip routing 1 h,
-  balance round 25 min, repair round 80 min, swap 10 min, log_ready passes 35 and 70 min, guarded swap 10 min, views
-  and hand-off 20 min, signoff runs, scan, four-state, flat timing and targets about 2 h), longer than a working
-  session; the stamps in build/stamps let a second session finish it. The strip's pass (strip-signoff-6) comes from
-  the committed stages run one by one.
+- Release 1.0 (a `make signoff` from a clean checkout, then `signoff run --release`) has not been made. The first
+  release run (runs/release-run-1.rst) built the tile identically to the signed-off one (md5 of its netlists) and
+  the strip through its swap, which read setup -5.9 ps at SS on four log_ready endpoints and hold -11.5 ps at FF on
+  the AHB slave's two output registers in the AHB rows (their clk_ahb arrives 121 ps after the slave's other
+  registers at FF; the route of the channel nets took 23 ps from the repair round's estimates). Setup + 2.3 x hold
+  on the log_ready endpoints is at least 40.8 there against 56.7 on strip-route-6, short of the 46 that flat timing
+  needs. The chain's stages, timed one by one, add up to about nine hours on this machine (tile to routing 1.5 h,
+  strip routing 1 h, balance round 25 min, repair round 75 min, swap 10 min, log_ready rounds 35 and 70 min, guarded
+  swap 10 min, views and hand-off 20 min, signoff runs, scan, four-state, flat timing and targets about 2 h).
+- A test that took the repair round's shared hold buffers off the log_ready trunk (not committed) left the patch's
+  own timing and the session's later timing up to 19 ps apart; the cause is open (runs/release-run-1.rst).
 - Thin margins on the final databases: the strip's setup at SS +4.2 ps and hold at FF +1.9 ps (strip-signoff-6);
   flat hold at FF +0.6 ps (func, scan_in[15] into tile 1) and +1.3 ps (shift) (flat-lrvt2).
 - Mutant survivors are listed with their reasons in doc/verification.rst (tile 29 of 30 killed, strip 29 of 30).
