@@ -116,15 +116,16 @@ Two causes, read on main_data[2]'s paths:
    that gates log_ready (43.9 ps at SS, 16.3 ps at FF) delays every path from log_ready; hold24900 (five loads;
    81.5 ps at SS, 32.1 ps at FF) five of them. In strip-route-6's swap, main_data[2] read +84.8 ps of setup at SS;
    here +11.3 ps.
-2. The log port buffer's clock does not track the port budgets' reference register across corners. The reference
-   (u_band.g_side[0].u_fields.rdata_q[8], the register at the strip's mean arrival) takes its clock through
-   clock_tap_2 and a chain of 13 BUFx12f; the port buffer through clock_centre_tap (105 ps at FF from the trunk's
-   last buffer, most of it the wire to the tap, since the tap drives 6.4 fF), three BUFx12f and six levels of the
-   centre's tree. Wire delay does not scale with the corner here (one set of RC rules serves both). The port buffer's clock arrives 124 ps before the
-   reference at SS (844.6 against 968.4 ps) and 98 ps after it at FF (698.6 against 600.7 ps), which takes about
-   220 ps from the setup and hold window of every path from log_ready. strip-route-6 had the same structure with
-   15 ps less of it (808.2 against 928.1 ps at SS, 649.9 against 563.0 ps at FF): the port buffer's 11 ps later
-   clock at FF alone costs about 25 ps of window at the ratio above.
+2. The clock side of these paths. The input delay on log_ready counts from the port budgets' reference register
+   (u_band.g_side[0].u_fields.rdata_q[8], at the strip's mean arrival), whose clock arrives at 968.4 ps late at SS
+   and 600.7 ps early at FF; the port buffer captures at 844.6 ps at SS (early) and 698.6 ps at FF (late). Most of
+   these 124 and 98 ps is the SDC's 5% derates, early and late, on clock insertions of about 900 ps at SS and
+   610 ps at FF, for which an input path gets no common-path credit. The port buffer's own clock differs from the
+   reference register's by 8 ps at SS (960.1 against 968.4 ps, late) and 14 ps at FF (614.9 against 600.7 ps,
+   early), and from the mean of the centre's 4,684 registers by -4.2 and -2.6 ps on average: the centre's tree
+   tracks across corners. strip-route-6 had the same structure with 11 ps more room at FF (capture 649.9 against
+   reference 563.0 ps at FF, 808.2 against 928.1 ps at SS), which is about 25 ps of window at the ratio above.
+   The derates' share is the same in every build; what differs between builds is cause 1 and these 11 ps.
 
 A test of cause 1, in a session on the swap's database with the log_ready round's settings and no route (not
 committed): taking out the nine shared hold buffers of repair_timing's with six loads or fewer let the patch bring
@@ -140,7 +141,9 @@ Status and next steps
 - The chain at 63e1ca5 goes on from the balance round; the repair round and swap repeat part 3's (the same sources
   and thread counts). The log_ready rounds, with the settings of strip-route-6, will not give flat timing a pass on
   this database (above).
-- Cause 2 is the one that bounds the window. Its fix is in the strip's clock balance (flow/strip/clock_balance.tcl,
-  the centre tap and its chain), which the strip's tree, route and every ECO stage after it follow.
+- The window is bounded mostly by the derates on the long clock insertion (cause 2), the same in every build, so
+  the log_ready rounds have to keep the repair round's trunk buffers from eating it (cause 1): a patch that puts
+  the hold delay on each endpoint's branch, with a timing view that agrees with the session's (the test above
+  shows it does not yet), or a repair round that leaves the paths from log_ready to the log_ready rounds.
 - The AHB output registers' hold needs a margin in the rounds after the repair round, or a route of the channel
   nets that the repairs can estimate.

@@ -26,11 +26,12 @@ chains and the four-state check pass on these databases. signoff/pending is empt
 These results come from the committed stages run one by one on the build folder of earlier sessions, not from one
 `make signoff` on a clean checkout. The clean chain differs from strip-route-6 in its early stages (strip-route-6
 reused strip-route-5's balance round) and, in release-run-1, came out with less room on the paths from log_ready:
-its repair round put hold buffers on the trunk from log_ready, and the log port buffer's clock runs 124 ps before
-the port budgets' reference register at SS and 98 ps after it at FF (the wire into the centre's clock tap takes about 100 ps at FF, and wire delay does not scale with the corner), which
-takes about 220 ps from every such path's setup and hold window. That clock balance is the fix that the release
-waits for. `make signoff` now stamps each stage with the hash of the sources that it reads, so that a change to a
-later stage redoes that stage and those after it, not the whole chain.
+its repair round put hold buffers on the trunk from log_ready, which took 44 ps of setup at SS from every path
+from log_ready, while much of those paths' setup and hold window goes, in every build, to the SDC's 5% derates on
+a clock insertion of about 900 ps at SS, for which an input port gets no common-path credit. Closing the log_ready
+paths from a clean build is the work that the release waits for. `make signoff` now stamps each stage with the hash
+of the sources that it reads, so that a change to a later stage redoes that stage and those after it, not the whole
+chain.
 
 What changed since strip-signoff-5: flat timing took the log port's reference register from the mean over both
 levels' registers and read the paths from log_ready 17.2 ps worse than the strip does, so they failed hold at FF by
