@@ -130,8 +130,9 @@ Two causes, read on main_data[2]'s paths:
 A test of cause 1, in a session on the swap's database with the log_ready round's settings and no route (not
 committed): taking out the nine shared hold buffers of repair_timing's with six loads or fewer let the patch bring
 all but 8 of 116 endpoints to 24 ps, but the same session read 47 endpoints under 24 ps (worst 4.7 ps) after the
-repair_timing -hold that follows the patch. The patch's own timing and the session's later timing disagree by up to
-19 ps; the cause is not settled (a likely one: nets that the patch edits keep their extracted parasitics until the
+repair_timing -hold that follows the patch. Read right after the patch, before that repair, main_data[70], which
+the patch had left at 24 ps or more, stood at -3.5 ps: the patch's own timing and the session's disagree by more
+than 27 ps there. The cause is not settled (a likely one: nets that the patch edits keep their extracted parasitics until the
 resizer estimates them again). Taking out every shared buffer, with any load, left an OR2x2 driving 14 loads at
 554 ps of slew and setup at -147 ps.
 

@@ -111,7 +111,7 @@ here an RTL change needs a reason from a report, a review finding or a failing t
   strip routing 1 h, balance round 25 min, repair round 75 min, swap 10 min, log_ready rounds 35 and 70 min, guarded
   swap 10 min, views and hand-off 20 min, signoff runs, scan, four-state, flat timing and targets about 2 h).
 - A test that took the repair round's shared hold buffers off the log_ready trunk (not committed) left the patch's
-  own timing and the session's later timing up to 19 ps apart; the cause is open (runs/release-run-1.rst).
+  own timing and the session's later timing over 27 ps apart; the cause is open (runs/release-run-1.rst).
 - Thin margins on the final databases: the strip's setup at SS +4.2 ps and hold at FF +1.9 ps (strip-signoff-6);
   flat hold at FF +0.6 ps (func, scan_in[15] into tile 1) and +1.3 ps (shift) (flat-lrvt2).
 - Mutant survivors are listed with their reasons in doc/verification.rst (tile 29 of 30 killed, strip 29 of 30).
