@@ -84,3 +84,5 @@ flat-lrvt2,2026-12-24,both,flat timing (tile-vt-1 + strip-route-6 lrvt; FLAT TIM
 release-run-1,2026-12-25,strip,routed from a clean checkout (base; global route and detailed route),-6.55,,,0,0,,
 release-run-1,2026-12-25,strip,repair round (eco) after its route in a new session,-6.4,-32.3,-11.6,,0,,
 release-run-1,2026-12-25,strip,threshold-voltage swap (vt; 67 kept; 98 taken back),-5.9,-18.6,-11.5,,0,,
+tile-release-preview,2026-12-25,tile,signoff --release (SIGNOFF PASS; tile-vt-1; a preview: not from a clean checkout),4.3,0,8.7,0,0,30950,91518
+strip-release-preview,2026-12-25,strip,signoff --release (SIGNOFF PASS; strip-route-6 lrvt; a preview: not from a clean checkout),4.2,0,1.9,,0,300486,41654

@@ -110,6 +110,10 @@ here an RTL change needs a reason from a report, a review finding or a failing t
   needs. The chain's stages, timed one by one, add up to about nine hours on this machine (tile to routing 1.5 h,
   strip routing 1 h, balance round 25 min, repair round 75 min, swap 10 min, log_ready rounds 35 and 70 min, guarded
   swap 10 min, views and hand-off 20 min, signoff runs, scan, four-state, flat timing and targets about 2 h).
+- `signoff run --release` on the signed-off databases of the earlier build (tile-vt-1 and strip-route-6 lrvt; runs
+  tile-release-preview and strip-release-preview at commit fecf96f, 2026-12-25) gives SIGNOFF PASS tile (29 passed)
+  and SIGNOFF PASS strip (30 passed): the release bars add no miss there. These are previews, not the release,
+  since those databases do not come from one `make signoff` on a clean checkout.
 - A test that took the repair round's shared hold buffers off the log_ready trunk (not committed) left the patch's
   own timing and the session's later timing over 27 ps apart; the cause is open (runs/release-run-1.rst).
 - Thin margins on the final databases: the strip's setup at SS +4.2 ps and hold at FF +1.9 ps (strip-signoff-6);
