@@ -136,6 +136,14 @@ than 27 ps there. The cause is not settled (a likely one: nets that the patch ed
 resizer estimates them again). Taking out every shared buffer, with any load, left an OR2x2 driving 14 loads at
 554 ps of slew and setup at -147 ps.
 
+A second test, started at 07:05 (variant ecox in the release build folder; the repair round's command with a
+pre-hold script of its own, not committed): the repair round puts the log_ready branch patch (margin 24, setup floor
+10, nets of four loads or fewer) before its repair_timing -hold, as it does the tiles' outputs, so that the repair
+finds those endpoints done. On the round's estimates: 128 endpoints under 24 ps, 127 patched with 216 BUFx2, 32
+left under 24 ps (worst main_data[60] at 9.7 ps); repair_timing -hold then put in 194 buffers and the endpoint
+patch 256. Its first detailed route stopped with DRT-1231 (main_data[33]/SI of the word buffer), as the repair
+round's did.
+
 Status and next steps
 ---------------------
 
