@@ -142,7 +142,9 @@ pre-hold script of its own, not committed): the repair round puts the log_ready 
 finds those endpoints done. On the round's estimates: 128 endpoints under 24 ps, 127 patched with 216 BUFx2, 32
 left under 24 ps (worst main_data[60] at 9.7 ps); repair_timing -hold then put in 194 buffers and the endpoint
 patch 256. Its first detailed route stopped with DRT-1231 (main_data[33]/SI of the word buffer), as the repair
-round's did.
+round's did; the second ended with 576 violations after 57 minutes, and the route in a new session was not run.
+On the round's own extraction of that route: setup -4.4 ps at SS (5 endpoints) against -6.4 ps (10) in the
+repair round of part 3, hold -11.6 ps at FF (4) as there. The log_ready endpoints' windows were not read on it.
 
 Status and next steps
 ---------------------
