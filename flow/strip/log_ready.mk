@@ -25,6 +25,15 @@ STRIP_LOG_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG_VARIANT)
 # 24.6 ps) with 169 buffers, 67 of them off the endpoint.
 STRIP_LOG_READY_HOLD_MARGIN ?= 24
 STRIP_LOG_READY_SETUP_FLOOR ?= 10
+# Before the parasitics, the gates in log_ready's fanout go to SLVT
+# (STRIP_LOG_READY_SLVT = 1), and the patch's buffers are SLVT, which cost
+# less setup at SS for each ps of hold at FF (log_ready_patch.tcl).
+STRIP_LOG_READY_SLVT ?= 1
+STRIP_LOG_READY_BUFFER ?= BUFx2_ASAP7_75t_SL
+# Hold and removal at the AHB slave's output registers, on the round's
+# estimates: routing took about 23 ps from them in release run 1's repair
+# round (log_ready_patch.tcl).
+STRIP_AHB_OUTPUT_HOLD_MARGIN ?= 35
 
 .PHONY: strip-eco-log strip-eco-log2 strip-swap-log
 
@@ -32,10 +41,13 @@ STRIP_LOG_READY_SETUP_FLOOR ?= 10
 # net that takes a buffer (empty: any)
 define strip_log_round
 	$(STRIP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_BASE_DIR=$(abspath $(2)) ECO_SOURCE=6_final ECO_SIZE_TCL=flow/strip/eco_ahb.tcl \
+	  ECO_BASE_DIR=$(abspath $(2)) ECO_SOURCE=6_final ECO_SIZE_TCL=flow/strip/log_ready_patch.tcl \
+	  STRIP_LOG_READY_SIZE_TCL=flow/strip/eco_ahb.tcl STRIP_LOG_READY_SLVT=$(STRIP_LOG_READY_SLVT) \
 	  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_HOLD_REPAIR_MARGIN=0 \
 	  ECO_PRE_HOLD_TCL=flow/strip/log_ready_patch.tcl STRIP_LOG_READY_HOLD_MARGIN=$(STRIP_LOG_READY_HOLD_MARGIN) \
 	  STRIP_LOG_READY_SETUP_FLOOR=$(STRIP_LOG_READY_SETUP_FLOOR) STRIP_LOG_READY_MAX_FANOUT=$(3) \
+	  STRIP_LOG_READY_BUFFER=$(STRIP_LOG_READY_BUFFER) \
+	  STRIP_AHB_OUTPUT_HOLD_MARGIN=$(STRIP_AHB_OUTPUT_HOLD_MARGIN) \
 	  ECO_PRE_ROUTE_TCL=flow/strip/eco_channel.tcl
 	if grep -q 'violation type' $(STRIP_WORK)/reports/asap7/strip/$(1)/6_0_eco_drc.rpt; then \
 	  $(STRIP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute || exit 1; \

@@ -10,14 +10,44 @@
 # 16.8 ps, which flat timing would read 0.4 ps short. At SS the flat
 # reference sits earlier too (the tiles' registers' mean is 12 ps ahead of
 # the spine's), so flat setup on these paths reads no worse than the
-# strip's. Sourced by flow/common/eco.tcl (ECO_PRE_HOLD_TCL) in the log
-# round (strip-eco-log).
+# strip's.
+#
+# flow/common/eco.tcl sources this file twice in the log round
+# (strip-eco-log): as ECO_SIZE_TCL, before the parasitics, where it sizes
+# the AHB channel's drivers (STRIP_LOG_READY_SIZE_TCL) and moves log_ready's
+# fanout to SLVT, and as ECO_PRE_HOLD_TCL, where it patches hold. A cell
+# replaced after the parasitics stops the estimator (EST-0104), so the
+# swap cannot wait for the second.
 source [file join [file dirname [info script]] ../common/hold_patch_branch.tcl]
+if {![info exists ::log_ready_sized]} {
+    set ::log_ready_sized 1
+    if {[info exists ::env(STRIP_LOG_READY_SIZE_TCL)] && $::env(STRIP_LOG_READY_SIZE_TCL) ne ""} {
+        source $::env(STRIP_LOG_READY_SIZE_TCL)
+    }
+    # SLVT first (slvt_in_fanout, hold_patch_branch.tcl). Release run 1's
+    # swap (vt) left these paths a window of setup at SS + 1.85 x hold at
+    # FF of 31.8 ps at least (main_data[86]: setup -5.2 ps, hold 20.0 ps),
+    # where flat timing needs about 35 (hold 17.2 ps over the strip's,
+    # setup 0): an SLVT buffer gives about 1.85 ps of setup at SS for each
+    # ps of hold at FF with the derates. In a test session on that
+    # database, moving the 291 RVT and LVT gates on the setup paths under
+    # 60 ps to SLVT took the least window to 82.2 ps (setup +79.5, hold
+    # +1.5 on main_data[79]). In this round on that database (test
+    # variant lrx, estimates before its route), 307 of the 350 gates behind
+    # log_ready went to SLVT, and the second phase then took all 131
+    # endpoints under 24 ps to 24 ps or more with 429 SLVT BUFx2, at a
+    # setup floor of 10 ps. The lr2 pass swaps only the gates that the first
+    # pass's repairs added.
+    if {[info exists ::env(STRIP_LOG_READY_SLVT)] && $::env(STRIP_LOG_READY_SLVT) eq "1"} {
+        slvt_in_fanout log_ready
+    }
+    return
+}
 # Each buffer goes in front of the input pin on the hold path with the most
 # setup slack (hold_patch_branch), since the short and the long paths into
 # the binding endpoints part at their last gate (main_data[50], [8]). The
-# setup check looks ahead by the buffer's own drop (first_drop 18 ps, about
-# a BUFx2's delay at SS): in lr1, checked before each buffer at a floor of
+# setup check looks ahead by the buffer's own drop (first_drop: 18 ps for
+# an RVT BUFx2 at SS, 15 ps for the SLVT one used now): in lr1, checked before each buffer at a floor of
 # 10, the last buffer took two paths to -9.4 ps, and the swap that mended
 # them took the hold back (lrvt1).
 # With STRIP_LOG_READY_MAX_FANOUT set (the second pass), no buffer goes on
@@ -26,5 +56,42 @@ source [file join [file dirname [info script]] ../common/hold_patch_branch.tcl]
 set log_ready_max_fanout [expr {[info exists ::env(STRIP_LOG_READY_MAX_FANOUT)] && $::env(STRIP_LOG_READY_MAX_FANOUT) ne "" \
                                     ? $::env(STRIP_LOG_READY_MAX_FANOUT) : 0}]
 set log_ready_prefix [expr {$log_ready_max_fanout > 0 ? "hold_patch_log2" : "hold_patch_log"}]
-hold_patch_branch $::env(STRIP_LOG_READY_HOLD_MARGIN) $::env(STRIP_LOG_READY_SETUP_FLOOR) BUFx2_ASAP7_75t_R 6 \
-    $log_ready_prefix [get_ports log_ready] 18 4000 $log_ready_max_fanout
+hold_patch_branch $::env(STRIP_LOG_READY_HOLD_MARGIN) $::env(STRIP_LOG_READY_SETUP_FLOOR) $::env(STRIP_LOG_READY_BUFFER) 6 \
+    $log_ready_prefix [get_ports log_ready] 15 4000 $log_ready_max_fanout
+
+# AHB OUTPUT REGISTERS
+# The AHB slave's output registers hreadyout_q and hresp_q stand in the AHB
+# rows at the channel's north end, where clk_ahb arrives 121 ps after the
+# slave's other registers at FF, so hold on their D from those registers
+# and the removal checks from rst_ahb_n, which sets and clears them, bind.
+# Release run 1's repair round mended them to +12 ps on its estimates, and
+# its route of the channel nets, which every round routes again through
+# their lanes (eco_channel.tcl), left -11.6 ps. The patch takes every path
+# launched by clk_ahb into them to STRIP_AHB_OUTPUT_HOLD_MARGIN on the
+# estimates, with 100 ps of setup kept in clk_ahb's 2.5 ns. Their D has
+# several startpoints, and a buffer on one branch delays only the paths
+# through it: lrx left hreadyout_q's D at 1.7 ps with 6 buffers an endpoint
+# on the branches, and at 9.9 ps with 12, so the buffers go in front of the
+# registers' own pins. Their D nets cross the channel and are held from the
+# repairs (eco_ahb.tcl, where insert_buffer refused them with RSZ-3017): the
+# patch releases them for its own buffers, which stand at the registers in
+# the AHB rows, and holds them again.
+if {[info exists ::env(STRIP_AHB_OUTPUT_HOLD_MARGIN)] && $::env(STRIP_AHB_OUTPUT_HOLD_MARGIN) ne ""} {
+    # Synthesis names a tie cell after each register as well (..._11)
+    set ahb_outputs [get_cells -filter "ref_name =~ DFF*" {u_spine.u_ahb_slave.hreadyout_q* u_spine.u_ahb_slave.hresp_q*}]
+    if {[llength $ahb_outputs] != 2} { utl::error FLW 981 "AHB output registers: [llength $ahb_outputs] found, not 2" }
+    set ahb_released {}
+    foreach cell $ahb_outputs {
+        foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[$net isDoNotTouch]} {
+                $net setDoNotTouch 0
+                lappend ahb_released $net
+            }
+        }
+    }
+    hold_patch_branch $::env(STRIP_AHB_OUTPUT_HOLD_MARGIN) 100 BUFx2_ASAP7_75t_R 12 \
+        [string map {hold_patch_log hold_patch_ahb} $log_ready_prefix] [get_clocks clk_ahb] 18 100 0 $ahb_outputs 1
+    foreach net $ahb_released { $net setDoNotTouch 1 }
+}
