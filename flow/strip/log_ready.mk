@@ -34,6 +34,9 @@ STRIP_LOG_READY_BUFFER ?= BUFx2_ASAP7_75t_SL
 # estimates: routing took about 23 ps from them in release run 1's repair
 # round (log_ready_patch.tcl).
 STRIP_AHB_OUTPUT_HOLD_MARGIN ?= 35
+# Weak buffers on nets over this many um into the tiles' inputs are set to
+# BUFx6f before the parasitics (log_ready_patch.tcl); empty leaves them.
+STRIP_TILE_INPUT_MAX_RUN ?= 60
 
 .PHONY: strip-eco-log strip-eco-log2 strip-swap-log
 
@@ -47,7 +50,7 @@ define strip_log_round
 	  ECO_PRE_HOLD_TCL=flow/strip/log_ready_patch.tcl STRIP_LOG_READY_HOLD_MARGIN=$(STRIP_LOG_READY_HOLD_MARGIN) \
 	  STRIP_LOG_READY_SETUP_FLOOR=$(STRIP_LOG_READY_SETUP_FLOOR) STRIP_LOG_READY_MAX_FANOUT=$(3) \
 	  STRIP_LOG_READY_BUFFER=$(STRIP_LOG_READY_BUFFER) \
-	  STRIP_AHB_OUTPUT_HOLD_MARGIN=$(STRIP_AHB_OUTPUT_HOLD_MARGIN) \
+	  STRIP_AHB_OUTPUT_HOLD_MARGIN=$(STRIP_AHB_OUTPUT_HOLD_MARGIN) STRIP_TILE_INPUT_MAX_RUN=$(STRIP_TILE_INPUT_MAX_RUN) \
 	  ECO_PRE_ROUTE_TCL=flow/strip/eco_channel.tcl
 	if grep -q 'violation type' $(STRIP_WORK)/reports/asap7/strip/$(1)/6_0_eco_drc.rpt; then \
 	  $(STRIP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute || exit 1; \

@@ -19,6 +19,66 @@
 # replaced after the parasitics stops the estimator (EST-0104), so the
 # swap cannot wait for the second.
 source [file join [file dirname [info script]] ../common/hold_patch_branch.tcl]
+
+# Half the perimeter of the box around a net's pins and ports, in um
+proc strip_net_run {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+    if {[llength $xs] < 2} { return 0.0 }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+# The buffer that drives a net, if a weak one (drive 4 or less) and the net
+# runs over max_run um; else NULL
+proc strip_weak_long_driver {net max_run} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} { return NULL }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || [$driver isDoNotTouch]} { return NULL }
+    if {![regexp {^BUFx[234]f?_ASAP7_75t_(L|R|SL)$} [[$driver getMaster] getName]]} { return NULL }
+    if {[strip_net_run $net] <= $max_run} { return NULL }
+    return $driver
+}
+
+proc strip_tile_input_drivers {max_run} {
+    set block [ord::get_db_block]
+    set resized [dict create]
+    foreach tile [$block getInsts] {
+        if {![[$tile getMaster] isBlock] || ![string match u_tile_* [$tile getName]]} continue
+        foreach iterm [$tile getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set driver [strip_weak_long_driver [$iterm getNet] $max_run]
+            if {$driver eq "NULL"} continue
+            dict set resized [$driver getName] $driver
+            set before [strip_weak_long_driver [[$driver findITerm A] getNet] $max_run]
+            if {$before ne "NULL"} { dict set resized [$before getName] $before }
+        }
+    }
+    dict for {name inst} $resized {
+        regexp {_(L|R|SL)$} [[$inst getMaster] getName] -> flavour
+        replace_cell $name BUFx6f_ASAP7_75t_$flavour
+    }
+    puts "Tile inputs: [dict size $resized] buffers on nets over $max_run um into the tiles set to BUFx6f"
+    return [dict size $resized]
+}
+
 if {![info exists ::log_ready_sized]} {
     set ::log_ready_sized 1
     if {[info exists ::env(STRIP_LOG_READY_SIZE_TCL)] && $::env(STRIP_LOG_READY_SIZE_TCL) ne ""} {
@@ -40,6 +100,23 @@ if {![info exists ::log_ready_sized]} {
     # pass's repairs added.
     if {[info exists ::env(STRIP_LOG_READY_SLVT)] && $::env(STRIP_LOG_READY_SLVT) eq "1"} {
         slvt_in_fanout log_ready
+    }
+    # TILE INPUT DRIVERS
+    # Flat timing on release run 2's first log_ready round (lr) read setup
+    # at SS -70.8 ps on scan_in[28] into tile 3, where the strip read
+    # +18.0 ps: BUFx2 drivers on nets of 107 and 127 um (the port buffer
+    # input102 and the repair round's hold_patch_eco_9725175, which
+    # hold_patch.tcl puts at the tile's origin) left 240 ps of slew at the
+    # tile's pin, and the tile's own first scan buffer took 117.5 ps at that
+    # slew, which its timing view does not show. Four more scan inputs of
+    # tiles 2, 3 and 7 failed so (-33.0 to -20.1 ps); their hold at FF at
+    # the strip was 96 ps or more. Each buffer of drive 4 or less that
+    # drives a net into a tile's input over more than
+    # STRIP_TILE_INPUT_MAX_RUN um, and each such buffer that drives the
+    # input of one, goes to BUFx6f of its own threshold voltage; the
+    # round's hold repair follows.
+    if {[info exists ::env(STRIP_TILE_INPUT_MAX_RUN)] && $::env(STRIP_TILE_INPUT_MAX_RUN) ne ""} {
+        strip_tile_input_drivers $::env(STRIP_TILE_INPUT_MAX_RUN)
     }
     return
 }
