@@ -86,3 +86,6 @@ release-run-1,2026-12-25,strip,repair round (eco) after its route in a new sessi
 release-run-1,2026-12-25,strip,threshold-voltage swap (vt; 67 kept; 98 taken back),-5.9,-18.6,-11.5,,0,,
 tile-release-preview,2026-12-25,tile,signoff --release (SIGNOFF PASS; tile-vt-1; a preview: not from a clean checkout),4.3,0,8.7,0,0,30950,91518
 strip-release-preview,2026-12-25,strip,signoff --release (SIGNOFF PASS; strip-route-6 lrvt; a preview: not from a clean checkout),4.2,0,1.9,,0,300486,41654
+release-run-2,2026-12-25,strip,first log_ready round (lr at 6120b7c; SLVT fanout; route in a new session),18.1,0.0,6.3,,0,,
+release-run-2-lr-signoff,2026-12-25,strip,signoff --only slack electrical on lr (SIGNOFF PARTIAL; both pass),22.3,,6.6,,,,
+flat-release-run-2-lr,2026-12-25,both,flat timing (tile vt + release run 2 lr; FAIL: scan inputs into tiles at SS; log_ready at FF),-70.8,-187.1,-3.0,,,,

@@ -13,7 +13,10 @@ job dispatch and a 128-bit log port toward the LPDDR5X controller. It is built o
 the committed stages run one by one. Release 1.0 has not been made. The first `make signoff` from a clean checkout
 (runs/release-run-1.rst) reached the strip's threshold-voltage swap with setup at -5.9 ps at SS and hold at
 -11.5 ps at FF, and left the log_ready paths too little room for flat timing's hold, so a clean build does not yet
-repeat the signed-off strip.**
+repeat the signed-off strip. The log_ready rounds now move log_ready's fanout to SLVT and patch with SLVT buffers;
+on that build their first round reached setup +18.1 ps at SS and hold +6.3 ps at FF, and signoff's slack and
+electrical checks passed on it, but flat timing found scan inputs into the tiles 70.8 ps short at SS behind weak
+drivers on long nets (runs/release-run-2.rst). The round was changed again and is running again.**
 The tile's whole `signoff run` gives SIGNOFF PASS (tile-signoff-5, on tile-vt-1: setup +4.3 ps, hold +8.7 ps, IR
 drop 0.73%, DRC 0). The strip's whole run gives SIGNOFF PASS strip, 29 checks (strip-signoff-6, commit 4dd0221, on
 strip-route-6's final variant lrvt: repair round 8 routed again in a session of its own, the threshold-voltage swap,
@@ -107,7 +110,15 @@ here an RTL change needs a reason from a report, a review finding or a failing t
   the AHB slave's two output registers in the AHB rows (their clk_ahb arrives 121 ps after the slave's other
   registers at FF; the route of the channel nets took 23 ps from the repair round's estimates). Setup + 2.3 x hold
   on the log_ready endpoints is at least 40.8 there against 56.7 on strip-route-6, short of the 46 that flat timing
-  needs. The chain's stages, timed one by one, add up to about nine hours on this machine (tile to routing 1.5 h,
+  needs. Release run 2 (runs/release-run-2.rst) repeated the repair round exactly, and its first log_ready round,
+  with log_ready's 350 gates moved to SLVT before the parasitics, SLVT patch buffers and a patch at the AHB output
+  registers, ended at setup +18.1 ps and hold +6.3 ps on its extraction. Flat timing on it failed setup at SS by
+  70.8 ps on five scan inputs into tiles 2, 3 and 7 (weak drivers on 80 to 150 um nets: 240 ps of slew at the tile's
+  pin, which the tile's timing view does not reflect) and hold at FF by 3.0 ps on main_valid from log_ready, before
+  the second pass. The round now also sets those drivers to BUFx6f; its new run, the second pass, the guarded swap,
+  the views and the checks are still to come. The repair round's hold patch (flow/common/hold_patch.tcl) puts a
+  buffer for a tile's pin at the tile's origin, far from the pin; that is what made those nets long, and is left as
+  it is since every stage reads it. The chain's stages, timed one by one, add up to about nine hours on this machine (tile to routing 1.5 h,
   strip routing 1 h, balance round 25 min, repair round 75 min, swap 10 min, log_ready rounds 35 and 70 min, guarded
   swap 10 min, views and hand-off 20 min, signoff runs, scan, four-state, flat timing and targets about 2 h).
 - `signoff run --release` on the signed-off databases of the earlier build (tile-vt-1 and strip-route-6 lrvt; runs
