@@ -123,6 +123,8 @@ hold +6.6 ps; 13 of 13 electrical items). ``make flat-timing`` on lr (FLAT_DIR /
 - at FF, hold -3.0 ps on main_valid of the log port buffer from log_ready, and +3.4 ps on main_data[56]: the lr
   route took some of the 24 ps that the patch gave (the second pass had 18 endpoints under 24 ps to patch). Setup
   +192.8 ps, skew 62.8 ps.
+- shift mode: at SS setup +5,659.8 ps and hold +20.4 ps (pass); at FF hold -1.6 ps on the same main_valid (fail),
+  then +2.5 ps on the band's record stages from tile 7's record buffer.
 
 Restart from the first log_ready round (0510b71)
 ------------------------------------------------
