@@ -126,6 +126,14 @@ hold +6.6 ps; 13 of 13 electrical items). ``make flat-timing`` on lr (FLAT_DIR /
 - shift mode: at SS setup +5,659.8 ps and hold +20.4 ps (pass); at FF hold -1.6 ps on the same main_valid (fail),
   then +2.5 ps on the band's record stages from tile 7's record buffer.
 
+``signoff run signoff/strip.toml -D strip_results=build/flow/strip/results/asap7/strip/lr --only
+size,placement,routing,power,slack,exceptions,record`` (/var/cache/signoff-lr-record): the five checks pass, and
+record passes 12 of its 13 figures against runs/signoff.csv (cell area 6,376.4 um2 against 6,346.2; wire length
+866,340 um against 864,631; setup +22.3 ps and hold +6.6 ps against +4.2 and +1.9, within 2% of the period). It
+fails power_mw, 25.0 against 1,051.8 mW. This run left the bench and the gate-level simulations out; that the power
+check took a different activity for that reason is likely but was not checked, and a whole run is needed to judge
+the figure.
+
 Restart from the first log_ready round (0510b71)
 ------------------------------------------------
 
