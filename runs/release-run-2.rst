@@ -146,3 +146,33 @@ The fix: in the round's first phase, each buffer of drive 4 or less that drives 
 perimeter of its pins' box) into a tile's input, and such a buffer that drives the input of one, goes to BUFx6f
 of its own threshold voltage (strip_tile_input_drivers in flow/strip/log_ready_patch.tcl); the round's hold repair
 follows. On release run 1's swap that is 125 buffers.
+
+First log_ready round again (lr, 0510b71), 12:24 to 13:32: 307 gates to SLVT and 125 tile-input drivers to BUFx6f in
+the first phase; 131 endpoints from log_ready patched with 431 SLVT BUFx2 and the AHB output registers' 4 endpoints
+with 14 BUFx2, none left under the margins; 445 cells added, 432 resized, 1,250 nets routed again. Its first
+detailed route stopped with DRT-1231 (main_data[71]/SI again), the second ended with 143 violations, and the route
+in a new session cleared them in 17 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - before the repairs
+     - repaired (estimates)
+     - routed and extracted
+   * - setup at SS
+     - +65.3
+     - +28.3
+     - +25.9
+   * - hold at FF
+     - -11.5 (34 endpoints)
+     - +6.6
+     - +2.6
+   * - slew and load pins, SS and FF
+     - 0
+     - 0
+     - 0
+
+The second pass (lr2) started at 13:32: its first phase found nothing more to swap or resize, and patched 11
+endpoints from log_ready under 24 ps with 11 SLVT BUFx2 and 2 AHB endpoints under 35 ps with 3 BUFx2 (14 cells,
+27 nets routed again).

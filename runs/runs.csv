@@ -90,3 +90,4 @@ release-run-2,2026-12-25,strip,first log_ready round (lr at 6120b7c; SLVT fanout
 release-run-2-lr-signoff,2026-12-25,strip,signoff --only slack electrical on lr (SIGNOFF PARTIAL; both pass),22.3,,6.6,,,,
 flat-release-run-2-lr,2026-12-25,both,flat timing (tile vt + release run 2 lr; FAIL: scan inputs into tiles at SS; log_ready at FF),-70.8,-187.1,-3.0,,,,
 flat-release-run-2-lr-shift,2026-12-25,both,flat timing shift mode (tile vt + release run 2 lr; FAIL: hold at FF on main_valid from log_ready),5659.8,0.0,-1.6,,,,
+release-run-2,2026-12-25,strip,first log_ready round again (lr at 0510b71; tile-input drivers to BUFx6f; route in a new session),25.9,0.0,2.6,,0,,
