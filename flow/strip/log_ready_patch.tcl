@@ -136,6 +136,23 @@ set log_ready_prefix [expr {$log_ready_max_fanout > 0 ? "hold_patch_log2" : "hol
 hold_patch_branch $::env(STRIP_LOG_READY_HOLD_MARGIN) $::env(STRIP_LOG_READY_SETUP_FLOOR) $::env(STRIP_LOG_READY_BUFFER) 6 \
     $log_ready_prefix [get_ports log_ready] 15 4000 $log_ready_max_fanout
 
+# SCAN INPUTS INTO THE SPINE
+# Flat timing reads the other clk_core inputs' hold the same 17 ps or so worse
+# than the strip: on release run 2's first log_ready round at 0510b71, hold
+# at FF read -0.1 ps flat (func) on scan_in[65] into the log merger's queue
+# and +1.2 ps on scan_in[66], with only the repair round's margin behind
+# them. Their paths into the spine's registers get the same patch. The
+# tiles' scan inputs are left out: the strip reads their hold at the
+# tile's pin with 15 ps more uncertainty, and a buffer for a tile's pin
+# would stand at the tile's origin (hold_patch_branch places it at the
+# endpoint's instance).
+set spine_registers [concat [get_cells -quiet -filter "ref_name =~ SDF*" u_spine.*] \
+                         [get_cells -quiet -filter "ref_name =~ DFF*" u_spine.*]]
+if {[llength $spine_registers] == 0} { utl::error FLW 982 "Scan input patch: no spine register found" }
+hold_patch_branch $::env(STRIP_LOG_READY_HOLD_MARGIN) $::env(STRIP_LOG_READY_SETUP_FLOOR) $::env(STRIP_LOG_READY_BUFFER) 6 \
+    [string map {hold_patch_log hold_patch_scan} $log_ready_prefix] [get_ports scan_in*] 15 4000 $log_ready_max_fanout \
+    $spine_registers
+
 # AHB OUTPUT REGISTERS
 # The AHB slave's output registers hreadyout_q and hresp_q stand in the AHB
 # rows at the channel's north end, where clk_ahb arrives 121 ps after the
