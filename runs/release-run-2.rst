@@ -176,3 +176,23 @@ in a new session cleared them in 17 minutes.
 The second pass (lr2) started at 13:32: its first phase found nothing more to swap or resize, and patched 11
 endpoints from log_ready under 24 ps with 11 SLVT BUFx2 and 2 AHB endpoints under 35 ps with 3 BUFx2 (14 cells,
 27 nets routed again).
+
+``make flat-timing`` on that first round (lr at 0510b71; FLAT_DIR /var/cache/flat-lr2): func at SS passes (setup
++6.2 ps, hold +20.4 ps, skew 77.5 ps): the tile-input drivers' fix cleared the scan-input misses. Shift passes at SS
+(setup +5,613.5 ps, hold +20.4 ps) and at FF (hold +1.2 ps, on scan_in[65]). Func at FF fails hold by 0.1 ps on
+scan_in[65] into the log merger's queue (u_spine.u_log_merger.g_tile[2].u_queue.entry[0][38], at SI), then +1.2 ps on
+scan_in[66]; setup +198.6 ps, skew 70.8 ps. Flat timing reads every clk_core input's hold about 17 ps worse than the
+strip, and only log_ready's paths had the patch: on the second pass's database the strip reads 13.1 ps on
+scan_in[65]'s endpoint, and three endpoints from the scan inputs into the spine under 24 ps.
+
+The second pass (lr2) ended at 13:59 (setup +21.1 ps at SS, hold +2.6 ps at FF on its extraction; route clean). The
+guarded swap (lrvt) had started when the chain was stopped at 14:04.
+
+Restart from the first log_ready round again (0367461)
+------------------------------------------------------
+
+The round's hold patch now covers the scan inputs' paths into the spine's registers too, to the same 24 ps (the
+tiles' scan inputs stay out: the strip reads their hold at the tile's pin with 15 ps more uncertainty, and a buffer
+for a tile's pin would stand at the tile's origin). ``make signoff`` started again at 0367461 at 14:04 and kept
+every stage up to the swap; the first log_ready round, the second pass, the guarded swap, the views, the hand-off and
+the checks follow. Flat timing on the old second pass (lr2) was started beside it (FLAT_DIR /var/cache/flat-lr2b).

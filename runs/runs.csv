@@ -91,3 +91,6 @@ release-run-2-lr-signoff,2026-12-25,strip,signoff --only slack electrical on lr 
 flat-release-run-2-lr,2026-12-25,both,flat timing (tile vt + release run 2 lr; FAIL: scan inputs into tiles at SS; log_ready at FF),-70.8,-187.1,-3.0,,,,
 flat-release-run-2-lr-shift,2026-12-25,both,flat timing shift mode (tile vt + release run 2 lr; FAIL: hold at FF on main_valid from log_ready),5659.8,0.0,-1.6,,,,
 release-run-2,2026-12-25,strip,first log_ready round again (lr at 0510b71; tile-input drivers to BUFx6f; route in a new session),25.9,0.0,2.6,,0,,
+flat-release-run-2-lr-0510b71,2026-12-25,both,flat timing func (tile vt + release run 2 lr at 0510b71; setup passes; FAIL: hold at FF on scan_in[65]),6.2,0.0,-0.1,,,,
+flat-release-run-2-lr-0510b71-shift,2026-12-25,both,flat timing shift (tile vt + release run 2 lr at 0510b71; FLAT PASS),5613.5,0.0,1.2,,,,
+release-run-2,2026-12-25,strip,second log_ready pass (lr2 at 0510b71; route clean),21.1,0.0,2.6,,0,,

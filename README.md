@@ -16,7 +16,9 @@ the committed stages run one by one. Release 1.0 has not been made. The first `m
 repeat the signed-off strip. The log_ready rounds now move log_ready's fanout to SLVT and patch with SLVT buffers;
 on that build their first round reached setup +18.1 ps at SS and hold +6.3 ps at FF, and signoff's slack and
 electrical checks passed on it, but flat timing found scan inputs into the tiles 70.8 ps short at SS behind weak
-drivers on long nets (runs/release-run-2.rst). The round was changed again and is running again.**
+drivers on long nets. With those drivers set to BUFx6f, flat timing passed setup and missed hold at FF by 0.1 ps on
+a scan input into the spine, whose paths now get the log_ready paths' patch too (runs/release-run-2.rst). The
+chain is running again from that round.**
 The tile's whole `signoff run` gives SIGNOFF PASS (tile-signoff-5, on tile-vt-1: setup +4.3 ps, hold +8.7 ps, IR
 drop 0.73%, DRC 0). The strip's whole run gives SIGNOFF PASS strip, 29 checks (strip-signoff-6, commit 4dd0221, on
 strip-route-6's final variant lrvt: repair round 8 routed again in a session of its own, the threshold-voltage swap,
@@ -115,8 +117,10 @@ here an RTL change needs a reason from a report, a review finding or a failing t
   registers, ended at setup +18.1 ps and hold +6.3 ps on its extraction. Flat timing on it failed setup at SS by
   70.8 ps on five scan inputs into tiles 2, 3 and 7 (weak drivers on 80 to 150 um nets: 240 ps of slew at the tile's
   pin, which the tile's timing view does not reflect) and hold at FF by 3.0 ps on main_valid from log_ready, before
-  the second pass. The round now also sets those drivers to BUFx6f; its new run, the second pass, the guarded swap,
-  the views and the checks are still to come. The repair round's hold patch (flow/common/hold_patch.tcl) puts a
+  the second pass. With those drivers set to BUFx6f (0510b71), flat timing on the round passed setup at SS (+6.2
+  ps) and shift mode, and missed hold at FF in func by 0.1 ps on scan_in[65] into the log merger's queue, which had
+  only the repair round's margin; the round now patches the scan inputs' paths into the spine as well (0367461).
+  Its new run, the second pass, the guarded swap, the views and the checks are still to come. The repair round's hold patch (flow/common/hold_patch.tcl) puts a
   buffer for a tile's pin at the tile's origin, far from the pin; that is what made those nets long, and is left as
   it is since every stage reads it. The chain's stages, timed one by one, add up to about nine hours on this machine (tile to routing 1.5 h,
   strip routing 1 h, balance round 25 min, repair round 75 min, swap 10 min, log_ready rounds 35 and 70 min, guarded
