@@ -196,3 +196,10 @@ tiles' scan inputs stay out: the strip reads their hold at the tile's pin with 1
 for a tile's pin would stand at the tile's origin). ``make signoff`` started again at 0367461 at 14:04 and kept
 every stage up to the swap; the first log_ready round, the second pass, the guarded swap, the views, the hand-off and
 the checks follow. Flat timing on the old second pass (lr2) was started beside it (FLAT_DIR /var/cache/flat-lr2b).
+
+Flat timing on the old second pass (lr2 at 0510b71; FLAT_DIR /var/cache/flat-lr2b): every session passes but func at
+FF, which misses hold by 0.3 ps on scan_in[65] into the log merger's queue, then +1.0 ps on scan_in[66] and +2.6 ps
+on the band's field and record registers; setup at SS +6.2 ps, shift hold at FF +2.5 ps. The paths from log_ready
+no longer bind (main_valid, -3.0 ps on the first round, was patched by the second pass). The first round at 0367461
+patched the three scan endpoints under 24 ps with 3 SLVT BUFx2 (448 cells added, 432 resized, 1,256 nets routed
+again).
