@@ -203,3 +203,8 @@ on the band's field and record registers; setup at SS +6.2 ps, shift hold at FF 
 no longer bind (main_valid, -3.0 ps on the first round, was patched by the second pass). The first round at 0367461
 patched the three scan endpoints under 24 ps with 3 SLVT BUFx2 (448 cells added, 432 resized, 1,256 nets routed
 again).
+
+The first round at 0367461 ended at 15:15 and is stamped (de63c678faccaf01): setup +29.3 ps at SS and hold +2.6 ps at
+FF on the extraction of its first route (163 violations after 64 iterations; the new session's route cleared them in
+20 minutes). The second pass started at 15:15 and was stopped with the session; no flat timing was read on this
+round.
