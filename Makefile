@@ -58,7 +58,7 @@ ci:
 SIGNOFF_FLOW_STAGES = both-levels strip-eco-balance strip-eco strip-swap strip-eco-log strip-eco-log2 strip-swap-log \
                       strip-views handoff
 SIGNOFF_STEPS = tile-signoff strip-signoff scan-shift-tile scan-shift-strip four-state-tile four-state-strip \
-                flat-timing check-targets
+                flat-timing check-targets floorplan-check-strip
 SIGNOFF_STAMPS = build/stamps
 CHECK_ONLY = scripts tests tb sim model signoff designs .ci flow/signoff_checks.mk flow/checks.mk flow/review.mk \
              flow/handoff.mk

@@ -145,16 +145,12 @@ set_false_path -hold -from [get_ports rst_core_n]
 
 # rst_ahb_n is asserted asynchronously but released by the host fabric
 # synchronously to clk_ahb, with the AHB port's budget. It sets and clears
-# the AHB output registers and the clk_ahb reset synchronizer directly, so
-# recovery and removal against clk_ahb are timed there as for any input.
+# the AHB output registers, resets the slave's state and enters the
+# synchronizer that hands it to the register crossing, all in clk_ahb, so
+# its paths are timed against clk_ahb as for any input. It reaches no
+# clk_core register.
 set_input_delay {*}$ahb_clock -max $ahb_outside [get_ports rst_ahb_n]
 set_input_delay {*}$ahb_clock -min 0 [get_ports rst_ahb_n]
-
-# Into clk_core it crosses through that domain's reset synchronizer. The
-# bound is one clk_core period inside the strip, as for the clock crossing,
-# on top of the input delay, which the arrival already holds.
-set_max_delay -ignore_clock_latency [expr {$ahb_outside + $core_period}] -from [get_ports rst_ahb_n] -to [get_clocks clk_core]
-set_false_path -hold -from [get_ports rst_ahb_n] -to [get_clocks clk_core]
 
 # CLOCK CROSSING
 # Every path between clk_ahb and clk_core enters the other domain either at

@@ -233,7 +233,7 @@ takes inputs that change right at the mean clock arrival, and a receiver outside
      - 3.33 ns
    * - rst_ahb_n
      - clk_ahb
-     - 1.0 ns for release; into clk_core bounded to 1.0 ns + one clk_core period, no hold check
+     - 1.0 ns, for assertion and release
      - 3.33 ns
    * - rst_core_n
      - none
@@ -245,18 +245,22 @@ In shift mode both clocks come from the tester at 10 ns (100 MHz).
 Resets
 ------
 
-Both resets are active low and are synchronized into both clock domains inside the strip.
+Both resets are active low. rst_core_n is synchronized into both clock domains inside the strip, and rst_ahb_n into
+clk_ahb, which it alone resets. clk_core must be running when either reset is released, with a period no longer than
+clk_ahb's, and clk_ahb must run while either reset is low.
 
 - rst_ahb_n is asserted asynchronously and must be released synchronously to clk_ahb, within the AHB port's 1.0 ns
   budget, as AMBA requires of HRESETn. The same signal must hold the AHB master. While it is low ahb_hreadyout is high
   with OKAY, so a transfer presented then would complete without effect. A transfer in the first cycle after its
   release is taken and held with wait states until the register crossing is out of reset.
-- rst_core_n is asynchronous. The LPDDR5X controller's log input must share it: a core reset drops a record that was
+- rst_core_n is asynchronous and must stay low for at least two clk_ahb periods, so that the clk_ahb side sees every
+  core reset. The LPDDR5X controller's log input must share it: a core reset drops a record that was
   half sent, and log_valid stays low throughout the reset. Every record starts with a header beat carrying the marker
   0x54534531 and the record's length, and the first beat after a core reset is a header, so a reader of the log finds
   each record's start.
 - A core reset alone makes the AHB side answer ERROR to an access pending when it arrives and to every access while it
-  lasts, up to three clk_ahb cycles after rst_core_n rises. Each tile then clears its table for 256 core cycles before
+  lasts. It arrives on the AHB side two or three clk_ahb edges after rst_core_n falls and lasts until two or three edges
+  after it rises. Each tile then clears its table for 256 core cycles before
   it takes a job or an access.
 
 The interface note gives what each reset does at the ports and registers.

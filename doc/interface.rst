@@ -82,7 +82,7 @@ Strip ports
      - 1
      - south
      - async
-     - core reset, active low, asynchronous
+     - core reset, active low, asynchronous. Low for at least two clk_ahb periods
    * - log_valid
      - out
      - 1
@@ -130,7 +130,11 @@ An access gets ERROR when:
 - ahb_hsize is not a word, or ahb_haddr[1:0] is not zero,
 - the address is not mapped, or is read-only and written, or write-only and read,
 - a write value is refused (ITER_LIMIT of 0, REPLAY_LEN of 0 or above 16, REPLAY_PUSH into a full queue),
-- the core side is in reset as seen in the clk_ahb domain, or the core reset arrives while the access is pending.
+- the core side is in reset as seen in the clk_ahb domain, or the core reset arrives while the access is pending. The
+  core reset arrives in the clk_ahb domain two clk_ahb edges after rst_core_n falls (three where the first edge comes
+  too close to the fall) and ends two or three edges after it rises. An access is pending until its response is on
+  the bus. One whose OKAY is on the bus when the core reset arrives completes, and the reset then returns what it
+  wrote to its reset value.
 
 Accesses are done one at a time and in order. A write is complete in its target when its OKAY is given, so a read that
 follows returns the written value. Register reads have no side effects.
@@ -349,8 +353,9 @@ Dispatch
 The dispatcher sends one job a cycle at most. Queued replay requests go first, in the order they were pushed. New frames
 follow, each with the next frame number, the seed SEED_BASE + frame number and the scale DECODE_SCALE. A job goes to a
 tile that can take one (its queue is free), in round-robin order starting after the tile last served, and the first
-job after a core reset goes to tile 0 if it can take one. Which tile runs a
-given frame is free: records carry the seed and the tile, and a frame's result does not depend on its tile.
+job after a core reset goes to tile 0 if it can take one. Which tile runs a frame follows from this rule and from when
+each tile's queue frees, so software need not track it: records carry the seed and the tile, and a frame's result does
+not depend on its tile.
 
 Records and the log port
 ------------------------
@@ -411,19 +416,24 @@ Resets
 ------
 
 rst_core_n is asynchronous. rst_ahb_n is asserted asynchronously and released synchronously to clk_ahb, as AMBA requires
-of HRESETn, and the AHB master is held by the same signal. Each reset is synchronized into both clock domains in the
-spine, and all tiles leave reset in the same cycle.
+of HRESETn, and the AHB master is held by the same signal. The spine takes rst_core_n into clk_core with asynchronous
+assertion, and into clk_ahb, like rst_ahb_n, through synchronizers that assert and release on clk_ahb, so that every
+clk_ahb register sees a reset arrive at the same edge. rst_ahb_n does not reach clk_core. All tiles leave reset in the
+same cycle. rst_core_n must stay low for at least two clk_ahb periods, so that the clk_ahb side sees every core reset,
+and clk_ahb must run while either reset is low. clk_core must be running when rst_core_n or rst_ahb_n is released, with
+a period no longer than clk_ahb's.
 
 **Core reset alone.** Every job is aborted, the replay queue, the capture buffers' records and the log merger are
 emptied, every register of the core side returns to its reset value, and log_valid is held low. A record that was half
 sent is lost whole, and the first beat after the reset is a header. The AHB side answers ERROR to an access pending when
-the core reset arrives and to every access while the core reset lasts as seen in the clk_ahb domain (up to three
-clk_ahb cycles after rst_core_n rises). After the reset each tile writes zero to all 256 table entries, which takes
+the core reset arrives and to every access while the core reset lasts as seen in the clk_ahb domain (from two or
+three clk_ahb edges after rst_core_n falls to two or three after it rises). After the reset each tile writes zero to all 256 table entries, which takes
 256 core cycles, and it takes no job and no register access until then: an access to a tile in that time waits.
 
-**AHB reset alone.** The AHB slave and the register crossing return to idle, and ahb_hreadyout is high while
-rst_ahb_n is low. Decoding and logging go on. An access that the core side had already started finishes there and its
-result is discarded, and no new access is started on the core side until it has finished. A transfer presented in
+**AHB reset alone.** The AHB slave and the AHB side of the register crossing return to idle, and ahb_hreadyout is
+high while rst_ahb_n is low. Decoding and logging go on. An access that the crossing had already taken is done on the
+core side all the same (a write then changes its target without an OKAY) and its result is discarded, and no new
+access is started on the core side until it has finished. A transfer presented in
 the first cycle after rst_ahb_n rises is taken, held with wait states until the crossing is out of reset, and then
 done normally.
 
@@ -450,7 +460,7 @@ scan_out, which go straight to their loads.
    * - rst_n
      - in
      - 1
-     - synchronous reset from the spine, active low
+     - synchronous reset from the spine, active low. Low for at least two cycles
    * - job_valid, job_ready, job_kind
      - in, out, in
      - 1
@@ -470,7 +480,8 @@ scan_out, which go straight to their loads.
    * - rec_valid, rec_ready, rec_last, rec_data
      - out, in, out, out
      - 1, 1, 1, 64
-     - record stream, one record word a beat, rec_last on the record's last word
+     - record stream, one record word a beat, words from word 0 up, with rec_last on word 19 of a capture record
+       and on word 3 of a replay result
    * - scan_en, test_mode
      - in
      - 1

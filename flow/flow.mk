@@ -211,13 +211,11 @@ strip-signoff:
 TILE_REPORTS  = $(TILE_WORK)/reports/asap7/tile/base
 CHECK_FLOORPLAN = openroad -no_init -exit scripts/check_floorplan.tcl
 
+# The tile's check, on its placement. The strip's runs on its final database
+# (floorplan-check-strip in flow/checks.mk).
 floorplan-check:
 	CHECK_LEVEL=tile CHECK_DB=$(TILE_RESULTS)/3_place.odb CHECK_SETTINGS=flow/tile/config.mk \
 	  CHECK_SIZING=$(TILE_REPORTS)/floorplan_sizing.rpt $(CHECK_FLOORPLAN)
-	if [ -f $(STRIP_RESULTS)/3_place.odb ]; then \
-	  CHECK_LEVEL=strip CHECK_DB=$(STRIP_RESULTS)/3_place.odb CHECK_SETTINGS=flow/strip/config.mk \
-	    CHECK_SIZING=none $(CHECK_FLOORPLAN) || exit 1; \
-	else echo "check_floorplan: no placed strip yet"; fi
 
 # The check must fail on the placed tile with one macro turned to R180
 floorplan-check-fails:
@@ -256,7 +254,7 @@ ci-flow: flow-platform
 	    > $(CI_WORK)/ci_$$mode.log 2>&1 || { echo "ci-flow: the $$mode report run failed"; tail -20 $(CI_WORK)/ci_$$mode.log; exit 1; }; \
 	done
 	tclsh flow/common/ci_verdict.tcl $(CI_WORK)/ci func shift flow
-	$(MAKE) -f flow/flow.mk floorplan-check TILE_WORK=$(CI_WORK) STRIP_WORK=$(FLOW_BUILD)/none
+	$(MAKE) -f flow/flow.mk floorplan-check TILE_WORK=$(CI_WORK)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/tile $(FLOW_BUILD)/strip $(FLOW_BUILD)/withdrawn $(PLATFORM_COPY)

@@ -16,7 +16,6 @@ module tse_reg_crossing (
   // Core half
   input         clk_core,
   input         core_reset_n,        // rst_core_n seen in clk_core
-  input         ahb_reset_core_n,    // rst_ahb_n seen in clk_core
   output        access_valid,
   output        access_write,
   output [14:0] access_address,
@@ -27,6 +26,10 @@ module tse_reg_crossing (
 );
 
   // AHB HALF
+  // Both resets reach this half through synchronizers that assert and release on clk_ahb. Either one drops a
+  // waiting request and its response. The toggles are cleared by the core reset alone: an AHB reset leaves the
+  // request toggle as it is, so the core half never sees it turn without a request, and an access that the core
+  // half has taken still ends with its acknowledge, which holds off the next request until it arrives.
 
   wire ahb_half_reset_n = ahb_reset_ahb_n & core_reset_ahb_n;
 
@@ -49,7 +52,8 @@ module tse_reg_crossing (
     .q   (acknowledge_synced)
   );
 
-  // A stale acknowledge left by a short reset holds off the next request until it settles
+  // An acknowledge still to come, for an access that an AHB reset dropped here or a stale one after a short core
+  // reset, holds off the next request until it arrives
   wire toggles_equal = request_toggle == acknowledge_synced;
   wire arrival       = waiting & toggles_equal;
 
@@ -57,18 +61,21 @@ module tse_reg_crossing (
 
   always @(posedge clk_ahb)
     if (!ahb_half_reset_n) begin
-      request_toggle <= 1'b0;
       waiting        <= 1'b0;
       response_pulse <= 1'b0;
     end else begin
       response_pulse <= arrival;
-      if (request_valid & request_ready) begin
-        request_toggle <= ~request_toggle;
-        waiting        <= 1'b1;
-      end else if (arrival) begin
+      if (request_valid & request_ready)
+        waiting <= 1'b1;
+      else if (arrival)
         waiting <= 1'b0;
-      end
     end
+
+  always @(posedge clk_ahb)
+    if (!core_reset_ahb_n)
+      request_toggle <= 1'b0;
+    else if (request_valid & request_ready)
+      request_toggle <= ~request_toggle;
 
   // Held until the acknowledge returns
   always @(posedge clk_ahb)
@@ -90,8 +97,10 @@ module tse_reg_crossing (
   assign response_rdata = response_rdata_held;
 
   // CORE HALF
-
-  wire core_half_reset_n = core_reset_n & ahb_reset_core_n;
+  // The core reset clears the acknowledge toggle. The AHB half sees that reset through its own synchronizer no
+  // later than the turned toggle through the acknowledge's: the toggle turns after the reset, and its arrival takes
+  // one more register (response_pulse). The slave answers a pending access with ERROR when it sees the core reset,
+  // ahead of a response in the same cycle, so the old result is never given as OKAY.
 
   reg        request_seen;
   reg        armed;
@@ -112,13 +121,13 @@ module tse_reg_crossing (
     .q   (request_synced)
   );
 
-  // Armed is cleared by the half's reset and set once the request toggle is seen low. It keeps
+  // Armed is cleared by the core reset and set once the request toggle is seen low. It keeps
   // requests from starting an access during the reset, and after a short core reset keeps a
   // toggle that the AHB half has not yet cleared from being taken for a new request.
   wire new_request = armed & ~busy & (request_synced != request_seen);
 
   always @(posedge clk_core)
-    if (!core_half_reset_n) begin
+    if (!core_reset_n) begin
       request_seen <= 1'b0;
       armed        <= 1'b0;
       reply        <= 1'b0;
@@ -135,7 +144,7 @@ module tse_reg_crossing (
       end
     end
 
-  // Only the core reset ends an access. An AHB reset lets it finish and drops its reply.
+  // Only the core reset ends an access. One that an AHB reset caught finishes, and the AHB half drops its response.
   always @(posedge clk_core)
     if (!core_reset_n) begin
       busy         <= 1'b0;

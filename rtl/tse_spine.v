@@ -46,8 +46,12 @@ module tse_spine (
 );
 
   // RESET SYNCHRONIZERS
+  // The core domain takes rst_core_n with asynchronous assertion: every register of that domain that the reset
+  // reaches is reset by it, so a register that takes it one edge later than another still lands in reset. The
+  // clk_ahb logic reads both resets as data (the slave's responses, the crossing's AHB half), so it takes each
+  // through a synchronizer that asserts and releases on clk_ahb, and all its registers see a reset arrive at the
+  // same edge. The AHB reset does not reach the core half of the crossing.
   wire core_reset_n;
-  wire ahb_reset_core_n;
   wire core_reset_ahb_n;
   wire ahb_reset_ahb_n;
 
@@ -58,21 +62,14 @@ module tse_spine (
     .rst_out_n (core_reset_n)
   );
 
-  tse_reset_sync u_ahb_reset_core (
-    .clk       (clk_core),
-    .rst_in_n  (rst_ahb_n),
-    .test_mode (test_mode),
-    .rst_out_n (ahb_reset_core_n)
-  );
-
-  tse_reset_sync u_core_reset_ahb (
+  tse_reset_sync_clocked u_core_reset_ahb_sync (
     .clk       (clk_ahb),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
     .rst_out_n (core_reset_ahb_n)
   );
 
-  tse_reset_sync u_ahb_reset_ahb (
+  tse_reset_sync_clocked u_ahb_reset_ahb_sync (
     .clk       (clk_ahb),
     .rst_in_n  (rst_ahb_n),
     .test_mode (test_mode),
@@ -147,7 +144,6 @@ module tse_spine (
     .response_rdata   (response_rdata),
     .clk_core         (clk_core),
     .core_reset_n     (core_reset_n),
-    .ahb_reset_core_n (ahb_reset_core_n),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_address   (access_address),

@@ -46,3 +46,24 @@ RTL freeze
 The RTL is frozen at commit 84a6696, the last change above. Both levels were rebuilt from it (tile-route-2 and the
 strip runs after it), both benches pass on it, and review rows S9 and S10 cover its two changes. From here an RTL
 change needs a reason from a report, a review finding or a failing test, recorded in this file.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - (this change)
+     - tse_spine, tse_reg_crossing, new tse_reset_sync_clocked: the clk_ahb logic takes rst_core_n and rst_ahb_n
+       through synchronizers that assert and release on clk_ahb (u_core_reset_ahb_sync, u_ahb_reset_ahb_sync). The
+       crossing's toggles are cleared by the core reset alone, and rst_ahb_n no longer reaches clk_core (the
+       synchronizer u_ahb_reset_core is gone).
+     - Issue 23 (AHB responses when rst_core_n falls close to a clk_ahb edge): the slave's state and output registers
+       and the crossing's AHB half each sampled the asynchronous assertion of the core reset on their own, so a
+       reset near an edge could give an ERROR without its first cycle, or a response for a transfer the slave never
+       sampled. In the core half, the AHB reset's asynchronous copy could clear request_seen at one edge and armed
+       at the next, which repeats the last access. The crossing check's entry for rst_core_n now lists only the
+       reset synchronizers' flops, and the bench case core_reset_edge checks each response's shape.

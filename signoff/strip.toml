@@ -60,19 +60,16 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
+to = ["u_spine.u_core_reset_core.stage1", "u_spine.u_core_reset_core.stage2",
+      "u_spine.u_core_reset_log.stage1", "u_spine.u_core_reset_log.stage2",
+      "u_spine.u_core_reset_ahb_sync.stage1"]
 modes = ["func"]
-reason = "asynchronous core reset, synchronized into both clock domains in the spine"
+reason = "asynchronous core reset into its synchronizers: two in clk_core with asynchronous assertion, one in clk_ahb that asserts and releases on the clock"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_spine.u_crossing.acknowledge", "u_spine.u_crossing.request_toggle"]
 reason = "the register request's toggle into clk_core and its acknowledge back into clk_ahb, each through a two-flop synchroniser (tse_sync_2ff)"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_ahb_n"]
-to = ["u_spine.u_ahb_reset_core.stage1", "u_spine.u_ahb_reset_core.stage2"]
-reason = "the AHB reset into the clk_core half of the register crossing, through its own reset synchroniser"
 
 [[crossing]]
 scheme = "qualified"
