@@ -39,8 +39,8 @@ ci:
 # FULL BUILD AND SIGN-OFF
 # Every level from the committed sources to GDS and views, then signoff at
 # each level and the project's own checks. A failing flow stage stops the
-# chain; a failing check does not stop the later ones, and the target fails
-# at the end if any did.
+# chain; a failing check does not stop the others, and the target fails at
+# the end if any did.
 #
 # The whole chain takes longer than a working session. Each stage that ends
 # well leaves a stamp in build/stamps holding the hash of the sources that
@@ -51,8 +51,16 @@ ci:
 # them. A flow stage's hash leaves out the files that only the checks read
 # (CHECK_ONLY) and those that a later stage reads first (STAGE_FILES_*);
 # a check's hash, and the hand-off's, leave out only doc/, runs/ and the
-# README. Once a stage runs, every stage and check after it runs too. Inside a stage ORFS judges by date, so the tracked files first
-# get their last commit's date (flow/restore_dates.sh).
+# README. Once a stage runs, every stage and check after it runs too. Inside
+# a stage ORFS judges by date, so the tracked files first get their last
+# commit's date (flow/restore_dates.sh).
+#
+# The tile's signoff run starts as soon as both levels are built, beside the
+# strip's ECO rounds, on SIGNOFF_EARLY_CORES threads. The other checks run
+# side by side once the strip's views are written: the strip's signoff run,
+# then the targets check, which reads both runs' IR drop; flat timing; the
+# scan shift and four-state simulations one after another; the strip's
+# floorplan check. Each check's output goes to build/stamps/CHECK.log, and
 # build/stamps/chain.log records each stage's start, end and hash. Under
 # make -n, which runs lines that call make, the chain only says so.
 SIGNOFF_FLOW_STAGES = both-levels strip-eco-balance strip-eco strip-swap strip-eco-log strip-eco-log2 strip-swap-log \
@@ -60,6 +68,7 @@ SIGNOFF_FLOW_STAGES = both-levels strip-eco-balance strip-eco strip-swap strip-e
 SIGNOFF_STEPS = tile-signoff strip-signoff scan-shift-tile scan-shift-strip four-state-tile four-state-strip \
                 flat-timing check-targets floorplan-check-strip
 SIGNOFF_STAMPS = build/stamps
+SIGNOFF_EARLY_CORES ?= 4
 CHECK_ONLY = scripts tests tb sim model signoff designs .ci flow/signoff_checks.mk flow/checks.mk flow/review.mk \
              flow/handoff.mk
 FULL_HASH_STAGES = handoff
@@ -67,38 +76,52 @@ STAGE_FILES_strip_eco_log = flow/strip/log_ready.mk flow/strip/log_ready_patch.t
 STAGE_HASH = env SIGNOFF_STAGES="$(SIGNOFF_FLOW_STAGES)" CHECK_ONLY="$(CHECK_ONLY)" FULL_HASH_STAGES="$(FULL_HASH_STAGES)" \
              $(foreach v,$(filter STAGE_FILES_%,$(.VARIABLES)),$(v)="$($(v))") sh flow/stage_hash.sh
 
-# The checks read the final databases; flat timing runs its four sessions
-# side by side (about 10 minutes each, 160,000 cells a session).
+# The checks read the final databases. Flat timing runs two of its four
+# sessions at a time (about 10 minutes each, 160,000 cells a session) beside
+# the strip's signoff run.
 FINAL_DATABASES = SCAN_TILE_DB=build/flow/tile/results/asap7/tile/vt/6_final.odb \
-                  SCAN_STRIP_DB=build/flow/strip/results/asap7/strip/$(STRIP_FINAL_VARIANT)/6_final.odb FLAT_JOBS=4
+                  SCAN_STRIP_DB=build/flow/strip/results/asap7/strip/$(STRIP_FINAL_VARIANT)/6_final.odb FLAT_JOBS=2
 
 signoff:
 	git rev-parse HEAD > /dev/null
 	sh flow/restore_dates.sh
 	@if [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then echo "make signoff: dry run, no stage run or stamped"; exit 0; fi; \
-	mkdir -p $(SIGNOFF_STAMPS); log=$(SIGNOFF_STAMPS)/chain.log; \
+	mkdir -p $(SIGNOFF_STAMPS); log=$(SIGNOFF_STAMPS)/chain.log; rm -f $(SIGNOFF_STAMPS)/*.failed $(SIGNOFF_STAMPS)/*.ended; \
 	note() { echo "$$(date -u '+%Y-%m-%d %H:%M:%S') $$*" | tee -a $$log; }; \
+	check() { \
+	  hash=$$($(STAGE_HASH) $$1); \
+	  if [ $$ran = 0 ] && [ "$$(cat $(SIGNOFF_STAMPS)/$$1 2>/dev/null)" = "$$hash" ]; then note "$$1 kept (passed at sources $$hash)"; return 0; fi; \
+	  note "$$1 started at sources $$hash"; \
+	  if $(MAKE) $$1 $(FINAL_DATABASES) $$2 > $(SIGNOFF_STAMPS)/$$1.log 2>&1; then echo $$hash > $(SIGNOFF_STAMPS)/$$1; note "$$1 passed"; \
+	  else touch $(SIGNOFF_STAMPS)/$$1.failed; note "$$1 failed ($(SIGNOFF_STAMPS)/$$1.log)"; return 1; fi; \
+	}; \
 	note "make signoff at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
 	for stage in $(SIGNOFF_FLOW_STAGES) $(SIGNOFF_STEPS); do \
 	  $(STAGE_HASH) $$stage > /dev/null || { note "$$stage: no hash of its sources"; exit 1; }; \
 	done; \
-	ran=0; \
+	ran=0; tile=""; \
 	for stage in $(SIGNOFF_FLOW_STAGES); do \
 	  hash=$$($(STAGE_HASH) $$stage); \
-	  if [ $$ran = 0 ] && [ "$$(cat $(SIGNOFF_STAMPS)/$$stage 2>/dev/null)" = "$$hash" ]; then note "$$stage kept (done at sources $$hash)"; continue; fi; \
-	  note "$$stage started at sources $$hash"; \
-	  ran=1; $(MAKE) $$stage || { note "$$stage failed"; exit 1; }; \
-	  echo $$hash > $(SIGNOFF_STAMPS)/$$stage; note "$$stage done"; \
+	  if [ $$ran = 0 ] && [ "$$(cat $(SIGNOFF_STAMPS)/$$stage 2>/dev/null)" = "$$hash" ]; then note "$$stage kept (done at sources $$hash)"; \
+	  else \
+	    note "$$stage started at sources $$hash"; \
+	    ran=1; $(MAKE) $$stage || { note "$$stage failed"; [ -z "$$tile" ] || wait $$tile; exit 1; }; \
+	    echo $$hash > $(SIGNOFF_STAMPS)/$$stage; note "$$stage done"; \
+	  fi; \
+	  if [ $$stage = both-levels ]; then \
+	    { check tile-signoff SIGNOFF_CORES=$(SIGNOFF_EARLY_CORES); touch $(SIGNOFF_STAMPS)/tile-signoff.ended; } & tile=$$!; \
+	  fi; \
 	done; \
-	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  hash=$$($(STAGE_HASH) $$step); \
-	  if [ $$ran = 0 ] && [ "$$(cat $(SIGNOFF_STAMPS)/$$step 2>/dev/null)" = "$$hash" ]; then note "$$step kept (passed at sources $$hash)"; continue; fi; \
-	  note "$$step started at sources $$hash"; \
-	  if $(MAKE) $$step $(FINAL_DATABASES); then echo $$hash > $(SIGNOFF_STAMPS)/$$step; note "$$step passed"; \
-	  else failed="$$failed $$step"; note "$$step failed"; fi; \
-	done; \
-	if [ -n "$$failed" ]; then note "make signoff: failed:$$failed"; exit 1; fi; \
+	{ while [ ! -f $(SIGNOFF_STAMPS)/tile-signoff.ended ]; do sleep 30; done; \
+	  [ ! -f $(SIGNOFF_STAMPS)/tile-signoff.failed ] && check strip-signoff; check check-targets; } & strip=$$!; \
+	check flat-timing & flat=$$!; \
+	{ check scan-shift-tile; check scan-shift-strip; check four-state-tile; check four-state-strip; } & simulation=$$!; \
+	check floorplan-check-strip; \
+	wait $$tile $$strip $$flat $$simulation; \
+	[ ! -f $(SIGNOFF_STAMPS)/tile-signoff.failed ] || [ -f $(SIGNOFF_STAMPS)/strip-signoff.failed ] || \
+	  { touch $(SIGNOFF_STAMPS)/strip-signoff.failed; note "strip-signoff not run: the tile's run failed"; }; \
+	failed=$$(cd $(SIGNOFF_STAMPS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then note "make signoff: failed: $$failed"; exit 1; fi; \
 	note "make signoff: every stage and check passed"
 
 -include flow/flow.mk
