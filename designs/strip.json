@@ -47,6 +47,7 @@
       "+test=backpressure",
       "+test=ahb_reset",
       "+test=core_reset",
+      "+test=core_reset_edge",
       "+test=noise",
       "+test=timed_access"
     ]

@@ -65,7 +65,9 @@ are named as in the verification plan.
      - serious
      - The AHB slave sees the core reset through its synchronized copy and answers ERROR to the pending access and to
        every access while it lasts.
-     - Bench run core_reset: ERROR responses checked, then an access in the first cycle after release.
+     - Bench run core_reset: ERROR responses checked, then an access in the first cycle after release. Bench run
+       core_reset_edge: the core reset within 3 ps of a clk_ahb edge in each state of a pending access, and the shape
+       of every response.
    * - R8
      - With an iteration limit below four, the oscillation map compares history rows of other frames, so the signature
        depends on earlier frames (and on unknown values after power-up). A limit of 0 leaves capture undefined.

@@ -133,8 +133,8 @@ An access gets ERROR when:
 - the core side is in reset as seen in the clk_ahb domain, or the core reset arrives while the access is pending. The
   core reset arrives in the clk_ahb domain two clk_ahb edges after rst_core_n falls (three where the first edge comes
   too close to the fall) and ends two or three edges after it rises. An access is pending until its response is on
-  the bus. One whose OKAY is on the bus when the core reset arrives completes, and the reset then returns what it
-  wrote to its reset value.
+  the bus. One whose OKAY is on the bus by the clk_ahb edge at which the core reset arrives completes, and the reset
+  then returns what it wrote to its reset value.
 
 Accesses are done one at a time and in order. A write is complete in its target when its OKAY is given, so a read that
 follows returns the written value. Register reads have no side effects.
@@ -417,8 +417,10 @@ Resets
 
 rst_core_n is asynchronous. rst_ahb_n is asserted asynchronously and released synchronously to clk_ahb, as AMBA requires
 of HRESETn, and the AHB master is held by the same signal. The spine takes rst_core_n into clk_core with asynchronous
-assertion, and into clk_ahb, like rst_ahb_n, through synchronizers that assert and release on clk_ahb, so that every
-clk_ahb register sees a reset arrive at the same edge. rst_ahb_n does not reach clk_core. All tiles leave reset in the
+assertion, and into clk_ahb through a synchronizer that asserts and releases on clk_ahb, so that every clk_ahb register
+sees the core reset arrive at the same edge. The AHB slave takes rst_ahb_n from the pin, and the AHB side of the
+register crossing through a synchronizer like the core reset's, two clk_ahb edges later. rst_ahb_n does not reach
+clk_core. All tiles leave reset in the
 same cycle. rst_core_n must stay low for at least two clk_ahb periods, so that the clk_ahb side sees every core reset,
 and clk_ahb must run while either reset is low. clk_core must be running when rst_core_n or rst_ahb_n is released, with
 a period no longer than clk_ahb's.

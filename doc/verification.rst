@@ -99,7 +99,7 @@ first failed check prints BENCH FAIL with the expected and seen values and the c
 Runs
 ----
 
-A run is chosen with +test=NAME. The eleven runs took 29 s of CPU time together in signoff's bench check at the
+A run is chosen with +test=NAME. The eleven runs before core_reset_edge took 29 s of CPU time together in signoff's bench check at the
 strip (run verif-strip-noise6 below), the longest being ahb (6.2 s) and noise (4.9 s).
 
 .. list-table::
@@ -181,6 +181,22 @@ strip (run verif-strip-noise6 below), the longest being ahb (6.2 s) and noise (4
        each release must return its own data, and after the held reads it must take more wait states than after the
        two others. Then ten reads of a table entry of tile 0 that no capture of the case reaches, aimed at its table
        updates, which must return the entry as written.
+
+   * - core_reset_edge
+     - none
+     - 36 trials, 12 each with rst_core_n falling 3 ps before or after a clk_ahb edge while a tile register access is
+       in its first cycle after the address phase, pending with no response due, or pending with its response due in
+       that cycle. Reads and writes, three clk_core phases, resets of 2 and 5 clk_ahb periods, both states of the
+       acknowledge toggle. Each access is first run undisturbed to time its OKAY. The outcome must follow the arrival
+       rule of the interface note (ERROR unless the OKAY is on the bus by the edge at which the reset arrives), an OKAY
+       read returns the old value, the next transfer is refused while the reset lasts and done after it, and registers
+       then read their reset values and take a write. Prints one summary line of the outcomes.
+
+Every run also checks each cycle of ahb_hreadyout and ahb_hresp against AHB-Lite: no ERROR without its first cycle,
+no first cycle without the second, ahb_hresp high for at most two cycles in a row, and no response outside a
+transfer's data phase. Every core reset must last at least two clk_ahb periods. Zero-delay simulation always sees the
+core reset arrive two clk_ahb edges after its fall, so the third-edge case of a metastable first stage is argued in
+the RTL, not simulated.
 
 Coverage points
 ---------------

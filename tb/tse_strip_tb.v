@@ -241,6 +241,22 @@ module tse_strip_tb;
     end
   end
 
+  // core reset of two clk_ahb periods at least
+  real core_reset_fall;
+
+  initial
+    core_reset_fall = 0.0;
+
+  always @(negedge rst_core_n)
+    core_reset_fall = $realtime;
+
+  always @(posedge rst_core_n)
+    if ($realtime - core_reset_fall < 2.0 * ahb_period - 0.001) begin
+      $display("BENCH FAIL: rst_core_n low for %0.3f ns, less than two clk_ahb periods (cycle %0d)",
+               $realtime - core_reset_fall, core_cycle);
+      failed;
+    end
+
   always @(negedge rst_ahb_n) begin
     #(0.01);
     if (monitor_enable && !ahb_hreadyout) begin
@@ -248,6 +264,46 @@ module tse_strip_tb;
       failed;
     end
   end
+
+  // RESPONSE SHAPE
+  // Checked on the bus in every clk_ahb cycle from the first reset on, as well as by the master, so that a response
+  // that runs on past the end of a sequence is also seen
+  reg     shape_check;
+  reg     shape_data_phase;                  // this cycle is the data phase of a transfer to the strip
+  reg     shape_error_first;
+  integer shape_resp_cycles;
+
+  initial
+    shape_check = 1'b0;
+
+  always @(negedge clk_ahb)
+    if (!shape_check || !rst_ahb_n) begin
+      shape_data_phase = 1'b0;
+      shape_error_first = 1'b0;
+      shape_resp_cycles = 0;
+    end else begin
+      shape_resp_cycles = ahb_hresp ? shape_resp_cycles + 1 : 0;
+      if (shape_resp_cycles > 2) begin
+        $display("BENCH FAIL: ahb_hresp high for more than two cycles in a row (cycle %0d)", core_cycle);
+        failed;
+      end
+      if (shape_error_first && !(ahb_hreadyout && ahb_hresp)) begin
+        $display("BENCH FAIL: first ERROR cycle followed by hreadyout %b hresp %b (cycle %0d)", ahb_hreadyout, ahb_hresp,
+                 core_cycle);
+        failed;
+      end else if (!shape_error_first && ahb_hreadyout && ahb_hresp) begin
+        $display("BENCH FAIL: ahb_hresp high with ahb_hreadyout high without the first ERROR cycle (cycle %0d)", core_cycle);
+        failed;
+      end
+      if (!shape_data_phase && (!ahb_hreadyout || ahb_hresp)) begin
+        $display("BENCH FAIL: hreadyout %b hresp %b outside the data phase of a transfer (cycle %0d)", ahb_hreadyout,
+                 ahb_hresp, core_cycle);
+        failed;
+      end
+      shape_error_first = !ahb_hreadyout && ahb_hresp;
+      if (ahb_hready)
+        shape_data_phase = ahb_hsel && ahb_htrans[1];
+    end
 
   always begin
     #1000;
@@ -598,6 +654,7 @@ module tse_strip_tb;
       #(0.41) rst_core_n = 1'b1;
       master.align;
       rst_ahb_n = 1'b1;
+      shape_check = 1'b1;
 
       // the AHB side sees the core in reset for up to three cycles more
       repeat (8) @(posedge clk_ahb);
@@ -1713,6 +1770,281 @@ module tse_strip_tb;
     end
   endtask
 
+  // CORE RESET AT A CLK_AHB EDGE
+  // Every trial runs its access once undisturbed, to find the clk_ahb cycle of the response, and then again at the
+  // same clk_core phase with rst_core_n falling a few picoseconds before or after a chosen clk_ahb edge. In simulation
+  // a flop takes a level that changed a few picoseconds before its edge at that edge, so the clk_ahb side sees each
+  // edge of rst_core_n exactly two clk_ahb edges later. A fall just after the chosen edge then arrives one cycle after
+  // a fall just before it.
+  localparam EDGE_TRIALS = 12;               // of each case
+  localparam EDGE_SKEW = 0.003;              // ns between rst_core_n and the clk_ahb edge
+
+  integer ahb_edges;
+  real    ahb_rise;
+  integer fall_edges;                        // clk_ahb edges before the last fall of rst_core_n
+  integer rise_edges;
+  integer edge_okays [0:2];
+  integer edge_errors [0:2];
+  integer next_okays;
+  integer next_errors;
+  integer accesses_since_reset;              // master.accesses when the crossing's toggles were last cleared
+
+  initial begin
+    ahb_edges = 0;
+    ahb_rise = 0.0;
+  end
+
+  always @(posedge clk_ahb) begin
+    ahb_edges = ahb_edges + 1;
+    ahb_rise = $realtime;
+  end
+
+  // Stretches one low phase of clk_ahb so that the rising edge edges_ahead after the last one comes phase ns after a
+  // rising edge of clk_core. Called at a drive point.
+  task set_ahb_phase(input integer edges_ahead, input real phase);
+    real offset;
+    begin
+      offset = ahb_rise + edges_ahead * ahb_period - core_period / 2.0;
+      offset = offset - core_period * $floor(offset / core_period);
+      ahb_delay = phase - offset;
+      if (ahb_delay < 0.0)
+        ahb_delay = ahb_delay + core_period;
+    end
+  endtask
+
+  function [16:0] edge_register(input integer index, input integer variant);
+    case (index)
+      0: edge_register = ITER_LIMIT;
+      1: edge_register = OFFSET;
+      2: edge_register = EARLY_STOP;
+      3: edge_register = REPLAY_LEN;
+      4: edge_register = REPLAY_SCALE + 4 * (variant % 16);
+      default: edge_register = BASE + 4 * ((37 * variant) % 128);
+    endcase
+  endfunction
+
+  function [31:0] edge_reset_value(input integer index);
+    edge_reset_value = (index == 0) ? 32'd10 : (index <= 3) ? 32'd1 : 32'd0;
+  endfunction
+
+  // a legal value other than the reset value
+  function [31:0] edge_value(input integer index, input integer variant);
+    case (index)
+      0: edge_value = 11 + variant % 50;
+      1: edge_value = 2 + variant % 14;
+      2: edge_value = 0;
+      3: edge_value = 2 + variant % 15;
+      4: edge_value = 32'h0100 + variant;
+      default: edge_value = 32'h20 + variant % 32;
+    endcase
+  endfunction
+
+  function [8*24-1:0] edge_case_name(input integer kind);
+    edge_case_name = (kind == 0) ? "decoding" : (kind == 1) ? "pending" : "response due";
+  endfunction
+
+  // Kind 0 places the reset's arrival in the cycle that decodes the access, kind 1 in a cycle of the wait for the
+  // crossing with no response due, and kind 2 in the cycle that brings the response. These hold for a fall just
+  // before the chosen edge. The variant gives the direction, the side of the edge, the clk_core phase, the length of
+  // the reset and the crossing's toggle phase.
+  task core_reset_edge_trial(input integer kind, input integer variant, input full_check);
+    integer tile;
+    integer index;
+    integer next_index;
+    integer hold;
+    integer waits;
+    integer offset;
+    integer start_edge;
+    integer fall_edge;
+    integer okay_edge;
+    integer arrival;
+    integer release_edge;
+    integer next_decode;
+    integer next_expected;
+    reg        write;
+    reg        past_edge;
+    reg        acknowledge_high;
+    real       phase;
+    reg [16:0] address;
+    reg [16:0] next_address;
+    reg [31:0] value;
+    reg [31:0] next_value;
+    reg [31:0] next_after_reset;
+    begin
+      write = variant % 2;
+      past_edge = (variant / 2) % 2;
+      acknowledge_high = (variant / 2 + variant / 4) % 2;
+      phase = core_period * (0.17 + 0.11 * (variant / 4));
+      hold = (variant % 3 == 0) ? 2 : 5;
+      tile = (EDGE_TRIALS * kind + variant) % TILES;
+      index = (EDGE_TRIALS * kind + variant) % 6;
+      next_index = (index + 1 + variant % 5) % 6;
+      address = tile_address(tile, edge_register(index, variant));
+      next_address = tile_address(tile, edge_register(next_index, variant + 1));
+      value = edge_value(index, variant + 1);
+      next_value = edge_value(next_index, variant + 2);
+
+      // registers away from their reset values
+      master.write(address, edge_value(index, variant));
+      master.write(next_address, edge_value(next_index, variant));
+      master.write(SEED_BASE_LO, 32'h5EED0000 + variant);
+
+      // undisturbed access at the trial's clk_core phase
+      master.align;
+      set_ahb_phase(2, phase);
+      master.align;
+      master.set_slot(0, NONSEQ, 1'b1, address, write, 3'b010, edge_value(index, variant));
+      master.run(1, 1'b1);
+      master.check_response(0, OKAY);
+      waits = master.slot_waits[0];
+      if (!write && master.slot_rdata[0] != edge_value(index, variant)) begin
+        $display("BENCH FAIL: core reset at a clk_ahb edge: undisturbed read at %h returned %h, expected %h (cycle %0d)",
+                 address, master.slot_rdata[0], edge_value(index, variant), core_cycle);
+        failed;
+      end
+      if (waits < 4) begin
+        $display("BENCH FAIL: core reset at a clk_ahb edge: undisturbed access at %h took %0d wait states, too few for a pending trial (cycle %0d)",
+                 address, waits, core_cycle);
+        failed;
+        waits = 4;
+      end
+
+      // chosen edge, counted from the address phase
+      case (kind)
+        0: offset = 0;
+        1: offset = 1 + variant % (waits - 3);
+        default: offset = waits - 1;
+      endcase
+
+      // An odd number of accesses since the last core reset leaves the acknowledge toggle high. The access then
+      // turns the request toggle low, and the reset's own clearing of the acknowledge looks like its acknowledge.
+      if ((master.accesses - accesses_since_reset) % 2 != acknowledge_high)
+        master.read_check(next_address, edge_value(next_index, variant), 32'hFFFFFFFF, "register before the trial");
+
+      // the access and the one presented after its response, with the reset around them
+      master.set_slot(0, NONSEQ, 1'b1, address, write, 3'b010, value);
+      master.set_slot(1, NONSEQ, 1'b1, next_address, !write, 3'b010, next_value);
+      master.align;
+      set_ahb_phase(4, phase);
+      start_edge = ahb_edges + 4;
+      fall_edge = start_edge - 1 + offset;
+      fork
+        begin
+          repeat (3)
+            master.align;
+          master.run(2, 1'b1);
+        end
+        begin
+          wait (ahb_edges == fall_edge - (past_edge ? 0 : 1));
+          #(past_edge ? EDGE_SKEW : ahb_period - EDGE_SKEW);
+          rst_core_n = 1'b0;
+          fall_edges = ahb_edges;
+          #(hold * ahb_period);
+          rst_core_n = 1'b1;
+          rise_edges = ahb_edges;
+        end
+      join
+
+      // the access: ERROR unless its OKAY was on the bus when the reset arrived
+      okay_edge = start_edge + waits;
+      arrival = fall_edges + 2;
+      master.check_response(0, EITHER);
+      if (master.slot_resp[0] != (arrival < okay_edge)) begin
+        $display("BENCH FAIL: core reset at a clk_ahb edge: %0s at %h got %0s, expected %0s (reset seen %0d cycles after the address phase, undisturbed OKAY after %0d, cycle %0d)",
+                 write ? "write" : "read", address, master.slot_resp[0] ? "ERROR" : "OKAY",
+                 (arrival < okay_edge) ? "ERROR" : "OKAY", arrival - start_edge, waits, core_cycle);
+        failed;
+      end
+      if (!master.slot_resp[0] && master.slot_waits[0] != waits) begin
+        $display("BENCH FAIL: core reset at a clk_ahb edge: %0s at %h got OKAY after %0d wait states, undisturbed after %0d (cycle %0d)",
+                 write ? "write" : "read", address, master.slot_waits[0], waits, core_cycle);
+        failed;
+      end
+      if (!master.slot_resp[0] && !write && master.slot_rdata[0] != edge_value(index, variant)) begin
+        $display("BENCH FAIL: core reset at a clk_ahb edge: read at %h completed with %h, expected %h (cycle %0d)", address,
+                 master.slot_rdata[0], edge_value(index, variant), core_cycle);
+        failed;
+      end
+      if (master.slot_resp[0])
+        edge_errors[kind] = edge_errors[kind] + 1;
+      else
+        edge_okays[kind] = edge_okays[kind] + 1;
+
+      // the next transfer: ERROR while the clk_ahb side sees the reset, done normally after it
+      next_decode = start_edge + master.slot_waits[0] + 1 + master.slot_resp[0];
+      release_edge = rise_edges + 2;
+      if (arrival <= next_decode && next_decode < release_edge)
+        next_expected = ERROR;
+      else if (next_decode >= release_edge)
+        next_expected = OKAY;
+      else
+        next_expected = EITHER;
+      master.check_response(1, next_expected);
+      accesses_since_reset = master.accesses - !master.slot_resp[1];
+      next_after_reset = edge_reset_value(next_index);
+      if (!master.slot_resp[1]) begin
+        next_okays = next_okays + 1;
+        if (write && master.slot_rdata[1] != edge_reset_value(next_index)) begin
+          $display("BENCH FAIL: core reset at a clk_ahb edge: read at %h after the reset returned %h, expected %h (cycle %0d)",
+                   next_address, master.slot_rdata[1], edge_reset_value(next_index), core_cycle);
+          failed;
+        end
+        if (!write)
+          next_after_reset = next_value;
+      end else
+        next_errors = next_errors + 1;
+
+      // reset values, then writes taken again
+      repeat (4) @(posedge clk_ahb);
+      wait_tiles_ready;
+      master.read_check(address, edge_reset_value(index), 32'hFFFFFFFF, "register after a core reset at a clk_ahb edge");
+      master.read_check(next_address, next_after_reset, 32'hFFFFFFFF, "register after the transfer that followed");
+      master.read_check(SEED_BASE_LO, 32'd0, 32'hFFFFFFFF, "SEED_BASE_LO after a core reset at a clk_ahb edge");
+      if (full_check) begin
+        if (!write && !master.slot_resp[1])
+          master.write(next_address, edge_reset_value(next_index));
+        check_tile_reset(tile, 1'b1);
+        check_spine_reset(1'b1);
+      end
+      master.write(address, value);
+      master.read_check(address, value, 32'hFFFFFFFF, "register written after a core reset at a clk_ahb edge");
+    end
+  endtask
+
+  task core_reset_edge_trials;
+    integer kind;
+    integer variant;
+    begin
+      waiting_for = "core resets at clk_ahb edges";
+      for (kind = 0; kind < 3; kind = kind + 1) begin
+        edge_okays[kind] = 0;
+        edge_errors[kind] = 0;
+      end
+      next_okays = 0;
+      next_errors = 0;
+      for (kind = 0; kind < 3; kind = kind + 1)
+        for (variant = 0; variant < EDGE_TRIALS; variant = variant + 1)
+          core_reset_edge_trial(kind, variant, kind == 2 && variant == EDGE_TRIALS - 1);
+      $display("core_reset_edge: %0s %0d OKAY %0d ERROR, %0s %0d OKAY %0d ERROR, %0s %0d OKAY %0d ERROR, next transfer %0d OKAY %0d ERROR",
+               edge_case_name(0), edge_okays[0], edge_errors[0], edge_case_name(1), edge_okays[1], edge_errors[1],
+               edge_case_name(2), edge_okays[2], edge_errors[2], next_okays, next_errors);
+      if (edge_okays[2] == 0 || edge_errors[2] == 0 || next_okays == 0 || next_errors == 0) begin
+        $display("BENCH FAIL: core reset at a clk_ahb edge: the trials did not reach both outcomes at the response and after it");
+        failed;
+      end
+    end
+  endtask
+
+  task test_core_reset_edge;
+    begin
+      watchdog_ns = 200000.0;
+      reset_both;
+      accesses_since_reset = master.accesses;
+      wait_tiles_ready;
+      core_reset_edge_trials;
+    end
+  endtask
+
   // RESET VALUES
   task check_tile_reset(input integer tile, input table_samples);
     integer index;
@@ -2230,6 +2562,8 @@ module tse_strip_tb;
 
     if (test_name == "ahb")
       test_ahb;
+    else if (test_name == "core_reset_edge")
+      test_core_reset_edge;
     else begin
       reset_both;
       rounds = (test_name == "short") ? 3 : (test_name == "noise") ? 6 : 1;
