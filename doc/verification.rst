@@ -350,6 +350,15 @@ The survivors that the runs list, with their number in mutants.csv:
        has its own enable, or is read only under a valid bit (the capture row register, the lane pipeline), or is
        reloaded before its next use (the lane keys and sample counter). signoff sets aside a mutant that shows only
        when a gate's test pin rises, but its proof gave no answer on these two, so they stay survivors
+   * - strip 12 (draw at 9cfafdd)
+     - tse_reg_crossing line 149, the core reset's select inverted in the logic of busy, so that busy stays low out of
+       reset
+     - survives, and no test can tell it apart. Since the change for issue 23 the AHB reset leaves the request toggle
+       as it is, so the toggle can turn again only after the acknowledge has come back through its synchronizer, and
+       the acknowledge turns at the edge at which busy falls. request_seen already holds the toggle's last value, so
+       new_request is low whenever busy would block it. busy stays as a guard, and the mutant stays a survivor. Run
+       dev-strip-covmut (signoff --only coverage,mutants at 9cfafdd, before the bench case core_reset_edge), which
+       also kept strip 27 below
    * - tile 93
      - tse_tile_if line 278, register_access inverted as the load condition of the register read's first stage
      - survives, and no test at the ports can tell it apart. The address reaches the request register a cycle ahead
