@@ -96,3 +96,5 @@ flat-release-run-2-lr-0510b71-shift,2026-12-25,both,flat timing shift (tile vt +
 release-run-2,2026-12-25,strip,second log_ready pass (lr2 at 0510b71; route clean),21.1,0.0,2.6,,0,,
 flat-release-run-2-lr2-0510b71,2026-12-25,both,flat timing (tile vt + release run 2 lr2 at 0510b71; FAIL: func hold at FF on scan_in[65]; shift passes),6.2,0.0,-0.3,,,,
 release-run-2,2026-12-25,strip,first log_ready round (lr at 0367461; scan inputs into the spine patched; route in a new session),29.3,0.0,2.6,,0,,
+xcheck-old,2026-12-26,strip,crossings (synthesis),,,,,,,
+xcheck-new,2026-12-26,strip,crossings (synthesis),,,,,,,

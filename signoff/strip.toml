@@ -67,6 +67,12 @@ modes = ["func"]
 reason = "asynchronous core reset into its synchronizers: two in clk_core with asynchronous assertion, one in clk_ahb that asserts and releases on the clock"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in test mode the core reset goes around its synchronizers, straight from the pin, so that the tester drives it like any other input of the test clocks"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_spine.u_crossing.acknowledge", "u_spine.u_crossing.request_toggle"]
 reason = "the register request's toggle into clk_core and its acknowledge back into clk_ahb, each through a two-flop synchroniser (tse_sync_2ff)"
