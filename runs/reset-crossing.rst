@@ -35,4 +35,4 @@ Results
 On the old RTL the raw core reset reaches a clk_ahb flop through its asynchronous clear, which is the structure that let
 the slave's registers see the reset's assertion at different edges. The check holds that structure. It does not trace
 the reset beyond the clear pin into the logic that reads the synchronizer's output, so the race itself is covered by the
-bench case core_reset_edge (doc/verification.rst) and by the argument in tse_reg_crossing.v, not by this check.
+bench case core_reset_edge (verification plan, Testbench) and by the argument in tse_reg_crossing.v, not by this check.
