@@ -157,6 +157,9 @@ clk_core is one eighth of the LPDDR5X rate and is shared with the LPDDR5X contro
 it. It enters at the centre of the south edge, and a trunk in the band taps each tile's clock pin and the band's
 registers. clk_ahb is asynchronous to clk_core and clocks only the AHB slave and the AHB half of the register crossing
 at the centre of the band. Every signal between the two clocks passes a two-flop synchronizer inside the strip.
+clk_core must be running when rst_core_n or rst_ahb_n is released, with a period no longer than clk_ahb's, and clk_ahb
+must run while either reset is low, because the register crossing arms itself and the AHB side takes the core reset
+on clock edges.
 
 The insertion delay from the strip's clock pin was measured on the strip's final database with one corner loaded a
 session and the clocks propagated (the hand-off of strip-route-6, ``make handoff-clocks``, which runs
@@ -246,8 +249,7 @@ Resets
 ------
 
 Both resets are active low. rst_core_n is synchronized into both clock domains inside the strip, and rst_ahb_n into
-clk_ahb, which it alone resets. clk_core must be running when either reset is released, with a period no longer than
-clk_ahb's, and clk_ahb must run while either reset is low.
+clk_ahb, which it alone resets.
 
 - rst_ahb_n is asserted asynchronously and must be released synchronously to clk_ahb, within the AHB port's 1.0 ns
   budget, as AMBA requires of HRESETn. The same signal must hold the AHB master. While it is low ahb_hreadyout is high
