@@ -25,6 +25,7 @@ FOUR_STATE = $(CHECK_PYTHON) scripts/four_state/four_state.py
 FOUR_STATE_BUILD = $(CHECKS_BUILD)/four_state
 
 .PHONY: scan-shift-tile scan-shift-strip scan-shift-fails four-state-tile four-state-strip four-state-fails
+.PHONY: floorplan-check-strip floorplan-check-strip-fails
 
 $(GATE_MODELS): scripts/gate_models.py $(wildcard sim/*.v)
 	mkdir -p $(dir $@)
@@ -91,3 +92,32 @@ four-state-fails:
 	grep -q "^four_state: tile cfg_rvalid unknown" $(FOUR_STATE_BUILD)/no_reset.log
 	grep -q "^FOUR-STATE FAIL tile" $(FOUR_STATE_BUILD)/no_reset.log
 	@echo "PASS: four-state refuses the RTL without the cfg_rvalid reset"
+
+# FLOORPLAN AND SCAN TARGETS
+FLOORPLAN_BUILD = $(CHECKS_BUILD)/floorplan
+check_strip_floorplan = CHECK_LEVEL=strip CHECK_DB=$(1) CHECK_SETTINGS=flow/strip/config.mk CHECK_SIZING=none \
+  openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+
+floorplan-check-strip:
+	@test -f $(SCAN_STRIP_DB) || { echo "floorplan-check-strip: no database $(SCAN_STRIP_DB)"; exit 1; }
+	@echo "floorplan-check-strip: judging $(SCAN_STRIP_DB)"
+	$(call check_strip_floorplan,$(SCAN_STRIP_DB))
+
+# The check must refuse the strip with one AHB pin moved to the south edge,
+# and with one moved onto M4
+floorplan-check-strip-fails:
+	@test -f $(SCAN_STRIP_DB) || { echo "floorplan-check-strip-fails: no database $(SCAN_STRIP_DB)"; exit 1; }
+	mkdir -p $(FLOORPLAN_BUILD)
+	for move in south M4; do \
+	  GOOD_DB=$(SCAN_STRIP_DB) BAD_DB=$(FLOORPLAN_BUILD)/strip_$$move.odb BAD_PIN='ahb_hwdata[7]' BAD_PIN_MOVE=$$move \
+	    openroad -no_init -no_splash -exit -threads 1 tests/cases/ahb_pin_moved.tcl > $(FLOORPLAN_BUILD)/strip_$$move.log 2>&1 || \
+	    { tail -20 $(FLOORPLAN_BUILD)/strip_$$move.log; exit 1; }; \
+	  if $(call check_strip_floorplan,$(FLOORPLAN_BUILD)/strip_$$move.odb) > $(FLOORPLAN_BUILD)/verdict_$$move.log 2>&1; then \
+	    cat $(FLOORPLAN_BUILD)/verdict_$$move.log; echo "FAIL: check_floorplan passed ahb_hwdata[7] moved to $$move"; exit 1; fi; \
+	  grep "^FAIL: " $(FLOORPLAN_BUILD)/verdict_$$move.log; \
+	done
+	grep -q "^FAIL: port ahb_hwdata\[7\] on the south edge on M[357], where the AHB port is on the north edge" \
+	  $(FLOORPLAN_BUILD)/verdict_south.log
+	grep -q "^FAIL: port ahb_hwdata\[7\] on the north edge on M4, where the AHB port is on the north edge" \
+	  $(FLOORPLAN_BUILD)/verdict_M4.log
+	@echo "PASS: check_floorplan refuses an AHB pin on the south edge and one on M4"
