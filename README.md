@@ -9,16 +9,15 @@ smallest scale that still lands in the same trapping set. The spine (in tse_stri
 job dispatch and a 128-bit log port toward the LPDDR5X controller. It is built on ASAP7 with OpenROAD-flow-scripts at
 1.067 GHz, after the memory release that withdrew the 256 x 64 SRAM: 18 macros a tile, 144 in the strip.
 
-**Status: both levels are signed off at their own level, and flat timing across them passes, on databases built by
-the committed stages run one by one. Release 1.0 has not been made. The first `make signoff` from a clean checkout
-(runs/release-run-1.rst) reached the strip's threshold-voltage swap with setup at -5.9 ps at SS and hold at
--11.5 ps at FF, and left the log_ready paths too little room for flat timing's hold, so a clean build does not yet
-repeat the signed-off strip. The log_ready rounds now move log_ready's fanout to SLVT and patch with SLVT buffers;
-on that build their first round reached setup +18.1 ps at SS and hold +6.3 ps at FF, and signoff's slack and
-electrical checks passed on it, but flat timing found scan inputs into the tiles 70.8 ps short at SS behind weak
-drivers on long nets. With those drivers set to BUFx6f, flat timing passed setup and missed hold at FF by 0.1 ps on
-a scan input into the spine, whose paths now get the log_ready paths' patch too (runs/release-run-2.rst). The
-chain is running again from that round.**
+**Status: the strip is not signed off on its current RTL, and release 1.0 has not been made. The strip's RTL
+changed after the freeze for issue 23 (the clk_ahb logic now takes both resets through synchronizers that assert and
+release on clk_ahb, runs/rtl-changes.rst), and its placement now keeps the AHB rows for the port's buffers alone, as
+the specification asks and the new floorplan check holds. The RTL passes its bench (twelve runs, among them the new
+core_reset_edge), coverage, mutants and the crossing check on the synthesized netlist (runs/reset-crossing.rst). A
+`make signoff` from a clean checkout builds both levels on it (release run 3, runs/release-run-3.rst). The tile's RTL
+did not change. The figures below, and those of the targets table, come from the strip built before the change
+(strip-route-6) and stand for the tile; for the strip they show what the flow reached on the RTL before it.**
+
 The tile's whole `signoff run` gives SIGNOFF PASS (tile-signoff-5, on tile-vt-1: setup +4.3 ps, hold +8.7 ps, IR
 drop 0.73%, DRC 0). The strip's whole run gives SIGNOFF PASS strip, 29 checks (strip-signoff-6, commit 4dd0221, on
 strip-route-6's final variant lrvt: repair round 8 routed again in a session of its own, the threshold-voltage swap,
@@ -26,7 +25,8 @@ two log_ready passes and a guarded swap): setup +4.2 ps at SS, hold +1.9 ps at F
 VDD and 0.56% on VSS, DRC on the merged GDS (624 drawn windows of 3,120), LVS and levels. Flat timing over both levels
 passes in func and shift at SS and FF (flat-lrvt2: setup +6.2 ps at SS, hold +0.6 ps at FF in func and +1.3 ps in
 shift, clk_core skew 82.7 ps at SS and 65.8 ps at FF). The targets check, scan shift through all 68 of the strip's
-chains and the four-state check pass on these databases. signoff/pending is empty. RTL frozen at 84a6696.
+chains and the four-state check pass on these databases. RTL frozen at 84a6696, with the strip's change for issue 23
+after it (runs/rtl-changes.rst).
 
 These results come from the committed stages run one by one on the build folder of earlier sessions, not from one
 `make signoff` on a clean checkout. The clean chain differs from strip-route-6 in its early stages (strip-route-6
@@ -153,11 +153,15 @@ OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7 kit, Verilator, Icarus 
   repair round, its route again in a new session where the round's route left violations, its threshold-voltage
   swap, the two log_ready passes and the guarded swap), runs `signoff run` at each level, and then the project's own
   checks: scan shift through every chain (`make scan-shift-tile`, `scan-shift-strip`), the four-state reset
-  simulation (`four-state-tile`, `four-state-strip`), flat timing across the levels (`flat-timing`) and the targets
-  that signoff does not measure (`check-targets`). Each check has a `-fails` target that runs it on a bad input. It
-  takes about nine hours and runs outside CI. Each stage that ends well leaves a stamp in build/stamps with the hash
-  of the sources it reads (flow/stage_hash.sh: every tracked file but doc/, runs/ and this README, and for a flow
-  stage also the checks' files and those that a later stage reads first, such as the log_ready rounds'
+  simulation (`four-state-tile`, `four-state-strip`), flat timing across the levels (`flat-timing`), the targets
+  that signoff does not measure (`check-targets`) and the strip's floorplan and pin check on its final database
+  (`floorplan-check-strip`). Each check has a `-fails` target that runs it on a bad input. The tile's signoff run
+  starts once both levels are built, beside the strip's ECO rounds, and the other checks run side by side after the
+  strip's views, each with its output in build/stamps/CHECK.log. The flow stages take about six and a half hours on
+  this machine and the checks after them about two and a quarter (the strip's signoff run), so a whole run takes
+  longer than a working session and runs outside CI. Each stage that ends well leaves a stamp in build/stamps with
+  the hash of the sources it reads (flow/stage_hash.sh: every tracked file but doc/, runs/ and this README, and for a
+  flow stage also the checks' files and those that a later stage reads first, such as the log_ready rounds'
   flow/strip/log_ready.mk); run again with the same build folder, it keeps each stage whose sources are unchanged and
   redoes the first changed one and all after it. It first dates each tracked file by its last commit
   (flow/restore_dates.sh), since ORFS judges its steps by date and a new checkout dates every file now.
