@@ -97,7 +97,6 @@ proc ahb_rows_place_buffers {} {
     set moved 0
     set missing {}
     set unread {}
-    set buffers {}
     set level 0
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
@@ -120,7 +119,6 @@ proc ahb_rows_place_buffers {} {
         set y [expr {$y1 - $row_height * (1 + $level % $::env(STRIP_AHB_ROWS))}]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        lappend buffers $buffer
         incr level
         incr moved
     }
@@ -128,20 +126,4 @@ proc ahb_rows_place_buffers {} {
         utl::error FLW 977 "AHB rows: no port buffer on [llength $missing] AHB ports: [lrange $missing 0 9]"
     }
     puts "AHB rows: $moved port buffers moved to the rows at the channel's north end; unread, so unbuffered: $unread"
-    return $buffers
-}
-
-# An exclusive region over the rows holds the port's buffers alone. Without
-# it, legalization filled the rows with the AHB decode and output gates that
-# global placement had left over tile 3's east edge, whose nearest free rows
-# are these. Buffers added later join no group, so they are placed outside.
-proc ahb_rows_fence {buffers} {
-    set block [ord::get_db_block]
-    lassign [ahb_rows_box] x0 y0 x1 y1
-    set region [odb::dbRegion_create $block AHB_ROWS]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-    set group [odb::dbGroup_create $region AHB_ROWS]
-    foreach buffer $buffers { $group addInst $buffer }
-    puts "AHB rows: fenced for the [llength $buffers] port buffers"
 }

@@ -14,4 +14,4 @@ puts "Band stages: $released flops released"
 # The AHB rows open, and the port's buffers move there (ahb_rows.tcl)
 source [file join [file dirname [info script]] ahb_rows.tcl]
 ahb_rows_unblock
-ahb_rows_fence [ahb_rows_place_buffers]
+ahb_rows_place_buffers

@@ -83,10 +83,6 @@ export PRE_GLOBAL_PLACE_TCL  = $(STRIP_DIR)/band_stages.tcl
 export PRE_RESIZE_TCL        = $(STRIP_DIR)/band_release.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
-# improve_placement stops with DPL-0400 (a single height cell with no
-# segment) once the AHB rows are an exclusive region (ahb_rows.tcl), and ran
-# through on the same database without the region, so it is left out.
-export ENABLE_DPO            = 0
 export SCAN_CHAINS           = clk_core {64 65 66} clk_ahb {67}
 
 # CLOCK TREE
