@@ -104,7 +104,7 @@ floorplan-check-strip:
 	$(call check_strip_floorplan,$(SCAN_STRIP_DB))
 
 # The check must refuse the strip with one AHB pin moved to the south edge,
-# and with one moved onto M4
+# with one moved onto M4, and with a spine register in the AHB rows
 floorplan-check-strip-fails:
 	@test -f $(SCAN_STRIP_DB) || { echo "floorplan-check-strip-fails: no database $(SCAN_STRIP_DB)"; exit 1; }
 	mkdir -p $(FLOORPLAN_BUILD)
@@ -120,4 +120,10 @@ floorplan-check-strip-fails:
 	  $(FLOORPLAN_BUILD)/verdict_south.log
 	grep -q "^FAIL: port ahb_hwdata\[7\] on the north edge on M4, where the AHB port is on the north edge" \
 	  $(FLOORPLAN_BUILD)/verdict_M4.log
-	@echo "PASS: check_floorplan refuses an AHB pin on the south edge and one on M4"
+	GOOD_DB=$(SCAN_STRIP_DB) BAD_DB=$(FLOORPLAN_BUILD)/strip_intruder.odb \
+	  openroad -no_init -no_splash -exit -threads 1 tests/cases/ahb_rows_intruder.tcl > $(FLOORPLAN_BUILD)/strip_intruder.log 2>&1 || \
+	  { tail -20 $(FLOORPLAN_BUILD)/strip_intruder.log; exit 1; }
+	if $(call check_strip_floorplan,$(FLOORPLAN_BUILD)/strip_intruder.odb) > $(FLOORPLAN_BUILD)/verdict_intruder.log 2>&1; then \
+	  cat $(FLOORPLAN_BUILD)/verdict_intruder.log; echo "FAIL: check_floorplan passed a spine register in the AHB rows"; exit 1; fi
+	grep "^FAIL: cell u_spine.u_regs.* stands in the AHB rows" $(FLOORPLAN_BUILD)/verdict_intruder.log
+	@echo "PASS: check_floorplan refuses an AHB pin on the south edge, one on M4 and a spine register in the AHB rows"

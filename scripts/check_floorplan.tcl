@@ -203,9 +203,11 @@ if {$level eq "strip"} {
     }
 
     # Cells stand on those rows only, and the AHB rows take only the AHB
-    # port's buffers besides taps and fill.
+    # port's buffers, the gates on the port's own nets and the buffers on
+    # those gates' other pins, besides taps and fill.
     rule "cells in the band and the AHB channel" {
         set port_buffers [dict create]
+        set port_nets [dict create]
         foreach bterm [$block getBTerms] {
             if {![regexp {^(ahb_|clk_ahb$|rst_ahb_n$)} [$bterm getName]]} continue
             set direction [$bterm getIoType]
@@ -215,6 +217,7 @@ if {$level eq "strip"} {
                 set pending [lassign $pending net]
                 if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
                 dict set seen [$net getName] 1
+                dict set port_nets [$net getName] $net
                 foreach iterm [$net getITerms] {
                     set inst [$iterm getInst]
                     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
@@ -228,9 +231,39 @@ if {$level eq "strip"} {
                 }
             }
         }
+
+        # Port gates, then the buffer chains on their other pins
+        set port_gates [dict create]
+        dict for {name net} $port_nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![dict exists $port_buffers [$inst getName]]} { dict set port_gates [$inst getName] $inst }
+            }
+        }
+        set gate_buffers [dict create]
+        set pending {}
+        dict for {name inst} $port_gates {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { lappend pending [$iterm getNet] }
+            }
+        }
+        set seen [dict create]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            if {$net eq "NULL" || [dict exists $seen [$net getName]] || [dict exists $port_nets [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [dict exists $gate_buffers [$inst getName]]} continue
+                dict set gate_buffers [$inst getName] 1
+                lappend pending [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+            }
+        }
+
         set outside 0
         set foreign 0
         set in_channel 0
+        set gates_in_channel 0
         foreach cell $cells {
             if {![$cell isPlaced]} {
                 if {$outside < 5} { fail "cell [$cell getName] is not placed" }
@@ -243,8 +276,10 @@ if {$level eq "strip"} {
             if {[$box xMin] >= $ahb_xlo && [$box xMax] <= $ahb_xhi && [$box yMin] >= $ahb_ylo && [$box yMax] <= $ahb_yhi} {
                 if {$type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type]} continue
                 incr in_channel
-                if {![dict exists $port_buffers [$cell getName]]} {
-                    if {$foreign < 10} { fail "cell [$cell getName] ([[$cell getMaster] getName]) stands in the AHB rows and buffers no AHB port" }
+                if {[dict exists $port_gates [$cell getName]] || [dict exists $gate_buffers [$cell getName]]} {
+                    incr gates_in_channel
+                } elseif {![dict exists $port_buffers [$cell getName]]} {
+                    if {$foreign < 10} { fail "cell [$cell getName] ([[$cell getMaster] getName]) stands in the AHB rows and is neither on an AHB port net nor a buffer of such a gate" }
                     incr foreign
                 }
                 continue
@@ -258,7 +293,7 @@ if {$level eq "strip"} {
         if {$outside || $foreign} {
             fail "$outside cells unplaced or outside the band and the AHB rows, $foreign other cells in the AHB rows"
         } else {
-            pass "every cell in the band or the AHB rows, which hold $in_channel of the AHB port's [dict size $port_buffers] buffers and nothing else"
+            pass "every cell in the band or the AHB rows, which hold [expr {$in_channel - $gates_in_channel}] of the AHB port's [dict size $port_buffers] buffers and $gates_in_channel gates on its nets or their buffers"
         }
     }
 }
