@@ -39,3 +39,24 @@ Timeline
 
 The first make signoff stops at both-levels once the tile's route ends, since its strip branch was stopped for the
 region. The second one keeps the tile's and the strip's finished steps, which ORFS judges by date.
+
+The strip on the new RTL
+------------------------
+
+- Synthesis: 134,182 um2 of cells, against 134,186 um2 on the RTL before the change.
+- Placement and tree, by hand (``make -f flow/flow.mk strip-cts`` on 3 threads, 01:20 to 01:49): setup +3.8 ps and
+  hold +14.7 ps after the tree, on the tile's early views.
+- Global route (both-levels of the second make signoff): repair_timing took 1,925 s on one thread for 667 hold
+  endpoints, inserted 30 hold buffers and stopped with RSZ-0064 (not every hold check within the 15 ps margin); setup
+  met. Overflow 11 (M6 1, the rest on M2 to M4), which the router's extra iterations leave to detailed routing.
+- Detailed route (8 threads, from 03:18): 10,182 violations after the first pass, 4,684 after the second, 1,717
+  at the start of the third (04:26); still running when this record was written.
+
+State at the end of the session
+-------------------------------
+
+The second ``make signoff`` (at 859ffad; later commits change only the checks' files, documents and records, which no
+flow stage's hash covers) was in the strip's detailed route of both-levels when the session stopped. No stage of
+this run is stamped yet. ORFS keeps the steps it finished, judged by date, so a new ``make signoff`` in the same
+build folder runs both-levels again from the strip's detailed route. Nothing of the strip on the new RTL has been
+judged by signoff beyond the crossing check on its synthesized netlist, and no ECO round has run on it.

@@ -14,8 +14,9 @@ changed after the freeze for issue 23 (the clk_ahb logic now takes both resets t
 release on clk_ahb, runs/rtl-changes.rst), and its placement now keeps the AHB rows for the port's buffers alone, as
 the specification asks and the new floorplan check holds. The RTL passes its bench (twelve runs, among them the new
 core_reset_edge), coverage, mutants and the crossing check on the synthesized netlist (runs/reset-crossing.rst). A
-`make signoff` from a clean checkout builds both levels on it (release run 3, runs/release-run-3.rst). The tile's RTL
-did not change. The figures below, and those of the targets table, come from the strip built before the change
+`make signoff` from a clean checkout is building both levels on it (release run 3, runs/release-run-3.rst): the tile
+is routed and swapped, and the strip was in its first detailed route when the session stopped. The tile's RTL did
+not change. The figures below, and those of the targets table, come from the strip built before the change
 (strip-route-6) and stand for the tile; for the strip they show what the flow reached on the RTL before it.**
 
 The tile's whole `signoff run` gives SIGNOFF PASS (tile-signoff-5, on tile-vt-1: setup +4.3 ps, hold +8.7 ps, IR
