@@ -40,6 +40,13 @@ Timeline
 The first make signoff stops at both-levels once the tile's route ends, since its strip branch was stopped for the
 region. The second one keeps the tile's and the strip's finished steps, which ORFS judges by date.
 
+The tile
+--------
+
+The tile's final report (base variant, before its threshold-voltage swap) reads worst setup slack -4.57 ps (TNS
+-4.57 ps) and no route violation, with 204,170 cells of 29,366 um2; the swap (vt) ran in tile-views and its figures
+were not read in this session.
+
 The strip on the new RTL
 ------------------------
 
