@@ -56,14 +56,15 @@ The strip on the new RTL
 - Global route (both-levels of the second make signoff): repair_timing took 1,925 s on one thread for 667 hold
   endpoints, inserted 30 hold buffers and stopped with RSZ-0064 (not every hold check within the 15 ps margin); setup
   met. Overflow 11 (M6 1, the rest on M2 to M4), which the router's extra iterations leave to detailed routing.
-- Detailed route (8 threads, from 03:18): 10,182 violations after the first pass, 4,684 after the second, 1,717
-  at the start of the third (04:26); still running when this record was written.
+- Detailed route (8 threads, 03:18 to 04:44, 1 h 26 min): 10,182 violations after the first pass, 4,684 after the
+  second, then ``[INFO DRT-0199] Number of violations = 0.``, and no antenna violation. The final stages (fill, the
+  final report) were running when the session stopped.
 
 State at the end of the session
 -------------------------------
 
 The second ``make signoff`` (at 859ffad; later commits change only the checks' files, documents and records, which no
-flow stage's hash covers) was in the strip's detailed route of both-levels when the session stopped. No stage of
-this run is stamped yet. ORFS keeps the steps it finished, judged by date, so a new ``make signoff`` in the same
-build folder runs both-levels again from the strip's detailed route. Nothing of the strip on the new RTL has been
+flow stage's hash covers) was in the strip's final report of both-levels when the session stopped, with the strip
+routed clean. No stage of this run is stamped yet. ORFS keeps the steps it finished, judged by date, so a new ``make
+signoff`` in the same build folder runs both-levels again from the strip's final report. Nothing of the strip on the new RTL has been
 judged by signoff beyond the crossing check on its synthesized netlist, and no ECO round has run on it.

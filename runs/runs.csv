@@ -99,4 +99,4 @@ release-run-2,2026-12-25,strip,first log_ready round (lr at 0367461; scan inputs
 xcheck-old,2026-12-26,strip,crossings (synthesis),,,,,,,
 xcheck-new,2026-12-26,strip,crossings (synthesis),,,,,,,
 release-run-3-tile,2026-12-26,tile,final (base; vt swap made and not read),-4.57,-4.57,,,0,29366,204170
-release-run-3-strip,2026-12-26,strip,global route (detailed route running at stop),0,0,,11,,,
+release-run-3-strip,2026-12-26,strip,routed (base; final report running at stop),0,0,,11,0,,

@@ -15,7 +15,8 @@ release on clk_ahb, runs/rtl-changes.rst), and its placement now keeps the AHB r
 the specification asks and the new floorplan check holds. The RTL passes its bench (twelve runs, among them the new
 core_reset_edge), coverage, mutants and the crossing check on the synthesized netlist (runs/reset-crossing.rst). A
 `make signoff` from a clean checkout is building both levels on it (release run 3, runs/release-run-3.rst): the tile
-is routed and swapped, and the strip was in its first detailed route when the session stopped. The tile's RTL did
+is routed and swapped, and the strip was routed clean (0 violations) and in its final report when the session
+stopped, before its ECO rounds. The tile's RTL did
 not change. The figures below, and those of the targets table, come from the strip built before the change
 (strip-route-6) and stand for the tile; for the strip they show what the flow reached on the RTL before it.**
 
