@@ -56,7 +56,7 @@ Changes after the freeze
    * - Commit
      - Change
      - Reason
-   * - (this change)
+   * - 9cfafdd
      - tse_spine, tse_reg_crossing, new tse_reset_sync_clocked: the clk_ahb logic takes rst_core_n and rst_ahb_n
        through synchronizers that assert and release on clk_ahb (u_core_reset_ahb_sync, u_ahb_reset_ahb_sync). The
        crossing's toggles are cleared by the core reset alone, and rst_ahb_n no longer reaches clk_core (the
