@@ -72,6 +72,8 @@ SIGNOFF_EARLY_CORES ?= 4
 CHECK_ONLY = scripts tests tb sim model signoff designs .ci flow/signoff_checks.mk flow/checks.mk flow/review.mk \
              flow/handoff.mk
 FULL_HASH_STAGES = handoff
+# The repair round's reroute in a new session is read by no stage before it.
+STAGE_FILES_strip_eco = flow/common/eco_reroute.tcl
 STAGE_FILES_strip_eco_log = flow/strip/log_ready.mk flow/strip/log_ready_patch.tcl flow/common/hold_patch_branch.tcl
 STAGE_HASH = env SIGNOFF_STAGES="$(SIGNOFF_FLOW_STAGES)" CHECK_ONLY="$(CHECK_ONLY)" FULL_HASH_STAGES="$(FULL_HASH_STAGES)" \
              $(foreach v,$(filter STAGE_FILES_%,$(.VARIABLES)),$(v)="$($(v))") sh flow/stage_hash.sh

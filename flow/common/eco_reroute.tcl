@@ -33,7 +33,33 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set_thread_count $::env(NUM_CORES)
-log_cmd detailed_route {*}$route_args
+
+# The router can stop here too on a pin without an access point (DRT-1231):
+# in release run 3's repair round it stopped on the scan enable pin of a
+# band register whose net the round's own route had wired after the same
+# stop. As in eco.tcl, that net's wires are removed and the route is run
+# again, up to five times.
+set block [ord::get_db_block]
+set attempt 1
+while {1} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {![llength $pins] || $attempt == 5} {
+        error $message
+    }
+    foreach {line pin} $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts $report "detailed route again, attempt $attempt, stopped with DRT-1231 at $pin, net [$net getName] routed again"
+    }
+    flush $report
+    incr attempt
+}
 set violations [drt::detailed_route_num_drvs]
 
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_reroute_antennas.log
