@@ -60,11 +60,59 @@ The strip on the new RTL
   second, then ``[INFO DRT-0199] Number of violations = 0.``, and no antenna violation. The final stages (fill, the
   final report) were running when the session stopped.
 
-State at the end of the session
--------------------------------
+State at the end of the session of 2026-12-25
+---------------------------------------------
 
 The second ``make signoff`` (at 859ffad; later commits change only the checks' files, documents and records, which no
 flow stage's hash covers) was in the strip's final report of both-levels when the session stopped, with the strip
-routed clean. No stage of this run is stamped yet. ORFS keeps the steps it finished, judged by date, so a new ``make
-signoff`` in the same build folder runs both-levels again from the strip's final report. Nothing of the strip on the new RTL has been
-judged by signoff beyond the crossing check on its synthesized netlist, and no ECO round has run on it.
+routed clean. No stage of this run was stamped. ORFS keeps the steps it finished, judged by date, so the next ``make
+signoff`` in the same build folder ran both-levels again from the strip's final report.
+
+Session of 2026-12-26
+---------------------
+
+The build folder survived. ``make signoff`` ran again in /tmp/release at eb823fb from 05:43 (log
+/var/cache/khujand-release-signoff-3.log). Figures come from each stage's own report: 6_finish.rpt, and the
+SUMMARY table of 6_0_eco.rpt (estimated columns on global-route parasitics, routed columns extracted). SS is the
+slow corner, FF the fast; slack in ps, failing endpoints in brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (UTC)
+     - Stage
+     - Outcome
+   * - 05:43 to 06:02
+     - both-levels: the strip's final report and the tile's views written again
+     - done. The tile's swap (vt) reads setup +4.3 ps at SS and hold +8.7 ps at FF, as tile-vt-1. The strip's
+       routed base reads setup -65.1 ps at SS (TNS -119.3 ps), 67 slew pins at SS, hold -28.2 ps at FF
+   * - 06:02 to 07:33
+     - tile-signoff (4 threads, beside the strip)
+     - SIGNOFF PASS tile: 28 passed (lock not applicable: the clone had no lock folder beside it)
+   * - 06:02 to 07:28
+     - strip-eco-balance
+     - done: 32 clock cells added, 109 clock nets routed again; after its route setup -65.2 ps (44) at SS, hold
+       -34.3 ps (66) at FF, 83 route violations left for the repair round's route
+   * - 07:28 to 10:03
+     - strip-eco (repair round)
+     - failed. repair_design found 152 slew violations (55 gates resized, 75 buffers); the hold patch put 291 and
+       then 149 BUFx2 on 413 endpoints; estimated setup -39.2 ps (5) at SS and hold +7.2 ps at FF. Its route
+       stopped twice with DRT-1231 (a band register's scan enable pin, then a log port register's scan input),
+       and the third run in the same session ended with 3,707 violations after 64 iterations (141 minutes on 12
+       threads in all). The reroute in a new session (eco_reroute.tcl) stopped at once with DRT-1231 on the same
+       scan enable pin, which it did not handle
+   * - 07:37 to 09:04
+     - ``signoff run signoff/tile.toml --release`` (4 threads, with the lock folder linked beside the clone)
+     - SIGNOFF PASS tile: 29 passed; lock passes (2 of 2 files unchanged)
+   * - 10:05 to 11:07
+     - the rest of strip-eco's recipe by hand: eco_reroute.tcl at b9d9675 (which retries after DRT-1231 as the round
+       does), on the round's routed database
+     - stopped on DRT-1231 at the same pin after 9 minutes, then ran through: 72 violations after the first pass,
+       24 from the fifth iteration to the 64th, every one the double spacing of the clock tree's non-default rule
+       between a root net of the band's tree (band_clock_N_net, clknet_0_band_clock_N_net and two of the centre's)
+       and a VDD or VSS rail on M1 and M2, beside the buffers' pins, and one against a signal net. The stage failed
+       on them
+
+Before the reroute by hand, the stamps of both-levels and strip-eco-balance were written again with the hash of the
+sources at b9d9675 (00c63f89ba387bd7), since that commit changes only eco_reroute.tcl, which neither stage reads, and
+the Makefile's list of the files that strip-eco reads first (STAGE_FILES_strip_eco). chain.log records it.

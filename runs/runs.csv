@@ -99,4 +99,10 @@ release-run-2,2026-12-25,strip,first log_ready round (lr at 0367461; scan inputs
 xcheck-old,2026-12-26,strip,crossings (synthesis),,,,,,,
 xcheck-new,2026-12-26,strip,crossings (synthesis),,,,,,,
 release-run-3-tile,2026-12-26,tile,final (base; vt swap made and not read),-4.57,-4.57,,,0,29366,204170
-release-run-3-strip,2026-12-26,strip,routed (base; final report running at stop),0,0,,11,0,,
+release-run-3-strip,2026-12-26,strip,routed (base; final report: 67 slew pins at SS),-65.1,-119.3,-28.2,11,0,,
+release-run-3-tile,2026-12-26,tile,threshold-voltage swap (vt; 6_0_eco.rpt),4.3,0,8.7,,0,,
+release-run-3-tile-signoff,2026-12-26,tile,signoff run (SIGNOFF PASS; 28 passed; lock not applicable),4.3,0,8.7,,0,30950,
+release-run-3-tile-release,2026-12-26,tile,signoff --release (SIGNOFF PASS; 29 passed),4.3,0,8.7,,0,30950,
+release-run-3-strip,2026-12-26,strip,balance round after its route (83 violations left to the repair round),-65.2,-131.9,-34.3,,83,,
+release-run-3-strip,2026-12-26,strip,repair round after its route (DRT-1231 twice; third run in the session),-19.7,-88.1,-9.0,,3707,,
+release-run-3-strip,2026-12-26,strip,repair round's reroute in a new session (b9d9675; clock rule spacing),,,,,24,,

@@ -11,14 +11,17 @@ job dispatch and a 128-bit log port toward the LPDDR5X controller. It is built o
 
 **Status: the strip is not signed off on its current RTL, and release 1.0 has not been made. The strip's RTL
 changed after the freeze for issue 23 (the clk_ahb logic now takes both resets through synchronizers that assert and
-release on clk_ahb, runs/rtl-changes.rst), and its placement now keeps the AHB rows for the port's buffers alone, as
-the specification asks and the new floorplan check holds. The RTL passes its bench (twelve runs, among them the new
+release on clk_ahb, runs/rtl-changes.rst), and the AHB rows hold only the gates on the AHB port's own nets and their
+buffers, as the specification allows and the new floorplan check holds. The RTL passes its bench (twelve runs, among them the new
 core_reset_edge), coverage, mutants and the crossing check on the synthesized netlist (runs/reset-crossing.rst). A
-`make signoff` from a clean checkout is building both levels on it (release run 3, runs/release-run-3.rst): the tile
-is routed and swapped, and the strip was routed clean (0 violations) and in its final report when the session
-stopped, before its ECO rounds. The tile's RTL did
-not change. The figures below, and those of the targets table, come from the strip built before the change
-(strip-route-6) and stand for the tile; for the strip they show what the flow reached on the RTL before it.**
+`make signoff` from a clean checkout is building both levels on it (release run 3, runs/release-run-3.rst): the
+tile's signoff run and its `signoff run --release` give SIGNOFF PASS on that build; the strip is through its balance
+round and its repair round's repairs. That round's reroute in a new session first stopped on a pin without an access
+point (DRT-1231), which the reroute script now handles as the round does, and then ended with 24 violations, each the
+clock tree's double spacing between a root net of the band's tree and a supply rail, which the router did not mend.
+The log_ready rounds, the strip's views and every check of the strip are still to run. The tile's RTL did not change. The figures
+below, and those of the targets table, come from the strip built before the change (strip-route-6) and stand for the
+tile; for the strip they show what the flow reached on the RTL before it.**
 
 The tile's whole `signoff run` gives SIGNOFF PASS (tile-signoff-5, on tile-vt-1: setup +4.3 ps, hold +8.7 ps, IR
 drop 0.73%, DRC 0). The strip's whole run gives SIGNOFF PASS strip, 29 checks (strip-signoff-6, commit 4dd0221, on
