@@ -87,6 +87,17 @@ STRIP_ECO_HOLD_REPAIR_MARGIN ?= 8
 # at 10%, had left alone.
 STRIP_ECO_SLEW_MARGIN ?= 20
 
+# The route of a round that ends with violations runs again in a new session
+# (flow/common/eco_reroute.tcl), and once more, in another, from the first
+# one's result if that one fails: in release run 3's repair round the first
+# ended with 24 violations, the clock tree's double spacing between root
+# nets of the band's tree and the supply rails, unchanged over 60
+# iterations, and the second routed clean (runs/release-run-3.rst).
+define strip_reroute
+$(STRIP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute || \
+	  $(STRIP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute2 || exit 1
+endef
+
 .PHONY: strip-eco-balance strip-eco
 
 strip-eco-balance: $(STRIP_RESULTS)/6_final.odb $(STRIP_RESULTS)/6_final.spef
@@ -106,7 +117,7 @@ strip-eco:
 	  ECO_HOLD_REPAIR_MARGIN=$(STRIP_ECO_HOLD_REPAIR_MARGIN) ECO_SETUP_MARGIN=$(STRIP_ECO_SETUP_MARGIN) \
 	  ECO_PRE_HOLD_TCL=flow/strip/tile_loads_patch.tcl
 	if grep -q 'violation type' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_ECO_VARIANT)/6_0_eco_drc.rpt; then \
-	  $(STRIP_ORFS) FLOW_VARIANT=$(STRIP_ECO_VARIANT) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute || exit 1; \
+	  $(call strip_reroute,$(STRIP_ECO_VARIANT)); \
 	fi
 	cp $(STRIP_ECO_RESULTS)/6_1_fill.sdc $(STRIP_ECO_RESULTS)/6_final.sdc
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_ECO_VARIANT) do-6_report do-gds

@@ -13,7 +13,8 @@
 # The stage reads the round's 6_1_fill.odb, takes the fill out, routes the
 # design again from its own wires and guides, fills it again and writes
 # 6_1_fill.odb in place. A route that still ends with violations, or with a
-# net left open, stops the stage.
+# net left open, fails the session; the recipe then runs this script once
+# more, in a new session, from that result (strip_reroute in flow/eco.mk).
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set results $::env(RESULTS_DIR)

@@ -53,7 +53,7 @@ define strip_log_round
 	  STRIP_AHB_OUTPUT_HOLD_MARGIN=$(STRIP_AHB_OUTPUT_HOLD_MARGIN) STRIP_TILE_INPUT_MAX_RUN=$(STRIP_TILE_INPUT_MAX_RUN) \
 	  ECO_PRE_ROUTE_TCL=flow/strip/eco_channel.tcl
 	if grep -q 'violation type' $(STRIP_WORK)/reports/asap7/strip/$(1)/6_0_eco_drc.rpt; then \
-	  $(STRIP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute || exit 1; \
+	  $(call strip_reroute,$(1)); \
 	fi
 	cp $(STRIP_WORK)/results/asap7/strip/$(1)/6_1_fill.sdc $(STRIP_WORK)/results/asap7/strip/$(1)/6_final.sdc
 	$(STRIP_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
