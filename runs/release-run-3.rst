@@ -112,7 +112,22 @@ slow corner, FF the fast; slack in ps, failing endpoints in brackets.
        between a root net of the band's tree (band_clock_N_net, clknet_0_band_clock_N_net and two of the centre's)
        and a VDD or VSS rail on M1 and M2, beside the buffers' pins, and one against a signal net. The stage failed
        on them
+   * - 11:07 to 12:10
+     - eco_reroute.tcl once more, by hand, in another new session on the first reroute's result (the script then
+       held a clock rule step that did not come into play and was not committed), then the report and GDS
+     - 21 violations after the first pass, 4, then 0: the route is clean with no DRT-1231. The round's final report
+       reads setup -19.7 ps at SS (11 endpoints, TNS -87.6 ps), hold -9.1 ps at FF (17), one slew pin. From ac57f3c
+       the recipe runs this second reroute itself (strip_reroute in flow/eco.mk), for the log_ready rounds too
+   * - 12:10
+     - ``make signoff`` at ac57f3c (log /var/cache/khujand-release-signoff-4.log)
+     - both-levels, the balance round and the repair round kept; tile-signoff started again (its hash covers the
+       Makefile); the swap and the log_ready rounds next
 
 Before the reroute by hand, the stamps of both-levels and strip-eco-balance were written again with the hash of the
 sources at b9d9675 (00c63f89ba387bd7), since that commit changes only eco_reroute.tcl, which neither stage reads, and
-the Makefile's list of the files that strip-eco reads first (STAGE_FILES_strip_eco). chain.log records it.
+the Makefile's list of the files that strip-eco reads first (STAGE_FILES_strip_eco). Before the make signoff at
+12:10 they were written again with bae4af69ece0c32c, since ac57f3c changes only strip-eco's recipe in flow/eco.mk (the
+balance round's recipe there is unchanged), flow/strip/log_ready.mk and a comment of eco_reroute.tcl, none of which
+either stage runs, and strip-eco was stamped with its
+hash at ac57f3c (89be5724e08d69fe) after the rest of its recipe had run by hand as that commit's recipe runs it.
+chain.log records each of these.

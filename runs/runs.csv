@@ -106,3 +106,4 @@ release-run-3-tile-release,2026-12-26,tile,signoff --release (SIGNOFF PASS; 29 p
 release-run-3-strip,2026-12-26,strip,balance round after its route (83 violations left to the repair round),-65.2,-131.9,-34.3,,83,,
 release-run-3-strip,2026-12-26,strip,repair round after its route (DRT-1231 twice; third run in the session),-19.7,-88.1,-9.0,,3707,,
 release-run-3-strip,2026-12-26,strip,repair round's reroute in a new session (b9d9675; clock rule spacing),,,,,24,,
+release-run-3-strip,2026-12-26,strip,repair round rerouted again in another new session (eco; final report),-19.7,-87.6,-9.1,,0,,

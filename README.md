@@ -17,9 +17,10 @@ core_reset_edge), coverage, mutants and the crossing check on the synthesized ne
 `make signoff` from a clean checkout is building both levels on it (release run 3, runs/release-run-3.rst): the
 tile's signoff run and its `signoff run --release` give SIGNOFF PASS on that build; the strip is through its balance
 round and its repair round's repairs. That round's reroute in a new session first stopped on a pin without an access
-point (DRT-1231), which the reroute script now handles as the round does, and then ended with 24 violations, each the
-clock tree's double spacing between a root net of the band's tree and a supply rail, which the router did not mend.
-The log_ready rounds, the strip's views and every check of the strip are still to run. The tile's RTL did not change. The figures
+point (DRT-1231), which the reroute script now handles as the round does, and then ended with 24 violations (the
+clock tree's double spacing at the supply rails); a second new session on that result routed clean, and the recipe
+now runs it. The round reads setup -19.7 ps at SS and hold -9.1 ps at FF, before the swap and the log_ready rounds,
+which were running when the session stopped; the strip's views and every check of the strip are still to run. The tile's RTL did not change. The figures
 below, and those of the targets table, come from the strip built before the change (strip-route-6) and stand for the
 tile; for the strip they show what the flow reached on the RTL before it.**
 
