@@ -121,7 +121,26 @@ slow corner, FF the fast; slack in ps, failing endpoints in brackets.
    * - 12:10
      - ``make signoff`` at ac57f3c (log /var/cache/khujand-release-signoff-4.log)
      - both-levels, the balance round and the repair round kept; tile-signoff started again (its hash covers the
-       Makefile); the swap and the log_ready rounds next
+       Makefile)
+   * - 12:10 to 12:24
+     - strip-swap (vt)
+     - done: 136 gates changed flavour, no wire changed; setup -3.3 ps (1) at SS, hold -8.4 ps (17) at FF, on the
+       band's stage-to-stage paths (g_stage[3] to g_stage[2] of a tile's lane), one slew pin
+   * - 12:24 to 12:27
+     - strip-eco-log (first log_ready round, lr)
+     - failed before any repair: after 367 gates behind log_ready went to SLVT and 110 tile-input drivers to
+       BUFx6f, repair_design stopped with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+       'place15934/Y' and net 'net15933' at grid (859275, 16815): found route to 14 pins, expected 15``. On the
+       swap's database, two of that net's 15 loads (AO21x2 gates _27369_ and _27229_ of the log merger) lie one
+       routing cell outside its guides; the net is routed. make signoff was stopped by hand, and tile-signoff with
+       it, at 12:40
+   * - 12:42 to 12:57
+     - strip-eco-log alone, three times, with test changes to flow/strip/log_ready_patch.tcl (not committed)
+     - each failed with the same RSZ-0074: ending and opening the incremental global route again after the
+       drivers' resizing; and connecting again one pin outside its guides on each net (9,543 signal nets had a
+       pin centre outside every guide box, so the test is too coarse), which the global router did not take as a
+       change: the count was the same after it. The first try of the second change stopped on ODB-0372 (a pin of
+       an AHB channel net, held dont_touch)
 
 Before the reroute by hand, the stamps of both-levels and strip-eco-balance were written again with the hash of the
 sources at b9d9675 (00c63f89ba387bd7), since that commit changes only eco_reroute.tcl, which neither stage reads, and
@@ -131,3 +150,13 @@ balance round's recipe there is unchanged), flow/strip/log_ready.mk and a commen
 either stage runs, and strip-eco was stamped with its
 hash at ac57f3c (89be5724e08d69fe) after the rest of its recipe had run by hand as that commit's recipe runs it.
 chain.log records each of these.
+
+State at the end of the session of 2026-12-26
+---------------------------------------------
+
+Stamped at ac57f3c: both-levels, strip-eco-balance and strip-eco (the last two by hand, as above), and strip-swap
+(by make signoff). tile-signoff passed at eb823fb and was stopped in its rerun. The first log_ready round stops on
+RSZ-0074 before any repair, so make signoff cannot go on from the swap until the round mends or steps round that
+net's global route; the files of the log_ready rounds (flow/strip/log_ready.mk, log_ready_patch.tcl,
+flow/common/hold_patch_branch.tcl) lie outside the stamps of the stages before, so a mend there keeps them. No check
+of the strip has run on this build.

@@ -107,3 +107,5 @@ release-run-3-strip,2026-12-26,strip,balance round after its route (83 violation
 release-run-3-strip,2026-12-26,strip,repair round after its route (DRT-1231 twice; third run in the session),-19.7,-88.1,-9.0,,3707,,
 release-run-3-strip,2026-12-26,strip,repair round's reroute in a new session (b9d9675; clock rule spacing),,,,,24,,
 release-run-3-strip,2026-12-26,strip,repair round rerouted again in another new session (eco; final report),-19.7,-87.6,-9.1,,0,,
+release-run-3-strip,2026-12-26,strip,threshold-voltage swap on the repair round (vt; 136 gates),-3.3,-3.3,-8.4,,0,,
+release-run-3-strip,2026-12-26,strip,first log_ready round (lr; failed: RSZ-0074 on net15933 before any repair),,,,,,,
