@@ -118,6 +118,39 @@ if {![info exists ::log_ready_sized]} {
     if {[info exists ::env(STRIP_TILE_INPUT_MAX_RUN)] && $::env(STRIP_TILE_INPUT_MAX_RUN) ne ""} {
         strip_tile_input_drivers $::env(STRIP_TILE_INPUT_MAX_RUN)
     }
+    # NETS WHOSE GLOBAL ROUTE MISSES A PIN
+    # In release run 3's first log_ready round repair_design stopped with
+    # RSZ-0074 on net15933: the resizer could not build the net's tree from
+    # its global route, which reached 14 of its 15 pins (two loads lie one
+    # routing cell outside the net's guides; the net is routed). Ending and
+    # opening the incremental global route again did not change it. Here
+    # repair_design holds such a net from the repairs (dont_touch) and runs
+    # again, up to 20 nets; eco_post_repair releases them.
+    set ::strip_route_held {}
+    rename repair_design strip_repair_design
+    proc repair_design {args} {
+        for {set held 0} {$held <= 20} {incr held} {
+            utl::teeStringBegin
+            set failed [catch {strip_repair_design {*}$args} message]
+            set output [utl::teeStringEnd]
+            if {!$failed} { return }
+            if {$held == 20 || ![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} \
+                                     $output -> name]} {
+                error $message
+            }
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL" || [$net isDoNotTouch]} { error $message }
+            $net setDoNotTouch 1
+            lappend ::strip_route_held $net
+            puts "Global routes: net $name held from the repairs (RSZ-0074), repair_design again"
+        }
+    }
+    if {[info procs eco_post_repair] ne ""} { rename eco_post_repair strip_eco_post_repair }
+    proc eco_post_repair {} {
+        if {[info procs strip_eco_post_repair] ne ""} { strip_eco_post_repair }
+        foreach net $::strip_route_held { $net setDoNotTouch 0 }
+        puts "Global routes: [llength $::strip_route_held] nets held for RSZ-0074 released after the repairs"
+    }
     return
 }
 # Each buffer goes in front of the input pin on the hold path with the most
