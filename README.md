@@ -19,10 +19,10 @@ tile's signoff run and its `signoff run --release` give SIGNOFF PASS on that bui
 round and its repair round's repairs. That round's reroute in a new session first stopped on a pin without an access
 point (DRT-1231), which the reroute script now handles as the round does, and then ended with 24 violations (the
 clock tree's double spacing at the supply rails); a second new session on that result routed clean, and the recipe
-now runs it. The swap after it reads setup -3.3 ps at SS and hold -8.4 ps at FF. The first log_ready round then
-stops before any repair: repair_design cannot build one net's tree from its global route (RSZ-0074 on net15933, two
-of whose loads lie one routing cell outside its guides), which is where `make signoff` stands; the strip's views and
-every check of the strip are still to run. The tile's RTL did not change. The figures
+now runs it. The swap after it reads setup -3.3 ps at SS and hold -8.4 ps at FF. The first log_ready round stopped before any repair, where repair_design
+could not build one net's tree from its global route (RSZ-0074 on net15933, two of whose loads lie one routing cell
+outside its guides); the round now holds such a net from the repairs, got past that point in a test, and had not
+ended when the session stopped. The strip's log_ready rounds, views and every check of the strip are still to run. The tile's RTL did not change. The figures
 below, and those of the targets table, come from the strip built before the change (strip-route-6) and stand for the
 tile; for the strip they show what the flow reached on the RTL before it.**
 
@@ -99,10 +99,10 @@ here an RTL change needs a reason from a report, a review finding or a failing t
 
 ## Open items
 
-- The first log_ready round on release run 3's swap stops in repair_design with RSZ-0074 (net15933's global route
-  misses two of its loads by one routing cell). Re-opening the incremental global route after the round's resizing,
-  and connecting such pins again, did not change it (runs/release-run-3.rst). Until the round mends or steps round
-  that net, `make signoff` cannot go on past the swap.
+- The first log_ready round on release run 3's swap stopped in repair_design with RSZ-0074 (net15933's global
+  route misses two of its loads by one routing cell). Re-opening the incremental global route after the round's
+  resizing, and connecting such pins again, did not change it, so the round now holds such a net from its repairs
+  (flow/strip/log_ready_patch.tcl); that net then gets no repair in the round (runs/release-run-3.rst).
 - The repair round's second detailed route in the same session (after DRT-1231) still runs to its 64th iteration
   and reports violations that a new session does not find; the new session (eco_reroute.tcl) costs about 20
   minutes on 12 threads. Restarting the route in a new process straight after DRT-1231 would save the first one.
