@@ -63,6 +63,11 @@ proc hold_patch_branch {margin setup_floor cell max_buffers prefix from first_dr
                 if {[get_property $pin direction] ne "input"} continue
                 if {[llength [get_cells -quiet -of_objects $pin]] == 0} continue
                 set name [get_full_name $pin]
+                # A port on the path (its startpoint) takes no buffer here:
+                # in release run 3's first log_ready round, scan_in[67] was
+                # picked and the insertion stopped (STA-0363, then a
+                # TypeError in sta_to_db_inst).
+                if {[llength [get_pins -quiet $name]] == 0} continue
                 if {$at_endpoint && $name ne $pin_name} continue
                 if {[dict exists $refused $name]} continue
                 if {$max_fanout > 0 && [pin_net_loads $pin] > $max_fanout} continue
