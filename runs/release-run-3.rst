@@ -150,18 +150,25 @@ balance round's recipe there is unchanged), flow/strip/log_ready.mk and a commen
 either stage runs, and strip-eco was stamped with its
 hash at ac57f3c (89be5724e08d69fe) after the rest of its recipe had run by hand as that commit's recipe runs it.
 chain.log records each of these.
-   * - 12:58 to the session's stop
+   * - 12:58 to 13:08
      - strip-eco-log alone at 1163267 (``make strip-eco-log``, not stamped): repair_design holds a net on which it
        stops with RSZ-0074 from the repairs, runs again, and eco_post_repair releases the net
      - repair_design stopped once on net15933, held it and ran through (26 s); repair_timing -setup found no setup
-       violation; the round's hold steps, its route and its report were still running when the session stopped
+       violation; the log_ready patch took all 133 endpoints under 24 ps to the margin with 391 SLVT BUFx2 (66 in
+       front of a pin before the endpoint); the scan-input patch then picked the port scan_in[67] and stopped
+       (``pin 'scan_in[67]' not found``, then a TypeError in sta_to_db_inst)
+   * - 13:14 to the session's stop
+     - strip-eco-log alone at 3b01ff8 (hold_patch_branch leaves ports out), not stamped
+     - the same log_ready patch; 4 scan inputs into the spine patched, 3 AHB output registers (4 buffers),
+       repair_timing -hold 17 hold buffers (the band's stage-to-stage misses), net15933 released; 416 cells added
+       and 477 resized, 1,277 nets to route again. Its route was running when the session stopped
 
 State at the end of the session of 2026-12-26
 ---------------------------------------------
 
 Stamped at ac57f3c: both-levels, strip-eco-balance and strip-eco (the last two by hand, as above), and strip-swap
 (by make signoff). tile-signoff passed at eb823fb and was stopped in its rerun. The first log_ready round got past
-its RSZ-0074 stop at 1163267 and had not ended when the session stopped. The files of the log_ready rounds
+its RSZ-0074 stop and its scan-input patch's stop and was routing when the session stopped. The files of the log_ready rounds
 (flow/strip/log_ready.mk, log_ready_patch.tcl, flow/common/hold_patch_branch.tcl) lie outside the stamps of the
 stages before them, so the next make signoff in this build folder keeps every stage through the swap and starts at
 the first log_ready round. No check of the strip has run on this build.

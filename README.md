@@ -21,8 +21,8 @@ point (DRT-1231), which the reroute script now handles as the round does, and th
 clock tree's double spacing at the supply rails); a second new session on that result routed clean, and the recipe
 now runs it. The swap after it reads setup -3.3 ps at SS and hold -8.4 ps at FF. The first log_ready round stopped before any repair, where repair_design
 could not build one net's tree from its global route (RSZ-0074 on net15933, two of whose loads lie one routing cell
-outside its guides); the round now holds such a net from the repairs, got past that point in a test, and had not
-ended when the session stopped. The strip's log_ready rounds, views and every check of the strip are still to run. The tile's RTL did not change. The figures
+outside its guides); the round now holds such a net from the repairs, and its scan-input patch leaves
+ports out, after which its repairs ran through and its route was running when the session stopped. The strip's log_ready rounds, views and every check of the strip are still to run. The tile's RTL did not change. The figures
 below, and those of the targets table, come from the strip built before the change (strip-route-6) and stand for the
 tile; for the strip they show what the flow reached on the RTL before it.**
 
