@@ -133,8 +133,9 @@ An access gets ERROR when:
 - the core side is in reset as seen in the clk_ahb domain, or the core reset arrives while the access is pending. The
   core reset arrives in the clk_ahb domain two clk_ahb edges after rst_core_n falls (three where the first edge comes
   too close to the fall) and ends two or three edges after it rises. An access is pending until its response is on
-  the bus. One whose OKAY is on the bus by the clk_ahb edge at which the core reset arrives completes, and the reset
-  then returns what it wrote to its reset value.
+  the bus. One whose OKAY the slave drives at or before the clk_ahb edge at which the core reset arrives completes,
+  so the master samples that OKAY by the next edge at the latest, and the reset then returns what it wrote to its
+  reset value.
 
 Accesses are done one at a time and in order. A write is complete in its target when its OKAY is given, so a read that
 follows returns the written value. Register reads have no side effects.

@@ -188,7 +188,7 @@ strip (run verif-strip-noise6 below), the longest being ahb (6.2 s) and noise (4
        in its first cycle after the address phase, pending with no response due, or pending with its response due in
        that cycle. Reads and writes, three clk_core phases, resets of 2 and 5 clk_ahb periods, both states of the
        acknowledge toggle. Each access is first run undisturbed to time its OKAY. The outcome must follow the arrival
-       rule of the interface note (ERROR unless the OKAY is on the bus by the edge at which the reset arrives), an OKAY
+       rule of the interface note (ERROR unless the slave drives the OKAY at or before the edge at which the reset arrives), an OKAY
        read returns the old value, the next transfer is refused while the reset lasts and done after it, and registers
        then read their reset values and take a write. Prints one summary line of the outcomes.
 

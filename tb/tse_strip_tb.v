@@ -1945,7 +1945,7 @@ module tse_strip_tb;
         end
       join
 
-      // the access: ERROR unless its OKAY was on the bus when the reset arrived
+      // the access: ERROR unless the slave drove its OKAY at or before the edge at which the reset arrived
       okay_edge = start_edge + waits;
       arrival = fall_edges + 2;
       master.check_response(0, EITHER);
