@@ -30,10 +30,22 @@ module tse_reg_crossing (
   // waiting request and its response. The toggles are cleared by the core reset alone: an AHB reset leaves the
   // request toggle as it is, so the core half never sees it turn without a request, and an access that the core
   // half has taken still ends with its acknowledge, which holds off the next request until it arrives.
+  //
+  // A request is taken into the held registers at one clk_ahb edge (take) and sent, by turning the request toggle,
+  // three edges later. The synchronizer shows the value that rst_ahb_n had at an edge to the logic two edges later,
+  // so the staged request reaches the send edge only if the pin was high at the take edge, and is sent only if it
+  // was high at the edge after the take too; otherwise the AHB reset drops it. The slave's state takes rst_ahb_n
+  // at the first edge after its fall and this half two edges later, so a request taken at an edge after the fall
+  // can hold data that the master drove in reset, or, where the fall comes close to an edge and the state bits
+  // take it at different edges, the address of an earlier access. Such a take comes after the fall, and the pin is
+  // low at the edge after it. A reset that falls later leaves the request to be done on the core side with the
+  // data of its data phase. The held registers keep their values from the take until the acknowledge, so the
+  // toggle never turns with values of an earlier request.
 
   wire ahb_half_reset_n = ahb_reset_ahb_n & core_reset_ahb_n;
 
   reg         request_toggle;
+  reg  [2:0]  staged;                // one hot: taken one, two or three edges ago
   reg         waiting;
   reg         request_write_held;
   reg  [14:0] request_address_held;
@@ -57,15 +69,20 @@ module tse_reg_crossing (
   wire toggles_equal = request_toggle == acknowledge_synced;
   wire arrival       = waiting & toggles_equal;
 
-  assign request_ready = ahb_half_reset_n & ~waiting & toggles_equal;
+  assign request_ready = ahb_half_reset_n & ~waiting & (staged == 3'b000) & toggles_equal;
+
+  wire take = request_valid & request_ready;
+  wire send = staged[2] & ahb_half_reset_n;
 
   always @(posedge clk_ahb)
     if (!ahb_half_reset_n) begin
+      staged         <= 3'b000;
       waiting        <= 1'b0;
       response_pulse <= 1'b0;
     end else begin
+      staged         <= {staged[1:0], take};
       response_pulse <= arrival;
-      if (request_valid & request_ready)
+      if (send)
         waiting <= 1'b1;
       else if (arrival)
         waiting <= 1'b0;
@@ -74,12 +91,12 @@ module tse_reg_crossing (
   always @(posedge clk_ahb)
     if (!core_reset_ahb_n)
       request_toggle <= 1'b0;
-    else if (request_valid & request_ready)
+    else if (send)
       request_toggle <= ~request_toggle;
 
-  // Held until the acknowledge returns
+  // Held from the take until the acknowledge returns
   always @(posedge clk_ahb)
-    if (request_valid & request_ready) begin
+    if (take) begin
       request_write_held   <= request_write;
       request_address_held <= request_address;
       request_wdata_held   <= request_wdata;

@@ -67,3 +67,11 @@ Changes after the freeze
        sampled. In the core half, the AHB reset's asynchronous copy could clear request_seen at one edge and armed
        at the next, which repeats the last access. The crossing check's entry for rst_core_n now lists only the
        reset synchronizers' flops, and the bench case core_reset_edge checks each response's shape.
+   * - (this commit)
+     - tse_reg_crossing: the AHB half takes a request into its held registers at one clk_ahb edge and sends it (turns
+       the request toggle) three edges later, only if rst_ahb_n was high, as its synchronizer shows it, at the take
+       edge and at the edge after it. A request that the AHB reset catches in that time is dropped.
+     - Issue 28 (a write cut by rst_ahb_n in its first data-phase cycle is done with the data that the master drives
+       in reset): the slave's state takes rst_ahb_n at the first edge after its fall and the crossing's AHB half,
+       through u_ahb_reset_ahb_sync, two edges later, so the crossing could take a request at an edge after the fall
+       with HWDATA driven in reset, or the stale address of an earlier access, and send it to the core side.
