@@ -67,7 +67,7 @@ Changes after the freeze
        sampled. In the core half, the AHB reset's asynchronous copy could clear request_seen at one edge and armed
        at the next, which repeats the last access. The crossing check's entry for rst_core_n now lists only the
        reset synchronizers' flops, and the bench case core_reset_edge checks each response's shape.
-   * - (this commit)
+   * - 6ddc235
      - tse_reg_crossing: the AHB half takes a request into its held registers at one clk_ahb edge and sends it (turns
        the request toggle) three edges later, only if rst_ahb_n was high, as its synchronizer shows it, at the take
        edge and at the edge after it. A request that the AHB reset catches in that time is dropped.
