@@ -100,7 +100,11 @@ Runs
 ----
 
 A run is chosen with +test=NAME. The eleven runs before core_reset_edge took 29 s of CPU time together in signoff's bench check at the
-strip (run verif-strip-noise6 below), the longest being ahb (6.2 s) and noise (4.9 s).
+strip (run verif-strip-noise6 below), the longest being ahb (6.2 s) and noise (4.9 s). The design's bench list in
+designs/strip.json holds twelve runs, the most that signoff takes, so ahb_reset_cut is not on it and its trials also
+close the ahb_reset run. In run tb28-bench2 (signoff --only lock,design,bench, four threads) the twelve runs pass in
+35.8 s together, ahb_reset taking 1.8 s and timed_access 1.5 s. The figures move with the load on the machine, and
+run tb28-bench, with the same trials, took 38.2 s.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +154,7 @@ strip (run verif-strip-noise6 below), the longest being ahb (6.2 s) and noise (4
      - 24 AHB resets during decoding, in writes and in reads, after odd and even numbers of accesses, 0 to 11 cycles
        into the access. ahb_hreadyout high through each reset, a transfer in the first cycle after each, registers
        holding what the completed writes wrote. Replay requests pushed just before an idle AHB reset, at both phases of
-       the crossing's toggles, must run once. Every record must arrive.
+       the crossing's toggles, must run once. Every record must arrive. The ahb_reset_cut trials follow the case.
    * - core_reset
      - traffic
      - Core resets during a pending write and through back-to-back traffic: ERROR for the pending access and every later
@@ -177,11 +181,11 @@ strip (run verif-strip-noise6 below), the longest being ahb (6.2 s) and noise (4
      - Frames on every tile with log_ready high, and host accesses timed from the arrival of tile 0's records, one a
        frame period, with clk_ahb delayed by 0.3 ns after each so that they meet the tile at every phase. Twelve reads
        of tile 0's capture buffer aimed at its capture's last writes, and two aimed after them, each cut by one
-       clk_ahb edge of AHB reset once it has reached the core side. The read of the same tile in the first cycle after
-       each release must return its own data, and after the held reads it must take more wait states than after the
-       two others. Then ten reads of a table entry of tile 0 that no capture of the case reaches, aimed at its table
-       updates, which must return the entry as written.
-
+       clk_ahb edge of AHB reset that falls 1.3 periods after the crossing has sent it to the core side. The aims allow
+       for the 8 core cycles (three clk_ahb edges) from the crossing's take to its send. The read of the same tile in
+       the first cycle after each release must return its own data, and after the held reads it must take more wait
+       states than after the two others. Then ten reads of a table entry of tile 0 that no capture of the case
+       reaches, aimed at its table updates, which must return the entry as written.
    * - core_reset_edge
      - none
      - 36 trials, 12 each with rst_core_n falling 3 ps before or after a clk_ahb edge while a tile register access is
@@ -191,12 +195,45 @@ strip (run verif-strip-noise6 below), the longest being ahb (6.2 s) and noise (4
        rule of the interface note (ERROR unless the slave drives the OKAY at or before the edge at which the reset arrives), an OKAY
        read returns the old value, the next transfer is refused while the reset lasts and done after it, and registers
        then read their reset values and take a write. Prints one summary line of the outcomes.
+   * - ahb_reset_cut
+     - none
+     - 108 word writes to spine words, tile registers and the broadcast image, each cut by an AHB reset of 3 to 8 ns
+       from whose fall the master drives IDLE and other HWDATA. The reset falls from 3 ps after the edge of the address
+       phase to 3 ps before the next, on both sides of the edge after the take and later, or while the write waits in
+       DECODE for the crossing to leave an earlier AHB reset or behind a tile register read that an AHB reset cut
+       after the crossing had sent it. Each register written must then read its old value where the fall came before
+       the edge after the take and the written one otherwise, the same in all eight tiles for a broadcast, and never the
+       master's data. Behind the cut read the take is found only to about an edge, from the write's wait states
+       undisturbed and with the crossing idle, so falls in the two cycles after it may go either way, but a later fall
+       must never drop a write that an earlier one let through. The 55 registers written and CONTROL are read back
+       after each kind of cut. Prints one summary line of the outcomes and fails unless every kind of cut has both.
 
 Every run also checks each cycle of ahb_hreadyout and ahb_hresp against AHB-Lite: no ERROR without its first cycle,
 no first cycle without the second, ahb_hresp high for at most two cycles in a row, and no response outside a
 transfer's data phase. Every core reset must last at least two clk_ahb periods. Zero-delay simulation always sees the
 core reset arrive two clk_ahb edges after its fall, so the third-edge case of a metastable first stage is argued in
 the RTL, not simulated.
+
+The register crossing sends a request to the core side three clk_ahb edges after it takes it. Aimed at a request sent
+at its take, timed_access failed on this crossing, because its held reads then reached the tile after the capture's
+writes, and the read after each release took up to 22 wait states in both groups. With the reset 1.3 periods after
+the send and the capture points 8 core cycles earlier, the held reads again wait 2 to 4 core cycles for the
+capture's writes, and the read after the release takes up to 19 wait states after a capture and 21 at its writes
+(16 and 18 before the change, on tse_reg_crossing of commit 44b952c). Of the ten table reads, none met a table
+update at the old offset, and 3 meet one at the new offset (4 before the change). The held cycles and these counts
+come from a copy of the bench that reads signals inside the design, which the bench itself may not do.
+
+We also ran ahb_reset_cut on the RTL with tse_reg_crossing of commit 44b952c, which takes a request and sends it at
+the same edge, so that a write cut in its first data-phase cycle carried the data that the master drove in reset.
+The run stops at its first trial::
+
+    BENCH FAIL: ahb_reset_cut: write of 35db899a to 1000c cut in cycle 0 at 0.003 ns (in its data phase): 1000c reads d9f5962e, expected the old 1b93b09c or the written 35db899a, and the master drove d9f5962e in reset (cycle 2428)
+
+With +keep_going, 30 of the 108 trials read back the master's data: all 18 cut in the first data-phase cycle, and the
+6 waiting for the crossing and the 6 behind the cut read whose reset fell in the cycle that ends at the take. Another
+12 writes landed that the reset must drop, cut in the cycle after the take. On the present RTL the run passes::
+
+    ahb_reset_cut: 108 writes cut by an AHB reset, 39 landed, 69 did not; in its data phase 15 of 39 landed, waiting for the crossing 12 of 30, behind a cut read 12 of 39
 
 Coverage points
 ---------------
@@ -217,6 +254,8 @@ We aimed the runs at these points:
   bursts, held low and held low inside a record;
 - each reset alone during traffic, at both phases of the crossing's toggles and at several points of an access, and a
   transfer in the first cycle after each reset;
+- writes cut by an AHB reset in their first data-phase cycle, on both sides of the edge after the take, and while they
+  wait in DECODE for the crossing or behind a cut read, to spine words, tile registers and the broadcast image;
 - a read held by capture writes across an AHB reset, a table read in the cycle of a table update, and job settings
   written while jobs run.
 
@@ -228,7 +267,13 @@ The bench does not check the following:
 - capture buffer contents read through AHB, apart from two slots of tile 0 in the backpressure run;
 - counter wrap and a lane count other than the one built;
 - table entries of octaves 26 to 31, which only a sample with 27 or more leading zeros reaches;
-- scan shift and test mode, which stay at 0, and unknown values, which the two-state simulator cannot show.
+- scan shift and test mode, which stay at 0, and unknown values, which the two-state simulator cannot show;
+- a fall of rst_ahb_n so close to a clk_ahb edge that the slave's state flops take it at different edges, which the
+  RTL argues and zero-delay simulation cannot show;
+- a write waiting in DECODE behind a tile access that waits for the tile's table clear after a core reset;
+- at the ports, whether an ahb_reset_cut trial cut its write in the cycle that ends at the take, or whether a
+  timed_access table read met a table update. The crossing before its change fails exactly the trials of that cycle
+  (see Runs), and the table reads were counted with a copy of the bench that reads signals inside the design.
 
 Coverage
 --------

@@ -109,6 +109,14 @@ module tse_ahb_master (
     end
   endtask
 
+  // HWDATA has no meaning during the reset, so a master may change it then
+  task bus_reset_data(input [31:0] data);
+    begin
+      bus_reset;
+      hwdata = data;
+    end
+  endtask
+
   task drive_slot(input integer index);
     begin
       hsel = slot_sel[index];

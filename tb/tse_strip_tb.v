@@ -1481,17 +1481,409 @@ module tse_strip_tb;
     end
   endtask
 
+  // WRITES CUT BY AN AHB RESET
+  // rst_ahb_n falls while a write is in its data phase or waits in DECODE, and from the fall on the master drives
+  // IDLE and other HWDATA. The register must then hold its old value if the reset fell before the edge after the one
+  // at which the crossing takes the write, and the written value otherwise, never the data driven in reset.
+  localparam CUT_REGISTERS = 7 + 6 * TILES;  // spine words, then six registers of each tile
+  localparam CUT_SKEW = 0.003;               // ns between rst_ahb_n and the clk_ahb edge
+  localparam CUT_KEPT = 0;
+  localparam CUT_LANDED = 1;
+  localparam CUT_EITHER = 2;
+
+  reg [31:0] cut_model [0:CUT_REGISTERS-1];
+  reg [31:0] cut_random;
+  integer    cut_serial;
+  integer    cut_trials [0:2];
+  integer    cut_landed [0:2];
+  integer    cut_alone_waits [0:2];
+
+  function [16:0] cut_offset(input integer index);
+    case (index)
+      0: cut_offset = ITER_LIMIT;
+      1: cut_offset = OFFSET;
+      2: cut_offset = REPLAY_LEN;
+      3: cut_offset = REPLAY_SCALE + 4 * 5;
+      4: cut_offset = REPLAY_SCALE + 4 * 11;
+      default: cut_offset = BASE + 4 * 81;
+    endcase
+  endfunction
+
+  function [16:0] cut_address(input integer id);
+    if (id < 4)
+      cut_address = SEED_BASE_LO + 4 * id;
+    else if (id < 7)
+      cut_address = REPLAY_SEED_LO + 4 * (id - 4);
+    else
+      cut_address = tile_address((id - 7) / 6, cut_offset((id - 7) % 6));
+  endfunction
+
+  // bits that a read returns
+  function [31:0] cut_mask(input integer id);
+    integer index;
+    begin
+      index = (id < 7) ? 0 : (id - 7) % 6;
+      if (id < 7)
+        cut_mask = (id == 3) ? 32'h0000FFFF : 32'hFFFFFFFF;
+      else if (index == 1)
+        cut_mask = 32'h0000000F;
+      else if (index == 2)
+        cut_mask = 32'h0000001F;
+      else if (index == 3 || index == 4)
+        cut_mask = 32'h0000FFFF;
+      else
+        cut_mask = 32'h0000003F;
+    end
+  endfunction
+
+  // The junk must pass the value checks too, or the slave would refuse it before the crossing could take it.
+  function cut_legal(input integer id, input [31:0] value);
+    reg [31:0] field;
+    begin
+      field = value & cut_mask(id);
+      if (id >= 7 && (id - 7) % 6 == 0)
+        cut_legal = field != 32'd0;
+      else if (id >= 7 && (id - 7) % 6 == 2)
+        cut_legal = field >= 32'd1 && field <= 32'd16;
+      else
+        cut_legal = 1'b1;
+    end
+  endfunction
+
+  // a legal value whose field differs from avoid and from the model of count registers stride apart
+  task cut_pick(input integer first, input integer stride, input integer count, input [31:0] avoid,
+                output [31:0] value);
+    integer index;
+    reg good;
+    begin
+      good = 1'b0;
+      value = 32'd0;
+      while (!good) begin
+        cut_random = cut_random ^ (cut_random << 13);
+        cut_random = cut_random ^ (cut_random >> 17);
+        cut_random = cut_random ^ (cut_random << 5);
+        value = cut_random;
+        good = cut_legal(first, value) && ((value ^ avoid) & cut_mask(first)) != 32'd0;
+        for (index = 0; index < count; index = index + 1)
+          if (((value ^ cut_model[first + stride * index]) & cut_mask(first)) == 32'd0)
+            good = 1'b0;
+      end
+    end
+  endtask
+
+  // Falls at once and rises at the drive point after the given number of edges.
+  task cut_reset(input integer edges, input [31:0] junk);
+    begin
+      rst_ahb_n = 1'b0;
+      master.bus_reset_data(junk);
+      repeat (edges - 1) @(posedge clk_ahb);
+      master.align;
+      rst_ahb_n = 1'b1;
+    end
+  endtask
+
+  task cut_check_all;
+    integer id;
+    begin
+      master.read_check(CONTROL, 32'd0, 32'hFFFFFFFF, "CONTROL after writes cut by AHB resets");
+      for (id = 0; id < CUT_REGISTERS; id = id + 1)
+        master.read_check(cut_address(id), cut_model[id], 32'hFFFFFFFF, "register after writes cut by AHB resets");
+    end
+  endtask
+
+  function [8*32-1:0] cut_kind_name(input integer kind);
+    cut_kind_name = (kind == 0) ? "in its data phase" : (kind == 1) ? "waiting for the crossing" : "behind a cut read";
+  endfunction
+
+  // Kind 0 cuts a write with the crossing idle, kind 1 one that waits in DECODE for the crossing to leave an AHB
+  // reset, and kind 2 one that waits behind a read that an AHB reset cut after the crossing had sent it. The reset
+  // falls in the given cycle of the write, cycle 0 being the one after its address phase, and lasts 3 to 8 ns. Target
+  // 0 is a spine word, 1 a tile register and 2 the broadcast image, whose write lands in all eight tiles or in none.
+  task cut_trial(input integer kind, input integer target, input integer cycle, input real offset, input real phase,
+                 input integer expected, output integer waits, output reg landed_all);
+    integer first;
+    integer stride;
+    integer count;
+    integer index;
+    integer tile;
+    integer read_id;                   // register of the cut read
+    integer landed;
+    integer kept;
+    integer wrong;
+    integer edges;
+    reg        completed;
+    reg [16:0] address;
+    reg [31:0] value;
+    reg [31:0] junk;
+    reg [31:0] seen;
+    reg [31:0] field;
+    begin
+      index = cut_serial % 6;
+      tile = cut_serial % TILES;
+      case (target)
+        0: begin
+          first = cut_serial % 7;
+          stride = 0;
+          count = 1;
+          address = cut_address(first);
+        end
+        1: begin
+          first = 7 + 6 * tile + (cut_serial / TILES) % 6;
+          stride = 0;
+          count = 1;
+          address = cut_address(first);
+        end
+        default: begin
+          first = 7 + index;
+          stride = 6;
+          count = TILES;
+          address = BROADCAST + cut_offset(index);
+        end
+      endcase
+      read_id = 7 + 6 * ((tile + 4) % TILES) + (index + 1) % 6;
+      cut_pick(first, stride, count, cut_model[first], value);
+      cut_pick(first, stride, count, value, junk);
+      field = value & cut_mask(first);
+
+      master.align;
+      set_ahb_phase(2, phase);
+      master.align;
+
+      // what the write waits for
+      if (kind == 1)
+        cut_reset(2, ~junk);
+      if (kind == 2) begin
+        master.set_slot(0, NONSEQ, 1'b1, cut_address(read_id), 1'b0, 3'b010, 32'd0);
+        fork
+          master.run(1, 1'b1);
+          begin
+            repeat (5) @(posedge clk_ahb);
+            #(ahb_period * 0.3);
+            rst_ahb_n = 1'b0;
+            master.bus_reset_data(~junk);
+          end
+        join
+        if (!master.slot_aborted[0]) begin
+          $display("BENCH FAIL: ahb_reset_cut: the read at %h ended before its AHB reset (cycle %0d)",
+                   cut_address(read_id), core_cycle);
+          failed;
+        end
+        rst_ahb_n = 1'b1;
+      end
+
+      // the write, in the first cycle after a release where there was one, and undisturbed for a negative cycle
+      master.set_slot(0, NONSEQ, 1'b1, address, 1'b1, 3'b010, value);
+      edges = (offset > 2.0 || cut_serial % 2 == 1) ? 3 : 2;
+      fork
+        master.run(1, 1'b1);
+        if (cycle >= 0) begin
+          repeat (cycle + 1) @(posedge clk_ahb);
+          #(offset);
+          cut_reset(edges, junk);
+        end
+      join
+      waits = master.slot_waits[0];
+      completed = !master.slot_aborted[0];
+      if (cycle < 0 || completed)
+        master.check_response(0, OKAY);
+
+      // the old value or the written one, never the junk
+      if (target == 2)
+        master.read_block(tile_address(0, cut_offset(index)), TILES, TILE_STRIDE);
+      else
+        master.read(address, read_data);
+      landed = 0;
+      kept = 0;
+      wrong = -1;
+      for (tile = 0; tile < count; tile = tile + 1) begin
+        seen = (target == 2) ? master.slot_rdata[tile] : read_data;
+        if (seen == field)
+          landed = landed + 1;
+        else if (seen == cut_model[first + stride * tile])
+          kept = kept + 1;
+        else if (wrong < 0)
+          wrong = tile;
+      end
+      if (wrong >= 0) begin
+        seen = (target == 2) ? master.slot_rdata[wrong] : read_data;
+        $display("BENCH FAIL: ahb_reset_cut: write of %h to %h cut in cycle %0d at %0.3f ns (%0s): %h reads %h, expected the old %h or the written %h, and the master drove %h in reset (cycle %0d)",
+                 value, address, cycle, offset, cut_kind_name(kind), cut_address(first + stride * wrong), seen,
+                 cut_model[first + stride * wrong], field, junk, core_cycle);
+        if (count > 1)
+          $display("    %0d of the %0d tiles hold neither", count - landed - kept, count);
+        failed;
+      end
+      if (landed != count && completed) begin
+        $display("BENCH FAIL: ahb_reset_cut: write of %h to %h got OKAY and landed in %0d of %0d registers (cycle %0d)",
+                 value, address, landed, count, core_cycle);
+        failed;
+      end
+      landed_all = landed == count;
+      if (wrong < 0 && expected != CUT_EITHER && landed_all != (expected == CUT_LANDED)) begin
+        $display("BENCH FAIL: ahb_reset_cut: write of %h to %h cut in cycle %0d at %0.3f ns (%0s) %0s, expected %0s (cycle %0d)",
+                 value, address, cycle, offset, cut_kind_name(kind), landed_all ? "landed" : "was dropped",
+                 (expected == CUT_LANDED) ? "it to land" : "it dropped", core_cycle);
+        failed;
+      end
+      if (landed != 0 && kept != 0) begin
+        $display("BENCH FAIL: ahb_reset_cut: broadcast write of %h to %h cut in cycle %0d at %0.3f ns (%0s) landed in %0d tiles only (cycle %0d)",
+                 value, address, cycle, offset, cut_kind_name(kind), landed, core_cycle);
+        failed;
+      end
+
+      // the model follows what was read, so that with +keep_going one fault is reported once
+      for (tile = 0; tile < count; tile = tile + 1)
+        cut_model[first + stride * tile] = (target == 2) ? master.slot_rdata[tile] : read_data;
+      if (kind == 2)
+        master.read_check(cut_address(read_id), cut_model[read_id], 32'hFFFFFFFF, "register read by the access that the AHB reset cut");
+      if (cycle >= 0) begin
+        cut_trials[kind] = cut_trials[kind] + 1;
+        if (landed_all)
+          cut_landed[kind] = cut_landed[kind] + 1;
+      end
+      cut_serial = cut_serial + 1;
+    end
+  endtask
+
+  // Kind 0 falls from 3 ps after the address phase's edge to 3 ps before the next, across the master's drive point
+  // of HWDATA at 0.1 ns, then on both sides of the edge after the take and later. Kinds 1 and 2 fall just after and
+  // just before each edge around the take.
+  task cut_point(input integer kind, input integer point, input integer take, output integer cycle, output real offset);
+    begin
+      case (kind)
+        0: begin
+          cycle = (point < 6) ? 0 : (point < 10) ? 1 + (point - 6) / 2 : 2 * point - 17;
+          case (point)
+            0: offset = CUT_SKEW;
+            1: offset = 0.1 - CUT_SKEW;
+            2: offset = 0.1 + CUT_SKEW;
+            3: offset = ahb_period * 0.3;
+            4: offset = ahb_period * 0.7;
+            5: offset = ahb_period - CUT_SKEW;
+            6, 8: offset = CUT_SKEW;
+            7, 9: offset = ahb_period - CUT_SKEW;
+            default: offset = ahb_period * 0.5;
+          endcase
+        end
+        1: begin
+          cycle = point / 2;
+          offset = (point % 2) ? ahb_period - CUT_SKEW : CUT_SKEW;
+        end
+        default: begin
+          cycle = (point == 0) ? 0 : take - 4 + (point + 1) / 2;
+          offset = (point == 0) ? ahb_period * 0.5 : (point % 2) ? CUT_SKEW : ahb_period - CUT_SKEW;
+        end
+      endcase
+    end
+  endtask
+
+  task ahb_reset_cut_trials;
+    integer id;
+    integer kind;
+    integer target;
+    integer point;
+    integer cycle;
+    integer take;
+    integer waits;
+    integer expected;
+    real    offset;
+    real    phase;
+    reg        landed;
+    reg        landed_before;
+    reg [31:0] value;
+    begin
+      waiting_for = "writes cut by AHB resets";
+
+      // no frames dispatched for the FRAMES_LEFT values below
+      master.write(CONTROL, 32'd0);
+      cut_random = 32'h1AEE5569;
+      cut_serial = 0;
+      for (id = 0; id < CUT_REGISTERS; id = id + 1) begin
+        cut_model[id] = 32'd0;
+        cut_pick(id, 0, 1, 32'd0, value);
+        master.write(cut_address(id), value);
+        cut_model[id] = value & cut_mask(id);
+      end
+      for (kind = 0; kind < 3; kind = kind + 1) begin
+        cut_trials[kind] = 0;
+        cut_landed[kind] = 0;
+      end
+
+      for (kind = 0; kind < 3; kind = kind + 1) begin
+        for (target = 0; target < 3; target = target + 1) begin
+          phase = core_period * (0.05 + 0.3 * (3 * kind + target) - $floor(0.3 * (3 * kind + target)));
+          if (kind == 0) begin
+            cut_trial(0, target, -1, 0.0, phase, CUT_LANDED, waits, landed);
+            cut_alone_waits[target] = waits;
+          end
+
+          // Edge that takes the write, counted from its address phase. With the crossing idle it ends the first
+          // data-phase cycle. In kind 1 the slave leaves the AHB reset at the address phase and the crossing two edges
+          // later. Behind the cut read it is the edge at which the undisturbed write has as many wait states left as
+          // one with the crossing idle. That is known to about an edge, so falls in the two cycles after it may go
+          // either way.
+          take = (kind == 0) ? 1 : 2;
+          if (kind == 2) begin
+            cut_trial(2, target, -1, 0.0, phase, CUT_LANDED, waits, landed);
+            take = waits - cut_alone_waits[target] + 1;
+          end
+
+          landed_before = 1'b0;
+          for (point = 0; point < ((kind == 1) ? 10 : 13); point = point + 1) begin
+            cut_point(kind, point, take, cycle, offset);
+            if (kind == 2 && (cycle == take || cycle == take + 1))
+              expected = CUT_EITHER;
+            else
+              expected = (cycle <= take) ? CUT_KEPT : CUT_LANDED;
+            cut_trial(kind, target, cycle, offset, phase, expected, waits, landed);
+
+            // a later fall never drops what an earlier one let through
+            if (landed_before && !landed) begin
+              $display("BENCH FAIL: ahb_reset_cut: a write cut in cycle %0d at %0.3f ns (%0s) was dropped after one cut earlier landed (cycle %0d)",
+                       cycle, offset, cut_kind_name(kind), core_cycle);
+              failed;
+            end
+            landed_before = landed_before | landed;
+          end
+        end
+        cut_check_all;
+      end
+
+      $display("ahb_reset_cut: %0d writes cut by an AHB reset, %0d landed, %0d did not; %0s %0d of %0d landed, %0s %0d of %0d, %0s %0d of %0d",
+               cut_trials[0] + cut_trials[1] + cut_trials[2], cut_landed[0] + cut_landed[1] + cut_landed[2],
+               cut_trials[0] + cut_trials[1] + cut_trials[2] - cut_landed[0] - cut_landed[1] - cut_landed[2],
+               cut_kind_name(0), cut_landed[0], cut_trials[0], cut_kind_name(1), cut_landed[1], cut_trials[1],
+               cut_kind_name(2), cut_landed[2], cut_trials[2]);
+      for (kind = 0; kind < 3; kind = kind + 1)
+        if (cut_landed[kind] == 0 || cut_landed[kind] == cut_trials[kind]) begin
+          $display("BENCH FAIL: ahb_reset_cut: the writes cut %0s all had the same outcome, so the cuts did not span the edge at which the crossing takes a write",
+                   cut_kind_name(kind));
+          failed;
+        end
+    end
+  endtask
+
+  task test_ahb_reset_cut;
+    begin
+      watchdog_ns = 100000.0;
+      reset_both;
+      wait_tiles_ready;
+      ahb_reset_cut_trials;
+    end
+  endtask
+
   // HOST ACCESSES TIMED TO A CAPTURE
   // Tile 0's frames run back to back, so its next capture is placed one frame period after the arrival of its last
   // record. An access reaches the tile a whole number of clk_ahb cycles after the start of its transfer, so after
   // each trial clk_ahb is delayed by a little more than a tenth of its period. The trials then reach the tile in each
-  // of the three core cycles that one clk_ahb cycle spans.
+  // of the three core cycles that one clk_ahb cycle spans. The crossing sends a request to the core side three clk_ahb
+  // edges after it takes it, which is 8 core cycles, and the offsets below allow for them.
   localparam FREE_TRIALS = 2;
-  localparam FREE_OFFSET = 120;          // core cycles from one frame period after the arrival
+  localparam FREE_OFFSET = 112;          // core cycles from one frame period after the arrival
   localparam HELD_TRIALS = 12;
-  localparam HELD_OFFSET = -32;
+  localparam HELD_OFFSET = -40;
   localparam UPDATE_TRIALS = 10;
-  localparam UPDATE_OFFSET = -31;
+  localparam UPDATE_OFFSET = -39;
   localparam PHASE_STEP = 0.3;           // ns
 
   integer timed_seen;
@@ -1510,10 +1902,12 @@ module tse_strip_tb;
     end
   endtask
 
-  // A capture buffer read is cut by one clk_ahb edge of AHB reset once it has reached the core side. The read of the
-  // same tile in the first cycle after the release must return its own data, never the stale read's. The first trials
-  // are aimed after the capture's writes, the others at its last writes, which hold the stale read for up to four
-  // cycles. The read after the release waits for the stale read, so it must take longer there in some trial.
+  // A capture buffer read is cut by one clk_ahb edge of AHB reset once it has reached the core side. The crossing
+  // takes it at the second edge of the transfer and sends it at the fifth, so the reset falls 0.3 of a period after the
+  // sixth. The read of the same tile in the first cycle after the release must return its own data, never the stale
+  // read's. The first trials are aimed after the capture's writes, the others at its last writes, which hold the stale
+  // read for up to four cycles. The read after the release waits for the stale read, so it must take longer there in
+  // some trial.
   task held_read_trials;
     integer trial;
     integer free_most;
@@ -1533,7 +1927,7 @@ module tse_strip_tb;
         fork
           master.run(1, 1'b1);
           begin
-            repeat (3) @(posedge clk_ahb);
+            repeat (6) @(posedge clk_ahb);
             #(ahb_period * 0.3);
             rst_ahb_n = 1'b0;
             master.bus_reset;
@@ -2564,6 +2958,8 @@ module tse_strip_tb;
       test_ahb;
     else if (test_name == "core_reset_edge")
       test_core_reset_edge;
+    else if (test_name == "ahb_reset_cut")
+      test_ahb_reset_cut;
     else begin
       reset_both;
       rounds = (test_name == "short") ? 3 : (test_name == "noise") ? 6 : 1;
@@ -2617,6 +3013,8 @@ module tse_strip_tb;
 
         run_case(case_name, hook, full_tables);
 
+        if (test_name == "ahb_reset")
+          ahb_reset_cut_trials;
         if (test_name == "workload")
           check_workload;
         if (test_name == "backpressure")
