@@ -437,10 +437,10 @@ three clk_ahb edges after rst_core_n falls to two or three after it rises). Afte
 while rst_ahb_n is low. Decoding and logging go on. The crossing takes an access, with its address and write data, at
 the clk_ahb edge that ends the access's first data-phase cycle, or a later wait state when it waits for an earlier
 access, and passes it to the core side three edges later. An AHB reset that falls before the edge after the take drops
-the access, so a write cut in its data phase changes nothing. An access that the reset does not drop is done on the
-core side all the same (a write then changes its target, with its own data, without an OKAY) and its result is
-discarded, and no new access is started on the core side until it has finished. A transfer presented in the first
-cycle after rst_ahb_n rises is taken, held with wait states until the crossing is out of reset, and then done
+the access, so a write cut in its first data-phase cycle changes nothing. An access that the reset does not drop is
+done on the core side all the same (a write then changes its target, with its own data, without an OKAY) and its
+result is discarded, and no new access is started on the core side until it has finished. A transfer presented in the
+first cycle after rst_ahb_n rises is taken, held with wait states until the crossing is out of reset, and then done
 normally.
 
 **No transfer in reset.** job_ready, cfg_ready and rec_ready stay low while the logic behind them is in reset, and
