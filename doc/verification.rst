@@ -103,8 +103,7 @@ A run is chosen with +test=NAME. The eleven runs before core_reset_edge took 29 
 strip (run verif-strip-noise6 below), the longest being ahb (6.2 s) and noise (4.9 s). The design's bench list in
 designs/strip.json holds twelve runs, the most that signoff takes, so ahb_reset_cut is not on it and its trials also
 close the ahb_reset run. In run tb28-bench2 (signoff --only lock,design,bench, four threads) the twelve runs pass in
-35.8 s together, ahb_reset taking 1.8 s and timed_access 1.5 s. The figures move with the load on the machine, and
-run tb28-bench, with the same trials, took 38.2 s.
+35.8 s together, ahb_reset taking 1.8 s and timed_access 1.5 s.
 
 .. list-table::
    :header-rows: 1
@@ -214,26 +213,8 @@ transfer's data phase. Every core reset must last at least two clk_ahb periods. 
 core reset arrive two clk_ahb edges after its fall, so the third-edge case of a metastable first stage is argued in
 the RTL, not simulated.
 
-The register crossing sends a request to the core side three clk_ahb edges after it takes it. Aimed at a request sent
-at its take, timed_access failed on this crossing, because its held reads then reached the tile after the capture's
-writes, and the read after each release took up to 22 wait states in both groups. With the reset 1.3 periods after
-the send and the capture points 8 core cycles earlier, the held reads again wait 2 to 4 core cycles for the
-capture's writes, and the read after the release takes up to 19 wait states after a capture and 21 at its writes
-(16 and 18 before the change, on tse_reg_crossing of commit 44b952c). Of the ten table reads, none met a table
-update at the old offset, and 3 meet one at the new offset (4 before the change). The held cycles and these counts
-come from a copy of the bench that reads signals inside the design, which the bench itself may not do.
-
-We also ran ahb_reset_cut on the RTL with tse_reg_crossing of commit 44b952c, which takes a request and sends it at
-the same edge, so that a write cut in its first data-phase cycle carried the data that the master drove in reset.
-The run stops at its first trial::
-
-    BENCH FAIL: ahb_reset_cut: write of 35db899a to 1000c cut in cycle 0 at 0.003 ns (in its data phase): 1000c reads d9f5962e, expected the old 1b93b09c or the written 35db899a, and the master drove d9f5962e in reset (cycle 2428)
-
-With +keep_going, 30 of the 108 trials read back the master's data: all 18 cut in the first data-phase cycle, and the
-6 waiting for the crossing and the 6 behind the cut read whose reset fell in the cycle that ends at the take. Another
-12 writes landed that the reset must drop, cut in the cycle after the take. On the present RTL the run passes::
-
-    ahb_reset_cut: 108 writes cut by an AHB reset, 39 landed, 69 did not; in its data phase 15 of 39 landed, waiting for the crossing 12 of 30, behind a cut read 12 of 39
+The ahb_reset_cut trials fail on the register crossing as it was before the change for issue 28, which sent a
+request at the edge that took it (Bench case ahb_reset_cut, in the run records).
 
 Coverage points
 ---------------
