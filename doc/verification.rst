@@ -260,8 +260,8 @@ Coverage
 --------
 
 signoff's coverage check runs every run of the bench with line and branch coverage, and counts the instances of a
-module as one. Both levels pass with no exclusion. The figures below come from the runs of 2026-12-23 named in the
-Mutants section, and adding noise6 changed none of them:
+module as one. Both levels pass with no exclusion. The tile's figures come from the runs of 2026-12-23 named in the
+Mutants section, and the strip's from run dev-covmut28 on the RTL with the changes for issues 23 and 28:
 
 .. list-table::
    :header-rows: 1
@@ -271,9 +271,9 @@ Mutants section, and adding noise6 changed none of them:
      - Branches
      - Runs (commit)
    * - strip
-     - 96.7% (1,364 of 1,411)
-     - 94.3% (795 of 843)
-     - verif-strip (bdc0f18), verif-strip-noise6 (c0e4065)
+     - 96.7% (1,373 of 1,420)
+     - 94.2% (799 of 848)
+     - dev-covmut28 (33f589b)
    * - tile
      - 95.7% (1,034 of 1,081)
      - 93.0% (626 of 673)
@@ -287,7 +287,7 @@ strip. What is left uncovered:
   or more leading zeros, about one node in 2^27, and a replay job of its own. They stay uncovered rather than
   excluded, since an input reaches them. The seeds for octaves 14 to 25 came from a search of about 2^31 nodes, and
   octave 31 would take about 2^36.
-- The test_mode arm of tse_reset_sync (strip only). The functional bench holds test_mode at 0, as the interface
+- The test_mode arms of tse_reset_sync and tse_reset_sync_clocked (strip only). The functional bench holds test_mode at 0, as the interface
   requires, and the scan shift simulation on the netlist covers the shift mode.
 
 Before the noise run and the capture and backpressure additions, the strip stood at 90.0% of lines and 83.3% of
@@ -337,6 +337,11 @@ tse_cnu_array (commit c0e4065), and both levels ran again on the same draw. Both
      - 29 of 30
      - 20 of 20
      - 1,057 s
+   * - strip
+     - dev-covmut28 (33f589b, six threads, --only coverage,mutants)
+     - 28 of 30
+     - 20 of 20
+     - 799 s
 
 The last count before these runs, CI's on the frozen RTL (commit 84a6696), was 26 of 30 and 18 of 20 at the strip and
 28 of 30 and 18 of 20 at the tile. The seven survivors answered since then by bdc0f18 are all caught here, with the
@@ -376,15 +381,16 @@ The survivors that the runs list, with their number in mutants.csv:
        has its own enable, or is read only under a valid bit (the capture row register, the lane pipeline), or is
        reloaded before its next use (the lane keys and sample counter). signoff sets aside a mutant that shows only
        when a gate's test pin rises, but its proof gave no answer on these two, so they stay survivors
-   * - strip 12 (draw at 9cfafdd)
-     - tse_reg_crossing line 149, the core reset's select inverted in the logic of busy, so that busy stays low out of
+   * - strip 12 (draws at 9cfafdd and 33f589b)
+     - tse_reg_crossing line 166, the core reset's select inverted in the logic of busy, so that busy stays low out of
        reset
      - survives, and no test can tell it apart. Since the change for issue 23 the AHB reset leaves the request toggle
        as it is, so the toggle can turn again only after the acknowledge has come back through its synchronizer, and
        the acknowledge turns at the edge at which busy falls. request_seen already holds the toggle's last value, so
-       new_request is low whenever busy would block it. busy stays as a guard, and the mutant stays a survivor. Run
-       dev-strip-covmut (signoff --only coverage,mutants at 9cfafdd, before the bench case core_reset_edge), which
-       also kept strip 27 below
+       new_request is low whenever busy would block it. busy stays as a guard, and the mutant stays a survivor. Runs
+       dev-strip-covmut (signoff --only coverage,mutants at 9cfafdd, before the bench case core_reset_edge) and
+       dev-covmut28 (at 33f589b, with ahb_reset_cut and the crossing's three-edge send), which also kept strip 27
+       (the row above)
    * - tile 93
      - tse_tile_if line 278, register_access inverted as the load condition of the register read's first stage
      - survives, and no test at the ports can tell it apart. The address reaches the request register a cycle ahead

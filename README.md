@@ -77,7 +77,7 @@ two columns at the east, pins on the south edge.
 | Frame cycles at 10 iterations | 256 + 1,680 | 1,936 on every tile | bench |
 | Capture, table, replay cycles | the model's pre-release figures | equal (101, 3, frames + 105) | bench |
 | Noise accuracy | six sigma | tail within 0.9% of 2Q(t) up to 6.0 | model test |
-| Coverage, lines and branches | 90% | strip 96.7% and 94.3%, tile 95.7% and 93.0% | signoff coverage, runs verif-strip and verif-tile, bdc0f18 |
+| Coverage, lines and branches | 90% | strip 96.7% and 94.2%, tile 95.7% and 93.0% | signoff coverage, runs dev-covmut28 (33f589b) and verif-tile (bdc0f18) |
 | Tile cells | 162,000 planned | 80,883 at synthesis, 91,518 routed | tile-signoff-4, tile-route-3 |
 | Strip cells | 60,000 planned | 29,221 at synthesis; 41,654 placed after the ECO stage, fill, decap and taps apart | strip-signoff-6, check-targets |
 | Noise lanes | 4 to 6 | 4 | tile-synthesis-lanes |
@@ -140,9 +140,9 @@ here an RTL change needs a reason from a report, a review finding or a failing t
   own timing and the session's later timing over 27 ps apart; the cause is open (runs/release-run-1.rst).
 - Thin margins on the final databases: the strip's setup at SS +4.2 ps and hold at FF +1.9 ps (strip-signoff-6);
   flat hold at FF +0.6 ps (func, scan_in[15] into tile 1) and +1.3 ps (shift) (flat-lrvt2).
-- Mutant survivors are listed with their reasons in doc/verification.rst (tile 29 of 30 killed, strip 29 of 30; at
-  9cfafdd the strip's draw kept two, busy held low in the register crossing, which no test can tell apart since the
-  change, and a clock gate's test pin).
+- Mutant survivors are listed with their reasons in doc/verification.rst (tile 29 of 30 killed; strip 28 of 30 on
+  the RTL with the changes for issues 23 and 28, run dev-covmut28 at 33f589b, which keeps busy held low in the register
+  crossing, which no test can tell apart since the change for issue 23, and a clock gate's test pin).
 - The review's equivalence proof (S9) and two-stage read comparison (S10) rerun as `make review-s9` and
   `make review-s10`, each with a failing copy (`review-s9-fails`, `review-s10-fails`).
 
