@@ -66,3 +66,14 @@ Not checked
 - A fall so close to an edge that the slave's flops take it at different edges cannot be shown in zero-delay
   simulation.
 - timed_access's table reads have no check at the ports that they meet a table update.
+
+Crossing check
+--------------
+
+Run xcheck-28: signoff's crossing check alone on the synthesized netlist of release run 4 (1_synth.odb as the final
+netlist, the tile's views from its global route), at 9b98a40, as in the run record of the reset crossing for issue 23::
+
+    signoff run signoff/strip.toml -j 2 --only crossings -D strip_results=DIR -D tile_views=VIEWS --out build/signoff/xcheck-28
+
+It passes, 9 of 9 items, with the same note as before (the shift-mode entry for rst_core_n is listed with a reason and
+not verified). The stage register of the crossing's AHB half is in clk_ahb alone and adds no crossing.

@@ -1,0 +1,24 @@
+Release run 4: make signoff on the strip's RTL for issues 23 and 28
+===================================================================
+
+The strip's RTL changed again for issue 28 (the register crossing sends a request to the core side three clk_ahb
+edges after taking it, and drops it when rst_ahb_n fell before the edge after the take), so release run 3's strip,
+built on the RTL for issue 23 alone, is not the one to release. This run lays the strip out again from synthesis in a
+clone of main (/tmp/r4) with a build folder of its own under /var/cache. The tile's RTL and flow did not change: its
+results were copied, with their dates, from release run 3's build folder, and ORFS kept every tile step. Times are
+UTC, 2026-12-26.
+
+Timeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Commit
+     - What ran
+     - Outcome
+   * - 15:01
+     - 083072c
+     - ``nice make signoff``: both-levels at sources 9ff65dadc8f276b8
+     - the tile's steps kept by date. The strip's synthesis gave 134,189 um2 of cells (134,182 in release run 3)

@@ -10,21 +10,15 @@ job dispatch and a 128-bit log port toward the LPDDR5X controller. It is built o
 1.067 GHz, after the memory release that withdrew the 256 x 64 SRAM: 18 macros a tile, 144 in the strip.
 
 **Status: the strip is not signed off on its current RTL, and release 1.0 has not been made. The strip's RTL
-changed after the freeze for issue 23 (the clk_ahb logic now takes both resets through synchronizers that assert and
-release on clk_ahb, runs/rtl-changes.rst), and the AHB rows hold only the gates on the AHB port's own nets and their
-buffers, as the specification allows and the new floorplan check holds. The RTL passes its bench (twelve runs, among them the new
-core_reset_edge), coverage, mutants and the crossing check on the synthesized netlist (runs/reset-crossing.rst). A
-`make signoff` from a clean checkout is building both levels on it (release run 3, runs/release-run-3.rst): the
-tile's signoff run and its `signoff run --release` give SIGNOFF PASS on that build; the strip is through its balance
-round and its repair round's repairs. That round's reroute in a new session first stopped on a pin without an access
-point (DRT-1231), which the reroute script now handles as the round does, and then ended with 24 violations (the
-clock tree's double spacing at the supply rails); a second new session on that result routed clean, and the recipe
-now runs it. The swap after it reads setup -3.3 ps at SS and hold -8.4 ps at FF. The first log_ready round stopped before any repair, where repair_design
-could not build one net's tree from its global route (RSZ-0074 on net15933, two of whose loads lie one routing cell
-outside its guides); the round now holds such a net from the repairs, and its scan-input patch leaves
-ports out, after which its repairs ran through and its route was running when the session stopped. The strip's log_ready rounds, views and every check of the strip are still to run. The tile's RTL did not change. The figures
-below, and those of the targets table, come from the strip built before the change (strip-route-6) and stand for the
-tile; for the strip they show what the flow reached on the RTL before it.**
+changed after the freeze for issues 23 and 28 (runs/rtl-changes.rst): the clk_ahb logic takes both resets through
+synchronizers that assert and release on clk_ahb, and the register crossing sends a request to the core side three
+clk_ahb edges after taking it, only if rst_ahb_n was high at the take edge and the edge after it. The RTL passes its
+bench (twelve runs, among them core_reset_edge and the ahb_reset_cut trials), coverage and mutants (dev-covmut28), and
+the crossing check on its synthesized netlist (xcheck-28). A `make signoff` is laying the strip out again on it
+(release run 4, runs/release-run-4.rst); release run 3 (runs/release-run-3.rst) built the strip on the RTL for issue
+23 alone and is not the one to release. The tile's RTL did not change. The figures below, and those of the targets
+table, come from the strip built before both changes (strip-route-6) and stand for the tile; for the strip they show
+what the flow reached on the RTL before them.**
 
 The tile's whole `signoff run` gives SIGNOFF PASS (tile-signoff-5, on tile-vt-1: setup +4.3 ps, hold +8.7 ps, IR
 drop 0.73%, DRC 0). The strip's whole run gives SIGNOFF PASS strip, 29 checks (strip-signoff-6, commit 4dd0221, on
@@ -123,7 +117,9 @@ here an RTL change needs a reason from a report, a review finding or a failing t
   first log_ready round, and led to the SLVT moves, patches and driver sizing in the log_ready rounds (flow/strip/
   log_ready_patch.tcl): on release run 2 that round reached setup +29.3 ps at SS and hold +2.6 ps at FF, and flat
   timing on its earlier pass missed only a 0.3 ps hold that the round now patches. Their build folder did not
-  survive the change of machine, so release run 3 (runs/release-run-3.rst) starts from nothing on the current RTL.
+  survive the change of machine. Release run 3 (runs/release-run-3.rst) built both levels from nothing on the RTL
+  for issue 23, and release run 4 (runs/release-run-4.rst) lays the strip out again on the RTL for issue 28, with the
+  tile's results kept.
   The flow stages take about six and a half hours and the checks about two and a quarter, more than a working
   session, so the release needs the build folder to outlive the session in which the run starts. The repair round's
   hold patch (flow/common/hold_patch.tcl) puts a buffer for a tile's pin at the tile's origin, far from the pin; that
