@@ -22,3 +22,14 @@ Timeline
      - 083072c
      - ``nice make signoff``: both-levels at sources 9ff65dadc8f276b8
      - the tile's steps kept by date. The strip's synthesis gave 134,189 um2 of cells (134,182 in release run 3)
+   * - 15:01 to 17:49
+     - 083072c
+     - both-levels, the strip from synthesis: placement and tree on 3 threads, routing on 8
+     - after the tree setup +4.3 ps and hold +14.8 ps on the tile's early views (5,154 hold buffers in the tree
+       stage, then 31). Global route with no overflow on any layer; its hold repair took 1,265 s and 495 buffers.
+       Detailed route 16:02 to 17:37: 15,254 violations after the first pass, 1,953 after the second, then 0. The
+       final report (6_finish.rpt) reads worst setup slack -44.5 ps (TNS -163.2 ps)
+   * - 17:49
+     - 9b98a40 (checks' files only)
+     - tile-signoff on 4 threads, beside strip-eco-balance on 12
+     -
