@@ -29,7 +29,8 @@ Timeline
        stage, then 31). Global route with no overflow on any layer; its hold repair took 1,265 s and 495 buffers.
        Detailed route 16:02 to 17:37: 15,254 violations after the first pass, 1,953 after the second, then 0. The
        final report (6_finish.rpt) reads worst setup slack -44.5 ps (TNS -163.2 ps)
-   * - 17:49
+   * - 17:49 to 19:05
      - 9b98a40 (checks' files only)
-     - tile-signoff on 4 threads, beside strip-eco-balance on 12
-     -
+     - strip-eco-balance on 12 threads, with tile-signoff on 4 beside it
+     - its route clean after 65 minutes (138, 3, then 0 violations). Setup -44.5 ps at SS (16 endpoints, TNS -201.0
+       ps), hold -17.1 ps at FF (58), 127 slew pins at SS and 92 at FF, which the repair round takes
