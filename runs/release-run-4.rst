@@ -34,3 +34,14 @@ Timeline
      - strip-eco-balance on 12 threads, with tile-signoff on 4 beside it
      - its route clean after 65 minutes (138, 3, then 0 violations). Setup -44.5 ps at SS (16 endpoints, TNS -201.0
        ps), hold -17.1 ps at FF (58), 127 slew pins at SS and 92 at FF, which the repair round takes
+   * - 17:49 to 19:31
+     - 9b98a40
+     - tile-signoff (4 threads) on the kept tile (tile-vt-1's layout) with the bench of ahb_reset_cut's commit
+     - SIGNOFF PASS tile: 29 passed (setup +4.3 ps, hold +8.7 ps, 4.4091 million frames a second)
+   * - 19:06
+     - 9b98a40
+     - strip-eco (repair round) at sources f44100e94a260d04
+     - repair_design: 147 slew violations (47 gates resized, 69 buffers in 102 nets); repair_timing -setup: 18
+       endpoints, 27 gates to another flavour, 2 buffers removed; the hold patch: 232 endpoints under 20 ps, 248
+       BUFx2; repair_timing -hold: 178 endpoints, 1 buffer, RSZ-0064. 688 cells added, 158 resized, 1,666 nets to
+       route again
