@@ -109,3 +109,7 @@ release-run-3-strip,2026-12-26,strip,repair round's reroute in a new session (b9
 release-run-3-strip,2026-12-26,strip,repair round rerouted again in another new session (eco; final report),-19.7,-87.6,-9.1,,0,,
 release-run-3-strip,2026-12-26,strip,threshold-voltage swap on the repair round (vt; 136 gates),-3.3,-3.3,-8.4,,0,,
 release-run-3-strip,2026-12-26,strip,first log_ready round (lr; failed: RSZ-0074 on net15933 before any repair),,,,,,,
+release-run-4-strip,2026-12-26,strip,synthesis (RTL for issue 28),,,,,,134189,
+release-run-4-strip,2026-12-26,strip,routed base (final report),-44.5,-163.2,,0,0,,
+release-run-4-strip,2026-12-26,strip,balance round (after its route),-44.5,-201.0,-17.1,,0,,
+release-run-4-tile,2026-12-26,tile,tile-signoff on the kept tile (SIGNOFF PASS 29),4.3,,8.7,,0,,
