@@ -172,3 +172,24 @@ its RSZ-0074 stop and its scan-input patch's stop and was routing when the sessi
 (flow/strip/log_ready.mk, log_ready_patch.tcl, flow/common/hold_patch_branch.tcl) lie outside the stamps of the
 stages before them, so the next make signoff in this build folder keeps every stage through the swap and starts at
 the first log_ready round. No check of the strip has run on this build.
+
+Session of 2026-12-26, afternoon: the first log_ready round as a test
+---------------------------------------------------------------------
+
+Issue 28 changed the strip's RTL again, so this build is no longer the one to release (release run 4,
+runs/release-run-4.rst). Its first log_ready round ran once more alone, as a test of the round's scripts at 3b01ff8
+on this layout, in a clone at b1b5a9f (``make -f flow/flow.mk strip-eco-log FLOW_CORES=6``, not stamped, niced
+beside release run 4, 14:54 onwards).
+
+- Repairs as before: net15933 held from repair_design (RSZ-0074) and released after it; 416 cells added, 477 resized,
+  1,277 nets routed again.
+- Its route: 2,848 violations after the first pass, 182 after the second, then 2 from the fifth iteration to the
+  64th (152 minutes on 6 threads in all, slowed by the runs beside it). Both are shorts on M6 between net47 and
+  u_tile_3, 0.09 um into the tile's west edge at y = 64.4 and 144.8 um: net47 runs from the AHB input buffer input48
+  at the north edge down the AHB channel on M7 to place17455 in the band, and the router left its M7 lane beside
+  tile 3 for M6 there, where no guide of the net lies.
+- The round's report on the routed result: setup +25.4 ps at SS, hold -0.7 ps at FF (2 endpoints), against +26.2 ps
+  and -8.4 ps (37) on the swap's database.
+- The reroute in a new session (eco_reroute.tcl) had 1,219 violations after its first pass, 20 after the next two,
+  then the same 2 through its 34th iteration at the time of writing.
+
