@@ -15,8 +15,10 @@ synchronizers that assert and release on clk_ahb, and the register crossing send
 clk_ahb edges after taking it, only if rst_ahb_n was high at the take edge and the edge after it. The RTL passes its
 bench (twelve runs, among them core_reset_edge and the ahb_reset_cut trials), coverage and mutants (dev-covmut28), and
 the crossing check on its synthesized netlist (xcheck-28). A `make signoff` is laying the strip out again on it
-(release run 4, runs/release-run-4.rst); release run 3 (runs/release-run-3.rst) built the strip on the RTL for issue
-23 alone and is not the one to release. The tile's RTL did not change. The figures below, and those of the targets
+(release run 4, runs/release-run-4.rst): both levels are built (the strip routed clean, setup -44.5 ps before the ECO
+rounds), the tile's signoff run gives SIGNOFF PASS tile on that build, and the strip's balance round routed clean;
+its repair round was routing when the session stopped, so the next `make signoff` in that build folder starts there.
+Release run 3 (runs/release-run-3.rst) built the strip on the RTL for issue 23 alone and is not the one to release. The tile's RTL did not change. The figures below, and those of the targets
 table, come from the strip built before both changes (strip-route-6) and stand for the tile; for the strip they show
 what the flow reached on the RTL before them.**
 
@@ -92,6 +94,12 @@ RTL freeze: the RTL is frozen at commit 84a6696 (runs/rtl-changes.rst). Both lev
 here an RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Open items
+
+- In a test of the first log_ready round on release run 3's layout, detailed routing left two M6 shorts between an
+  AHB channel net (net47, from the north edge's input buffer down the channel on M7) and tile 3's edge, where the
+  router left the net's M7 lane beside the tile. The round's route in the same session and the reroute in a new one
+  both kept them (runs/release-run-3.rst). The lanes of flow/strip/eco_channel.tcl start at the tile's edge, with no
+  gap like the one they keep from the supply straps. Release run 4's rounds may meet the same.
 
 - The first log_ready round on release run 3's swap stopped in repair_design with RSZ-0074 (net15933's global
   route misses two of its loads by one routing cell). Re-opening the incremental global route after the round's
