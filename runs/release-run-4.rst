@@ -45,3 +45,12 @@ Timeline
        endpoints, 27 gates to another flavour, 2 buffers removed; the hold patch: 232 endpoints under 20 ps, 248
        BUFx2; repair_timing -hold: 178 endpoints, 1 buffer, RSZ-0064. 688 cells added, 158 resized, 1,666 nets to
        route again
+
+State at the session's stop
+---------------------------
+
+Stamped at sources of 083072c and 9b98a40: both-levels, strip-eco-balance and tile-signoff. The repair round's detailed
+route was running when the session stopped (5,474 violations after its first pass, 258 after its second, no
+DRT-1231 so far), and ends with the session, so the next ``make signoff`` in this build folder, in a new clone of
+main, keeps both-levels and the balance round and starts at the repair round. Commits after 9b98a40 change only run
+records, documents and the README, which no stage's hash reads.
