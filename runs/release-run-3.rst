@@ -185,11 +185,30 @@ beside release run 4, 14:54 onwards).
   1,277 nets routed again.
 - Its route: 2,848 violations after the first pass, 182 after the second, then 2 from the fifth iteration to the
   64th (152 minutes on 6 threads in all, slowed by the runs beside it). Both are shorts on M6 between net47 and
-  u_tile_3, 0.09 um into the tile's west edge at y = 64.4 and 144.8 um: net47 runs from the AHB input buffer input48
-  at the north edge down the AHB channel on M7 to place17455 in the band, and the router left its M7 lane beside
-  tile 3 for M6 there, where no guide of the net lies.
+  u_tile_3, 0.09 um inside the tile's east edge (x = 771.984 um) at y = 64.4 and 144.8 um. net47 runs from the AHB
+  input buffer input48 at the north edge down the AHB channel to place17455 in the band. Its wires, read from the
+  round's database: M5 in the channel at x = 772.28 um, M6 west to x = 771.904 um, M7 from y = 64.4 to 144.8 um at
+  x = 771.92 um (over the tile, which leaves M7 open), M6 back east. The channel lane that eco_channel.tcl gives the
+  net on M7 starts at the tile's edge, in the gcell from 771.78 to 772.35 um, and the router used that gcell's track
+  over the tile; the M6 ends of the V6 vias there lie in the tile's M6 obstruction.
 - The round's report on the routed result: setup +25.4 ps at SS, hold -0.7 ps at FF (2 endpoints), against +26.2 ps
   and -8.4 ps (37) on the swap's database.
 - The reroute in a new session (eco_reroute.tcl) had 1,219 violations after its first pass, 20 after the next two,
   then the same 2 through its 34th iteration at the time of writing.
+
+Session of 2026-12-26, evening: the reroute on the shorts
+---------------------------------------------------------
+
+Two runs of eco_reroute.tcl on this round's database (6_1_fill.odb with its route report, copied into a variant of
+its own, lrtest; 12 threads, beside release run 4's repair round):
+
+- With net47's wires removed and each of its guides that ends at tile 3's edge pulled 0.3 um back from it: 20
+  violations after the first pass, then the same two shorts (at y = 64.4 and 138.0 um) from the fifth iteration to
+  the 64th. The router takes a guide's whole gcell, so the pull-back inside the edge's gcell changed nothing.
+- With net47's wires removed and M7 obstructed over 771.78 to 772.084 um (the tile's outer gcell and 0.1 um beyond
+  its edge) for the route, at 0b17c10: 19 violations after the first pass, 4 after the third, 0 after the fifth; no
+  antenna violation; 39 minutes. The obstruction is removed before the database is written.
+
+eco_reroute.tcl at 0b17c10 does the second for every signal net that the last route's report gives in a fault with a
+hardened tile on a layer below the top routing layer. The repair round and both log_ready rounds call it.
 

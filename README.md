@@ -96,10 +96,12 @@ here an RTL change needs a reason from a report, a review finding or a failing t
 ## Open items
 
 - In a test of the first log_ready round on release run 3's layout, detailed routing left two M6 shorts between an
-  AHB channel net (net47, from the north edge's input buffer down the channel on M7) and tile 3's edge, where the
-  router left the net's M7 lane beside the tile. The round's route in the same session and the reroute in a new one
-  both kept them (runs/release-run-3.rst). The lanes of flow/strip/eco_channel.tcl start at the tile's edge, with no
-  gap like the one they keep from the supply straps. Release run 4's rounds may meet the same.
+  AHB channel net (net47) and tile 3's edge: the net's M7 lane from flow/strip/eco_channel.tcl starts at the tile's
+  edge, and the router used an M7 track in that gcell over the tile, whose vias reach the tile's M6 obstruction. The
+  round's route in the same session and a reroute in a new one kept them. eco_reroute.tcl now removes such a net's
+  wires and obstructs the layer above along the tile's edge for its route, which routed that database clean
+  (runs/release-run-3.rst). The lanes themselves still start at the tiles' edges, so a round can meet the shorts
+  and then needs its reroute (about 40 minutes on 12 threads).
 
 - The first log_ready round on release run 3's swap stopped in repair_design with RSZ-0074 (net15933's global
   route misses two of its loads by one routing cell). Re-opening the incremental global route after the round's
