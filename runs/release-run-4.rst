@@ -46,11 +46,28 @@ Timeline
        BUFx2; repair_timing -hold: 178 endpoints, 1 buffer, RSZ-0064. 688 cells added, 158 resized, 1,666 nets to
        route again
 
-State at the session's stop
----------------------------
+Session of 2026-12-26, evening
+------------------------------
 
-Stamped at sources of 083072c and 9b98a40: both-levels, strip-eco-balance and tile-signoff. The repair round's detailed
-route was running when the session stopped (5,474 violations after its first pass, 258 after its second, no
-DRT-1231 so far), and ends with the session, so the next ``make signoff`` in this build folder, in a new clone of
-main, keeps both-levels and the balance round and starts at the repair round. Commits after 9b98a40 change only run
-records, documents and the README, which no stage's hash reads.
+The build folder survived. The clone /tmp/r4 was brought to main.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Commit
+     - What ran
+     - Outcome
+   * - 21:29 to 21:44
+     - 65f6f64
+     - ``nice make signoff``: both-levels, strip-eco-balance and tile-signoff kept; strip-eco started at sources
+       f44100e94a260d04
+     - stopped in its repairs, so that the repair round and the log_ready rounds route again with the change to
+       eco_reroute.tcl for the net47 shorts (runs/release-run-3.rst)
+   * - 22:49
+     - 0b17c10
+     - ``nice make signoff``: both-levels and strip-eco-balance kept; tile-signoff (4 threads) and strip-eco (12
+       threads) started, tile-signoff since a check's hash reads every flow file
+     - the repair round's repairs as at 19:06 (147 slew violations; 18 setup endpoints; the hold patch's 232
+       endpoints and 248 BUFx2; 688 cells added, 1,666 nets to route again; 85 channel nets in new lanes, 49 on M7)
+
