@@ -70,4 +70,34 @@ The build folder survived. The clone /tmp/r4 was brought to main.
        threads) started, tile-signoff since a check's hash reads every flow file
      - the repair round's repairs as at 19:06 (147 slew violations; 18 setup endpoints; the hold patch's 232
        endpoints and 248 BUFx2; 688 cells added, 1,666 nets to route again; 85 channel nets in new lanes, 49 on M7)
+   * - 23:20 to 01:08
+     - 0b17c10
+     - strip-eco: detailed route in the round's session
+     - 5,474 violations after the first pass, then 2 from about the fifth iteration to the 64th (single-threaded
+       iterations of about 2.5 minutes each at the end): the same two M6 shorts between net47 and u_tile_3 at
+       x = 771.89 to 771.98 um, y = 64.4 and 144.8 um, as in release run 3's log_ready round test. The round's
+       report on its routed result: setup -30.8 ps at SS (1 endpoint), hold -8.9 ps at FF (8), 1 slew pin at SS
+   * - 00:18
+     - 0b17c10
+     - tile-signoff
+     - passed (SIGNOFF PASS tile)
+   * - 01:08 to 01:45
+     - 0b17c10
+     - strip-eco: eco_reroute.tcl in a new session
+     - net47's wires removed and M7 obstructed over 771.78 to 772.084 um for the route: 22 violations after the first
+       pass, 1, 1, then 0; no antenna violation; 40 minutes on 12 threads. Stamped done
+   * - 01:45
+     - 0b17c10
+     - strip-swap started
+     -
+
+The repair round's final report (6_finish.rpt of variant eco): worst setup -30.8 ps at SS, from scan_in[30] to
+u_tile_3/scan_in[6] through input96 (BUFx2, 187 ps of slew on net95) and the hold patch's BUFx2
+hold_patch_eco_11425749 at the tile's origin (263 ps of slew into the tile's pin); one slew pin, _27214_/B at 449 ps
+against 320 ps, on net12908, which place12909 (BUFx3 at x = 942 um) drives 240 um west along the band. The log_ready
+rounds that follow repair slew at a zero margin and set weak buffers on nets over 60 um into the tiles' inputs to
+BUFx6f (flow/strip/log_ready.mk).
+
+The floorplan check (scripts/check_floorplan.tcl at strip level) run by hand on the balance round's database: 20
+passed, 0 failed; chain 67 has 110 flops on clk_ahb.
 
