@@ -86,10 +86,17 @@ The build folder survived. The clone /tmp/r4 was brought to main.
      - strip-eco: eco_reroute.tcl in a new session
      - net47's wires removed and M7 obstructed over 771.78 to 772.084 um for the route: 22 violations after the first
        pass, 1, 1, then 0; no antenna violation; 40 minutes on 12 threads. Stamped done
-   * - 01:45
+   * - 01:45 to 01:58
      - 0b17c10
-     - strip-swap started
-     -
+     - strip-swap (threshold-voltage swap, no wire changed)
+     - 36 gates to SLVT. Setup +11.7 ps at SS (from -30.8 ps), hold -8.9 ps at FF (8 endpoints), the one slew pin
+       left. Stamped done
+   * - 01:58
+     - 0b17c10
+     - strip-eco-log (first log_ready round) at sources 22a4aa9b582c2eea
+     - 331 of 386 gates behind log_ready to SLVT; 87 buffers on nets over 60 um into the tiles set to BUFx6f; the
+       hold patch put 457 BUFx2 (SLVT) on 132 of 133 endpoints under 24 ps, leaving main_data[113] at 22.4 ps; no net
+       held for RSZ-0074
 
 The repair round's final report (6_finish.rpt of variant eco): worst setup -30.8 ps at SS, from scan_in[30] to
 u_tile_3/scan_in[6] through input96 (BUFx2, 187 ps of slew on net95) and the hold patch's BUFx2
