@@ -16,8 +16,10 @@ clk_ahb edges after taking it, only if rst_ahb_n was high at the take edge and t
 bench (twelve runs, among them core_reset_edge and the ahb_reset_cut trials), coverage and mutants (dev-covmut28), and
 the crossing check on its synthesized netlist (xcheck-28). A `make signoff` is laying the strip out again on it
 (release run 4, runs/release-run-4.rst): both levels are built (the strip routed clean, setup -44.5 ps before the ECO
-rounds), the tile's signoff run gives SIGNOFF PASS tile on that build, and the strip's balance round routed clean;
-its repair round was routing when the session stopped, so the next `make signoff` in that build folder starts there.
+rounds), the tile's signoff run gives SIGNOFF PASS tile on that build at 0b17c10, and the strip's balance round,
+repair round (routed clean after its reroute) and threshold-voltage swap are done (setup +11.7 ps at SS, hold -8.9 ps
+at FF on the swap's final report). The first log_ready round was running when the session stopped, so the next
+`make signoff` in that build folder starts there.
 Release run 3 (runs/release-run-3.rst) built the strip on the RTL for issue 23 alone and is not the one to release. The tile's RTL did not change. The figures below, and those of the targets
 table, come from the strip built before both changes (strip-route-6) and stand for the tile; for the strip they show
 what the flow reached on the RTL before them.**
