@@ -108,3 +108,18 @@ BUFx6f (flow/strip/log_ready.mk).
 The floorplan check (scripts/check_floorplan.tcl at strip level) run by hand on the balance round's database: 20
 passed, 0 failed; chain 67 has 110 flops on clk_ahb.
 
+The first log_ready round's route: 2,318 violations after its first pass, 146 and 95 after the next two, then 2 from
+about 03:05 on, as in the repair round, whose two were net47's shorts against tile 3. Its own session runs to the
+64th iteration before the reroute in a new session (eco_reroute.tcl) takes it up.
+
+State at the session's stop
+---------------------------
+
+Stamped at sources of 0b17c10: both-levels and strip-eco-balance (kept from 083072c and 9b98a40, whose flow files
+are the same), tile-signoff, strip-eco and strip-swap. The first log_ready round was routing when the session
+stopped and ends with it. Its files lie outside the stamps of the stages before it, and later commits change only run
+records and the README, so the next ``make signoff`` in this build folder, from a clone of main, keeps every stage
+through the swap and starts at the first log_ready round. What is left: both log_ready rounds, the guarded swap, the
+views, the hand-off and every check (the strip's signoff run, flat timing, scan shift, four-state, the targets
+check and the floorplan check on the final database).
+
