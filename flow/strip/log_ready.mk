@@ -37,6 +37,14 @@ STRIP_AHB_OUTPUT_HOLD_MARGIN ?= 35
 # Weak buffers on nets over this many um into the tiles' inputs are set to
 # BUFx6f before the parasitics (log_ready_patch.tcl); empty leaves them.
 STRIP_TILE_INPUT_MAX_RUN ?= 60
+# The round's own detailed route stops after this many iterations. In
+# release run 4 the repair round's route and the first log_ready round's
+# route each reached 2 violations by the 4th iteration (net47's M6 shorts
+# against tile 3, where the AHB channel's M7 lane starts at the tile's edge)
+# and ran on to the 64th without a change, about 40 minutes. The reroute in
+# a new session (flow/common/eco_reroute.tcl) obstructs that edge and routes
+# whatever is left, so the iterations after these are not spent.
+STRIP_LOG_ROUTE_END_ITERATION ?= 12
 
 .PHONY: strip-eco-log strip-eco-log2 strip-swap-log
 
@@ -51,7 +59,7 @@ define strip_log_round
 	  STRIP_LOG_READY_SETUP_FLOOR=$(STRIP_LOG_READY_SETUP_FLOOR) STRIP_LOG_READY_MAX_FANOUT=$(3) \
 	  STRIP_LOG_READY_BUFFER=$(STRIP_LOG_READY_BUFFER) \
 	  STRIP_AHB_OUTPUT_HOLD_MARGIN=$(STRIP_AHB_OUTPUT_HOLD_MARGIN) STRIP_TILE_INPUT_MAX_RUN=$(STRIP_TILE_INPUT_MAX_RUN) \
-	  ECO_PRE_ROUTE_TCL=flow/strip/eco_channel.tcl
+	  ECO_PRE_ROUTE_TCL=flow/strip/eco_channel.tcl DETAILED_ROUTE_END_ITERATION=$(STRIP_LOG_ROUTE_END_ITERATION)
 	if grep -q 'violation type' $(STRIP_WORK)/reports/asap7/strip/$(1)/6_0_eco_drc.rpt; then \
 	  $(call strip_reroute,$(1)); \
 	fi
