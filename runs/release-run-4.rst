@@ -123,3 +123,33 @@ through the swap and starts at the first log_ready round. What is left: both log
 views, the hand-off and every check (the strip's signoff run, flat timing, scan shift, four-state, the targets
 check and the floorplan check on the final database).
 
+
+Session of 2026-12-27, morning
+------------------------------
+
+The build folder survived. The clone /tmp/r4 was made again from main. Times are UTC, 2026-12-27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Commit
+     - What ran
+     - Outcome
+   * - 04:37
+     - 622e6a6
+     - ``nice make signoff``: both-levels, strip-eco-balance, strip-eco and strip-swap kept; strip-eco-log started at
+       sources aa411ca9c64aa2c3 (12 threads), tile-signoff again at da51b894df976f09 (4 threads), since a check's
+       hash reads every flow file
+     - the first log_ready round's repairs as in the evening session (331 gates to SLVT, 87 BUFx6f, 457 patch
+       buffers, repair_design buffered the slew pin, no setup or hold violation left before routing)
+   * - 05:06 to 05:57
+     - 622e6a6
+     - strip-eco-log: detailed route in the round's session, now stopped after 12 iterations
+       (flow/strip/log_ready.mk)
+     - 2,318 violations after the first pass (22 minutes), 146 and 95 after the next two, then 2 from the fourth
+       iteration to the twelfth: net47's two M6 shorts against tile 3 again. The stop saved about 35 minutes
+   * - 05:57
+     - 622e6a6
+     - strip-eco-log: eco_reroute.tcl in a new session
+     - net47's wires removed, M7 obstructed over 771.78 to 772.084 um for the route
