@@ -155,7 +155,7 @@ The build folder survived. The clone /tmp/r4 was made again from main. Times are
      - net47's wires removed, M7 obstructed over 771.78 to 772.084 um for the route: 69, 18, 18, then 0
        violations; 46 minutes on 12 threads. The round's report before the reroute (6_0_eco.rpt): setup +13.1 ps at
        SS, hold +3.6 ps at FF, 1 slew pin at SS; its final report after it (6_finish.rpt): setup +13.1 ps, 1 hold
-       violation, 1 slew pin (wire10825/A, 323 ps against 320 ps). Stamped done at 06:47
+       violation (-2.3 ps at FF, scan_in[22] into tile 2), 1 slew pin (wire10825/A, 323 ps against 320 ps). Stamped done at 06:47
    * - 04:37 to 06:09
      - 622e6a6
      - tile-signoff (4 threads)

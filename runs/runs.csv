@@ -116,3 +116,5 @@ release-run-4-tile,2026-12-26,tile,tile-signoff on the kept tile (SIGNOFF PASS 2
 release-run-4-strip,2026-12-27,strip,repair round (final report after the reroute),-30.8,-30.8,-8.9,,0,,
 release-run-4-tile,2026-12-27,tile,tile-signoff at 0b17c10 (SIGNOFF PASS 29),4.3,,8.7,,0,,
 release-run-4-strip,2026-12-27,strip,threshold-voltage swap (final report),11.7,0.0,-8.9,,0,,
+release-run-4-tile,2026-12-27,tile,tile-signoff at 622e6a6 (SIGNOFF PASS 29),4.3,,8.7,,0,,
+release-run-4-strip,2026-12-27,strip,first log_ready round (final report after the reroute),13.1,0.0,-2.3,,0,,
