@@ -163,4 +163,39 @@ The build folder survived. The clone /tmp/r4 was made again from main. Times are
    * - 06:47
      - 622e6a6
      - strip-eco-log2 (second log_ready pass, nets of more than 4 loads left alone) at sources aa411ca9c64aa2c3
-     - 
+     - no gate left to take SLVT (843 behind log_ready), no tile input to BUFx6f; the hold patch put 30 BUFx2 (SLVT)
+       on 26 endpoints under 24 ps (10 in front of a pin before the endpoint), none left under; no setup or hold
+       violation for repair_timing; the AHB channel's 85 buffered nets held from the repairs. 30 cells added, 60 nets
+       and the channel's 85 routed again
+   * - 07:10 to 07:55
+     - 622e6a6
+     - strip-eco-log2: detailed route in the round's session (12 iterations)
+     - 281 violations after the first pass, then 2 (net47 against tile 3) to the twelfth iteration. Its report before
+       the reroute: setup +13.1 ps at SS, hold +3.6 ps at FF, 1 slew pin at SS
+   * - 07:55 to 08:35
+     - 622e6a6
+     - strip-eco-log2: eco_reroute.tcl in a new session
+     - 69, 18, then 0 violations; 41 minutes on 12 threads. Final report (6_finish.rpt): setup +13.1 ps at SS, the
+       same hold miss as the first pass (-2.3 ps, scan_in[22] into tile 2) and slew pin (wire10825/A, 323.1 ps).
+       Stamped done at 08:35
+   * - 08:35 to 08:46
+     - 622e6a6
+     - strip-swap-log (guarded swap)
+     - no gate changed flavour: setup +13.1 ps at SS, hold +3.6 ps at FF on the round's figures. Stamped done
+   * - 08:46 to 09:00
+     - 622e6a6
+     - strip-views, then handoff
+     - done
+   * - 09:00
+     - 622e6a6
+     - the checks, side by side: strip-signoff (8 threads), flat-timing, the simulations one after another, and
+       floorplan-check-strip
+     - floorplan-check-strip passed at 09:01 on lrvt's 6_final.odb: 20 passed, 0 failed (chain 67 of 110 flops on
+       clk_ahb, 105 of the AHB port's 194 buffers and 8 gates in the AHB rows). scan-shift-tile passed at 09:04
+
+The two figures that disagree: the rounds' own reports (flow/common/eco.tcl, on the parasitics extracted from the
+round's route) read hold +3.6 ps at FF, while ORFS's final report on the same variant reads -2.3 ps on scan_in[22]
+into tile 2, with 23 ps of clock uncertainty. The strip's signoff run decides. The slew pin is on net15723, which
+place15724 (at x = 765.3 um, y = 20.8 um) drives 158 um north up the AHB channel to wire10825 (BUFx16f), the driver
+of ahb_hrdata[9]. The log_ready rounds hold the channel's 85 buffered nets from their repairs (their guides come
+from eco_channel.tcl), so no round sizes that driver.
