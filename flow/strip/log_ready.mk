@@ -1,6 +1,7 @@
 # STRIP LOG_READY ROUNDS (included by flow/flow.mk after flow/eco.mk)
-# make signoff leaves this file, flow/strip/log_ready_patch.tcl and
-# flow/common/hold_patch_branch.tcl out of the stamps of the stages before
+# make signoff leaves this file, flow/strip/log_ready_patch.tcl,
+# flow/common/hold_patch_branch.tcl and flow/strip/slew_swap.tcl (below)
+# out of the stamps of the stages before
 # strip-eco-log, so that a change here redoes only these rounds (Makefile).
 #
 # Flat timing reads hold on the paths from log_ready 17.2 ps worse than the
@@ -92,6 +93,12 @@ strip-eco-log2:
 STRIP_LOG_SWAP_VARIANT ?= lrvt
 STRIP_LOG_SWAP_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG_SWAP_VARIANT)
 STRIP_LOG_SWAP_GUARD   ?= 20
+# After the guarded swap, the driver of each pin over its slew limit goes to
+# SLVT (flow/strip/slew_swap.tcl): the rounds hold the AHB channel's buffered
+# nets from their repairs, and in release run 4 one of them ended 3.1 ps over
+# at SS (wire10825/A), which the strip's signoff run failed (electrical).
+# The script is read by this stage alone.
+STAGE_FILES_strip_eco_log += flow/strip/slew_swap.tcl
 
 strip-swap-log:
 	test -f $(STRIP_LOG2_RESULTS)/6_final.gds || $(MAKE) -f flow/flow.mk strip-eco-log2
@@ -99,7 +106,11 @@ strip-swap-log:
 	  ECO_BASE_DIR=$(abspath $(STRIP_LOG2_RESULTS)) ECO_SOURCE=6_final \
 	  ECO_SWAP_MARGIN=$(STRIP_SWAP_MARGIN) ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) ECO_SWAP_FLOPS=$(ECO_SWAP_FLOPS) \
 	  ECO_SWAP_GUARD_FROM=log_ready ECO_SWAP_GUARD_FLOOR=$(STRIP_LOG_SWAP_GUARD)
+	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_SWAP_VARIANT) run RUN_SCRIPT=flow/strip/slew_swap.tcl RUN_LOG_NAME_STEM=6_0_slew \
+	  ECO_BASE_DIR=$(abspath $(STRIP_LOG_SWAP_RESULTS)) ECO_SOURCE=6_1_fill ECO_SPEF=$(abspath $(STRIP_LOG2_RESULTS))/6_final.spef \
+	  ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR)
 	cp $(STRIP_LOG_SWAP_RESULTS)/6_1_fill.sdc $(STRIP_LOG_SWAP_RESULTS)/6_final.sdc
 	$(STRIP_ORFS) FLOW_VARIANT=$(STRIP_LOG_SWAP_VARIANT) do-6_report do-gds
 	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_LOG_SWAP_VARIANT)/6_0_eco.rpt
+	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_LOG_SWAP_VARIANT)/6_0_slew.rpt
 
