@@ -192,6 +192,32 @@ The build folder survived. The clone /tmp/r4 was made again from main. Times are
        floorplan-check-strip
      - floorplan-check-strip passed at 09:01 on lrvt's 6_final.odb: 20 passed, 0 failed (chain 67 of 110 flops on
        clk_ahb, 105 of the AHB port's 194 buffers and 8 gates in the AHB rows). scan-shift-tile passed at 09:04
+   * - 09:00 to 09:41
+     - 622e6a6
+     - flat-timing on lrvt with the tile's vt
+     - passed in func and shift: setup +6.2 ps at SS, hold +13.4 ps at SS and +0.5 ps at FF, clk_core skew 87.7 ps
+       at SS and 98.1 ps at FF (at most 100 ps); every loaded driver annotated
+   * - 09:04 to 09:44
+     - 622e6a6
+     - scan-shift-strip, four-state-tile, four-state-strip
+     - scan shift through all 68 chains, 0 failures; four-state tile passed; four-state strip printed FOUR-STATE PASS
+       strip on the final netlist and was stopped at 09:50 in its second part (the synthesized netlist)
+   * - 09:00 to 09:50
+     - 622e6a6
+     - strip-signoff (8 threads), stopped at 09:50 with 26 of its checks reported
+     - FAIL electrical (11 of 13): slew/func/SS and slew/shift/SS, 1 pin over, wire10825/A at 0.3231 ns against
+       0.32 ns. Passed: lock, size, design, structure, placement, equiv, grid, parasitics, slack (42 of 42), corners,
+       crossings, bench, exceptions, macros, constrained, clocks, sdc, power, coverage, gatesim, routing, ir,
+       mutants, lvs (7 of 7) and rtl. Not reached: the rest, DRC among them
+   * - 09:50
+     - 5bf4bc8, f53186c
+     - ``make signoff`` stopped, since its strip signoff run could not pass; the fix: strip-swap-log now ends with
+       flow/strip/slew_swap.tcl, which moves the driver of each pin over its slew limit to SLVT. Tried first on a
+       copy of lrvt (variant slewfix, 2 threads): place15724 BUFx16f LVT to SLVT took wire10825/A from 323.1 to
+       319.5 ps at SS, no other figure changed (setup +13.1 ps at SS, hold +3.6 ps at FF), no pin left over
+     - the change is in the log_ready stage's files, so ``make signoff`` would run both log_ready rounds again
+       (about four hours) for the same result: their recipes, scripts and inputs did not change. The guarded
+       swap, views and hand-off were run by hand instead (``make strip-swap-log``, ``strip-views``, ``handoff``)
 
 The two figures that disagree: the rounds' own reports (flow/common/eco.tcl, on the parasitics extracted from the
 round's route) read hold +3.6 ps at FF, while ORFS's final report on the same variant reads -2.3 ps on scan_in[22]

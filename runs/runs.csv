@@ -118,3 +118,6 @@ release-run-4-tile,2026-12-27,tile,tile-signoff at 0b17c10 (SIGNOFF PASS 29),4.3
 release-run-4-strip,2026-12-27,strip,threshold-voltage swap (final report),11.7,0.0,-8.9,,0,,
 release-run-4-tile,2026-12-27,tile,tile-signoff at 622e6a6 (SIGNOFF PASS 29),4.3,,8.7,,0,,
 release-run-4-strip,2026-12-27,strip,first log_ready round (final report after the reroute),13.1,0.0,-2.3,,0,,
+release-run-4-strip,2026-12-27,strip,second log_ready pass (final report after the reroute),13.1,0.0,-2.3,,0,,
+release-run-4-strip,2026-12-27,strip,guarded swap lrvt (round figures; no gate swapped),13.1,0.0,3.6,,,,
+release-run-4-flat,2026-12-27,both,flat timing on lrvt before the slew swap (PASS func and shift),6.2,0.0,0.5,,,,

@@ -14,12 +14,18 @@ changed after the freeze for issues 23 and 28 (runs/rtl-changes.rst): the clk_ah
 synchronizers that assert and release on clk_ahb, and the register crossing sends a request to the core side three
 clk_ahb edges after taking it, only if rst_ahb_n was high at the take edge and the edge after it. The RTL passes its
 bench (twelve runs, among them core_reset_edge and the ahb_reset_cut trials), coverage and mutants (dev-covmut28), and
-the crossing check on its synthesized netlist (xcheck-28). A `make signoff` is laying the strip out again on it
-(release run 4, runs/release-run-4.rst): both levels are built (the strip routed clean, setup -44.5 ps before the ECO
-rounds), the tile's signoff run gives SIGNOFF PASS tile on that build at 0b17c10, and the strip's balance round,
-repair round (routed clean after its reroute) and threshold-voltage swap are done (setup +11.7 ps at SS, hold -8.9 ps
-at FF on the swap's final report). The first log_ready round was running when the session stopped, so the next
-`make signoff` in that build folder starts there.
+the crossing check on its synthesized netlist (xcheck-28). Release run 4 (runs/release-run-4.rst) ran `make signoff`
+on it through every flow stage (at 622e6a6: both levels, the balance, repair and swap rounds, both log_ready passes,
+the guarded swap, the views and the hand-off). On that strip (variant lrvt) the tile's signoff run gives SIGNOFF PASS
+tile (29 passed), the floorplan check passes (20 of 20), flat timing passes in func and shift (setup +6.2 ps at SS,
+hold +0.5 ps at FF, clk_core skew 87.7 ps at SS and 98.1 ps at FF), and scan shift through all 68 chains passes. The
+strip's signoff run failed one check, electrical: one slew pin, wire10825/A at 323.1 ps against 320 ps at SS, on an
+AHB channel net that the log_ready rounds hold from their repairs (its slack, LVS, IR drop and 23 more checks passed;
+it was stopped before DRC). The guarded swap stage now ends with a slew swap (flow/strip/slew_swap.tcl), which moves
+that net's driver to SLVT and takes the pin to 319.5 ps with no wire changed. That stage, the views and the hand-off
+were run again by hand on the same build folder (`make strip-swap-log`, `strip-views`, `handoff`), since
+`make signoff` would first repeat both log_ready rounds, whose inputs did not change. The strip's signoff run, flat
+timing, the simulations and the targets check on the new final database are next.
 Release run 3 (runs/release-run-3.rst) built the strip on the RTL for issue 23 alone and is not the one to release. The tile's RTL did not change. The figures below, and those of the targets
 table, come from the strip built before both changes (strip-route-6) and stand for the tile; for the strip they show
 what the flow reached on the RTL before them.**
@@ -102,8 +108,16 @@ here an RTL change needs a reason from a report, a review finding or a failing t
   edge, and the router used an M7 track in that gcell over the tile, whose vias reach the tile's M6 obstruction. The
   round's route in the same session and a reroute in a new one kept them. eco_reroute.tcl now removes such a net's
   wires and obstructs the layer above along the tile's edge for its route, which routed that database clean
-  (runs/release-run-3.rst). The lanes themselves still start at the tiles' edges, so a round can meet the shorts
-  and then needs its reroute (about 40 minutes on 12 threads).
+  (runs/release-run-3.rst). The lanes themselves still start at the tiles' edges, so every routed round in release
+  run 4 met the shorts and needed its reroute (40 to 46 minutes on 12 threads). The log_ready rounds now stop their
+  own route after 12 iterations (flow/strip/log_ready.mk), which saved about 35 minutes a round.
+- The log_ready rounds hold the AHB channel's 85 buffered nets from their repairs, so a slew miss on such a net is
+  left to the slew swap at the end of strip-swap-log (flow/strip/slew_swap.tcl). In release run 4 it took
+  wire10825/A to 319.5 ps against 320 ps at SS: a margin of 0.5 ps, on 154 um of M5 from place15724 up the channel.
+  A repeater half-way, or the net on an M7 lane, would give more, at the cost of a routed round.
+- On release run 4's final strip, ORFS's final report reads hold -2.3 ps at FF on scan_in[22] into tile 2, while
+  the rounds' own figures read +3.6 ps and the strip's signoff run passed every slack item (42 of 42) on that
+  database; the two analyses' settings were not compared.
 
 - The first log_ready round on release run 3's swap stopped in repair_design with RSZ-0074 (net15933's global
   route misses two of its loads by one routing cell). Re-opening the incremental global route after the round's
