@@ -225,3 +225,28 @@ into tile 2, with 23 ps of clock uncertainty. The strip's signoff run decides. T
 place15724 (at x = 765.3 um, y = 20.8 um) drives 158 um north up the AHB channel to wire10825 (BUFx16f), the driver
 of ahb_hrdata[9]. The log_ready rounds hold the channel's 85 buffered nets from their repairs (their guides come
 from eco_channel.tcl), so no round sizes that driver.
+   * - 09:50 to 10:05
+     - f53186c
+     - ``nice make strip-swap-log`` by hand (12 threads)
+     - the guarded swap as before (no gate swapped), then the slew swap: 1 pin over (wire10825/A), place15724 to
+       BUFx16f SLVT (hold through it 184.7 ps at FF), 0 pins left. ORFS's final report: worst setup +13.1 ps, 0 slew,
+       cap or fanout violations, and the same hold violation as before (scan_in[22] into tile 2)
+   * - 10:05 to 10:13
+     - f53186c
+     - ``nice make strip-views`` and ``nice make handoff`` by hand
+     - done (exit 0)
+   * - 10:13
+     - f53186c
+     - floorplan-check-strip by hand on the new lrvt 6_final.odb
+     - 20 passed, 0 failed
+
+State at this session's stop
+----------------------------
+
+The strip's final database (lrvt, with the slew swap), its views and the hand-off are built in the build folder at
+f53186c. No stamp was written for them: the stamps of strip-eco-log and the stages after it still hold the hashes
+of 622e6a6, so ``make signoff`` from here would run both log_ready rounds again. The next step is the checks on
+this database, run by hand with the databases that ``make signoff`` gives them (``make strip-signoff``,
+``flat-timing``, ``scan-shift-tile``, ``scan-shift-strip``, ``four-state-tile``, ``four-state-strip``,
+``check-targets`` and ``floorplan-check-strip``, with SCAN_TILE_DB, SCAN_STRIP_DB and FLAT_JOBS=2 as in the
+Makefile). The strip's signoff run takes about two and a quarter hours on 8 threads.
