@@ -182,7 +182,7 @@ OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7 kit, Verilator, Icarus 
 - `make signoff` rebuilds both levels from a clean checkout to GDS and views, ECO stages included (flow/eco.mk,
   flow/common/eco.tcl, eco_reroute.tcl and eco_swap.tcl: the tile's threshold-voltage swap, the strip's balance round,
   repair round, its route again in a new session where the round's route left violations, its threshold-voltage
-  swap, the two log_ready passes and the guarded swap), runs `signoff run` at each level, and then the project's own
+  swap, the two log_ready passes, and the guarded swap with its slew swap), runs `signoff run` at each level, and then the project's own
   checks: scan shift through every chain (`make scan-shift-tile`, `scan-shift-strip`), the four-state reset
   simulation (`four-state-tile`, `four-state-strip`), flat timing across the levels (`flat-timing`), the targets
   that signoff does not measure (`check-targets`) and the strip's floorplan and pin check on its final database
