@@ -86,6 +86,13 @@ STRIP_ECO_HOLD_REPAIR_MARGIN ?= 8
 # INVx2 drivers in the band at up to 332 ps against 320 ps, which the round,
 # at 10%, had left alone.
 STRIP_ECO_SLEW_MARGIN ?= 20
+# The round's own detailed route stops after this many iterations, as the
+# log_ready rounds' do (flow/strip/log_ready.mk). In release run 4 its route
+# reached 2 violations, net47's M6 shorts against tile 3, by about the 5th
+# iteration and ran on to the 64th without a change (23:20 to 01:08); the
+# reroute in a new session cleared them in 37 minutes
+# (runs/release-run-4.rst).
+STRIP_ECO_ROUTE_END_ITERATION ?= 12
 
 # The route of a round that ends with violations runs again in a new session
 # (flow/common/eco_reroute.tcl), and once more, in another, from the first
@@ -115,7 +122,7 @@ strip-eco:
 	  ECO_PRE_ROUTE_TCL=flow/strip/eco_channel.tcl \
 	  ECO_SLEW_MARGIN=$(STRIP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(STRIP_ECO_HOLD_MARGIN) \
 	  ECO_HOLD_REPAIR_MARGIN=$(STRIP_ECO_HOLD_REPAIR_MARGIN) ECO_SETUP_MARGIN=$(STRIP_ECO_SETUP_MARGIN) \
-	  ECO_PRE_HOLD_TCL=flow/strip/tile_loads_patch.tcl
+	  ECO_PRE_HOLD_TCL=flow/strip/tile_loads_patch.tcl DETAILED_ROUTE_END_ITERATION=$(STRIP_ECO_ROUTE_END_ITERATION)
 	if grep -q 'violation type' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_ECO_VARIANT)/6_0_eco_drc.rpt; then \
 	  $(call strip_reroute,$(STRIP_ECO_VARIANT)); \
 	fi
