@@ -1,0 +1,24 @@
+Release run 5: make signoff from a clean checkout on a new machine
+==================================================================
+
+Release run 4's build folder was lost with a change of machine before the strip's signoff run on its final database,
+so this run lays out both levels again from nothing, on the present RTL. It is one ``make signoff`` in a clean clone
+of main (/tmp/r5) with a build folder of its own under /var/cache, at commit e8917c3. That commit differs from
+release run 4's flow in one setting: the repair round's own detailed route stops after 12 iterations
+(STRIP_ECO_ROUTE_END_ITERATION in flow/eco.mk), as the log_ready rounds' route already did. Thread counts are
+release run 4's, so every stage before the repair round's route should repeat that run. Times are UTC, 2026-12-27.
+
+Timeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Commit
+     - What ran
+     - Outcome
+   * - 14:31
+     - e8917c3
+     - ``nice make signoff``: both-levels started at sources 59dafdabda014d60, the tile from synthesis
+     - running

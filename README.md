@@ -9,68 +9,47 @@ smallest scale that still lands in the same trapping set. The spine (in tse_stri
 job dispatch and a 128-bit log port toward the LPDDR5X controller. It is built on ASAP7 with OpenROAD-flow-scripts at
 1.067 GHz, after the memory release that withdrew the 256 x 64 SRAM: 18 macros a tile, 144 in the strip.
 
-**Status: the strip is not signed off on its current RTL, and release 1.0 has not been made. The strip's RTL
-changed after the freeze for issues 23 and 28 (runs/rtl-changes.rst): the clk_ahb logic takes both resets through
-synchronizers that assert and release on clk_ahb, and the register crossing sends a request to the core side three
-clk_ahb edges after taking it, only if rst_ahb_n was high at the take edge and the edge after it. The RTL passes its
-bench (twelve runs, among them core_reset_edge and the ahb_reset_cut trials), coverage and mutants (dev-covmut28), and
-the crossing check on its synthesized netlist (xcheck-28). Release run 4 (runs/release-run-4.rst) ran `make signoff`
-on it through every flow stage (at 622e6a6: both levels, the balance, repair and swap rounds, both log_ready passes,
-the guarded swap, the views and the hand-off). On that strip (variant lrvt) the tile's signoff run gives SIGNOFF PASS
-tile (29 passed), the floorplan check passes (20 of 20), flat timing passes in func and shift (setup +6.2 ps at SS,
-hold +0.5 ps at FF, clk_core skew 87.7 ps at SS and 98.1 ps at FF), and scan shift through all 68 chains passes. The
-strip's signoff run failed one check, electrical: one slew pin, wire10825/A at 323.1 ps against 320 ps at SS, on an
-AHB channel net that the log_ready rounds hold from their repairs (its slack, LVS, IR drop and 23 more checks passed;
-it was stopped before DRC). The guarded swap stage now ends with a slew swap (flow/strip/slew_swap.tcl), which moves
-that net's driver to SLVT and takes the pin to 319.5 ps with no wire changed. That stage, the views and the hand-off
-were run again by hand on the same build folder (`make strip-swap-log`, `strip-views`, `handoff`), since
-`make signoff` would first repeat both log_ready rounds, whose inputs did not change. The strip's signoff run, flat
-timing, the simulations and the targets check on the new final database are next.
-Release run 3 (runs/release-run-3.rst) built the strip on the RTL for issue 23 alone and is not the one to release. The tile's RTL did not change. The figures below, and those of the targets
-table, come from the strip built before both changes (strip-route-6) and stand for the tile; for the strip they show
-what the flow reached on the RTL before them.**
+## Status
 
-The tile's whole `signoff run` gives SIGNOFF PASS (tile-signoff-5, on tile-vt-1: setup +4.3 ps, hold +8.7 ps, IR
-drop 0.73%, DRC 0). The strip's whole run gives SIGNOFF PASS strip, 29 checks (strip-signoff-6, commit 4dd0221, on
-strip-route-6's final variant lrvt: repair round 8 routed again in a session of its own, the threshold-voltage swap,
-two log_ready passes and a guarded swap): setup +4.2 ps at SS, hold +1.9 ps at FF, no slew pin over, IR drop 0.63% on
-VDD and 0.56% on VSS, DRC on the merged GDS (624 drawn windows of 3,120), LVS and levels. Flat timing over both levels
-passes in func and shift at SS and FF (flat-lrvt2: setup +6.2 ps at SS, hold +0.6 ps at FF in func and +1.3 ps in
-shift, clk_core skew 82.7 ps at SS and 65.8 ps at FF). The targets check, scan shift through all 68 of the strip's
-chains and the four-state check pass on these databases. RTL frozen at 84a6696, with the strip's change for issue 23
-after it (runs/rtl-changes.rst).
+The strip is not signed off on its present RTL, and release 1.0 has not been made.
 
-These results come from the committed stages run one by one on the build folder of earlier sessions, not from one
-`make signoff` on a clean checkout. The clean chain differs from strip-route-6 in its early stages (strip-route-6
-reused strip-route-5's balance round) and, in release-run-1, came out with less room on the paths from log_ready:
-its repair round put hold buffers on the trunk from log_ready, which took 44 ps of setup at SS from every path
-from log_ready, while much of those paths' setup and hold window goes, in every build, to the SDC's 5% derates on
-a clock insertion of about 900 ps at SS, for which an input port gets no common-path credit. Closing the log_ready
-paths from a clean build is the work that the release waits for. `make signoff` now stamps each stage with the hash
-of the sources that it reads, so that a change to a later stage redoes that stage and those after it, not the whole
-chain.
-
-What changed since strip-signoff-5: flat timing took the log port's reference register from the mean over both
-levels' registers and read the paths from log_ready 17.2 ps worse than the strip does, so they failed hold at FF by
-up to 9.4 ps. The binding endpoints' short (hold) and long (setup) paths part at their last gate, so the log_ready
-rounds put each hold buffer in front of the pin on the hold path with the most setup slack
-(flow/common/hold_patch.tcl, hold_patch_branch). The first pass rerouted the 74-load net that fans log_ready out and
-lost 20 to 28 ps of hold behind it against its estimates; a second pass on the routed, extracted strip leaves nets of
-more than four loads alone. The swap after them takes back any swap on a log_ready path under 20 ps of hold at FF
-(runs/strip-route-6.rst).
+- The tile is signed off. Its whole `signoff run` gives SIGNOFF PASS tile (tile-signoff-5 on tile-vt-1: setup
+  +4.3 ps, hold +8.7 ps, IR drop 0.73%, DRC 0), and again in release run 4 (29 passed, commit 622e6a6).
+- The strip's RTL changed after the freeze for two defects of the AHB port (runs/rtl-changes.rst). The clk_ahb logic
+  takes both resets through synchronizers that assert and release on clk_ahb, and the register crossing sends a
+  request to the core side three clk_ahb edges after taking it, only if rst_ahb_n was high at the take edge and the
+  edge after it. The present RTL passes its bench (twelve runs, among them core_reset_edge and the ahb_reset_cut
+  trials), coverage and mutants (dev-covmut28) and the crossing check on its synthesized netlist (xcheck-28).
+- The last signed-off strip is strip-route-6's final variant lrvt (strip-signoff-6 at commit 4dd0221, SIGNOFF PASS
+  strip, 29 checks). Its RTL is the one before both changes, so it still has both defects. Its database came from
+  the committed stages run one by one on an earlier build folder, not from one `make signoff`. The strip's figures in
+  the table below are from that layout.
+- Release run 4 (runs/release-run-4.rst) laid the strip out on the present RTL with one `make signoff` at 622e6a6.
+  Flat timing, scan shift through all 68 chains and the floorplan check passed on it. The strip's signoff run failed
+  one of the 26 checks it reached, electrical (one slew pin at 323.1 ps against 320 ps at SS), and was stopped before
+  DRC. The slew swap that now ends the
+  guarded swap stage (flow/strip/slew_swap.tcl) took that pin to 319.5 ps in a by-hand run of that stage. That build
+  folder was lost with a change of machine before its signoff run.
+- Release run 5 is one `make signoff` from a clean checkout at e8917c3, in a build folder of its own
+  (runs/release-run-5.rst). Its flow stages take longer than a working session, so it goes on, stage by stage, in the
+  sessions that keep the build folder.
 
 ![Routed strip](runs/strip-route-6-lrvt.png)
 
-Routed strip (run strip-route-6, final variant lrvt): eight tiles above the 27 um spine
+Routed strip (run strip-route-6, final variant lrvt, on the RTL before the changes): eight tiles above the 27 um spine
 band, the centre's logic in the middle of the band, and the AHB rows at the north end of the channel between tiles 3
 and 4.
 
 ![Routed tile](runs/tile-route-3.png)
 
-Routed tile (run tile-route-3; its swap round tile-vt-1 changed no shape but the implants of 25 cells): the posterior and V2C register-file stacks at the top left, the six 128 x 64 SRAMs in
-two columns at the east, pins on the south edge.
+Routed tile (run tile-route-3; its swap round tile-vt-1 changed no shape but the implants of 25 cells): the
+posterior and V2C register-file stacks at the top left, the six 128 x 64 SRAMs in two columns at the east, pins on
+the south edge.
 
 ## Targets and results
+
+The strip's figures are from strip-route-6 (commit 4dd0221), whose RTL is the one before the changes for the AHB port.
+They show what the flow reached on that RTL and are not a sign-off of the present strip.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -103,70 +82,51 @@ here an RTL change needs a reason from a report, a review finding or a failing t
 
 ## Open items
 
-- In a test of the first log_ready round on release run 3's layout, detailed routing left two M6 shorts between an
-  AHB channel net (net47) and tile 3's edge: the net's M7 lane from flow/strip/eco_channel.tcl starts at the tile's
-  edge, and the router used an M7 track in that gcell over the tile, whose vias reach the tile's M6 obstruction. The
-  round's route in the same session and a reroute in a new one kept them. eco_reroute.tcl now removes such a net's
-  wires and obstructs the layer above along the tile's edge for its route, which routed that database clean
-  (runs/release-run-3.rst). The lanes themselves still start at the tiles' edges, so every routed round in release
-  run 4 met the shorts and needed its reroute (40 to 46 minutes on 12 threads). The log_ready rounds now stop their
-  own route after 12 iterations (flow/strip/log_ready.mk), which saved about 35 minutes a round.
-- The log_ready rounds hold the AHB channel's 85 buffered nets from their repairs, so a slew miss on such a net is
-  left to the slew swap at the end of strip-swap-log (flow/strip/slew_swap.tcl). In release run 4 it took
-  wire10825/A to 319.5 ps against 320 ps at SS: a margin of 0.5 ps, on 154 um of M5 from place15724 up the channel.
-  A repeater half-way, or the net on an M7 lane, would give more, at the cost of a routed round.
-- On release run 4's final strip, ORFS's final report reads hold -2.3 ps at FF on scan_in[22] into tile 2, while
-  the rounds' own figures read +3.6 ps and the strip's signoff run passed every slack item (42 of 42) on that
-  database; the two analyses' settings were not compared.
-
-- The first log_ready round on release run 3's swap stopped in repair_design with RSZ-0074 (net15933's global
-  route misses two of its loads by one routing cell). Re-opening the incremental global route after the round's
-  resizing, and connecting such pins again, did not change it, so the round now holds such a net from its repairs
-  (flow/strip/log_ready_patch.tcl); that net then gets no repair in the round (runs/release-run-3.rst).
-- The repair round's second detailed route in the same session (after DRT-1231) still runs to its 64th iteration
-  and reports violations that a new session does not find; the new session (eco_reroute.tcl) costs about 20
-  minutes on 12 threads. Restarting the route in a new process straight after DRT-1231 would save the first one.
-- The strip's hold round at a larger margin (`make -f flow/flow.mk strip-eco-hold`) stays out of `make signoff`: at
-  30 and 25 ps it did not converge, and at 17 ps it left route violations (runs/strip-route-3.rst).
-- The tile's useful-skew ECO round (flow/tile/eco_skew.tcl, tile-eco-1) left 30 spacing faults on clock nets it did
-  not touch; the tile's setup path is met by the threshold-voltage swap instead, and the useful-skew round stays out.
+- No strip of the present RTL is signed off (Status).
+- The AHB channel's M7 lanes (flow/strip/eco_channel.tcl) start at the tiles' edges. Every routed ECO round leaves two
+  M6 shorts between net47 and tile 3's edge, so each round ends with a reroute in a new session
+  (flow/common/eco_reroute.tcl, 40 to 46 minutes on 12 threads), which obstructs M7 along that edge and clears them.
+  The rounds' own routes stop after 12 iterations for this reason.
+- The log_ready rounds hold the AHB channel's buffered nets from their repairs, so a slew miss on such a net is left
+  to the slew swap. In release run 4 that left 0.5 ps of slew margin on wire10825/A (154 um of M5 up the channel). A
+  repeater half-way, or the net on an M7 lane, would give more at the cost of a routed round.
+- On release run 4's final strip, ORFS's final report read hold -2.3 ps at FF on scan_in[22] into tile 2, where the
+  rounds' own report read +3.6 ps and the strip's signoff run passed every slack item. The two analyses' settings
+  were not compared.
+- A net whose global route misses a load (RSZ-0074 in repair_design) is held from the log_ready round's repairs
+  (flow/strip/log_ready_patch.tcl) and gets no repair in that round.
+- After DRT-1231 a repair round's second detailed route in the same session reports violations that a new session
+  does not find, so the round relies on its reroute in a new session.
+- The repair round's hold patch (flow/common/hold_patch.tcl) puts a buffer for a tile's pin at the tile's origin,
+  far from the pin, which makes the scan nets into the tiles long.
 - Global routing leaves M7 no capacity over the tiles, so the AHB port enters in the channel between tiles 3 and 4
-  instead of over the tiles (its pins stay on the north edge). The cause is the router's rule for the layer just
-  above a block's highest obstruction, which is the top routing layer here (the tile's abstract obstructs M1 to
-  M6, the strip routes to M7), not a tool fault (runs/strip-m7-capacity.rst).
-- `make signoff` builds the strip through its clock tree on the views of the tile's global route while the tile is
-  routed, and its routing, final stages and ECO rounds on the tile's final views (target both-levels in flow/flow.mk),
-  as strip-route-5 was built; strip-route-6 reused strip-route-5's balance round, so a clean run will not repeat
-  strip-route-6 exactly.
-- Release 1.0 (a `make signoff` from a clean checkout, then `signoff run --release`) has not been made. Release runs
-  1 and 2 (runs/release-run-1.rst, runs/release-run-2.rst) built the strip on the RTL before issue 23 through its
-  first log_ready round, and led to the SLVT moves, patches and driver sizing in the log_ready rounds (flow/strip/
-  log_ready_patch.tcl): on release run 2 that round reached setup +29.3 ps at SS and hold +2.6 ps at FF, and flat
-  timing on its earlier pass missed only a 0.3 ps hold that the round now patches. Their build folder did not
-  survive the change of machine. Release run 3 (runs/release-run-3.rst) built both levels from nothing on the RTL
-  for issue 23, and release run 4 (runs/release-run-4.rst) lays the strip out again on the RTL for issue 28, with the
-  tile's results kept.
-  The flow stages take about six and a half hours and the checks about two and a quarter, more than a working
-  session, so the release needs the build folder to outlive the session in which the run starts. The repair round's
-  hold patch (flow/common/hold_patch.tcl) puts a buffer for a tile's pin at the tile's origin, far from the pin; that
-  made the scan nets into the tiles long, and is left as it is since every stage reads it.
+  (its pins stay on the north edge). The router reserves the layer just above a block's highest obstruction, which
+  is the strip's top routing layer here (runs/strip-m7-capacity.rst).
 - The AHB rows at the channel's north end hold the AHB port's decode gates and output inverters besides its buffers,
-  which the specification now allows. An exclusive region that kept them out stopped the detailed placer
-  (DPL-0400 in improve_placement, and a vector range error in check_placement without it), so placement is as before
-  (runs/release-run-3.rst). The floorplan check refuses any other logic there.
-- `signoff run --release` on the signed-off databases of the earlier build (tile-vt-1 and strip-route-6 lrvt; runs
-  tile-release-preview and strip-release-preview at commit fecf96f, 2026-12-25) gives SIGNOFF PASS tile (29 passed)
-  and SIGNOFF PASS strip (30 passed): the release bars add no miss there. These are previews, not the release,
-  since those databases do not come from one `make signoff` on a clean checkout.
-- A test that took the repair round's shared hold buffers off the log_ready trunk (not committed) left the patch's
-  own timing and the session's later timing over 27 ps apart; the cause is open (runs/release-run-1.rst).
-- Thin margins on the final databases: the strip's setup at SS +4.2 ps and hold at FF +1.9 ps (strip-signoff-6);
-  flat hold at FF +0.6 ps (func, scan_in[15] into tile 1) and +1.3 ps (shift) (flat-lrvt2).
+  which the specification allows. An exclusive region that kept them out stopped the detailed placer (DPL-0400). The
+  floorplan check refuses any other logic there.
+- `make signoff` builds the strip through its clock tree on the views of the tile's global route while the tile is
+  routed, and routes it and runs its ECO rounds on the tile's final views (both-levels in flow/flow.mk).
+- The flow stages take about twelve hours on this machine (release run 4's stage times) and the checks after them
+  about two and a quarter, so a release needs its build folder to outlive two sessions.
+- Thin margins on the last signed-off databases: the strip's setup at SS +4.2 ps and hold at FF +1.9 ps
+  (strip-signoff-6), flat hold at FF +0.6 ps in func and +1.3 ps in shift (flat-lrvt2). On release run 4's strip, flat
+  hold at FF was +0.5 ps and clk_core skew at FF 98.1 ps against 100 ps.
+- Comments in the flow's scripts and makefiles still give the runs that led to each setting. They are left as they
+  are until those stages change again, since any edit there makes `make signoff` redo the stages that read them.
 - Mutant survivors are listed with their reasons in doc/verification.rst (tile 29 of 30 killed; strip 28 of 30 on
-  the RTL with the changes for issues 23 and 28, run dev-covmut28 at 33f589b, which keeps busy held low in the register
-  crossing, which no test can tell apart since the change for issue 23, and a clock gate's test pin).
+  the present RTL, run dev-covmut28 at 33f589b).
 - The review's equivalence proof (S9) and two-stage read comparison (S10) rerun as `make review-s9` and
   `make review-s10`, each with a failing copy (`review-s9-fails`, `review-s10-fails`).
+
+## Scripts outside make signoff
+
+These stay in the tree for reuse and run neither in `make signoff` nor in CI.
+
+| Target | Script | What it does | Last run, commit |
+|---|---|---|---|
+| `make -f flow/flow.mk tile-eco` | flow/tile/eco_skew.tcl | useful skew on the tile's frame counter | tile-eco-1, cc473c7 (left 30 spacing faults on clock nets, runs/tile-route-3.rst) |
+| `make -f flow/flow.mk strip-eco-hold` | flow/common/eco.tcl at STRIP_HOLD_MARGIN | a hold round on the routed repair round | strip-hold-1, 3227a74 (did not converge at 30 and 25 ps, left 323 route violations at 17 ps, runs/strip-route-3.rst) |
 
 ## Using the repository
 
@@ -188,7 +148,7 @@ OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7 kit, Verilator, Icarus 
   that signoff does not measure (`check-targets`) and the strip's floorplan and pin check on its final database
   (`floorplan-check-strip`). Each check has a `-fails` target that runs it on a bad input. The tile's signoff run
   starts once both levels are built, beside the strip's ECO rounds, and the other checks run side by side after the
-  strip's views, each with its output in build/stamps/CHECK.log. The flow stages take about six and a half hours on
+  strip's views, each with its output in build/stamps/CHECK.log. The flow stages take about twelve hours on
   this machine and the checks after them about two and a quarter (the strip's signoff run), so a whole run takes
   longer than a working session and runs outside CI. Each stage that ends well leaves a stamp in build/stamps with
   the hash of the sources it reads (flow/stage_hash.sh: every tracked file but doc/, runs/ and this README, and for a
