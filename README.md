@@ -91,8 +91,9 @@ here an RTL change needs a reason from a report, a review finding or a failing t
   to the slew swap. In release run 4 that left 0.5 ps of slew margin on wire10825/A (154 um of M5 up the channel). A
   repeater half-way, or the net on an M7 lane, would give more at the cost of a routed round.
 - On release run 4's final strip, ORFS's final report read hold -2.3 ps at FF on scan_in[22] into tile 2, where the
-  rounds' own report read +3.6 ps and the strip's signoff run passed every slack item. The two analyses' settings
-  were not compared.
+  rounds' own report read +3.6 ps and the strip's signoff run passed every slack item. The rounds read the
+  extracted SPEF with -corner at each corner, while ORFS's final report reads it once. The sign-off command's notes
+  on closing give that difference as a cause of a fast-corner hold gap of that size. It was not tested here.
 - A net whose global route misses a load (RSZ-0074 in repair_design) is held from the log_ready round's repairs
   (flow/strip/log_ready_patch.tcl) and gets no repair in that round.
 - After DRT-1231 a repair round's second detailed route in the same session reports violations that a new session
