@@ -6,7 +6,8 @@ counts against the floorplan, timing budgets across boundaries and corners, the 
 design's own hazards. A second review of the plan added cases S1 to S6, a review of the band's shared fields tree
 added S7 and S8, and a review of two RTL changes of the first full pass added S9 and S10. Each row gives the failing
 case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs
-are named as in the verification plan.
+are named as in the verification plan. The two changes of the AHB port after the RTL freeze (run record of the RTL
+changes) have no rows of their own. Rows R6, R7, S3 and S4 give the reset handling as it now stands.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,8 @@ are named as in the verification plan.
      - serious
      - Old-state copy double-buffered and filled one layer ahead; a settled set feeds the write side. Array and tile
        re-estimated.
-     - Bench run workload: FRAME_CYCLES equals ceil(1024/L) + 1,680 on every tile. Cell counts per unit in runs/.
+     - Bench run workload: FRAME_CYCLES equals ceil(1024/L) + 1,680 on every tile. Cell counts per unit in the run
+       records.
    * - R2
      - The last layer's write-back overlaps the next frame's load on the posterior store's single write port, losing
        words or adding 31 cycles a frame (4.34 million frames/s).
@@ -45,7 +47,8 @@ are named as in the verification plan.
      - serious
      - Lanes are set within 4 to 6, which keeps 4.4 million frames/s. The noise is counter-based, so a frame does not
        depend on the lane count. The model computes the pre-release figures at the same lane count.
-     - runs/ record of the first synthesis at 4, 5 and 6 lanes. Model test: one seed, the same LLRs at 4, 5 and 6 lanes.
+     - Run record tile-synthesis-lanes (synthesis at 4, 5 and 6 lanes). Model test: one seed, the same LLRs at 4, 5
+       and 6 lanes.
        Bench runs capture, short and replay: counts against the model.
    * - R5
      - A tile that takes a job only when idle leaves a gap of 8 cycles or more between frames.
@@ -56,15 +59,18 @@ are named as in the verification plan.
      - An AHB reset alone in mid-access leaves the core half of the toggle crossing out of step, so the core repeats the
        access and later accesses end on the previous acknowledge.
      - serious
-     - Each reset is synchronized into both domains and the crossing is reset as one unit. An access already started on
-       the core side finishes there and its result is discarded.
+     - The AHB reset does not reach clk_core, and the crossing's toggles are cleared by the core reset alone, so an AHB
+       reset leaves them in step. An access already started on the core side finishes there, its result is discarded,
+       and the next request waits for its acknowledge. A request that the AHB reset catches before the edge after its
+       take is dropped.
      - Bench run ahb_reset: AHB reset during a write and a read at both toggle phases, then an access in the first cycle
-       after release, register contents checked.
+       after release, register contents checked. Bench run ahb_reset_cut: a write cut by an AHB reset either lands with
+       its own data or changes nothing, and never writes the master's data.
    * - R7
      - A core reset alone is not seen by the AHB side: the pending access ends OKAY without effect, or hangs and runs late.
      - serious
-     - The AHB slave sees the core reset through its synchronized copy and answers ERROR to the pending access and to
-       every access while it lasts.
+     - The AHB slave sees the core reset through a synchronizer that asserts and releases on clk_ahb, and answers ERROR
+       to the pending access and to every access while it lasts.
      - Bench run core_reset: ERROR responses checked, then an access in the first cycle after release. Bench run
        core_reset_edge: the core reset within 3 ps of a clk_ahb edge in each state of a pending access, and the shape
        of every response.
@@ -75,7 +81,7 @@ are named as in the verification plan.
      - The load's channel decisions are row 0 of the frame, only rows of the current frame are compared, and a limit of
        0 is refused with ERROR.
      - Bench run short: captures at limits 1, 2 and 3 replayed on another tile, signatures equal to the model's. Bench
-       run ahb: ITER_LIMIT 0 refused. Four-state simulation after reset (first full pass).
+       run ahb: ITER_LIMIT 0 refused. Four-state simulation after reset.
    * - R9
      - A core reset in mid-record cuts the record on the log port, which has no record boundary.
      - serious
@@ -86,21 +92,19 @@ are named as in the verification plan.
      - Registering every tile port would register scan_en and test_mode in a scan chain, so no chain could shift.
      - serious
      - clk_core, scan_en, test_mode and the scan chains go straight to their loads.
-     - Scan shift simulation through every chain of both levels: passed on the routed tile (8 chains of 1,715 flops)
-       and on the strip after its clock tree with the routed tile inside (68 chains, spine 3,227 to 3,228 and 107).
+     - Scan shift simulation through every chain of both levels on the final netlists.
    * - R11
      - The 1,180 memory inputs of a tile each need 50 ps of hold: about 5,900 hold buffers a tile at five a pin.
      - serious
      - The memory clock pins hang on an early tap of the register tree, and the remaining hold buffers are counted.
-     - runs/tile-route-1.rst: 6,984 hold buffers added (7,777 in the final netlist, about 9% of the tile's cells,
-       most on scan inputs), hold slack at FF +4.7 ps in signoff (runs/tile-signoff-1.rst).
+     - Run record tile-route-1: 6,984 hold buffers added (7,777 in its final netlist, about 9% of the tile's cells,
+       most on scan inputs). Tile sign-off: hold at FF +8.7 ps (tile-signoff-5).
    * - R12
      - No chain may cross clock domains, so the about 110 clk_ahb flops cannot be balanced with the clk_core flops in
        four spine chains.
      - minor
      - Spine chains 64 to 66 hold the clk_core flops and are balanced; chain 67 holds the clk_ahb flops and is shorter.
-     - The floorplan and scan check in CI: chain counts and lengths per level. The scan shift check on the strip:
-       chains 64 to 66 of 3,227 to 3,228 flops, chain 67 of 107.
+     - The floorplan and scan check in CI: chain counts and lengths per level. The scan shift check on the strip.
    * - R13
      - During rst_ahb_n the slave drives ahb_hreadyout high with OKAY, so a transfer presented then would complete
        without effect.
@@ -133,14 +137,14 @@ are named as in the verification plan.
    * - S4
      - A read left over from before an AHB reset completes after it and answers the next read with the old data.
      - serious
-     - An access-outstanding flag in the core domain, cleared only by the core reset; after an AHB reset no new access
-       starts on the core side until the old one has returned and been discarded.
+     - The crossing's request and acknowledge toggles are cleared only by the core reset. After an AHB reset no new
+       request is sent to the core side until the old access's acknowledge has returned, and its result is discarded.
      - Bench run ahb_reset: AHB resets in reads at 0 to 11 cycles into the access, each followed by an access in the
        first cycle after release. Bench run timed_access: twelve reads of tile 0's capture buffer that its capture
        writes hold, each cut by one clk_ahb edge of AHB reset once it has reached the core side, then a read of the same
-       tile in the first cycle after release, which must return its own data. A probed copy showed all twelve stale
-       reads held for 2 to 4 core cycles and every new access waiting for them. A copy of the RTL whose flag the AHB
-       reset also clears fails every trial of timed_access and passes ahb_reset.
+       tile in the first cycle after release, which must return its own data. The held reads wait 2 to 4 core cycles
+       for the capture's writes, counted with a copy of the bench that reads signals inside the design (run record of
+       bench case ahb_reset_cut).
    * - S5
      - It was open whether replay frames update the table and write capture records, so a replayed trapping set could be
        counted again.
@@ -163,7 +167,7 @@ are named as in the verification plan.
      - minor
      - The placement hook puts each side's and pair's register on the path to the outer tile of its group, a third
        and two thirds of the way there, so no hop of the tree is longer than that tile's own third.
-     - Strip placement g (runs/strip-placement-3.rst): wanted places of every fields register in band_stages.rpt.
+     - Strip placement g (run record strip-placement-3): wanted places of every fields register in band_stages.rpt.
    * - S8
      - Each tile's fields register stood with the tile's third band stage, which the record channels pull to one
        side of the tile, so it drove up to 140 um back along its own pins, and four 157-bit spans overlapped near
@@ -179,13 +183,15 @@ are named as in the verification plan.
      - The read data returns on the fields tree as an OR. At the tile end each tile's cfg_rdata is ANDed with its
        cfg_rvalid and registered with the tile's fields, then ORed into the pair, side and centre registers. That is
        four cycles, as for cfg_rvalid on the tile's chain, 32 wires a side at the centre and 480 flops instead of
-       1,024. The effect on the route is not yet measured.
+       1,024.
      - make review-s9, outside CI: tse_band before the change (from git history) and as frozen, on the same inputs,
        with unchanged flops equal at power-up and read-data flops free, give equal outputs in every cycle and equal
        cfg_rdata_seen from cycle 4 (SymbiYosys, k-induction at depth 8 with yices, about 10 s). In the same target the
        assertion from cycle 3 must fail. make review-s9-fails runs it on a copy that drops one side from the centre OR,
        which fails in the base case. A PDR run did not finish in 28 minutes and is not counted. Strip bench, all runs.
-       Only read: the hops of the read data follow those of the fields, and centre_rdata is left to the placer.
+       Run record strip-band-2: the 27 um band with the tree overflowed 11,844 in global routing, against 59,014 for
+       the 21.6 um band without it. Only read: the hops of the read data follow those of the fields, and
+       centre_rdata is left to the placer.
    * - S10
      - tile-signoff-1 missed setup at SS by 18.6 ps, from request_addr through the 128-entry base matrix select and the
        counter sum to register_value (4 of the 5 failing endpoints).
@@ -194,8 +200,7 @@ are named as in the verification plan.
        registers, and the next cycle picks one into register_value. Values are sampled in the access cycle as before
        and writes take effect in it, but every register access answers one core cycle later (cfg_rvalid 4 cycles
        after the request is taken instead of 3). No document states that latency. A core reset in the added cycle drops
-       a response that the old logic gave, and the AHB side answers ERROR to that access in both. SS setup is not yet
-       measured.
+       a response that the old logic gave, and the AHB side answers ERROR to that access in both.
      - make review-s10, outside CI (about 4 minutes): tse_tile_if before the change (from git history) and as frozen,
        side by side on shared random inputs, six seeds of 250,000 cycles, two of them with a reset about every 300
        cycles. 157,261 reads and 103,784 writes over all 512 addresses 0x600 to 0x7FF, between 63,055 table and buffer
@@ -203,5 +208,5 @@ are named as in the verification plan.
        also matched a model of the writable registers. make review-s10-fails runs it on a copy that takes the other
        registers' word a cycle late, which fails (370 errors in 20,000 cycles). The hazards (back-to-back requests,
        writes, cfg_ready, reset, the table and buffer paths) were read in the RTL and are all exercised there. Not
-       checked formally. Strip bench, all runs.
+       checked formally. Strip bench, all runs. Tile setup at SS with the change: +4.3 ps (tile-signoff-5).
 

@@ -7,17 +7,27 @@ inside the strip, and M8 and M9 carry its supply mesh, with the supply pins on M
 on the north edge with clk_ahb and rst_ahb_n. The log port, clk_core, rst_core_n and the scan ports are on the south
 edge.
 
-Both levels are signed off at their own level. The tile's final database is tile-vt-1, the threshold-voltage swap
-round of tile-route-3, and its whole sign-off run (tile-signoff-5, figure for figure as tile-signoff-4) gives SIGNOFF
-PASS tile. The strip's final database is strip-route-6's variant lrvt: repair round 8 of its ECO stage, routed again
-in a session of its own, the threshold-voltage swap, two passes that give the paths from log_ready the hold that flat
-timing needs, and a swap guarded on those paths (build/flow/strip/results/asap7/strip/lrvt). Its whole sign-off run
-(strip-signoff-6) gives SIGNOFF PASS strip, 29 checks, DRC on 624 drawn windows of 3,120 and LVS among them. Flat
-timing over both levels passes in func and shift at SS and FF (flat-lrvt2).
+Sign-off state
+--------------
 
-Every figure below names the run that made it. Most come from the hand-off of tile-vt-1 and strip-route-6. The few
-that have not been measured again since an earlier build keep that run's name and say so. The last section lists
-what is still open.
+The tile is signed off. Its final database is tile-vt-1, the threshold-voltage swap round of tile-route-3, and its
+whole sign-off run gives SIGNOFF PASS tile (tile-signoff-5, and again with 29 checks in release run 4).
+
+The strip is not signed off on its present RTL. That RTL changed after the freeze for two defects of the AHB port (run
+record of the RTL changes). The clk_ahb logic now takes both resets through synchronizers that assert and release on
+clk_ahb, and the register crossing sends a request to the core side three clk_ahb edges after taking it, only if
+rst_ahb_n was high at the take edge and at the edge after it. The tile's RTL did not change.
+
+The only signed-off strip is strip-route-6's final variant lrvt. Its whole sign-off run (strip-signoff-6, commit
+4dd0221) gives SIGNOFF PASS strip, 29 checks, DRC on 624 drawn windows of 3,120 and LVS among them, and flat timing
+over both levels passes on it in func and shift at SS and FF (flat-lrvt2). It was built from the RTL before both
+changes, so it still has both defects. Its figures in these notes show what the flow reached on that RTL, not the
+present strip.
+
+Release run 4 laid the strip out on the present RTL. Its sign-off run failed one check, electrical (one slew pin at
+323.1 ps against 320 ps at SS), a slew swap for it was run by hand, and the build folder was then lost with a change
+of machine (run record release-run-4). Release run 5, one ``make signoff`` from a clean checkout at commit e8917c3,
+was started on 2026-12-27 and is in progress.
 
 Hand-off views
 --------------
@@ -29,10 +39,11 @@ checksum, and the commit of the checkout (marked dirty if the tree had changes).
 HANDOFF_STRIP_RUN name the runs in the manifest. With ``-j2`` it takes about 4 minutes, each OpenROAD session on two
 threads.
 
-The current views are the hand-off of tile-vt-1 (build/flow/tile/results/asap7/tile/vt) and strip-route-6
-(build/flow/strip/results/asap7/strip/lrvt), written from commit 4dd0221 (``make handoff HANDOFF_TILE_RUN=tile-vt-1
-HANDOFF_STRIP_RUN=strip-route-6``, after ``make -f flow/flow.mk strip-views``). The strip was routed with the
-tile's final abstract.
+The views described here are the hand-off of tile-vt-1 (build/flow/tile/results/asap7/tile/vt) and strip-route-6
+(build/flow/strip/results/asap7/strip/lrvt), written at commit 4dd0221 (``make handoff HANDOFF_TILE_RUN=tile-vt-1
+HANDOFF_STRIP_RUN=strip-route-6``, after ``make -f flow/flow.mk strip-views``). The strip was routed with the tile's
+final abstract. The strip's views are therefore of the RTL before the AHB port's changes. The hand-off of a
+signed-off strip of the present RTL does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -70,12 +81,10 @@ Some points need care:
 - The committed SDC files take the register nearest the mean clock arrival as the reference of every port delay,
   through procedures of the installed sign-off tool. The written tse_LEVEL_MODE.sdc files hold the result (a
   -reference_pin on each port delay) and source nothing, so they are the ones to use outside this machine. Read with
-  tse_strip.v, tse_strip.spef and the SS views, tse_strip_func.sdc gave the strip's own sign-off figures again on
-  strip-route-2 (setup -101.7 ps and hold -43.4 ps at SS). That comparison has not been repeated on strip-route-6,
-  where sign-off gives setup +4.2 ps at SS and hold +1.9 ps at FF (strip-signoff-6).
+  tse_strip.v, tse_strip.spef and the SS views, tse_strip_func.sdc gave sign-off's own figures for strip-route-2
+  (setup -101.7 ps and hold -43.4 ps at SS). It has not been compared with sign-off on a later strip.
 - The strip's GDS holds the shapes of the standard cells that the tile uses twice, once from the kit and once from the
-  tile's GDS (20,969 repeated shapes on strip-route-2, not counted again since). The copies are exact, so they change
-  no geometry.
+  tile's GDS (20,969 repeated shapes on strip-route-2). The copies are exact, so they change no geometry.
 - GDS, netlists and SPEF are build results and are never committed.
 
 ``make handoff-fails`` shows the GDS comparison refusing a strip GDS whose tile cell is empty.
@@ -84,9 +93,7 @@ Pins
 ----
 
 Positions are from the hand-off of strip-route-6, measured with ``make handoff-pins`` and read from its LEF
-abstract, which holds every pin's shape. They are the same as on strip-route-3 and strip-route-2 apart from the
-supply straps.
-x counts from the strip's west edge.
+abstract, which holds every pin's shape. x counts from the strip's west edge.
 
 .. list-table::
    :header-rows: 1
@@ -148,18 +155,16 @@ at the cells allows minus the strip's 2%.
 
 Each level keeps to its share. The tile's worst drop is 0.62% on VDD and 0.73% on VSS (tile-signoff-4), both at the
 register files, and the strip's own is 0.63% on VDD and 0.56% on VSS (strip-signoff-6). The worst points of the two
-levels added give 1.25% on VDD and 1.29% on VSS, as the targets check measures them on these databases. The chip can count on the strip's 2% a rail.
+levels added give 1.25% on VDD and 1.29% on VSS (check-targets on tile-vt-1 and strip-route-6 lrvt). The chip can
+count on the strip's 2% a rail.
 
 Clocks
 ------
 
 clk_core is one eighth of the LPDDR5X rate and is shared with the LPDDR5X controller, so the log port is synchronous to
 it. It enters at the centre of the south edge, and a trunk in the band taps each tile's clock pin and the band's
-registers. clk_ahb is asynchronous to clk_core and clocks only the AHB slave and the AHB half of the register crossing
-at the centre of the band. Every signal between the two clocks passes a two-flop synchronizer inside the strip.
-clk_core must be running when rst_core_n or rst_ahb_n is released, with a period no longer than clk_ahb's, and clk_ahb
-must run while either reset is low, because the register crossing arms itself and the AHB side takes the core reset
-on clock edges.
+registers. clk_ahb is asynchronous to clk_core and clocks only the AHB slave, the AHB half of the register crossing
+and their reset synchronizers, at the centre of the band. Every crossing between the two clocks is inside the strip.
 
 The insertion delay from the strip's clock pin was measured on the strip's final database with one corner loaded a
 session and the clocks propagated (the hand-off of strip-route-6, ``make handoff-clocks``, which runs
@@ -197,12 +202,16 @@ FF, taken here without its 5% late derate).
      - 139.2
 
 The log port's registers sit within 10.2 ps of the spine's mean arrival at every corner (10.2 ps ahead at SS, 2.6 ps
-behind at FF), and sign-off's port skew check passes (strip-signoff-6, clocks group). Timed flat over both levels,
-the clk_core registers spread over 82.7 ps at SS and 65.8 ps at FF (flat-lrvt2), against the specification's 100 ps
-of skew. Flat timing takes the log port's reference register from the mean over all of the strip's registers, tiles
-included, which reads the paths from log_ready 17.2 ps worse at FF than the strip's own timing; the final database
-holds that hold too (flat-lrvt2: +0.6 ps in func, +1.3 ps in shift, at FF). The LPDDR5X controller's end of the log port should be balanced to the mean clk_core arrival of the spine's
-registers in this table, since the log port's budgets count from it at the strip.
+behind at FF), and sign-off's port skew check passes (strip-signoff-6, clocks group). The LPDDR5X controller's end of
+the log port should be balanced to the mean clk_core arrival of the spine's registers in this table, since the log
+port's budgets count from it at the strip.
+
+Timed flat over both levels, the clk_core registers spread over 82.7 ps at SS and 65.8 ps at FF (flat-lrvt2), against
+the specification's 100 ps of skew. On release run 4's strip of the present RTL they spread over 87.7 ps at SS and
+98.1 ps at FF. Flat timing takes the log port's reference register from the mean over the registers of both levels,
+so it reads the paths from log_ready about 17 ps worse at FF than the strip's own timing does (run record
+strip-route-6). Those paths still meet hold in flat timing (flat-lrvt2: +0.6 ps in func and +1.3 ps in shift, at
+FF).
 
 Port budgets
 ------------
@@ -249,23 +258,16 @@ Resets
 ------
 
 Both resets are active low. rst_core_n is synchronized into both clock domains inside the strip, and rst_ahb_n into
-clk_ahb, which it alone resets.
+clk_ahb alone. What each reset does at the ports is given in the interface note (section Resets). The chip must:
 
-- rst_ahb_n is asserted asynchronously and must be released synchronously to clk_ahb, within the AHB port's 1.0 ns
-  budget, as AMBA requires of HRESETn. The same signal must hold the AHB master. While it is low ahb_hreadyout is high
-  with OKAY, so a transfer presented then would complete without effect. A transfer in the first cycle after its
-  release is taken and held with wait states until the register crossing is out of reset.
-- rst_core_n is asynchronous and must stay low for at least two clk_ahb periods, so that the clk_ahb side sees every
-  core reset. The LPDDR5X controller's log input must share it: a core reset drops a record that was
-  half sent, and log_valid stays low throughout the reset. Every record starts with a header beat carrying the marker
-  0x54534531 and the record's length, and the first beat after a core reset is a header, so a reader of the log finds
-  each record's start.
-- A core reset alone makes the AHB side answer ERROR to an access pending when it arrives and to every access while it
-  lasts. It arrives on the AHB side two or three clk_ahb edges after rst_core_n falls and lasts until two or three edges
-  after it rises. Each tile then clears its table for 256 core cycles before
-  it takes a job or an access.
-
-The interface note gives what each reset does at the ports and registers.
+- release rst_ahb_n synchronously to clk_ahb and hold the AHB master with the same signal, as AMBA requires of
+  HRESETn;
+- hold rst_core_n low for at least two clk_ahb periods, so that the clk_ahb side sees every core reset;
+- keep clk_ahb running while either reset is low, because the clk_ahb logic takes both resets through synchronizers
+  on its own clock, and have clk_core running when either reset is released, with a period no longer than
+  clk_ahb's;
+- reset the LPDDR5X controller's log input with rst_core_n. A core reset drops a record that was half sent, and the
+  first beat after it is a header, so a reader of the log finds each record's start by its marker.
 
 Scan
 ----
@@ -293,11 +295,11 @@ QN, so a chain with an odd number of flops gives its data back inverted.
      - 107
      - inverted
 
-Figures from the scan shift simulation through every chain of strip-route-6 (``make scan-shift-strip``, SCAN SHIFT
-PASS on 68 chains), which agrees with the flow's chain reports. That run took the tiles' netlist from
-tile-vt-1's database. A full load takes 3,046 shift cycles,
-30.5 us at 100 MHz. The reset synchronizers, the AHB slave's two asynchronously reset output flops and the register
-crossing's synchronizers are outside the chains.
+Figures are from the scan shift simulation through every chain of strip-route-6 with the tiles' netlist of
+tile-vt-1 (``make scan-shift-strip``, SCAN SHIFT PASS on 68 chains), which agrees with the flow's chain reports. A full
+load takes 3,046 shift cycles, 30.5 us at 100 MHz. On the present RTL chain 67 holds 110 flops (release run 4), and
+its polarity there was not recorded. The reset synchronizers, the AHB slave's two asynchronously reset output flops
+and the register crossing's synchronizers are outside the chains.
 
 Kit set-up script
 -----------------
@@ -317,20 +319,18 @@ A netlist that still instantiates fakeram_256x64 fails at the end of synthesis, 
 synthesis keeps the unknown module as a black box, and the load stops with ``[ERROR ORD-2013] instance u_sram LEF master
 fakeram_256x64 not found``. ``make -f flow/flow.mk flow-platform-check`` shows this. It builds a small netlist with
 one fakeram_256x64 (tests/cases/withdrawn_macro.v) on the run-time copy, which must fail with that error, and then on
-the installed kit, which must build it, so the failure comes from the removal alone. It passed on this checkout
-(13 s), and CI runs it on every landing.
+the installed kit, which must build it, so the failure comes from the removal alone. CI runs it on every landing.
 
 The memory-change note describes the memories that replaced the 256 x 64.
 
 Open items
 ----------
 
-Both levels' whole sign-off runs pass: tile-signoff-5 (setup +4.3 ps at SS, hold +8.7 ps at FF, IR drop 0.73% on
-the worst rail, DRC 0, LVS pass) and strip-signoff-6 (setup +4.2 ps at SS, hold +1.9 ps at FF, no slew pin over, IR
-drop 0.63%, DRC and LVS pass), and flat timing over both levels passes (flat-lrvt2). What stays open:
-
-- Margins are thin: the strip's setup at SS +4.2 ps and hold at FF +1.9 ps (strip-signoff-6), flat hold at FF
-  +0.6 ps in func and +1.3 ps in shift (flat-lrvt2).
+- The strip's hand-off must be written again from a signed-off strip of the present RTL. The changes did not touch
+  the strip's ports.
+- Margins are thin on the last signed-off databases: the strip's setup at SS +4.2 ps and hold at FF +1.9 ps
+  (strip-signoff-6), flat hold at FF +0.6 ps in func and +1.3 ps in shift (flat-lrvt2). On release run 4's strip,
+  flat hold at FF was +0.5 ps and the clk_core spread at FF 98.1 ps against 100 ps.
 - The strip's DRC (strip-signoff-6) ran on 624 of the die's 3,120 windows, drawn by the tool, and passed there. The
   other windows were not checked.
 - These views are not a release. A release needs a ``make signoff`` from a clean checkout that signs off both levels,

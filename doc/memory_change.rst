@@ -40,8 +40,7 @@ The six banks (16.72 x 21.60 um each) stand in two columns of three on the tile'
 and 58.46 um. Their pins are all on one vertical edge (M4), so the west column (x 141.40 to 158.12 um) is mirrored (MY)
 and the east column (x 170.12 to 186.84 um) is not (R0): both face a 12.0 um channel that holds the capture and table
 logic. The table's two banks are the lowest of the west column, nearest the tile's south edge. Six pin edges of 21.6 um
-(129.6 um) replace three of 42.0 um (126.0 um). Places are from the hand-off of tile-vt-1 and have not moved since
-tile-route-2.
+(129.6 um) replace three of 42.0 um (126.0 um). Places are from the hand-off of tile-vt-1.
 
 Timing
 ------
@@ -118,8 +117,8 @@ on every tile that captures or replays. It stops at the first count that differs
        at limit 10)
      - short, replay, noise
 
-All eleven bench runs passed in the tile's whole sign-off run tile-signoff-4, and the strip's bench in its whole runs
-strip-signoff-3, strip-signoff-5 and strip-signoff-6 (15 of 15 items), on the RTL frozen at 84a6696.
+The bench check passed on the present RTL in both sign-off runs of release run 4, the tile's with eleven runs and the
+strip's with twelve.
 
 The place, timing and area figures of this note come from ``make handoff-memory`` on tile-vt-1, which runs
 scripts/memory_figures.tcl on the tile's final database, and the drops from scripts/memory_ir.py on the IR reports of

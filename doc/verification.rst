@@ -99,11 +99,10 @@ first failed check prints BENCH FAIL with the expected and seen values and the c
 Runs
 ----
 
-A run is chosen with +test=NAME. The eleven runs before core_reset_edge took 29 s of CPU time together in signoff's bench check at the
-strip (run verif-strip-noise6 below), the longest being ahb (6.2 s) and noise (4.9 s). The design's bench list in
-designs/strip.json holds twelve runs, the most that signoff takes, so ahb_reset_cut is not on it and its trials also
-close the ahb_reset run. In run tb28-bench2 (signoff --only lock,design,bench, four threads) the twelve runs pass in
-35.8 s together, ahb_reset taking 1.8 s and timed_access 1.5 s.
+A run is chosen with +test=NAME. The strip's bench list in designs/strip.json holds twelve runs, the most that
+signoff takes, so ahb_reset_cut is not on it and its trials also close the ahb_reset run. The tile's list holds the
+same runs without core_reset_edge. On the present RTL the twelve runs pass in 35.8 s together (run tb28-bench2,
+signoff --only lock,design,bench on four threads).
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +212,8 @@ transfer's data phase. Every core reset must last at least two clk_ahb periods. 
 core reset arrive two clk_ahb edges after its fall, so the third-edge case of a metastable first stage is argued in
 the RTL, not simulated.
 
-The ahb_reset_cut trials fail on the register crossing as it was before the change for issue 28, which sent a
-request at the edge that took it (Bench case ahb_reset_cut, in the run records).
+On a register crossing that sends a request at the edge that takes it, 30 of the 108 ahb_reset_cut trials read back
+the master's data (run record of bench case ahb_reset_cut).
 
 Coverage points
 ---------------
@@ -253,15 +252,15 @@ The bench does not check the following:
   RTL argues and zero-delay simulation cannot show;
 - a write waiting in DECODE behind a tile access that waits for the tile's table clear after a core reset;
 - at the ports, whether an ahb_reset_cut trial cut its write in the cycle that ends at the take, or whether a
-  timed_access table read met a table update. The crossing before its change fails exactly the trials of that cycle
-  (see Runs), and the table reads were counted with a copy of the bench that reads signals inside the design.
+  timed_access table read met a table update. A crossing that sends at the take fails the trials of that cycle
+  (run record of bench case ahb_reset_cut), and the table reads were counted with a copy of the bench that reads
+  signals inside the design.
 
 Coverage
 --------
 
 signoff's coverage check runs every run of the bench with line and branch coverage, and counts the instances of a
-module as one. Both levels pass with no exclusion. The tile's figures come from the runs of 2026-12-23 named in the
-Mutants section, and the strip's from run dev-covmut28 on the RTL with the changes for issues 23 and 28:
+module as one. Both levels pass with no exclusion. The strip's figures are from the present RTL:
 
 .. list-table::
    :header-rows: 1
@@ -279,21 +278,14 @@ Mutants section, and the strip's from run dev-covmut28 on the RTL with the chang
      - 93.0% (626 of 673)
      - verif-tile (bdc0f18), verif-tile-noise6 (c0e4065)
 
-The figures that stood here before (strip 1,354 of 1,401 lines and 792 of 840 branches, tile 1,025 of 1,072 and 623
-of 670) came from RTL older than the freeze. The tile level counts the tile's modules over all eight instances in the
-strip. What is left uncovered:
+The tile level counts the tile's modules over all eight instances in the strip. What is left uncovered:
 
 - 47 arms of tse_icdf_rom, the entries of octaves 26 to 31 other than entry 248. Each needs a seed whose node has 27
   or more leading zeros, about one node in 2^27, and a replay job of its own. They stay uncovered rather than
   excluded, since an input reaches them. The seeds for octaves 14 to 25 came from a search of about 2^31 nodes, and
   octave 31 would take about 2^36.
-- The test_mode arms of tse_reset_sync and tse_reset_sync_clocked (strip only). The functional bench holds test_mode at 0, as the interface
-  requires, and the scan shift simulation on the netlist covers the shift mode.
-
-Before the noise run and the capture and backpressure additions, the strip stood at 90.0% of lines and 83.3% of
-branches, and the tile at 86.9% and 79.3%: 133 of the missing arms were table entries of octaves 14 and above, which
-ordinary frames never reach. The rest were the check-node clamps, the LLR clamp at -15, the seed carry and the count at
-its largest value.
+- The test_mode arms of tse_reset_sync and tse_reset_sync_clocked (strip only). The functional bench holds test_mode
+  at 0, as the interface requires, and the scan shift simulation on the netlist covers the shift mode.
 
 CI runs the coverage check at both levels, with lock, design, bench and mutants (make ci-function-strip and make
 ci-function-tile).
@@ -301,13 +293,7 @@ ci-function-tile).
 Mutants
 -------
 
-signoff's mutant check draws 30 mutants over all modules and 20 more in control logic at each level. We ran it on
-2026-12-23 with the eleven runs, at three threads, each level with its own output folder::
-
-    signoff run signoff/LEVEL.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/FOLDER
-
-The first pair of runs took the RTL and bench of commit bdc0f18. The noise6 case then answered the strip's survivor in
-tse_cnu_array (commit c0e4065), and both levels ran again on the same draw. Both levels pass:
+signoff's mutant check draws 30 mutants over all modules and 20 more in control logic at each level. Both levels pass:
 
 .. list-table::
    :header-rows: 1
@@ -316,45 +302,20 @@ tse_cnu_array (commit c0e4065), and both levels ran again on the same draw. Both
      - Run (commit)
      - All modules
      - Control logic
-     - Time
-   * - tile
-     - verif-tile (bdc0f18)
-     - 29 of 30
-     - 18 of 20, one set aside
-     - 855 s
    * - tile
      - verif-tile-noise6 (c0e4065)
      - 29 of 30
      - 18 of 20, one set aside
-     - 639 s
    * - strip
-     - verif-strip (bdc0f18)
+     - dev-covmut28 (33f589b, the present RTL)
      - 28 of 30
      - 20 of 20
-     - 1,213 s
-   * - strip
-     - verif-strip-noise6 (c0e4065)
-     - 29 of 30
-     - 20 of 20
-     - 1,057 s
-   * - strip
-     - dev-covmut28 (33f589b, six threads, --only coverage,mutants)
-     - 28 of 30
-     - 20 of 20
-     - 799 s
-
-The last count before these runs, CI's on the frozen RTL (commit 84a6696), was 26 of 30 and 18 of 20 at the strip and
-28 of 30 and 18 of 20 at the tile. The seven survivors answered since then by bdc0f18 are all caught here, with the
-run that fails named by signoff: at the tile the interpolation slope constant of tse_noise_lane (noise) and bit 2 of
-scale_carry3a (noise), at the strip hash[53] in tile 4 (noise), the cycle-36 term of unsatisfied_seen (noise), busy in
-tse_reg_crossing (timed_access), the port_taken term of tse_table (timed_access) and capture's reserve in the job
-queue (replay).
 
 At the tile, signoff set aside one control mutant without a proof and drew another in its place: tse_capture line
 477, port_we stuck at 1. Its rule for RAM pins covers it, as a change of an idle RAM's pins or of reads that no output
 uses.
 
-The survivors that the runs list, with their number in mutants.csv:
+The survivors, with their number in mutants.csv:
 
 .. list-table::
    :header-rows: 1
@@ -362,18 +323,6 @@ The survivors that the runs list, with their number in mutants.csv:
    * - Level and number
      - Mutant
      - Status and reason
-   * - strip 26
-     - tse_cnu_array line 97, bit 4 of state_column inverted in the state-word select (tile 4)
-     - survived in verif-strip, and is caught by the noise run's noise6 frames in verif-strip-noise6. Word j of a
-       layer's state holds check j's entry, and the mutated select takes bit 5 of its min1 from check j + 16. At
-       OFFSET 15, a check whose least Q magnitude is 16 to 31 stores a message of 1 to 16, and stores 31 instead when
-       the other check's minimum is 32 or more. In the next iteration the check then takes 31 from its second node and
-       gives back the true message, so that node falls by up to 30 in each iteration until its sign turns. Every
-       noise6 frame decodes on the frozen RTL and is captured at the limit under the mutation. With the mutation made
-       by hand in every tile, each of the eight tiles sends a record that the case does not expect, and noise2's frame
-       on tile 0 changes too. Each node of noise6 sits in one check of two nodes, because a second one pulls it back:
-       in the model of the mutation, no frame changed once layer 3 also joined the two columns. The earlier search on
-       the common code, at OFFSET 0 and 1, found no frame that changed
    * - strip 27, tile 19
      - tse_clock_gate line 9, scan_en stuck at 1 at the SE pin of one gate (strip: tile 2's capture gate, tile: the
        noise lanes' gate)
@@ -381,16 +330,13 @@ The survivors that the runs list, with their number in mutants.csv:
        has its own enable, or is read only under a valid bit (the capture row register, the lane pipeline), or is
        reloaded before its next use (the lane keys and sample counter). signoff sets aside a mutant that shows only
        when a gate's test pin rises, but its proof gave no answer on these two, so they stay survivors
-   * - strip 12 (draws at 9cfafdd and 33f589b)
+   * - strip 12
      - tse_reg_crossing line 166, the core reset's select inverted in the logic of busy, so that busy stays low out of
        reset
-     - survives, and no test can tell it apart. Since the change for issue 23 the AHB reset leaves the request toggle
-       as it is, so the toggle can turn again only after the acknowledge has come back through its synchronizer, and
-       the acknowledge turns at the edge at which busy falls. request_seen already holds the toggle's last value, so
-       new_request is low whenever busy would block it. busy stays as a guard, and the mutant stays a survivor. Runs
-       dev-strip-covmut (signoff --only coverage,mutants at 9cfafdd, before the bench case core_reset_edge) and
-       dev-covmut28 (at 33f589b, with ahb_reset_cut and the crossing's three-edge send), which also kept strip 27
-       (the row above)
+     - survives, and no test can tell it apart. The AHB reset leaves the request toggle as it is, so the toggle can
+       turn again only after the acknowledge has come back through its synchronizer, and the acknowledge turns at the
+       edge at which busy falls. request_seen already holds the toggle's last value, so new_request is low whenever
+       busy would block it. busy stays as a guard, and the mutant stays a survivor
    * - tile 93
      - tse_tile_if line 278, register_access inverted as the load condition of the register read's first stage
      - survives, and no test at the ports can tell it apart. The address reaches the request register a cycle ahead
@@ -411,7 +357,7 @@ tried, since the posterior clamp hides the difference on the frames that reach t
 Review checks
 -------------
 
-Two changes of the first full pass (review rows S9 and S10) are checked against the RTL before them, which
+Two changes of the first full pass (design review, rows S9 and S10) are checked against the RTL before them, which
 flow/review.mk takes from git history (the parent of commit 84a6696). Both run outside CI, from a checkout with its
 history, and fail when their tool is missing.
 
@@ -450,9 +396,10 @@ which keeps every length, and passes only if the check refuses that netlist.
 
 **Four-state reset.** make four-state-tile and make four-state-strip run a short Icarus simulation in which flops and
 memories start unknown, on the RTL and on the synthesized netlist (the strip's with the tile's synthesized netlist as
-tse_tile). Inputs are idle and defined. Each reset is held for four cycles of its own clock, and rst_ahb_n is released
-just after a clk_ahb edge. From the first rising edge after release, the control outputs are sampled at every falling
-edge for 600 core cycles, or 100 AHB cycles after an AHB reset alone, and must be 0 or 1:
+tse_tile). Inputs are idle and defined. The tile's rst_n is held for four core cycles, the strip's resets for at
+least four clk_ahb cycles, and rst_ahb_n is released just after a clk_ahb edge. From the first rising edge after
+release, the control outputs are sampled at every falling edge for 600 core cycles, or 100 AHB cycles after an AHB
+reset alone, and must be 0 or 1:
 
 - tile: job_ready, cfg_ready, cfg_rvalid, rec_valid and rec_last;
 - strip: ahb_hreadyout, ahb_hresp and log_valid.
@@ -462,32 +409,6 @@ the end of a core reset. The strip runs both resets from power-up, then each alo
 STATUS and of ITER_LIMIT in tiles 0 and 7. ahb_hrdata is judged only in the cycle that completes a read with OKAY.
 It runs on RTL and synthesized netlists only, not on the placed netlist. make four-state-fails removes the reset of
 the tile's cfg_rvalid from a copy of the RTL and passes only if the check refuses it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Input
-     - Result
-   * - scan shift, tile
-     - routed tile, 6_final.odb (tile-route-1)
-     - pass, eight chains of 1,715 flops, inverting
-   * - scan shift, strip
-     - strip after its clock tree, 4_cts.odb (strip-route-1), with the routed tile's netlist
-     - pass, chains 0 to 63 of 1,715 flops, 64 to 66 of 3,227 to 3,228, 67 of 107
-   * - four-state, tile
-     - RTL of c2d9aa3, and the synthesized netlist of the routed tile
-     - RTL pass; netlist fail, rec_last unknown in all 1,204 samples (the netlist predates the fix)
-   * - four-state, strip
-     - RTL, and the strip's synthesized netlist (strip-route-1)
-     - pass
-   * - negative tests
-     - crossed chains, cfg_rvalid without reset
-     - both refused
-
-The tile's rec_last failed because the capture unit's record_last register had no reset. The RTL now resets it, and
-the miss stands in signoff/pending until the tile is rebuilt. The reset length of four cycles is the check's choice, since the
-interface gives no minimum.
 
 Sign-off targets and flat timing
 --------------------------------
@@ -541,5 +462,46 @@ mean of its early and late value. Slack must not be negative, and skew must stay
 every session. A session needs about 12 GB and 10 to 18 minutes, so sessions run one at a time unless FLAT_JOBS is
 raised. make flat-timing-fails runs the functional SS session without the tile's SPEF, which must stop, and with a
 tile SPEF whose capacitances are 20 times too large, which must fail setup and skew. FLAT_STAGE names an earlier stage
-for development runs on estimated parasitics. Only the 6_final run counts. Its first run (strip-route-2) fails setup, hold and
-skew at both corners, as listed in signoff/pending.
+for development runs on estimated parasitics. Only a run on 6_final counts.
+
+Results
+-------
+
+The tile's RTL has not changed since the freeze, and its results stand. The strip's last signed-off databases
+(strip-route-6 lrvt with tile-vt-1) are of the RTL before the AHB port's changes. Release run 4 laid the strip out on
+the present RTL, and its figures below are of that strip before its slew swap. Its build folder was lost before the
+rest of the checks ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Tile, and strip-route-6 lrvt (RTL before the changes)
+     - Release run 4 (present RTL)
+   * - signoff run, tile
+     - SIGNOFF PASS tile (tile-signoff-5)
+     - SIGNOFF PASS tile, 29 passed
+   * - signoff run, strip
+     - SIGNOFF PASS strip, 29 passed (strip-signoff-6)
+     - failed electrical: one slew pin, wire10825/A at 323.1 ps against 320 ps at SS. Its bench, coverage, mutants,
+       crossings, slack, IR drop, LVS and 18 other checks passed. It was stopped before it reached DRC and the other
+       remaining checks
+   * - scan shift, tile
+     - pass, eight chains of 1,722 to 1,723 flops (tile-vt-1)
+     - pass
+   * - scan shift, strip
+     - pass, 68 chains (64 of 1,722 to 1,723 flops, 3 of 3,046, chain 67 of 107)
+     - pass, 68 chains, 0 failures (chain 67 of 110 in the floorplan check)
+   * - four-state, tile
+     - pass on the RTL and the synthesized netlist (release run 4)
+     - pass
+   * - four-state, strip
+     - pass (strip-route-6)
+     - passed its first part (RTL). The second part (synthesized netlist) was stopped before it ended
+   * - flat timing
+     - pass in func and shift (flat-lrvt2): setup +6.2 ps at SS, hold +0.6 ps (func) and +1.3 ps (shift) at FF,
+       skew 82.7 ps at SS and 65.8 ps at FF
+     - pass in func and shift: setup +6.2 ps at SS, hold +0.5 ps at FF, skew 87.7 ps at SS and 98.1 ps at FF
+   * - check-targets
+     - TARGETS PASS, 7 of 7
+     - not run
