@@ -26,7 +26,7 @@ present strip.
 
 Release run 4 laid the strip out on the present RTL. Its sign-off run failed one check, electrical (one slew pin at
 323.1 ps against 320 ps at SS), a slew swap for it was run by hand, and the build folder was then lost with a change
-of machine (run record release-run-4). Release run 5, one ``make signoff`` from a clean checkout at commit e8917c3,
+of machine (run record release-run-4). Release run 5, one ``make signoff`` from a clean checkout,
 was started on 2026-12-27 and is in progress.
 
 Hand-off views

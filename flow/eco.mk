@@ -7,8 +7,7 @@
 # A stage that needs an earlier variant builds it unless its 6_final.gds is
 # there: the GDS is the last file a stage writes, while 6_final.odb comes at
 # the start of the final report, so a stage stopped in its report or GDS
-# step (the release run's tile swap, stopped with its session) is not taken
-# for done.
+# step is not taken for done.
 TILE_ECO_VARIANT ?= eco
 TILE_ECO_SOURCE  ?= 6_final
 TILE_ECO_RESULTS  = $(TILE_WORK)/results/asap7/tile/$(TILE_ECO_VARIANT)
@@ -63,8 +62,8 @@ STRIP_BALANCE_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_BALANCE_VARIA
 STRIP_ECO_VARIANT     ?= eco
 STRIP_ECO_RESULTS      = $(STRIP_WORK)/results/asap7/strip/$(STRIP_ECO_VARIANT)
 
-# The repair round repairs setup to 10 ps: its routing took 4.6 ps back on
-# nine endpoints of the log merger in strip-route-5. It sizes the AHB
+# The repair round repairs setup to 10 ps, since its routing takes up to
+# about 5 ps back on the log merger's endpoints. It sizes the AHB
 # channel's drivers first (flow/strip/eco_ahb.tcl), routes again with the
 # strip's own global-route settings, and routes every net that crosses the
 # AHB channel again, on M7 through the channel's middle
@@ -73,33 +72,25 @@ STRIP_ECO_SETUP_MARGIN ?= 10
 # The paths from the tiles' outputs get their hold buffers first, to 20 ps
 # (flow/strip/tile_loads_patch.tcl). Then repair_timing -hold takes every
 # endpoint to 8 ps and the hold patch to 12, while setup at SS keeps 20.
-# With the port budgets read as signoff reads them, the log port buffer's
-# data inputs reach 8.2 ps of hold at most with setup met (repair round 5),
-# and repair_timing -hold, given a larger margin, does not stop: in repair
-# round 5, at 15 ps, it stood on main_data[61] from its 420th iteration and
-# went on inserting buffers with no change in slack; -max_passes and
-# -max_iterations did not end it. Routing took up to 7 ps from the repair's
-# estimates in repair round 4 (runs/strip-route-5.rst).
+# The log port buffer's data inputs reach about 8 ps of hold at most with
+# setup met, and with a larger margin repair_timing -hold never stops there
+# (-max_passes and -max_iterations do not end it), so the repair margin
+# stays at 8 ps.
 STRIP_ECO_HOLD_MARGIN ?= 12
 STRIP_ECO_HOLD_REPAIR_MARGIN ?= 8
-# Slews are repaired 20% under the limit: in repair round 4 signoff read
-# INVx2 drivers in the band at up to 332 ps against 320 ps, which the round,
-# at 10%, had left alone.
+# Slews are repaired 20% under the limit, since signoff reads the band's
+# INVx2 drivers up to 4% slower than the round's estimates.
 STRIP_ECO_SLEW_MARGIN ?= 20
-# The round's own detailed route stops after this many iterations, as the
-# log_ready rounds' do (flow/strip/log_ready.mk). In release run 4 its route
-# reached 2 violations, net47's M6 shorts against tile 3, by about the 5th
-# iteration and ran on to the 64th without a change (23:20 to 01:08); the
-# reroute in a new session cleared them in 37 minutes
-# (runs/release-run-4.rst).
+# The round's own detailed route stops after this many iterations. Its last
+# violations, shorts against tile 3's edge, do not clear in later
+# iterations, and the reroute in a new session clears them.
 STRIP_ECO_ROUTE_END_ITERATION ?= 12
 
 # The route of a round that ends with violations runs again in a new session
 # (flow/common/eco_reroute.tcl), and once more, in another, from the first
-# one's result if that one fails: in release run 3's repair round the first
-# ended with 24 violations, the clock tree's double spacing between root
-# nets of the band's tree and the supply rails, unchanged over 60
-# iterations, and the second routed clean (runs/release-run-3.rst).
+# one's result if that one fails. Violations that stand unchanged over many
+# iterations in one session, such as the root clock nets' double spacing
+# against the supply rails, can route clean in the next.
 define strip_reroute
 $(STRIP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute || \
 	  $(STRIP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute2 || exit 1
@@ -131,10 +122,10 @@ strip-eco:
 	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_ECO_VARIANT)/6_0_eco.rpt
 
 # STRIP THRESHOLD-VOLTAGE SWAP
-# The repair round leaves setup a few ps short on the log_ready input path
-# (-2.7 ps at SS in repair round 5, strip-r5): its repairs are judged on
-# global-route estimates of the changed nets, and routing took 9 ps of setup
-# and 10 ps of hold back from them. The tile's swap stage (eco_swap.tcl)
+# The repair round can leave setup a few ps short on the log_ready input
+# path, because its repairs are judged on global-route estimates of the
+# changed nets and routing takes up to about 10 ps back. The tile's swap
+# stage (eco_swap.tcl)
 # then moves the gates and flops of the setup paths within STRIP_SWAP_MARGIN
 # ps at SS to SLVT on the routed, extracted strip, changes no wire, and takes
 # back each swap on a hold path at FF below ECO_SWAP_HOLD_FLOOR.
@@ -154,17 +145,11 @@ strip-swap:
 	sed -n '/^SUMMARY/,$$p' $(STRIP_WORK)/reports/asap7/strip/$(STRIP_SWAP_VARIANT)/6_0_eco.rpt
 
 # STRIP HOLD ROUND
-# Flat timing over both levels read hold at FF 5 to 7 ps worse than the
-# strip alone, on the tiles' scan inputs and the record ports into the band
-# (flat-timing on strip-route-3's repair round: -5.3 ps), and routing took
-# up to 14 ps from the repair round's estimates. A third round repairs hold
-# to STRIP_HOLD_MARGIN on the routed strip, so that both levels together
-# keep their hold. At 30 ps and at 25 ps, the log port buffer's data
-# registers could not get past 18 ps, and repair swapped buffers on them for
-# over 40 minutes without converging, with -max_passes 1 and with
-# -max_iterations 3000 alike. Every other endpoint reached 17 ps, so the
-# margin is 17 ps. The round is not part of make signoff until it has
-# finished a run.
+# Flat timing over both levels reads hold at FF 5 to 7 ps worse than the
+# strip alone, on the tiles' scan inputs and the record ports into the band.
+# This round repairs hold to STRIP_HOLD_MARGIN on the routed strip. Above
+# 17 ps repair does not converge on the log port buffer's data registers.
+# The round leaves route violations and is not part of make signoff.
 STRIP_HOLD_VARIANT ?= hold
 STRIP_HOLD_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_HOLD_VARIANT)
 STRIP_HOLD_MARGIN  ?= 17

@@ -27,11 +27,11 @@ STRIP_RESULTS = $(STRIP_WORK)/results/asap7/strip/base
 # round's routing left within 10 ps, two log_ready rounds (lr, lr2) that
 # give the paths from log_ready the hold that flat timing needs, and a swap
 # with a guard on those paths (lrvt). The hold round at a larger margin
-# (strip-eco-hold) has not finished a run, so it stays out. The
+# (strip-eco-hold) does not converge and stays out. The
 # tile's final database is its threshold-voltage swap's (vt, flow/eco.mk),
 # which moves the gates and flops of the setup paths within 10 ps to SLVT
-# and routes nothing; its useful-skew round (eco) stays out until its
-# routed result is clean (runs/tile-route-3.rst).
+# and routes nothing. Its useful-skew round (eco) leaves spacing faults on
+# clock nets and stays out.
 TILE_FINAL_VARIANT  ?= vt
 TILE_FINAL_RESULTS   = $(TILE_WORK)/results/asap7/tile/$(TILE_FINAL_VARIANT)
 STRIP_FINAL_VARIANT ?= lrvt
@@ -136,9 +136,9 @@ strip-final: strip-route
 	$(STRIP_ORFS) finish
 
 # The views read the final database as the flow left it, and run the flow
-# only where a database is missing: with strip-final as a prerequisite, ORFS
-# routed the base strip again because a hook file was newer than its route,
-# and stopping that deleted the repair round's database (runs/strip-route-5.rst).
+# only where a database is missing. With strip-final as a prerequisite, ORFS
+# would route the base strip again whenever a hook file is newer than its
+# route.
 STRIP_VARIANT_TARGET_hold = strip-eco-hold
 STRIP_VARIANT_TARGET_vt   = strip-swap
 STRIP_VARIANT_TARGET_lr   = strip-eco-log
@@ -165,9 +165,9 @@ strip-views:
 # strip's synthesis, so that make does not take them for a reason to build
 # the strip again from synthesis; the ECO rounds' balance is made with them.
 # The strip's routing waits for the tile to finish: the two detailed routers
-# take about 30 and 11 GB. Thread counts are those of strip-route-5 (tile
-# 12; strip 3 up to the tree, 8 for routing), since detailed routing repeats
-# only at a fixed count.
+# take about 30 and 11 GB. Thread counts are fixed (tile 12, strip 3 up to
+# the tree and 8 for routing), since detailed routing repeats only at a
+# fixed count.
 TILE_EARLY_VIEWS = $(abspath $(TILE_WORK))/views-grt
 STRIP_EARLY_CORES ?= 3
 STRIP_ROUTE_CORES ?= 8

@@ -82,12 +82,8 @@ puts $report "ECO of $base/$source.odb, parasitics from $source.spef at $corners
 # The SDC is read again with the tree built, as after clock tree synthesis,
 # so that the port budgets count from the registers' mean clock arrival. It
 # is read after the parasitics: at_mean_arrival picks its reference register
-# when the SDC is read, and before them it picked one on unloaded wires. In
-# strip-route-5's repair round that register stood 10 ps before the slow
-# corner's mean and 15 ps before the fast corner's, so the round read setup
-# from log_ready 10 ps better and its hold 15 ps worse than signoff, which
-# picks on extracted wires, and gave the log port buffer hold buffers that
-# signoff then read as an 18 ps setup miss (runs/strip-route-5.rst, repair round 4).
+# when the SDC is read, and before them it picks one on unloaded wires,
+# 10 to 15 ps away from the register that signoff picks on extracted wires.
 set ::clock_tree_built 1
 read_sdc $::env(TSE_SDC)
 set_propagated_clock [all_clocks]
@@ -126,10 +122,9 @@ if {$repair} {
     }
     log_cmd repair_timing -hold -hold_margin $repair_hold_margin {*}$hold_args -verbose
     # What repair_timing leaves under the margin gets buffers in front of
-    # its endpoint (hold_patch.tcl), while setup at SS keeps 20 ps. Signoff
-    # read the log_ready path into the log port buffer 18 ps short with a
-    # patch on it (strip-signoff-4) and 15 ps short with a 50 ps floor
-    # (eco3): the repairs' hold buffers before it bind, not the patch.
+    # its endpoint (hold_patch.tcl), while setup at SS keeps 20 ps. On the
+    # log_ready path into the log port buffer the repairs' hold buffers
+    # before the patch bind setup, so a higher floor does not help.
     source [file join [file dirname [info script]] hold_patch.tcl]
     set patch_prefix hold_patch_[expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "eco"}]
     hold_patch $hold_margin 20 BUFx2_ASAP7_75t_R 10 $patch_prefix 4000

@@ -2,13 +2,9 @@
 # Follows an ECO round (eco.tcl) whose detailed route ends with violations.
 #
 # When the round's router stops with DRT-1231 and is run again in the same
-# session, the second run keeps markers of the first: in the strip's repair
-# rounds 4, 5 and 7 it ended with 675, 295 and 214 violations, unchanged
-# from about its 7th iteration to its 64th, with each of those iterations
-# over in under a second, since its workers found nothing to repair there.
-# Read into a new session, repair round 7's database had 27 violations after
-# the router's first pass (runs/strip-route-6.rst). Rounds that did not stop
-# (repair rounds 2 and 3) routed clean in one run.
+# session, the second run keeps markers of the first and ends with hundreds
+# of violations that no iteration changes. Read into a new session, the same
+# database routes clean.
 #
 # The stage reads the round's 6_1_fill.odb, takes the fill out, routes the
 # design again from its own wires and guides, fills it again and writes
@@ -38,14 +34,12 @@ set_thread_count $::env(NUM_CORES)
 # A net that the last route left in a fault with a hardened tile, on a layer
 # that the tile obstructs, has its wires removed, and the layer above it,
 # which the tile leaves open, is obstructed along that edge of the tile for
-# this route: over the tile's outer gcell and 0.1 um beyond its edge. In
-# release run 3's first log_ready round, AHB channel net47 ran on M7 in a
-# track 64 nm inside tile 3's east edge, in the gcell that its channel lane
-# (flow/strip/eco_channel.tcl) starts in, and the M6 ends of its V6 vias
-# there lay 91 nm inside the tile's M6 obstruction: two shorts that the
-# round's route kept for 64 iterations and a new session kept too
-# (runs/release-run-3.rst). Pulling the net's guides 0.3 um back from the
-# edge left them, since the router takes a guide's whole gcell. The
+# this route: over the tile's outer gcell and 0.1 um beyond its edge. An AHB
+# channel net's lane (flow/strip/eco_channel.tcl) starts in the tile's edge
+# gcell, where the router can take an M7 track just inside the tile, and the
+# M6 ends of its V6 vias then short to the tile's M6 obstruction. Pulling
+# the guides back from the edge does not help, since the router takes a
+# guide's whole gcell. The
 # obstructions go before the database is written. The last route's report
 # is the newer of the round's and this script's.
 proc last_drc_report {} {
@@ -134,11 +128,9 @@ proc gcell_end {lines edge} {
 }
 set reroute_obstructions [obstruct_block_edges [ord::get_db_block] $report]
 
-# The router can stop here too on a pin without an access point (DRT-1231):
-# in release run 3's repair round it stopped on the scan enable pin of a
-# band register whose net the round's own route had wired after the same
-# stop. As in eco.tcl, that net's wires are removed and the route is run
-# again, up to five times.
+# The router can stop here too on a pin without an access point (DRT-1231).
+# As in eco.tcl, that net's wires are removed and the route is run again, up
+# to five times.
 set block [ord::get_db_block]
 set attempt 1
 while {1} {

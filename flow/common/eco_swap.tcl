@@ -132,9 +132,8 @@ puts $report "hold at $hold_corner below $hold_floor ps: $taken_back swaps taken
 # A guard: paths from the pins named in ECO_SWAP_GUARD_FROM keep
 # ECO_SWAP_GUARD_FLOOR (ps) of hold at the fast corner. The strip's
 # log_ready round raises hold on the paths from log_ready for flat timing,
-# which reads them 17.2 ps worse than the strip does; the general floor let
-# the swap after it take place13076 (fanout 74) and hold24602 to SLVT and
-# main_data[51] to -1.0 ps flat (lrvt, runs/strip-route-6.rst).
+# which reads them 17.2 ps worse than the strip does, and the general floor
+# alone lets a swap take that margin back.
 if {[info exists ::env(ECO_SWAP_GUARD_FROM)] && $::env(ECO_SWAP_GUARD_FROM) ne ""} {
     set guard_floor $::env(ECO_SWAP_GUARD_FLOOR)
     set guard_pins [get_ports $::env(ECO_SWAP_GUARD_FROM)]

@@ -1,7 +1,7 @@
 # HOLD PATCH
 # repair_timing -hold stops with RSZ-0064 on some endpoints however many
-# passes it is given (strip-route-5 after the tree: the log merger's queue
-# flops' scan inputs, -33.7 ps at FF after two calls). This puts buffers
+# passes it is given, on the log merger's queue flops' scan inputs among
+# others. This puts buffers
 # one at a time in front of each endpoint still under the margin, with
 # insert_buffer -load_pins, until its hold slack at the fast corner reaches
 # the margin, its setup slack at the slow corner would fall under

@@ -2,11 +2,10 @@
 # hold_patch puts each buffer in front of the endpoint, which delays every
 # path into it. Where the short path that sets hold and the long path that
 # sets setup part before the endpoint, a buffer on the short path's own
-# branch costs setup nothing: in the log port buffer, main_data[50] reads
-# hold at FF on log_ready -> place13076 -> OA21 -> D and setup at SS on
-# log_ready -> place13076 -> hold24602 -> NAND2 -> OA21 -> D (+44.5 ps), so
-# buffers at D stopped at 16.8 ps of hold while the OA21's own input had
-# setup to spare (strip-route-6, vt). This takes, for each endpoint of the
+# branch costs setup nothing. In the log port buffer, for example, hold is
+# set through one input of an OA21 and setup through the other, and buffers
+# at D run out of setup while the OA21's own input has setup to spare. This
+# takes, for each endpoint of the
 # paths from the pins in from, the worst hold path, and puts a buffer in
 # front of the input pin on it with the most setup slack, as long as that
 # slack less the buffer's expected drop (first_drop for a pin's first
@@ -63,10 +62,8 @@ proc hold_patch_branch {margin setup_floor cell max_buffers prefix from first_dr
                 if {[get_property $pin direction] ne "input"} continue
                 if {[llength [get_cells -quiet -of_objects $pin]] == 0} continue
                 set name [get_full_name $pin]
-                # A port on the path (its startpoint) takes no buffer here:
-                # in release run 3's first log_ready round, scan_in[67] was
-                # picked and the insertion stopped (STA-0363, then a
-                # TypeError in sta_to_db_inst).
+                # A port on the path (its startpoint) takes no buffer here,
+                # since insert_buffer stops on it (STA-0363).
                 if {[llength [get_pins -quiet $name]] == 0} continue
                 if {$at_endpoint && $name ne $pin_name} continue
                 if {[dict exists $refused $name]} continue
@@ -108,9 +105,7 @@ proc hold_patch_branch {margin setup_floor cell max_buffers prefix from first_dr
 # A path that must meet setup at SS and hold at FF through the same cells
 # has room for hold buffers only as far as its SS delay grows more slowly
 # than its FF delay. An RVT gate at a slow slew takes 2.5 to 3.3 times its
-# FF delay at SS (hold24900 on log_ready's paths: 81.5 ps at SS, 32.1 ps at
-# FF; release run 1's swap, vt), an SLVT BUFx2 about 1.7 times by the kit's
-# tables. This moves the plain gates in the combinational fanout of the
+# FF delay at SS, an SLVT BUFx2 about 1.7 times by the kit's tables. This moves the plain gates in the combinational fanout of the
 # port, up to the registers, to SLVT, so that the hold buffers that
 # follow (hold_patch_branch, with an SLVT buffer) cost less setup. It
 # selects by structure, since it runs before the parasitics: a cell

@@ -1,11 +1,10 @@
 # AHB REPEATER ROWS
 # The AHB port's pins are on the north edge in the channel between tiles 3
 # and 4, and its logic is in the band, about 165 um south. With rows only in
-# the band, each input's first buffer stood at the band's edge and the port's
-# driver drove the whole channel wire: 497 ps of slew against 320 ps at SS
-# on M3 (strip-route-3), and an estimated 300 to 330 ps on M5 from the same
-# driver, since its own resistance into the wire's 30 to 37 fF is as large a
-# part of the delay as the wire's. A few rows at the channel's north end hold
+# the band, each input's first buffer would stand at the band's edge and the
+# port's driver would drive the whole channel wire, about 300 to 500 ps of
+# slew against 320 ps at SS, since the driver's own resistance into the
+# wire's 30 to 37 fF is as large a part of the delay as the wire's. A few rows at the channel's north end hold
 # the port's buffers next to its pins, so that a buffer that the flow sizes
 # drives the channel wire. The rows are kept clear through global placement
 # and take only the port's buffers, which are moved there before repair.

@@ -104,8 +104,8 @@ dict for {key insts} $groups {
 # in their order: an offset o on the way to pins at distance d from the
 # centre is placed at c + o (d' - c) / d, where c is the clearance and d' is
 # d, or c + 60 um for pins nearer than that. Stages held at the clearance
-# itself, or pushed just past it, packed 25 um of band to 74% and
-# overflowed its tracks (runs/strip-band-2.rst).
+# itself, or pushed just past it, pack 25 um of band to 74% and overflow its
+# tracks.
 set clearance $::env(BAND_CENTRE_CLEARANCE)
 proc beyond_clearance {offset end clearance} {
     set reach [expr {max(abs($end), $clearance + 60.0)}]

@@ -1,12 +1,9 @@
 # CLOCK LEAVES
-# The specification holds clock-pin slew at TT to 60 ps. In strip-route-3 one
-# leaf of the centre's subtree (clknet_leaf_109_band_clock_centre_net) had
-# its BUFx24 among 30 flops and six more flops 30 to 97 um east of it, whose
-# clock pins saw 94 ps at TT: the tree builder's clusters are drawn on the
-# placement before legalization, and in the crowded centre their buffers
-# and flops end up apart. In strip-route-5 two AHB flops that legalization put
-# in the AHB rows (ahb_rows.tcl) hung 150 um north of their buffer
-# (clknet_4_3_0_clk_ahb, 154 ps at TT on placement estimates). Each net of
+# The specification holds clock-pin slew at TT to 60 ps. The tree builder's
+# clusters are drawn on the placement before legalization, so in the crowded
+# centre, and for AHB flops that legalization puts in the AHB rows
+# (ahb_rows.tcl), a leaf buffer and some of its flops end up 30 to 150 um
+# apart, with clock-pin slews of 90 to 150 ps at TT. Each net of
 # the tree builder's (clknet_*) whose register clock pins stand farther than
 # STRIP_CLOCK_LEAF_REACH um (Manhattan) from its driver gets a copy of the
 # driver, fed from the same net, for each group of those far registers that

@@ -124,7 +124,7 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Global routing leaves a small overflow in the band next to the centre's
-# clearance (runs/strip-band-2.rst), which detailed routing clears, so the
+# clearance, which detailed routing clears, so the
 # overflow is allowed here and the routed database's DRC count is what
 # counts.
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -congestion_report_iter_step 5 -verbose

@@ -1,9 +1,8 @@
 # AHB CHANNEL DRIVERS
 # The nets that cross the AHB channel run about 165 um between the AHB rows
-# at its north end and the band. In the repair round of strip-route-5,
-# repair_design left BUFx2 to BUFx4 drivers on them, sized on global-route
-# estimates, and once routed 19 of their loads stood at up to 509 ps against
-# 320 ps at SS (wire10993/A, net15654 with 5.2 kohm and 24.5 fF). Every buffer
+# at its north end and the band. repair_design sizes their drivers on
+# global-route estimates to BUFx2 to BUFx4, which once routed give up to
+# about 500 ps of slew against 320 ps at SS. Every buffer
 # that drives such a net, a net with pins both in the AHB rows and in the
 # band, is set to BUFx16f of its own threshold voltage ahead of the repair:
 # with about 0.5 kohm of drive the wire's own delay dominates, some 180 ps of

@@ -4,13 +4,11 @@
 #
 # The nets that cross the AHB channel between tiles 3 and 4 run about 150 to
 # 165 um from the AHB rows at its north end to the band, with no repeater
-# between. On M3 (36 ohm/um) such a wire from a BUFx16f gave 398 ps of slew
-# against 320 ps at SS (net17209 in strip-signoff-4). The global router's 95%
-# cut of M3 in the channel (global_route.tcl) does not move nets that it
-# routed before: the incremental reroute only takes nets that the repair
-# changed, and detailed routing follows each other net's stored guides, so
-# 14 to 21 of about 85 nets kept their M3 guides through every repair round
-# (strip-route-5, eco3).
+# between. On M3 (36 ohm/um) such a wire from a BUFx16f gives about 400 ps
+# of slew against 320 ps at SS. The global router's 95% cut of M3 in the
+# channel (global_route.tcl) does not move nets that it routed before, since
+# the incremental reroute only takes nets that the repair changed and
+# detailed routing follows each other net's stored guides.
 #
 # Here every net that crosses the channel loses its wires, and its vertical
 # guides through the channel's middle are replaced as set out below. An M3
@@ -52,9 +50,8 @@ proc channel_middle {} {
 }
 
 # The channel's width on a layer, less the strip's supply straps on it and
-# STRIP_CHANNEL_STRAP_GAP um either side: in repair round 5, net15647 ran on
-# M7 at x = 775.904 um, 0.256 um from the VDD strap, and broke the cut
-# spacing of V6 21 times against the strap's vias.
+# STRIP_CHANNEL_STRAP_GAP um either side, since a lane next to a strap breaks
+# the V6 cut spacing against the strap's vias.
 proc channel_lanes {layer} {
     set block [ord::get_db_block]
     lassign [channel_middle] x0 y0 x1 y1
@@ -92,12 +89,11 @@ lassign [channel_middle] mid_x0 mid_y0 mid_x1 mid_y1
 # lanes as wide as the channel: on M7 (12.5 ohm/um) for the longest nets,
 # those whose pins lie STRIP_CHANNEL_M7_SPAN um apart or more, and on M4 and
 # M5 (19 ohm/um) for the others, with M3 to M6 (M3 and M4) at either end of
-# the middle for the vias. On M5, in repair round 4, the loads of 5 of the
-# 83 nets still read 321 to 328 ps at SS (place17510/A, net26 from input27,
-# pins 165 um apart). The channel holds about 70 free M7 tracks beside the
-# strip's M7 straps, too few for every net. The guides inside the middle go
-# whole, whatever their layer: an M2 jog left there without its M3 stopped
-# detailed routing with DRT-0229 (repair round 5).
+# the middle for the vias. On M5 the longest nets end just over 320 ps at
+# SS, and the channel holds about 70 free M7 tracks beside the strip's M7
+# straps, too few for every net. The guides inside the middle go whole,
+# whatever their layer, since an M2 jog left there without its M3 stops
+# detailed routing (DRT-0229).
 set dbu [$channel_block getDbUnitsPerMicron]
 set m7_span [expr {round($::env(STRIP_CHANNEL_M7_SPAN) * $dbu)}]
 set joint [expr {round(1.0 * $dbu)}]

@@ -9,15 +9,14 @@ set_global_routing_layer_adjustment M6 0.10
 
 # AHB CHANNEL
 # The AHB port's wires run about 165 um south in the channel between tiles 3
-# and 4, where there are no rows for repeaters. In strip-route-3 the global
-# router put 37 of its 56 inputs on M3 (36 ohm/um against 19 on M5 and 12.5
-# on M7), and the slew at the band's input buffers reached 0.50 ns against
+# and 4, where there are no rows for repeaters. Left alone, the global
+# router puts most of its inputs on M3 (36 ohm/um against 19 on M5 and 12.5
+# on M7), and the slew at the band's input buffers reaches 0.50 ns against
 # 0.32 ns. M3 in the channel, from the band to the AHB rows at its north end
 # (ahb_rows.tcl), keeps 5% of its capacity, so that these wires take M5 and
 # M7; the pins, their stubs and the buffers in the rows lie above the region.
-# In strip-route-5 rerouted nets still took that 5% (net17209, 151 um on M3
-# from a BUFx16f, 398 ps); a repair round with none left (eco3) ended with 9
-# slew pins instead of 5, so the build keeps 5%.
+# Rerouted nets can still take that 5%, but with none left a repair round
+# ended with more slew pins, so the build keeps 5%.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set west_tile [$block findInst u_tile_3]

@@ -5,25 +5,21 @@
 # strip-eco-log, so that a change here redoes only these rounds (Makefile).
 #
 # Flat timing reads hold on the paths from log_ready 17.2 ps worse than the
-# strip does (flat-6 against strip-signoff-5), since its port reference is
-# chosen over both levels' registers. This round, on the swapped strip,
-# patches those paths alone (flow/strip/log_ready_patch.tcl) with every other
-# repair at a zero margin and the AHB channel's nets held from them (their
-# guides, cut by eco_channel.tcl, stopped repair_design with RSZ-0074 on
-# net17573), routes the changed nets and the channel's through their lanes
-# again (the incremental global route left net17504's guides unjoined where
-# eco_channel.tcl had cut them: DRT-0218), and routes again in a
-# new session if violations are left. A swap with a guard on the log_ready
-# paths follows it (strip-swap-log). A second pass (strip-eco-log2) comes
-# between them (runs/strip-route-6.rst).
+# strip does, since its port reference is chosen over both levels'
+# registers. This round, on the swapped strip, patches those paths alone
+# (flow/strip/log_ready_patch.tcl) with every other repair at a zero margin.
+# The AHB channel's nets are held from the repairs, because their guides, cut
+# by eco_channel.tcl, stop repair_design with RSZ-0074. The changed nets and
+# the channel's are routed again through their lanes, since the incremental
+# global route leaves the cut guides unjoined (DRT-0218), and the route runs
+# again in a new session if violations are left. A second pass
+# (strip-eco-log2) and a swap with a guard on the log_ready paths
+# (strip-swap-log) follow.
 STRIP_LOG_VARIANT ?= lr
 STRIP_LOG_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG_VARIANT)
 # Flat timing reads these paths 17.2 ps worse than the strip; the margin
 # leaves about 6 ps for routing and the swap after it. The setup floor is
-# checked ahead of each buffer (log_ready_patch.tcl). On vt's extracted
-# parasitics, the patch at these settings took every endpoint to 24 ps of
-# hold or more (main_data[50] from 5.3 to 29.6 ps, its setup from 44.5 to
-# 24.6 ps) with 169 buffers, 67 of them off the endpoint.
+# checked ahead of each buffer (log_ready_patch.tcl).
 STRIP_LOG_READY_HOLD_MARGIN ?= 24
 STRIP_LOG_READY_SETUP_FLOOR ?= 10
 # Before the parasitics, the gates in log_ready's fanout go to SLVT
@@ -32,19 +28,16 @@ STRIP_LOG_READY_SETUP_FLOOR ?= 10
 STRIP_LOG_READY_SLVT ?= 1
 STRIP_LOG_READY_BUFFER ?= BUFx2_ASAP7_75t_SL
 # Hold and removal at the AHB slave's output registers, on the round's
-# estimates: routing took about 23 ps from them in release run 1's repair
-# round (log_ready_patch.tcl).
+# estimates, since routing takes about 23 ps from them (log_ready_patch.tcl).
 STRIP_AHB_OUTPUT_HOLD_MARGIN ?= 35
 # Weak buffers on nets over this many um into the tiles' inputs are set to
 # BUFx6f before the parasitics (log_ready_patch.tcl); empty leaves them.
 STRIP_TILE_INPUT_MAX_RUN ?= 60
-# The round's own detailed route stops after this many iterations. In
-# release run 4 the repair round's route and the first log_ready round's
-# route each reached 2 violations by the 4th iteration (net47's M6 shorts
-# against tile 3, where the AHB channel's M7 lane starts at the tile's edge)
-# and ran on to the 64th without a change, about 40 minutes. The reroute in
-# a new session (flow/common/eco_reroute.tcl) obstructs that edge and routes
-# whatever is left, so the iterations after these are not spent.
+# The round's own detailed route stops after this many iterations. Its last
+# violations are M6 shorts against tile 3, where the AHB channel's M7 lane
+# starts at the tile's edge, and they do not clear in later iterations. The
+# reroute in a new session (flow/common/eco_reroute.tcl) obstructs that edge
+# and routes whatever is left.
 STRIP_LOG_ROUTE_END_ITERATION ?= 12
 
 .PHONY: strip-eco-log strip-eco-log2 strip-swap-log
@@ -73,11 +66,10 @@ strip-eco-log:
 	test -f $(STRIP_SWAP_RESULTS)/6_final.gds || $(MAKE) -f flow/flow.mk strip-swap
 	$(call strip_log_round,$(STRIP_LOG_VARIANT),$(STRIP_SWAP_RESULTS),)
 
-# The second pass, on the first pass's routed and extracted strip: the
-# first pass put buffers on loads of place13076 (74 loads), whose net was
-# routed again and took 20 to 28 ps of hold from the paths behind it
-# (main_valid -4.7 ps, main_data[34] +7.2 ps at FF, lr), so this pass
-# leaves nets of more than STRIP_LOG2_MAX_FANOUT loads alone.
+# The second pass, on the first pass's routed and extracted strip. Routing
+# a net of many loads again after the first pass can take 20 to 28 ps of
+# hold from the paths behind it, so this pass leaves nets of more than
+# STRIP_LOG2_MAX_FANOUT loads alone.
 STRIP_LOG2_VARIANT    ?= lr2
 STRIP_LOG2_RESULTS     = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG2_VARIANT)
 STRIP_LOG2_MAX_FANOUT ?= 4
@@ -94,10 +86,8 @@ STRIP_LOG_SWAP_VARIANT ?= lrvt
 STRIP_LOG_SWAP_RESULTS  = $(STRIP_WORK)/results/asap7/strip/$(STRIP_LOG_SWAP_VARIANT)
 STRIP_LOG_SWAP_GUARD   ?= 20
 # After the guarded swap, the driver of each pin over its slew limit goes to
-# SLVT (flow/strip/slew_swap.tcl): the rounds hold the AHB channel's buffered
-# nets from their repairs, and in release run 4 one of them ended 3.1 ps over
-# at SS (wire10825/A), which the strip's signoff run failed (electrical).
-# The script is read by this stage alone.
+# SLVT (flow/strip/slew_swap.tcl), since the rounds hold the AHB channel's
+# buffered nets from their repairs. The script is read by this stage alone.
 STAGE_FILES_strip_eco_log += flow/strip/slew_swap.tcl
 
 strip-swap-log:

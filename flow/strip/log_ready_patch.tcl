@@ -1,13 +1,12 @@
 # HOLD ON THE LOG_READY INPUT, FOR FLAT TIMING
 # Flat timing over both levels takes the port budgets' reference register
-# from the mean clock arrival over the tiles' registers as well, and read the
+# from the mean clock arrival over the tiles' registers as well, and reads the
 # paths from log_ready into the log port buffer 17.2 ps worse at FF than the
-# strip's own timing (main_data[50]: +7.8 ps at the strip, -9.4 ps flat, on
-# strip-route-6). Those 49 endpoints keep 45.9 ps of setup or more at SS at
-# the strip, so each gets buffers on its hold path (hold_patch_branch.tcl) until
+# strip's own timing. Those endpoints keep over 40 ps of setup at SS at the
+# strip, so each gets buffers on its hold path (hold_patch_branch.tcl) until
 # its hold at FF reaches STRIP_LOG_READY_HOLD_MARGIN, while setup at SS keeps
-# STRIP_LOG_READY_SETUP_FLOOR: with a floor of 20, main_data[50] stopped at
-# 16.8 ps, which flat timing would read 0.4 ps short. At SS the flat
+# STRIP_LOG_READY_SETUP_FLOOR. A floor of 20 ps leaves some endpoints short
+# of the margin. At SS the flat
 # reference sits earlier too (the tiles' registers' mean is 12 ps ahead of
 # the spine's), so flat setup on these paths reads no worse than the
 # strip's.
@@ -84,33 +83,22 @@ if {![info exists ::log_ready_sized]} {
     if {[info exists ::env(STRIP_LOG_READY_SIZE_TCL)] && $::env(STRIP_LOG_READY_SIZE_TCL) ne ""} {
         source $::env(STRIP_LOG_READY_SIZE_TCL)
     }
-    # SLVT first (slvt_in_fanout, hold_patch_branch.tcl). Release run 1's
-    # swap (vt) left these paths a window of setup at SS + 1.85 x hold at
-    # FF of 31.8 ps at least (main_data[86]: setup -5.2 ps, hold 20.0 ps),
-    # where flat timing needs about 35 (hold 17.2 ps over the strip's,
-    # setup 0): an SLVT buffer gives about 1.85 ps of setup at SS for each
-    # ps of hold at FF with the derates. In a test session on that
-    # database, moving the 291 RVT and LVT gates on the setup paths under
-    # 60 ps to SLVT took the least window to 82.2 ps (setup +79.5, hold
-    # +1.5 on main_data[79]). In this round on that database (test
-    # variant lrx, estimates before its route), 307 of the 350 gates behind
-    # log_ready went to SLVT, and the second phase then took all 131
-    # endpoints under 24 ps to 24 ps or more with 429 SLVT BUFx2, at a
-    # setup floor of 10 ps. The lr2 pass swaps only the gates that the first
-    # pass's repairs added.
+    # SLVT first (slvt_in_fanout, hold_patch_branch.tcl). An SLVT buffer
+    # costs about 1.85 ps of setup at SS for each ps of hold at FF with the
+    # derates, and these paths need a window of setup at SS + 1.85 x hold
+    # at FF of about 35 ps for flat timing, more than the swapped strip
+    # leaves them. Moving the gates behind log_ready to SLVT first opens
+    # that window. The lr2 pass swaps only the gates that the first pass's
+    # repairs added.
     if {[info exists ::env(STRIP_LOG_READY_SLVT)] && $::env(STRIP_LOG_READY_SLVT) eq "1"} {
         slvt_in_fanout log_ready
     }
     # TILE INPUT DRIVERS
-    # Flat timing on release run 2's first log_ready round (lr) read setup
-    # at SS -70.8 ps on scan_in[28] into tile 3, where the strip read
-    # +18.0 ps: BUFx2 drivers on nets of 107 and 127 um (the port buffer
-    # input102 and the repair round's hold_patch_eco_9725175, which
-    # hold_patch.tcl puts at the tile's origin) left 240 ps of slew at the
-    # tile's pin, and the tile's own first scan buffer took 117.5 ps at that
-    # slew, which its timing view does not show. Four more scan inputs of
-    # tiles 2, 3 and 7 failed so (-33.0 to -20.1 ps); their hold at FF at
-    # the strip was 96 ps or more. Each buffer of drive 4 or less that
+    # A weak driver on a long net into a tile's input leaves a slow slew at
+    # the tile's pin, and the tile's own first buffer is then much slower
+    # than its timing view shows, so flat timing reads setup misses of up
+    # to 70 ps there that the strip does not see. Each buffer of drive 4 or
+    # less that
     # drives a net into a tile's input over more than
     # STRIP_TILE_INPUT_MAX_RUN um, and each such buffer that drives the
     # input of one, goes to BUFx6f of its own threshold voltage; the
@@ -119,13 +107,11 @@ if {![info exists ::log_ready_sized]} {
         strip_tile_input_drivers $::env(STRIP_TILE_INPUT_MAX_RUN)
     }
     # NETS WHOSE GLOBAL ROUTE MISSES A PIN
-    # In release run 3's first log_ready round repair_design stopped with
-    # RSZ-0074 on net15933: the resizer could not build the net's tree from
-    # its global route, which reached 14 of its 15 pins (two loads lie one
-    # routing cell outside the net's guides; the net is routed). Ending and
-    # opening the incremental global route again did not change it. Here
-    # repair_design holds such a net from the repairs (dont_touch) and runs
-    # again, up to 20 nets; eco_post_repair releases them.
+    # repair_design stops with RSZ-0074 on a routed net whose global route
+    # misses a load by one routing cell, and reopening the incremental
+    # global route does not change it. Here repair_design holds such a net
+    # from the repairs (dont_touch) and runs again, up to 20 nets, and
+    # eco_post_repair releases them.
     set ::strip_route_held {}
     rename repair_design strip_repair_design
     proc repair_design {args} {
@@ -171,10 +157,9 @@ hold_patch_branch $::env(STRIP_LOG_READY_HOLD_MARGIN) $::env(STRIP_LOG_READY_SET
 
 # SCAN INPUTS INTO THE SPINE
 # Flat timing reads the other clk_core inputs' hold the same 17 ps or so worse
-# than the strip: on release run 2's first log_ready round at 0510b71, hold
-# at FF read -0.1 ps flat (func) on scan_in[65] into the log merger's queue
-# and +1.2 ps on scan_in[66], with only the repair round's margin behind
-# them. Their paths into the spine's registers get the same patch. The
+# than the strip, and the scan inputs into the log merger's queue have only
+# the repair round's margin. Their paths into the spine's registers get the
+# same patch. The
 # tiles' scan inputs are left out: the strip reads their hold at the
 # tile's pin with 15 ps more uncertainty, and a buffer for a tile's pin
 # would stand at the tile's origin (hold_patch_branch places it at the
@@ -191,15 +176,12 @@ hold_patch_branch $::env(STRIP_LOG_READY_HOLD_MARGIN) $::env(STRIP_LOG_READY_SET
 # rows at the channel's north end, where clk_ahb arrives 121 ps after the
 # slave's other registers at FF, so hold on their D from those registers
 # and the removal checks from rst_ahb_n, which sets and clears them, bind.
-# Release run 1's repair round mended them to +12 ps on its estimates, and
-# its route of the channel nets, which every round routes again through
-# their lanes (eco_channel.tcl), left -11.6 ps. The patch takes every path
+# Routing the channel nets again through their lanes (eco_channel.tcl), as
+# every round does, takes about 23 ps of hold from them. The patch takes every path
 # launched by clk_ahb into them to STRIP_AHB_OUTPUT_HOLD_MARGIN on the
 # estimates, with 100 ps of setup kept in clk_ahb's 2.5 ns. Their D has
 # several startpoints, and a buffer on one branch delays only the paths
-# through it: lrx left hreadyout_q's D at 1.7 ps with 6 buffers an endpoint
-# on the branches, and at 9.9 ps with 12, so the buffers go in front of the
-# registers' own pins. Their D nets cross the channel and are held from the
+# through it, so the buffers go in front of the registers' own pins. Their D nets cross the channel and are held from the
 # repairs (eco_ahb.tcl, where insert_buffer refused them with RSZ-3017): the
 # patch releases them for its own buffers, which stand at the registers in
 # the AHB rows, and holds them again.

@@ -22,8 +22,8 @@ source [file join [file dirname [info script]] ../common/pin_rows.tcl]
 # The global router takes the layer just above a block's highest obstruction
 # as a transition layer and, where that is the top routing layer, leaves it
 # no capacity over the block. The tile's abstract obstructs M1 to M6 and the
-# strip routes to M7, so wires over the tiles on M7 overflowed in every
-# gcell (runs/strip-m7-capacity.rst). The port uses every
+# strip routes to M7, so wires over the tiles on M7 overflow in every
+# gcell. The port uses every
 # other track of M3, M5 and M7 in the channel instead, clear of the tiles'
 # edges and of the strip's M5 and M7 straps (pdn.tcl: M5 pairs 0.312 um wide
 # every 5.4 um from 0.3 um, M7 pairs 1.28 um wide every 10.8 um centred

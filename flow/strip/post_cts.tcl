@@ -10,17 +10,14 @@ source [file join [file dirname [info script]] ../common/post_cts.tcl]
 
 # SECOND HOLD PASS
 # The flow's repair (post_cts.tcl above) does one hold pass and stops with
-# RSZ-0064: in strip-route-5 176 endpoints were left at up to -55 ps at FF,
-# most of them the band's first stages into the centre's registers, whose
-# clocks share only the trunk's root. A hold-only call with more passes
-# takes 602 endpoints under the margin down to 138, and stops again at
-# -33.7 ps.
+# RSZ-0064 with up to -55 ps left at FF, mostly on the band's first stages
+# into the centre's registers, whose clocks share only the trunk's root. A
+# hold-only call with more passes takes most of the rest, and stops again.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes 20 -verbose
 
 # Buffers then go in front of each endpoint left (hold_patch.tcl), as long
-# as its setup slack at SS stays over 50 ps: in strip-route-5, 188 BUFx2 on
-# 135 endpoints, and +14.4 ps at FF on placement estimates.
+# as its setup slack at SS stays over 50 ps.
 source [file join [file dirname [info script]] ../common/hold_patch.tcl]
 estimate_parasitics -placement
 hold_patch $::env(HOLD_SLACK_MARGIN) 50 BUFx2_ASAP7_75t_R 10 hold_patch_cts

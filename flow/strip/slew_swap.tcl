@@ -2,9 +2,7 @@
 #
 # The log_ready rounds hold the AHB channel's buffered nets from their
 # repairs (their guides come from eco_channel.tcl), so a slew miss on such a
-# net outlives them. In release run 4 one did: wire10825/A at 323.1 ps
-# against the Liberty limit of 320 ps at SS, at the end of 154 um of M5 from
-# place15724 (BUFx16f, LVT) up the channel (runs/release-run-4.rst).
+# net, at the end of about 150 um of M5 up the channel, outlives them.
 #
 # This step reads ECO_BASE_DIR/ECO_SOURCE.odb with the parasitics in
 # ECO_SPEF (the last routed round's: the swaps before it changed no wire),

@@ -30,7 +30,7 @@ The strip is not signed off on its present RTL, and release 1.0 has not been mad
   DRC. The slew swap that now ends the
   guarded swap stage (flow/strip/slew_swap.tcl) took that pin to 319.5 ps in a by-hand run of that stage. That build
   folder was lost with a change of machine before its signoff run.
-- Release run 5 is one `make signoff` from a clean checkout at e8917c3, in a build folder of its own
+- Release run 5 is one `make signoff` from a clean checkout, in a build folder of its own
   (runs/release-run-5.rst). Its flow stages take longer than a working session, so it goes on, stage by stage, in the
   sessions that keep the build folder.
 
@@ -113,8 +113,6 @@ here an RTL change needs a reason from a report, a review finding or a failing t
 - Thin margins on the last signed-off databases: the strip's setup at SS +4.2 ps and hold at FF +1.9 ps
   (strip-signoff-6), flat hold at FF +0.6 ps in func and +1.3 ps in shift (flat-lrvt2). On release run 4's strip, flat
   hold at FF was +0.5 ps and clk_core skew at FF 98.1 ps against 100 ps.
-- Comments in the flow's scripts and makefiles still give the runs that led to each setting. They are left as they
-  are until those stages change again, since any edit there makes `make signoff` redo the stages that read them.
 - Mutant survivors are listed with their reasons in doc/verification.rst (tile 29 of 30 killed; strip 28 of 30 on
   the present RTL, run dev-covmut28 at 33f589b).
 - The review's equivalence proof (S9) and two-stage read comparison (S10) rerun as `make review-s9` and
