@@ -3,8 +3,8 @@ Release run 5: make signoff from a clean checkout on a new machine
 
 Release run 4's build folder was lost with a change of machine before the strip's signoff run on its final database,
 so this run lays out both levels again from nothing, on the present RTL. It is one ``make signoff`` in a clean clone
-of main (/tmp/r5) with a build folder of its own under /var/cache, at commit e8917c3. That commit differs from
-release run 4's flow in one setting: the repair round's own detailed route stops after 12 iterations
+of main (/tmp/r5) with a build folder of its own under /var/cache, from commit c12c432. Its flow differs from
+release run 4's in one setting: the repair round's own detailed route stops after 12 iterations
 (STRIP_ECO_ROUTE_END_ITERATION in flow/eco.mk), as the log_ready rounds' route already did. Thread counts are
 release run 4's, so every stage before the repair round's route should repeat that run. Times are UTC, 2026-12-27.
 
@@ -21,4 +21,9 @@ Timeline
    * - 14:31
      - e8917c3
      - ``nice make signoff``: both-levels started at sources 59dafdabda014d60, the tile from synthesis
+     - stopped at 14:52 in the tile's clock tree step, so that the run carries the next commit's flow comments
+   * - 14:52
+     - c12c432 (comment lines only in the flow files)
+     - ``nice make signoff``: both-levels at sources e4baab91075837d2. ORFS kept the tile's synthesis, floorplan
+       and placement (their files did not change), and started its clock tree again
      - running
