@@ -26,4 +26,13 @@ Timeline
      - c12c432 (comment lines only in the flow files)
      - ``nice make signoff``: both-levels at sources e4baab91075837d2. ORFS kept the tile's synthesis, floorplan
        and placement (their files did not change), and started its clock tree again
+     - done at 17:01. The tile's base final report reads setup -4.57 ps (TNS -4.57 ps) and its swap (vt) moved 25
+       gates, as in release run 3. The strip's synthesis log closed at 15:12, its tree at 15:24, global route at
+       16:19 (hold repair: 841 endpoints, 495 buffers), detailed route 16:19 to 16:55 (15,254, 1,953 and 1,219
+       violations after the first three passes, then 0). The strip's final report reads setup -44.50 ps (TNS
+       -163.21 ps), as in release run 4
+   * - 17:01
+     - c12c432
+     - strip-eco-balance (12 threads) at sources e4baab91075837d2, and tile-signoff (4 threads) beside it at
+       730a04a1fc345610
      - running

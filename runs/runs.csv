@@ -121,3 +121,5 @@ release-run-4-strip,2026-12-27,strip,first log_ready round (final report after t
 release-run-4-strip,2026-12-27,strip,second log_ready pass (final report after the reroute),13.1,0.0,-2.3,,0,,
 release-run-4-strip,2026-12-27,strip,guarded swap lrvt (round figures; no gate swapped),13.1,0.0,3.6,,,,
 release-run-4-flat,2026-12-27,both,flat timing on lrvt before the slew swap (PASS func and shift),6.2,0.0,0.5,,,,
+release-run-5-tile,2026-12-27,tile,final (base; both-levels at c12c432),-4.57,-4.57,,,0,,
+release-run-5-strip,2026-12-27,strip,routed base (final report; both-levels at c12c432),-44.5,-163.2,,0,0,,
