@@ -31,8 +31,32 @@ Timeline
        16:19 (hold repair: 841 endpoints, 495 buffers), detailed route 16:19 to 16:55 (15,254, 1,953 and 1,219
        violations after the first three passes, then 0). The strip's final report reads setup -44.50 ps (TNS
        -163.21 ps), as in release run 4
-   * - 17:01
+   * - 17:01 to 17:25
      - c12c432
-     - strip-eco-balance (12 threads) at sources e4baab91075837d2, and tile-signoff (4 threads) beside it at
-       730a04a1fc345610
+     - strip-eco-balance (12 threads) at sources e4baab91075837d2
+     - routed clean (138, 3, then 0 violations). Setup -44.5 ps at SS (16 endpoints, TNS -201.0 ps), hold -17.1 ps
+       at FF (58), 127 slew pins at SS, as in release run 4
+   * - 17:01 to 17:38
+     - c12c432
+     - tile-signoff (4 threads) at sources 730a04a1fc345610
+     - SIGNOFF PASS tile: 29 passed (setup +4.3 ps, 4.4091 million frames a second)
+   * - 17:25 to 18:10
+     - c12c432
+     - strip-eco (repair round, 12 threads) at sources 10783c624b70c2aa, its own route stopped after 12
+       iterations
+     - 5,474, 258, 164, 7, 3, 3, then 2 violations from the 7th iteration to the 12th (net47's M6 shorts against
+       tile 3). The round's report: setup -30.8 ps at SS (1 endpoint), hold -8.9 ps at FF (8), 1 slew pin at SS,
+       as in release run 4. The reroute in a new session: 73, 22, 22, 1, 1, then 0 violations
+   * - 18:10 to 18:16
+     - c12c432
+     - strip-swap
+     - 36 gates to SLVT: setup +11.7 ps at SS, hold -8.9 ps at FF (8 endpoints), 1 slew pin, as in release run 4
+   * - 18:16 to 18:58
+     - c12c432
+     - strip-eco-log (first log_ready round) at sources a21e18c55feeaf7d
+     - 2,318, 146, 95, then 2 violations to the 12th iteration. The round's report: setup +13.1 ps at SS, hold
+       +3.6 ps at FF, 1 slew pin at SS, as in release run 4. The reroute: 0 violations
+   * - 18:58
+     - c12c432
+     - strip-eco-log2 (second log_ready pass)
      - running

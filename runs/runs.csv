@@ -123,3 +123,8 @@ release-run-4-strip,2026-12-27,strip,guarded swap lrvt (round figures; no gate s
 release-run-4-flat,2026-12-27,both,flat timing on lrvt before the slew swap (PASS func and shift),6.2,0.0,0.5,,,,
 release-run-5-tile,2026-12-27,tile,final (base; both-levels at c12c432),-4.57,-4.57,,,0,,
 release-run-5-strip,2026-12-27,strip,routed base (final report; both-levels at c12c432),-44.5,-163.2,,0,0,,
+release-run-5-strip,2026-12-27,strip,balance round (after its route),-44.5,-201.0,-17.1,,0,,
+release-run-5-tile,2026-12-27,tile,tile-signoff at c12c432 (SIGNOFF PASS 29),4.3,,8.7,,0,,
+release-run-5-strip,2026-12-27,strip,repair round (round's report; route stopped at 12 iterations then rerouted clean),-30.8,-30.8,-8.9,,0,,
+release-run-5-strip,2026-12-27,strip,threshold-voltage swap (round's report),11.7,0.0,-8.9,,0,,
+release-run-5-strip,2026-12-27,strip,first log_ready round (round's report; rerouted clean),13.1,0.0,3.6,,0,,
