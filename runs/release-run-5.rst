@@ -56,7 +56,44 @@ Timeline
      - strip-eco-log (first log_ready round) at sources a21e18c55feeaf7d
      - 2,318, 146, 95, then 2 violations to the 12th iteration. The round's report: setup +13.1 ps at SS, hold
        +3.6 ps at FF, 1 slew pin at SS, as in release run 4. The reroute: 0 violations
-   * - 18:58
+   * - 18:58 to 19:36
      - c12c432
      - strip-eco-log2 (second log_ready pass)
-     - running
+     - 2 violations to the 12th iteration, then 0 after the reroute. The round's report: setup +13.1 ps at SS, hold
+       +3.6 ps at FF, 1 slew pin at SS (wire10825/A), as in release run 4
+   * - 19:36 to 19:48
+     - c12c432
+     - strip-swap-log (guarded swap, then the slew swap), strip-views, handoff
+     - the guarded swap changed no gate. The slew swap moved place15724 from BUFx16f LVT to SLVT (hold through it
+       184.7 ps at FF), and no pin was left over its slew limit. ORFS's final report: worst setup +13.07 ps, worst
+       slew slack +0.46 ps against 320 ps. Every flow stage is stamped
+   * - 19:48
+     - c12c432
+     - the checks side by side: strip-signoff (8 threads), flat-timing, the simulations one after another, and
+       floorplan-check-strip
+     - floorplan-check-strip passed at 19:48 (20 passed, 0 failed, chain 67 of 110 flops on clk_ahb).
+       scan-shift-tile passed at 19:50
+   * - 19:48 to 20:05
+     - c12c432
+     - strip-signoff
+     - 28 checks passed by 20:12, among them electrical (13 of 13), slack (42 of 42), crossings, clocks, ir, lvs
+       (7 of 7), gatesim and mutants. DRC and the checks after it were still running at the session's stop, which
+       ends them
+   * - 19:48 to 20:06
+     - c12c432
+     - flat-timing (tile vt with strip lrvt)
+     - FLAT TIMING PASS in func and shift: setup +6.2 ps at SS, hold +13.4 ps at SS and +0.5 ps at FF, clk_core
+       skew 87.7 ps at SS and 98.1 ps at FF (at most 100 ps), every loaded driver annotated
+   * - 19:50
+     - c12c432
+     - scan-shift-strip, then four-state-tile and four-state-strip
+     - scan-shift-strip was running at the stop
+
+State at the session's stop
+---------------------------
+
+Every flow stage and tile-signoff, floorplan-check-strip, scan-shift-tile and flat-timing are stamped at the sources of
+c12c432 in /var/cache/khujand-r5-build. The strip's signoff run had not reached its verdict: it stops with the
+session, before DRC. In a later session with the same build folder, ``make signoff`` from a clone of main keeps every
+stamped stage and check, and runs strip-signoff, scan-shift-strip, the four-state checks and check-targets. Commits
+after c12c432 change only run records, the README and documents, which no stage's hash reads.

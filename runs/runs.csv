@@ -128,3 +128,5 @@ release-run-5-tile,2026-12-27,tile,tile-signoff at c12c432 (SIGNOFF PASS 29),4.3
 release-run-5-strip,2026-12-27,strip,repair round (round's report; route stopped at 12 iterations then rerouted clean),-30.8,-30.8,-8.9,,0,,
 release-run-5-strip,2026-12-27,strip,threshold-voltage swap (round's report),11.7,0.0,-8.9,,0,,
 release-run-5-strip,2026-12-27,strip,first log_ready round (round's report; rerouted clean),13.1,0.0,3.6,,0,,
+release-run-5-strip,2026-12-27,strip,second log_ready pass (round's report; rerouted clean),13.1,0.0,3.6,,0,,
+release-run-5-strip,2026-12-27,strip,guarded swap and slew swap lrvt (final report; 0 slew pins),13.07,0.0,,,0,,

@@ -30,9 +30,13 @@ The strip is not signed off on its present RTL, and release 1.0 has not been mad
   DRC. The slew swap that now ends the
   guarded swap stage (flow/strip/slew_swap.tcl) took that pin to 319.5 ps in a by-hand run of that stage. That build
   folder was lost with a change of machine before its signoff run.
-- Release run 5 is one `make signoff` from a clean checkout, in a build folder of its own
-  (runs/release-run-5.rst). Its flow stages take longer than a working session, so it goes on, stage by stage, in the
-  sessions that keep the build folder.
+- Release run 5 (runs/release-run-5.rst) is one `make signoff` from a clean checkout at c12c432. Every flow stage
+  ran in one session and repeated release run 4's figures, with the slew swap now inside the chain. The tile's
+  signoff run gives SIGNOFF PASS tile (29 passed). On the final strip the floorplan check passes (20 of 20), flat
+  timing passes in func and shift (setup +6.2 ps at SS, hold +0.5 ps at FF, clk_core skew 87.7 ps at SS and 98.1 ps
+  at FF), and scan shift passes on the tile. The strip's signoff run had passed 28 checks, electrical, slack, LVS
+  and IR among them, when the session stopped before its DRC. Its verdict, scan shift through the strip's chains,
+  the four-state checks and the targets check are still to run.
 
 ![Routed strip](runs/strip-route-6-lrvt.png)
 
@@ -108,8 +112,8 @@ here an RTL change needs a reason from a report, a review finding or a failing t
   floorplan check refuses any other logic there.
 - `make signoff` builds the strip through its clock tree on the views of the tile's global route while the tile is
   routed, and routes it and runs its ECO rounds on the tile's final views (both-levels in flow/flow.mk).
-- The flow stages take about twelve hours on this machine (release run 4's stage times) and the checks after them
-  about two and a quarter, so a release needs its build folder to outlive two sessions.
+- The flow stages took 5 h on the machine of release run 5 and about twelve hours on release run 4's. The strip's
+  signoff run takes about an hour on the first and two and a quarter on the second.
 - Thin margins on the last signed-off databases: the strip's setup at SS +4.2 ps and hold at FF +1.9 ps
   (strip-signoff-6), flat hold at FF +0.6 ps in func and +1.3 ps in shift (flat-lrvt2). On release run 4's strip, flat
   hold at FF was +0.5 ps and clk_core skew at FF 98.1 ps against 100 ps.
@@ -147,9 +151,9 @@ OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7 kit, Verilator, Icarus 
   that signoff does not measure (`check-targets`) and the strip's floorplan and pin check on its final database
   (`floorplan-check-strip`). Each check has a `-fails` target that runs it on a bad input. The tile's signoff run
   starts once both levels are built, beside the strip's ECO rounds, and the other checks run side by side after the
-  strip's views, each with its output in build/stamps/CHECK.log. The flow stages take about twelve hours on
-  this machine and the checks after them about two and a quarter (the strip's signoff run), so a whole run takes
-  longer than a working session and runs outside CI. Each stage that ends well leaves a stamp in build/stamps with
+  strip's views, each with its output in build/stamps/CHECK.log. The flow stages took 5 h in release run 5,
+  and the strip's signoff run after them takes about an hour, so a whole run takes most of a working session and
+  runs outside CI. Each stage that ends well leaves a stamp in build/stamps with
   the hash of the sources it reads (flow/stage_hash.sh: every tracked file but doc/, runs/ and this README, and for a
   flow stage also the checks' files and those that a later stage reads first, such as the log_ready rounds'
   flow/strip/log_ready.mk); run again with the same build folder, it keeps each stage whose sources are unchanged and
