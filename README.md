@@ -113,7 +113,8 @@ here an RTL change needs a reason from a report, a review finding or a failing t
 - `make signoff` builds the strip through its clock tree on the views of the tile's global route while the tile is
   routed, and routes it and runs its ECO rounds on the tile's final views (both-levels in flow/flow.mk).
 - The flow stages took 5 h on the machine of release run 5 and about twelve hours on release run 4's. The strip's
-  signoff run takes about an hour on the first and two and a quarter on the second.
+  signoff run took 2 h 15 min on the second, and on the first had reached its 28th check, before DRC, after 24
+  minutes.
 - Thin margins on the last signed-off databases: the strip's setup at SS +4.2 ps and hold at FF +1.9 ps
   (strip-signoff-6), flat hold at FF +0.6 ps in func and +1.3 ps in shift (flat-lrvt2). On release run 4's strip, flat
   hold at FF was +0.5 ps and clk_core skew at FF 98.1 ps against 100 ps.
@@ -152,8 +153,8 @@ OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7 kit, Verilator, Icarus 
   (`floorplan-check-strip`). Each check has a `-fails` target that runs it on a bad input. The tile's signoff run
   starts once both levels are built, beside the strip's ECO rounds, and the other checks run side by side after the
   strip's views, each with its output in build/stamps/CHECK.log. The flow stages took 5 h in release run 5,
-  and the strip's signoff run after them takes about an hour, so a whole run takes most of a working session and
-  runs outside CI. Each stage that ends well leaves a stamp in build/stamps with
+  and the strip's signoff run after them is not yet timed on that machine, so a whole run takes most of a working
+  session or more and runs outside CI. Each stage that ends well leaves a stamp in build/stamps with
   the hash of the sources it reads (flow/stage_hash.sh: every tracked file but doc/, runs/ and this README, and for a
   flow stage also the checks' files and those that a later stage reads first, such as the log_ready rounds'
   flow/strip/log_ready.mk); run again with the same build folder, it keeps each stage whose sources are unchanged and
