@@ -87,13 +87,15 @@ Timeline
    * - 19:50
      - c12c432
      - scan-shift-strip, then four-state-tile and four-state-strip
-     - scan-shift-strip was running at the stop
+     - scan shift through all 68 of the strip's chains passed, then four-state-tile and four-state-strip passed
+       (20:16)
 
 State at the session's stop
 ---------------------------
 
-Every flow stage and tile-signoff, floorplan-check-strip, scan-shift-tile and flat-timing are stamped at the sources of
+Every flow stage and tile-signoff, floorplan-check-strip, scan-shift-tile, scan-shift-strip, four-state-tile,
+four-state-strip and flat-timing are stamped at the sources of
 c12c432 in /var/cache/khujand-r5-build. The strip's signoff run had not reached its verdict: it stops with the
 session, before DRC. In a later session with the same build folder, ``make signoff`` from a clone of main keeps every
-stamped stage and check, and runs strip-signoff, scan-shift-strip, the four-state checks and check-targets. Commits
+stamped stage and check, and runs strip-signoff and check-targets. Commits
 after c12c432 change only run records, the README and documents, which no stage's hash reads.

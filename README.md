@@ -34,9 +34,9 @@ The strip is not signed off on its present RTL, and release 1.0 has not been mad
   ran in one session and repeated release run 4's figures, with the slew swap now inside the chain. The tile's
   signoff run gives SIGNOFF PASS tile (29 passed). On the final strip the floorplan check passes (20 of 20), flat
   timing passes in func and shift (setup +6.2 ps at SS, hold +0.5 ps at FF, clk_core skew 87.7 ps at SS and 98.1 ps
-  at FF), and scan shift passes on the tile. The strip's signoff run had passed 28 checks, electrical, slack, LVS
-  and IR among them, when the session stopped before its DRC. Its verdict, scan shift through the strip's chains,
-  the four-state checks and the targets check are still to run.
+  at FF), scan shift passes through every chain of both levels, and the four-state checks pass. The strip's signoff
+  run had passed 28 checks, electrical, slack, LVS and IR among them, when the session stopped before its DRC. Its
+  verdict and the targets check are still to run.
 
 ![Routed strip](runs/strip-route-6-lrvt.png)
 
